@@ -1,0 +1,281 @@
+// Accumulator bank
+
+module acc_bank #(
+    parameter int QUEUE_DEPTH = 8
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_enable,
+
+    input  logic [1:0]  push_valid,
+    input  logic [41:0] push_entry,
+    output logic        pop,
+
+    input  logic        peak_valid,
+    input  logic        peak_clear,
+    input  logic [7:0]  peak_address,
+    output logic [31:0] read_data,
+
+    output logic [6:0]  done_row,
+    output logic        done_frame,
+    output logic [2:0]  done_status,
+    output logic        done_saturated,
+    output logic        sweep
+);
+
+    localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+
+    localparam logic [1:0] KIND_VOTE   = 2'd0;
+    localparam logic [1:0] KIND_MARKER = 2'd1;
+    localparam logic [1:0] KIND_READ   = 2'd2;
+    localparam logic [1:0] KIND_CLEAR  = 2'd3;
+
+    // queue entry: bit 20 marks a row or end marker, bits 19:0 carry
+    // {address, four 3-bit increments} or {end, status, row} in bits 10:0
+    logic [20:0]           queue_entry [QUEUE_DEPTH];
+    logic [POINTER_BITS:0] write_pointer;
+    logic [POINTER_BITS:0] read_pointer;
+    logic [POINTER_BITS:0] second_pointer;
+    logic                  queue_empty;
+    logic                  take_queue;
+    logic [20:0]           queue_head;
+
+    logic                  s1_valid;
+    logic [1:0]            s1_kind;
+    logic [19:0]           s1_field;
+
+    logic                  s2_valid;
+    logic [1:0]            s2_kind;
+    logic [19:0]           s2_field;
+
+    logic [31:0]           stored_word;
+
+    logic                  s3_valid;
+    logic [1:0]            s3_kind;
+    logic [19:0]           s3_field;
+    logic                  s3_from_s4;
+    logic                  s3_from_h1;
+    logic                  s3_from_h2;
+    logic                  s3_from_macro;
+
+    logic                  s4_valid;
+    logic [1:0]            s4_kind;
+    logic [7:0]            s4_address;
+    logic [31:0]           s4_data;
+    logic [10:0]           s4_marker;
+    logic                  s4_lost;
+
+    logic                  h1_valid;
+    logic [7:0]            h1_address;
+    logic [31:0]           h1_data;
+    logic [31:0]           h2_data;
+
+    logic [7:0]            sweep_address;
+    logic                  saturated_pending;
+
+    logic                  s2_hits_s3;
+    logic                  s2_hits_s4;
+    logic                  s2_hits_h1;
+    logic                  s3_writes;
+    logic                  s4_writes;
+
+    logic [31:0]           base_word;
+    logic [31:0]           sum_word;
+    logic [3:0]            lost_count;
+    logic [31:0]           s3_result;
+
+    logic                  write_enable;
+    logic [31:0]           write_word;
+    logic                  read_enable;
+    logic [31:0]           read_data_macro;
+
+    // queue pointers and head
+    assign queue_empty    = write_pointer == read_pointer;
+    assign second_pointer = write_pointer + 1'b1;
+    assign queue_head     = queue_entry[read_pointer[POINTER_BITS-1:0]];
+    assign take_queue     = !peak_valid && !queue_empty && !sweep;
+
+    // write up to two entries, drain one
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                queue_entry[i] <= '0;
+            end
+            write_pointer <= '0;
+            read_pointer  <= '0;
+            pop           <= 1'b0;
+        end else begin
+            if (push_valid[0]) begin
+                queue_entry[write_pointer[POINTER_BITS-1:0]] <= push_entry[20:0];
+            end
+            if (push_valid[1]) begin
+                queue_entry[second_pointer[POINTER_BITS-1:0]] <= push_entry[41:21];
+            end
+            write_pointer <= write_pointer + push_valid[0] + push_valid[1];
+            read_pointer  <= read_pointer + take_queue;
+            pop           <= take_queue;
+        end
+    end
+
+    // stage 1: issue the read, peak operations first
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            s1_valid <= 1'b0;
+            s1_kind  <= KIND_VOTE;
+            s1_field <= '0;
+        end else begin
+            s1_valid <= peak_valid || take_queue;
+            if (peak_valid) begin
+                s1_kind  <= peak_clear ? KIND_CLEAR : KIND_READ;
+                s1_field <= {peak_address, 12'd0};
+            end else begin
+                s1_kind  <= queue_head[20] ? KIND_MARKER : KIND_VOTE;
+                s1_field <= queue_head[19:0];
+            end
+        end
+    end
+
+    assign read_enable = s1_valid && s1_kind != KIND_MARKER;
+
+    sram_2p_256x32 #(
+        .WRITE_ON_A (1'b0)
+    ) u_sram (
+        .clk        (clk),
+        .write_en   (write_enable),
+        .write_addr (s4_address),
+        .write_data (write_word),
+        .read_en    (read_enable),
+        .read_addr  (s1_field[19:12]),
+        .read_data  (read_data_macro)
+    );
+
+    // capture the macro output with no logic in front, so the macro read
+    // keeps its budget; the value is used only under a stage 3 select that
+    // is reset, so this register needs no reset of its own
+    always_ff @(posedge clk) begin
+        stored_word <= read_data_macro;
+    end
+
+    // compare stage 2 against the updates that land after its read
+    assign s3_writes    = s3_valid && (s3_kind == KIND_VOTE || s3_kind == KIND_CLEAR);
+    assign s4_writes    = s4_valid && (s4_kind == KIND_VOTE || s4_kind == KIND_CLEAR);
+    assign s2_hits_s3   = s3_writes && s3_field[19:12] == s2_field[19:12];
+    assign s2_hits_s4   = s4_writes && s4_address == s2_field[19:12];
+    assign s2_hits_h1   = h1_valid && h1_address == s2_field[19:12];
+
+    // stage 2: register the forward selects; a clear in flight selects
+    // nothing, which forwards its zero without a term in the stage 3 mux
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            s2_valid      <= 1'b0;
+            s2_kind       <= KIND_VOTE;
+            s2_field      <= '0;
+            s3_valid      <= 1'b0;
+            s3_kind       <= KIND_VOTE;
+            s3_field      <= '0;
+            s3_from_s4    <= 1'b0;
+            s3_from_h1    <= 1'b0;
+            s3_from_h2    <= 1'b0;
+            s3_from_macro <= 1'b0;
+        end else begin
+            s2_valid      <= s1_valid;
+            s2_kind       <= s1_kind;
+            s2_field      <= s1_field;
+            s3_valid      <= s2_valid;
+            s3_kind       <= s2_kind;
+            s3_field      <= s2_field;
+            s3_from_s4    <= s2_valid && s2_hits_s3 && s3_kind == KIND_VOTE;
+            s3_from_h1    <= s2_valid && !s2_hits_s3 && s2_hits_s4;
+            s3_from_h2    <= s2_valid && !s2_hits_s3 && !s2_hits_s4 && s2_hits_h1;
+            s3_from_macro <= s2_valid && !s2_hits_s3 && !s2_hits_s4 && !s2_hits_h1;
+        end
+    end
+
+    // stage 3: newest value of the word, then the saturating add
+    always_comb begin
+        base_word = ({32{s3_from_s4}} & s4_data)
+                  | ({32{s3_from_h1}} & h1_data)
+                  | ({32{s3_from_h2}} & h2_data)
+                  | ({32{s3_from_macro}} & stored_word);
+        for (int k = 0; k < 4; k++) begin
+            logic [8:0] total;
+            total = {1'b0, base_word[8*k +: 8]} + {6'd0, s3_field[3*k +: 3]};
+            sum_word[8*k +: 8] = total[8] ? 8'hFF : total[7:0];
+            lost_count[k]      = total[8];
+        end
+        s3_result = s3_kind == KIND_VOTE ? sum_word : base_word;
+    end
+
+    // stage 4: write on port B; sweep writes zero after reset
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            s4_valid      <= 1'b0;
+            s4_kind       <= KIND_VOTE;
+            s4_address    <= '0;
+            s4_data       <= '0;
+            s4_marker     <= '0;
+            s4_lost       <= 1'b0;
+            sweep         <= 1'b1;
+            sweep_address <= '0;
+        end else if (sweep) begin
+            s4_valid      <= 1'b1;
+            s4_kind       <= KIND_CLEAR;
+            s4_address    <= sweep_address;
+            s4_data       <= '0;
+            s4_marker     <= '0;
+            s4_lost       <= 1'b0;
+            sweep_address <= sweep_address + 1'b1;
+            sweep         <= sweep_address != 8'hFF;
+        end else begin
+            s4_valid      <= s3_valid;
+            s4_kind       <= s3_kind;
+            s4_address    <= s3_field[19:12];
+            s4_data       <= s3_result;
+            s4_marker     <= s3_field[10:0];
+            s4_lost       <= s3_valid && s3_kind == KIND_VOTE && |lost_count;
+        end
+    end
+
+    assign write_enable = s4_writes;
+    assign write_word   = s4_kind == KIND_CLEAR ? 32'd0 : s4_data;
+    assign read_data    = s4_data;
+
+    // keep the last two written words for forwarding
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            h1_valid   <= 1'b0;
+            h1_address <= '0;
+            h1_data    <= '0;
+            h2_data    <= '0;
+        end else begin
+            h1_valid   <= s4_writes;
+            h1_address <= s4_address;
+            h1_data    <= write_word;
+            h2_data    <= h1_data;
+        end
+    end
+
+    // retire markers and collect the frame's saturation
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            done_row          <= '0;
+            done_frame        <= 1'b0;
+            done_status       <= '0;
+            done_saturated    <= 1'b0;
+            saturated_pending <= 1'b0;
+        end else if (s4_valid && s4_kind == KIND_MARKER) begin
+            if (s4_marker[10]) begin
+                done_row          <= '0;
+                done_frame        <= !done_frame;
+                done_status       <= s4_marker[9:7];
+                done_saturated    <= saturated_pending;
+                saturated_pending <= 1'b0;
+            end else begin
+                done_row <= s4_marker[6:0];
+            end
+        end else if (s4_lost) begin
+            saturated_pending <= 1'b1;
+        end
+    end
+
+endmodule

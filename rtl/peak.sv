@@ -1,0 +1,653 @@
+// Peak stage
+
+module peak #(
+    parameter int RECORD_DEPTH = 16
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         test_enable,
+
+    output logic         peak_valid,
+    output logic         peak_clear,
+    output logic [7:0]   peak_address,
+    input  logic [255:0] read_data,
+
+    input  logic [55:0]  done_row,
+    input  logic [7:0]   done_frame,
+    input  logic [7:0]   done_saturated,
+    input  logic [2:0]   done_status,
+
+    output logic         release_valid,
+    output logic [4:0]   release_row,
+    output logic         frame_done,
+
+    input  logic [7:0]   min_votes,
+    input  logic [31:0]  radii,
+
+    output logic         disk_valid,
+    output logic [63:0]  disk_data,
+    input  logic         disk_ready,
+
+    input  logic         sweep,
+    input  logic         frame_start,
+    input  logic         long_frame,
+    input  logic         status_clear_toggle,
+    input  logic [4:0]   status_clear_mask,
+    output logic         core_idle,
+    output logic [4:0]   core_status,
+    output logic [31:0]  frame_count
+);
+
+    localparam int POINTER_BITS = $clog2(RECORD_DEPTH);
+    localparam int TAG_STAGES   = 5;
+
+    // record entry fields; an end entry keeps its status in the count field
+    // and its number of disk records in the y field
+    localparam int F_END   = 57;
+    localparam int F_SAT   = 56;
+    localparam int F_K     = 54;
+    localparam int F_COUNT = 46;
+    localparam int F_SUM   = 34;
+    localparam int F_COL   = 28;
+    localparam int F_X     = 17;
+    localparam int F_ROW   = 11;
+    localparam int F_Y     = 0;
+
+    // row scheduler
+    logic                  frame_parity;
+    logic [5:0]            cursor_pass;
+    logic [3:0]            cursor_group;
+    logic                  cursor_done;
+    logic [1:0]            issue_count;
+    logic [7:0]            reserved;
+    logic [7:0]            used;
+    logic [6:0]            need_row;
+    logic                  rows_ready;
+    logic                  all_ended;
+    logic                  deciding;
+    logic                  start_group;
+    logic                  issuing;
+    logic [1:0]            issue_slot;
+    logic signed [7:0]     issue_row;
+    logic                  issue_exists;
+    logic                  issue_clear;
+    logic                  close_frame;
+
+    // read return tags, aligned with the bank pipeline
+    logic                  tag_valid [TAG_STAGES];
+    logic [1:0]            tag_slot  [TAG_STAGES];
+    logic                  tag_zero  [TAG_STAGES];
+    logic                  tag_clear [TAG_STAGES];
+    logic [3:0]            tag_group [TAG_STAGES];
+    logic [5:0]            tag_pass  [TAG_STAGES];
+    logic                  arrive_valid;
+    logic [1:0]            arrive_slot;
+    logic [3:0]            arrive_group;
+    logic [5:0]            arrive_pass;
+    logic [5:0]            arrive_row;
+    logic [31:0]           arrive_word [8];
+
+    // evaluation window, 3 rows of 10 columns evaluated in four steps
+    logic [31:0]           first_row [8];
+    logic [31:0]           second_row [8];
+    logic [31:0]           window [3][10];
+    logic                  eval_active;
+    logic [1:0]            eval_step;
+    logic [3:0]            eval_group;
+    logic [5:0]            eval_pass;
+    logic                  load_window;
+
+    logic [7:0]            found;
+    logic [7:0]            point_sat;
+    logic [2:0]            pick_index [2];
+    logic [1:0]            pick_valid;
+
+    logic                  held_valid [2];
+    logic                  held_sat [2];
+    logic [1:0]            held_radius [2];
+    logic [5:0]            held_column [2];
+    logic [5:0]            held_row [2];
+    logic [7:0]            held_count [2][3][3];
+    logic [57:0]           held_entry [2];
+    logic                  write_first;
+    logic                  write_second;
+    logic [57:0]           first_entry;
+
+    // record FIFO with in-place division
+    logic [57:0]           fifo [RECORD_DEPTH];
+    logic [POINTER_BITS:0] write_pointer;
+    logic [POINTER_BITS:0] divide_pointer;
+    logic [POINTER_BITS:0] read_pointer;
+    logic [POINTER_BITS:0] second_pointer;
+    logic [POINTER_BITS:0] fifo_used;
+
+    logic [57:0]           divide_entry;
+    logic                  divide_busy;
+    logic                  divide_axis;
+    logic [2:0]            divide_step;
+    logic [12:0]           remainder;
+    logic [11:0]           divisor;
+    logic [5:0]            quotient;
+    logic                  divide_negative;
+    logic [13:0]           trial;
+    logic signed [10:0]    numerator_x;
+    logic signed [10:0]    numerator_y;
+    logic [10:0]           magnitude_x;
+    logic [10:0]           magnitude_y;
+    logic [11:0]           coordinate;
+    logic                  write_back_x;
+    logic                  write_back_y;
+
+    // output stage
+    logic [57:0]           head_entry;
+    logic                  head_ready;
+    logic                  take;
+    logic [63:0]           fresh;
+    logic [1:0]            head_radius;
+    logic [31:0]           record_frame;
+    logic [15:0]           frame_disks;
+    logic                  end_taken;
+    logic                  spare_valid;
+    logic [63:0]           spare_data;
+    logic                  accepted_end;
+    logic [7:0]            frames_in_flight;
+    logic                  clear_seen;
+    logic [4:0]            status_clear;
+    logic [4:0]            status_set;
+    logic [3:0]            end_status;
+    logic [57:0]           end_entry;
+
+    // find the rows that every bank has completed
+    assign need_row = cursor_pass >= 6'd50 ? 7'd126 : {cursor_pass, 1'b0} + 7'd27;
+
+    always_comb begin
+        rows_ready = 1'b1;
+        all_ended  = 1'b1;
+        for (int b = 0; b < 8; b++) begin
+            if (done_frame[b] == frame_parity) begin
+                all_ended = 1'b0;
+                if (done_row[7*b +: 7] < need_row) begin
+                    rows_ready = 1'b0;
+                end
+            end
+        end
+    end
+
+    // issue three reads a column group, one group every four cycles, when
+    // the record FIFO can take every record the groups in flight can give
+    assign fifo_used   = write_pointer - read_pointer;
+    assign used        = 8'(fifo_used) + 8'(held_valid[0]) + 8'(held_valid[1]) + reserved;
+    assign deciding    = issue_count == 2'd0;
+    assign start_group = deciding && !cursor_done && (cursor_group != 4'd0 || rows_ready)
+                      && used + 8'd8 <= 8'(RECORD_DEPTH);
+    assign issuing     = start_group || issue_count == 2'd1 || issue_count == 2'd2;
+    assign issue_slot  = deciding ? 2'd0 : issue_count;
+
+    always_comb begin
+        issue_row    = $signed({2'b00, cursor_pass}) - 8'sd1 + $signed({6'd0, issue_slot});
+        issue_exists = issue_row >= 8'sd0 && issue_row <= 8'sd63 && cursor_group != 4'd8;
+        issue_clear  = issue_exists
+                    && ((issue_slot == 2'd0 && cursor_pass != 6'd0)
+                     || (issue_slot == 2'd1 && cursor_pass == 6'd63));
+    end
+
+    // close the frame once its last group is evaluated and every bank has
+    // passed the end marker
+    assign close_frame = cursor_done && reserved == 8'd0 && !held_valid[0] && all_ended
+                      && used + 8'd1 <= 8'(RECORD_DEPTH);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            frame_parity <= 1'b0;
+            cursor_pass  <= '0;
+            cursor_group <= '0;
+            cursor_done  <= 1'b0;
+            issue_count  <= '0;
+            reserved     <= '0;
+            frame_done   <= 1'b0;
+            peak_valid   <= 1'b0;
+            peak_clear   <= 1'b0;
+            peak_address <= '0;
+        end else begin
+            if (start_group || !deciding) begin
+                issue_count <= issue_count + 1'b1;
+            end
+
+            if (issue_count == 2'd2) begin
+                if (cursor_group == 4'd8) begin
+                    cursor_group <= '0;
+                    cursor_pass  <= cursor_pass + 1'b1;
+                    cursor_done  <= cursor_pass == 6'd63;
+                end else begin
+                    cursor_group <= cursor_group + 1'b1;
+                end
+            end
+
+            if (close_frame) begin
+                cursor_pass  <= '0;
+                cursor_group <= '0;
+                cursor_done  <= 1'b0;
+                frame_parity <= !frame_parity;
+            end
+            frame_done <= close_frame;
+
+            reserved <= reserved + (start_group ? 8'd8 : 8'd0) - (eval_active ? 8'd2 : 8'd0);
+
+            peak_valid   <= issuing && issue_exists;
+            peak_clear   <= issuing && issue_clear;
+            peak_address <= {issue_row[4:0], cursor_group[2:0]};
+        end
+    end
+
+    // carry each slot's tag until its data leaves the bank pipeline
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int t = 0; t < TAG_STAGES; t++) begin
+                tag_valid[t] <= 1'b0;
+                tag_slot[t]  <= '0;
+                tag_zero[t]  <= 1'b0;
+                tag_clear[t] <= 1'b0;
+                tag_group[t] <= '0;
+                tag_pass[t]  <= '0;
+            end
+        end else begin
+            tag_valid[0] <= issuing;
+            tag_slot[0]  <= issue_slot;
+            tag_zero[0]  <= !issue_exists;
+            tag_clear[0] <= issue_clear;
+            tag_group[0] <= cursor_group;
+            tag_pass[0]  <= cursor_pass;
+            for (int t = 1; t < TAG_STAGES; t++) begin
+                tag_valid[t] <= tag_valid[t-1];
+                tag_slot[t]  <= tag_slot[t-1];
+                tag_zero[t]  <= tag_zero[t-1];
+                tag_clear[t] <= tag_clear[t-1];
+                tag_group[t] <= tag_group[t-1];
+                tag_pass[t]  <= tag_pass[t-1];
+            end
+        end
+    end
+
+    // take the read data while the last tag stage lines up with the
+    // bank's stage 4 register
+    assign arrive_valid = tag_valid[TAG_STAGES-1];
+    assign arrive_slot  = tag_slot[TAG_STAGES-1];
+    assign arrive_group = tag_group[TAG_STAGES-1];
+    assign arrive_pass  = tag_pass[TAG_STAGES-1];
+    assign arrive_row   = arrive_pass - 6'd1 + {4'd0, arrive_slot};
+    assign load_window  = arrive_valid && arrive_slot == 2'd2;
+
+    // put the eight bank words of a row back in column order
+    always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            logic [2:0] bank;
+            bank           = 3'(i) ^ {arrive_row[1:0], 1'b0};
+            arrive_word[i] = tag_zero[TAG_STAGES-1] ? 32'd0 : read_data[32*bank +: 32];
+        end
+    end
+
+    // hand a ring row back once its last clear has been written
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            release_valid <= 1'b0;
+            release_row   <= '0;
+        end else begin
+            release_valid <= arrive_valid && tag_clear[TAG_STAGES-1] && arrive_group == 4'd7;
+            release_row   <= arrive_row[4:0];
+        end
+    end
+
+    // collect rows and shift the window two columns a step
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 8; i++) begin
+                first_row[i]  <= '0;
+                second_row[i] <= '0;
+            end
+            for (int r = 0; r < 3; r++) begin
+                for (int c = 0; c < 10; c++) begin
+                    window[r][c] <= '0;
+                end
+            end
+            eval_active <= 1'b0;
+            eval_step   <= '0;
+            eval_group  <= '0;
+            eval_pass   <= '0;
+        end else begin
+            if (arrive_valid && arrive_slot == 2'd0) begin
+                first_row <= arrive_word;
+            end
+            if (arrive_valid && arrive_slot == 2'd1) begin
+                second_row <= arrive_word;
+            end
+
+            if (eval_active) begin
+                for (int r = 0; r < 3; r++) begin
+                    for (int c = 0; c < 8; c++) begin
+                        window[r][c] <= window[r][c+2];
+                    end
+                end
+                eval_step   <= eval_step + 1'b1;
+                eval_active <= eval_step != 2'd3;
+            end
+
+            if (load_window) begin
+                for (int r = 0; r < 3; r++) begin
+                    for (int c = 0; c < 2; c++) begin
+                        if (arrive_group == 4'd0) begin
+                            window[r][c] <= '0;
+                        end else if (eval_active) begin
+                            window[r][c] <= window[r][c+2];
+                        end
+                    end
+                end
+                for (int c = 0; c < 8; c++) begin
+                    window[0][c+2] <= first_row[c];
+                    window[1][c+2] <= second_row[c];
+                    window[2][c+2] <= arrive_word[c];
+                end
+                eval_active <= 1'b1;
+                eval_step   <= '0;
+                eval_group  <= arrive_group;
+                eval_pass   <= arrive_pass;
+            end
+        end
+    end
+
+    // test the two center columns against the 3 x 3 x 3 window
+    always_comb begin
+        for (int i = 0; i < 2; i++) begin
+            for (int k = 0; k < 4; k++) begin
+                logic [7:0]        value;
+                logic [7:0]        neighbor;
+                logic [26:0]       order_ok;
+                logic [26:0]       full;
+                logic signed [8:0] column;
+                logic              in_grid;
+                value    = window[1][i+1][8*k +: 8];
+                order_ok = '1;
+                full     = '0;
+                for (int r = 0; r < 3; r++) begin
+                    for (int dc = -1; dc <= 1; dc++) begin
+                        for (int dk = -1; dk <= 1; dk++) begin
+                            if (k + dk >= 0 && k + dk <= 3) begin
+                                neighbor = window[r][i+1+dc][8*(k+dk) +: 8];
+                                full[9*r + 3*(dc+1) + dk + 1] = neighbor == 8'hFF;
+                                if (r < 1 || (r == 1 && (dc < 0 || (dc == 0 && dk < 0)))) begin
+                                    order_ok[9*r + 3*(dc+1) + dk + 1] = value >= neighbor;
+                                end else if (r > 1 || dc > 0 || dk > 0) begin
+                                    order_ok[9*r + 3*(dc+1) + dk + 1] = value > neighbor;
+                                end
+                            end
+                        end
+                    end
+                end
+                column = $signed({2'b00, eval_group, 3'd0}) + $signed({6'd0, eval_step, 1'b0})
+                       + 9'(i) - 9'sd1;
+                in_grid = column >= 9'sd0 && column <= 9'sd63;
+                found[4*i + k]     = in_grid && value != 8'd0 && value >= min_votes && &order_ok;
+                point_sat[4*i + k] = |full;
+            end
+        end
+    end
+
+    // keep the first two peaks in column and radius order with their 3 x 3
+    // counts; the step cannot hold more, because no two neighbors are both
+    // peaks
+    always_comb begin
+        pick_valid    = '0;
+        pick_index[0] = '0;
+        pick_index[1] = '0;
+        for (int p = 0; p < 8; p++) begin
+            if (found[p] && pick_valid[0] && !pick_valid[1]) begin
+                pick_index[1] = 3'(p);
+                pick_valid[1] = 1'b1;
+            end
+            if (found[p] && !pick_valid[0]) begin
+                pick_index[0] = 3'(p);
+                pick_valid[0] = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int j = 0; j < 2; j++) begin
+                held_valid[j]  <= 1'b0;
+                held_sat[j]    <= 1'b0;
+                held_radius[j] <= '0;
+                held_column[j] <= '0;
+                held_row[j]    <= '0;
+                for (int r = 0; r < 3; r++) begin
+                    for (int c = 0; c < 3; c++) begin
+                        held_count[j][r][c] <= '0;
+                    end
+                end
+            end
+        end else begin
+            for (int j = 0; j < 2; j++) begin
+                held_valid[j]  <= eval_active && pick_valid[j];
+                held_sat[j]    <= point_sat[pick_index[j]];
+                held_radius[j] <= pick_index[j][1:0];
+                held_column[j] <= {eval_group[2:0], 3'd0} + {3'd0, eval_step, 1'b0}
+                                + {5'd0, pick_index[j][2]} - 6'd1;
+                held_row[j]    <= eval_pass;
+                for (int r = 0; r < 3; r++) begin
+                    for (int c = 0; c < 3; c++) begin
+                        held_count[j][r][c] <= window[r][c + int'(pick_index[j][2])][8*pick_index[j][1:0] +: 8];
+                    end
+                end
+            end
+        end
+    end
+
+    // form the centroid sums of the held peaks
+    always_comb begin
+        for (int j = 0; j < 2; j++) begin
+            logic [11:0]        sum;
+            logic signed [10:0] sum_x;
+            logic signed [10:0] sum_y;
+            sum   = '0;
+            sum_x = '0;
+            sum_y = '0;
+            for (int r = 0; r < 3; r++) begin
+                for (int c = 0; c < 3; c++) begin
+                    sum = sum + {4'd0, held_count[j][r][c]};
+                end
+                sum_x = sum_x + $signed({3'd0, held_count[j][r][2]}) - $signed({3'd0, held_count[j][r][0]});
+                sum_y = sum_y + $signed({3'd0, held_count[j][2][r]}) - $signed({3'd0, held_count[j][0][r]});
+            end
+            held_entry[j] = {1'b0, held_sat[j], held_radius[j], held_count[j][1][1], sum, held_column[j],
+                             sum_x, held_row[j], sum_y};
+        end
+    end
+
+    assign end_status = {done_status[2], |done_saturated, done_status[1:0]};
+
+    always_comb begin
+        end_entry              = '0;
+        end_entry[F_END]       = 1'b1;
+        end_entry[F_COUNT +: 4] = end_status;
+        end_entry[F_Y +: 16]    = frame_disks;
+    end
+
+    // divide the centroid sums of the oldest undivided entry, x then y;
+    // the window sum is copied at the start to keep the FIFO read out of
+    // the subtract loop
+    assign divide_entry    = fifo[divide_pointer[POINTER_BITS-1:0]];
+    assign numerator_x     = $signed(divide_entry[F_X +: 11]);
+    assign numerator_y     = $signed(divide_entry[F_Y +: 11]);
+    assign magnitude_x     = numerator_x < 0 ? 11'(-numerator_x) : 11'(numerator_x);
+    assign magnitude_y     = numerator_y < 0 ? 11'(-numerator_y) : 11'(numerator_y);
+    assign trial           = {1'b0, remainder} - {2'b00, divisor};
+    assign write_back_x    = divide_busy && divide_step == 3'd6 && !divide_axis;
+    assign write_back_y    = divide_busy && divide_step == 3'd6 && divide_axis;
+
+    always_comb begin
+        logic [11:0] base;
+        base = divide_axis ? {1'b0, divide_entry[F_ROW +: 6], 5'd0} : {1'b0, divide_entry[F_COL +: 6], 5'd0};
+        if (divide_negative) begin
+            coordinate = base + 12'd8 - {6'd0, quotient};
+        end else begin
+            coordinate = base + 12'd8 + {6'd0, quotient};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            divide_busy     <= 1'b0;
+            divide_axis     <= 1'b0;
+            divide_step     <= '0;
+            remainder       <= '0;
+            quotient        <= '0;
+            divide_negative <= 1'b0;
+            divisor         <= '0;
+            divide_pointer  <= '0;
+        end else if (!divide_busy) begin
+            if (divide_pointer != write_pointer) begin
+                if (divide_entry[F_END]) begin
+                    divide_pointer <= divide_pointer + 1'b1;
+                end else begin
+                    divide_busy     <= 1'b1;
+                    divide_axis     <= 1'b0;
+                    divide_step     <= '0;
+                    remainder       <= {2'b00, magnitude_x};
+                    quotient        <= '0;
+                    divide_negative <= numerator_x < 0;
+                    divisor         <= divide_entry[F_SUM +: 12];
+                end
+            end
+        end else if (divide_step != 3'd6) begin
+            remainder   <= (trial[13] ? remainder : trial[12:0]) << 1;
+            quotient    <= {quotient[4:0], !trial[13]};
+            divide_step <= divide_step + 1'b1;
+        end else if (!divide_axis) begin
+            divide_axis     <= 1'b1;
+            divide_step     <= '0;
+            remainder       <= {2'b00, magnitude_y};
+            quotient        <= '0;
+            divide_negative <= numerator_y < 0;
+        end else begin
+            divide_busy    <= 1'b0;
+            divide_pointer <= divide_pointer + 1'b1;
+        end
+    end
+
+    // write the held records, the frame-end record and the divided
+    // coordinates
+    assign second_pointer = write_pointer + 1'b1;
+    assign write_first    = held_valid[0] || close_frame;
+    assign write_second   = held_valid[1];
+    assign first_entry    = held_valid[0] ? held_entry[0] : end_entry;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int e = 0; e < RECORD_DEPTH; e++) begin
+                fifo[e] <= '0;
+            end
+            write_pointer <= '0;
+            frame_disks   <= '0;
+        end else begin
+            if (write_first) begin
+                fifo[write_pointer[POINTER_BITS-1:0]] <= first_entry;
+            end
+            if (write_second) begin
+                fifo[second_pointer[POINTER_BITS-1:0]] <= held_entry[1];
+            end
+            if (write_back_x) begin
+                fifo[divide_pointer[POINTER_BITS-1:0]][F_X +: 11] <= coordinate[10:0];
+            end
+            if (write_back_y) begin
+                fifo[divide_pointer[POINTER_BITS-1:0]][F_Y +: 11] <= coordinate[10:0];
+            end
+            write_pointer <= write_pointer + write_first + write_second;
+            if (close_frame) begin
+                frame_disks <= '0;
+            end else begin
+                frame_disks <= frame_disks + {15'd0, held_valid[0]} + {15'd0, held_valid[1]};
+            end
+        end
+    end
+
+    // format the head record with its frame number and radius value; the
+    // frame number steps in the cycle after an end record leaves, and no
+    // record is taken in that cycle
+    assign head_entry  = fifo[read_pointer[POINTER_BITS-1:0]];
+    assign head_ready  = read_pointer != divide_pointer;
+    assign take        = head_ready && !spare_valid && !end_taken;
+    assign head_radius = head_entry[F_K +: 2];
+
+    always_comb begin
+        if (head_entry[F_END]) begin
+            fresh = {2'b10, 6'd0, head_entry[F_COUNT +: 4], 4'd0, head_entry[F_Y +: 16], record_frame};
+        end else begin
+            fresh = {2'b01, head_entry[F_SAT], head_radius, radii[8*head_radius +: 5],
+                     head_entry[F_X +: 11], head_entry[F_Y +: 11], head_entry[F_COUNT +: 8],
+                     head_entry[F_SUM +: 12], record_frame[11:0]};
+        end
+    end
+
+    // drive the record port from registers; disk_ready only selects
+    // between the held and the next value
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_pointer <= '0;
+            record_frame <= '0;
+            end_taken    <= 1'b0;
+            disk_valid   <= 1'b0;
+            disk_data    <= '0;
+            spare_valid  <= 1'b0;
+            spare_data   <= '0;
+        end else begin
+            if (take) begin
+                read_pointer <= read_pointer + 1'b1;
+                spare_data   <= fresh;
+            end
+            end_taken    <= take && head_entry[F_END];
+            record_frame <= record_frame + {31'd0, end_taken};
+            if (disk_ready) begin
+                disk_data   <= spare_valid ? spare_data : fresh;
+                disk_valid  <= spare_valid || take;
+                spare_valid <= 1'b0;
+            end else begin
+                disk_data   <= disk_valid ? disk_data : fresh;
+                disk_valid  <= disk_valid || take;
+                spare_valid <= spare_valid || (take && disk_valid);
+            end
+        end
+    end
+
+    // count accepted frames and frames in flight
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            accepted_end     <= 1'b0;
+            frame_count      <= '0;
+            frames_in_flight <= '0;
+            core_idle        <= 1'b0;
+        end else begin
+            accepted_end     <= disk_valid && disk_ready && disk_data[63];
+            frame_count      <= frame_count + {31'd0, accepted_end};
+            frames_in_flight <= frames_in_flight + {7'd0, frame_start} - {7'd0, accepted_end};
+            core_idle        <= !sweep && frames_in_flight == 8'd0 && !frame_start;
+        end
+    end
+
+    // keep sticky status; a new fault wins over a clear in the same cycle
+    assign status_clear = clear_seen != status_clear_toggle ? status_clear_mask : 5'd0;
+    assign status_set   = {close_frame && end_status[3],
+                           close_frame && end_status[2],
+                           close_frame && end_status[1],
+                           long_frame,
+                           close_frame && end_status[0]};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            clear_seen  <= 1'b0;
+            core_status <= '0;
+        end else begin
+            clear_seen  <= status_clear_toggle;
+            core_status <= (core_status & ~status_clear) | status_set;
+        end
+    end
+
+endmodule
