@@ -176,7 +176,11 @@ Malformed frames are handled as follows.
      - ``EOR_ERROR``
 
 A frame of ``R`` complete rows (``R`` = 128 for a normal frame) is processed
-as if it had ``R`` rows: center rows 1 to ``R - 2`` can cast votes.
+as if it had ``R`` rows: center rows 1 to ``R - 2`` can cast votes. A frame cut
+before two rows are complete casts no votes, but it still has a frame number
+and a frame-end record. ``EOR_ERROR`` counts only the beats of a frame,
+including those of a discarded incomplete row. Beats outside a frame set only
+``LONG_FRAME``.
 
 Edge detection
 --------------
@@ -214,13 +218,22 @@ Votes
 Each edge pixel casts one vote for every enabled radius ``k`` (0 to 3). The
 offset table entry at index ``32k + sector`` gives a signed offset ``(dx,
 dy)``, and the vote goes to pixel ``(x + dx, y + dy)``. A vote outside the
-frame (either coordinate below 0 or above 127) is dropped. The vote
+frame (either coordinate below 0 or above 127) is dropped. In a short frame a
+vote can land below the last row that arrived, and it is counted like any
+other. The vote
 increments count ``k`` at grid point ``(col, row) = ((x + dx) >> 1, (y + dy)
 >> 1)``, so the vote grid is 64 x 64 points with four counts each. A count
 saturates at 255. A vote that finds its count at 255 is lost, and sets the
 frame's ``SATURATED`` status. Because all increments are positive, the counts
 at the end of a frame do not depend on the order in which votes arrive, and
 votes to the same count in one cycle simply add.
+
+A pixel has one sector, so a target pixel receives at most one vote per
+sector and radius, and a count (four pixels) never exceeds 4 x 32 = 128 in
+one frame. The saturation at 255, the record's saturation flag and the
+``SATURATED`` status are therefore never reached from pixel data. They guard
+the counts should the storage hold a wrong value, and cost one comparison in
+each adder.
 
 For a bright disk on a dark background the gradient at the rim points to the
 disk center, so you normally program ``dx = round(r cos(11.25 s))`` and ``dy

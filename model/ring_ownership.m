@@ -8,7 +8,7 @@ const
   LAST_CENTER: 14;
   SHORT_CENTER: 6;
   QUEUE_DEPTH: 1;
-  GROUPS_IN_FLIGHT: 1;
+  GROUPS_IN_FLIGHT: 2;
   FIFO_DEPTH: 1;
   MAX_AHEAD: 7;
 
@@ -345,7 +345,10 @@ begin
   source_voted := false;
 end;
 
--- Crossbar: a vote waits for ring ownership, a marker goes to every bank
+-- Crossbar: a vote waits for ring ownership, a marker goes to every bank.
+-- Nothing enters while two frames that have ended on the vote side are
+-- still unfinished at the peak stage, because a frame two ahead has the
+-- same parity as the one being passed and would pass its ownership check.
 
 rule "enter vote"
   gate_full & gate.kind = VOTE
@@ -362,6 +365,7 @@ end;
 
 rule "enter marker"
   gate_full & gate.kind != VOTE
+  & xbar_frames <= 1
   & forall b: Bank do queue[b].count < QUEUE_DEPTH endforall
 ==>
 begin
@@ -423,7 +427,7 @@ ruleset b: Bank do
       end;
     end;
 
-    -- clear row g-1, and row 63 in the last pass
+    -- clear row g-1, and the last row in the last pass
     for h := g.pass - 1 to g.pass do
       if h >= 0 & (h < g.pass | g.pass = GRID_ROWS - 1) then
         r := h % RING_ROWS;
@@ -457,10 +461,12 @@ endruleset;
 
 rule "markers complete rows"
   forall b: Bank do departed_full[b] endforall
-  & !(cur_end & next_end)
 ==>
 var m: Msg;
 begin
+  if cur_end & next_end then
+    error "marker of a third frame at the peak stage";
+  end;
   m := departed[0];
   for b: Bank do
     assert departed[b].kind = m.kind & departed[b].age = m.age "banks disagree on marker order";

@@ -1,7 +1,7 @@
 // Bragg-disk locator
 
 module bragg_locator #(
-    parameter int VOTE_LANES = 16
+    parameter int VOTE_LANES = 8
 ) (
     input  logic        core_clk,
     input  logic        cfg_clk,

@@ -1,0 +1,49 @@
+# Bragg-disk locator
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/bragg_locator.toml
+
+.PHONY: all cases test-model cases-current lock bench model ci signoff views clean
+
+all: signoff
+
+include flow/flow.mk
+
+# Reference model and generated cases
+cases:
+	$(PYTHON) model/make_cases.py
+
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+cases-current: cases
+	@git diff --quiet --exit-code -- tests/cases || { echo "tests/cases differ from model/make_cases.py"; exit 1; }
+	@echo "tests/cases match the generator"
+
+# Function checks of the sign-off command
+lock:
+	signoff lock
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model model
+
+# Continuous integration
+CI_STEPS := test-model cases-current lock bench ci-flow
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf build/signoff build/bragg_locator

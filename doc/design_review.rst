@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it. They worked concrete cases through the plan and reported only faults
+that they could show with a failing case. Every finding below has been fixed
+in the plan, and each row names the test or run that covers it.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Grid rows 51 to 63 never complete if completion needs center row
+       ``2g + 25``, so their peaks and the frame-end record are lost and the
+       next frame stalls at center row 10.
+     - High
+     - Row ``g`` completes after center row ``min(2g + 25, 126)``. The end
+       marker of a frame completes every open row.
+     - Bench run ``malformed`` and ``stalls`` with case ``bottom_rows``
+       (disks in grid rows 50 to 63, two frames back to back), and the ring
+       ownership model
+   * - R2
+     - Pass ``g`` clears only row ``g - 1``, so row 63 is never cleared. The
+       next frame waits for ring row 31 or counts stale votes.
+     - High
+     - Pass 63 also reads and clears row 63. No access for rows -1 and 64.
+     - Case ``row63_stale`` in bench run ``malformed``, and the ring
+       ownership model
+   * - R3
+     - A short frame, a long frame or a missing ``px_eor`` leaves ring rows
+       held and hangs the next frame.
+     - High
+     - A frame ends at its 128th row or an earlier ``px_sof``. Beats after
+       row 127 are dropped. Each fault sets a status bit.
+     - Cases ``short_frame``, ``long_frame``, ``missing_eor`` in bench run
+       ``malformed``
+   * - R4
+     - An asynchronous reset assertion changes flops between clock edges,
+       so the offset table can be sampled half cleared, and ``px_ready``
+       can fall between edges.
+     - High
+     - Two-flop synchronizers whose outputs reset every register
+       synchronously. Minimum lengths in cycles of the own clock.
+     - Bench runs ``reset_core``, ``reset_cfg`` and ``reset_both``, and the
+       recovery and removal items of sign-off timing (none remain, because
+       no register has an asynchronous reset)
+   * - R5
+     - Peak reads clear the counts, so a scheduler that issues while the
+       record FIFO is merely not full drops records when ``disk_ready`` is
+       low.
+     - Medium
+     - The scheduler issues a column group only with credit for the largest
+       output of every group in flight.
+     - Case ``many_disks`` with long ``disk_ready`` stalls in bench run
+       ``stalls``
+   * - R6
+     - Saturation and plateaus give extra or moved peaks.
+     - Medium
+     - The peak rule is stated exactly, a plateau can give more than one
+       peak, and a record whose window holds 255 carries a flag.
+     - Case ``saturate`` in bench run ``saturate``, and the model's own
+       tests
+   * - R7
+     - Below 16 lanes the packing of edge pixels was missing from the
+       throughput budget.
+     - High below 16 lanes
+     - A FIFO of 32 edge pixels ahead of the lanes, and the width is chosen
+       only among widths that meet 4,500 cycles.
+     - Bench runs ``workload`` and ``disk_ring`` (``FIGURE
+       worst_frame_cycles``), and the width record in *Runs*
+   * - R8
+     - Port registers clocked far from the mean clock arrival break the
+       port budgets.
+     - Medium
+     - ``px_`` and ``disk_`` port registers are clocked near the mean
+       arrival and keep the ECO's margin.
+     - Sign-off's clocks and slack items after routing, and the clock tree
+       report of each port register's arrival
+   * - R9
+     - The outline was sized without the scan flops.
+     - Medium
+     - Utilization is measured on the netlist with its scan flops.
+     - The floorplan check in CI, 47% to 49%
+   * - R10
+     - The cell count for the lane width left out tie, hold and clock
+       cells.
+     - Medium
+     - The size is counted as ``logic_cells``, with the others beside it.
+     - The first synthesis record in *Runs*
+
+Second review
+-------------
+
+A second reading of the plan gave four more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a frame cut after pixel row 39, the new frame votes into ring
+       row 0 while the old frame's pass 31 still reads it as grid row 32,
+       and a later pass clears the new votes.
+     - High
+     - Every frame runs all 64 passes. A ring row's owner steps only when
+       its clear is written, so a vote to row ``r`` of the new frame waits
+       for the clear of row ``r + 32`` of the old one.
+     - Case ``short_frame`` in bench run ``malformed``, and the ring
+       ownership model
+   * - S2
+     - Below 16 lanes, packing pixels from both sides of a row marker into
+       one transfer deadlocks the vote side against the peak stage when
+       ``disk_ready`` has been held low.
+     - High
+     - Markers pass through the edge FIFO in order, and no transfer holds
+       pixels from both sides of a marker.
+     - The vote stream rule in the plan, and the ring ownership model
+   * - S3
+     - A reset synchronizer that drives asynchronous reset pins changes
+       live registers between clock edges through an untimed path.
+     - High
+     - Synchronous resets through the D logic, with every clock gate held
+       open during reset.
+     - Bench runs ``reset_core``, ``reset_cfg`` and ``reset_both``
+   * - S4
+     - Settings written while frames stream give a frame with mixed
+       offsets and no status, and the user cannot tell when a change is
+       safe.
+     - Medium
+     - ``RUN`` is sampled at ``px_sof``, ``STATUS.IDLE`` shows when the last
+       frame-end record has left, and setting writes are refused with
+       ``SLVERR`` unless idle.
+     - Bench run ``regs`` and the settings change between two cases

@@ -1,0 +1,344 @@
+Bragg-disk locator plan
+=======================
+
+The Bragg-disk locator sits behind the 128 x 128 hybrid pixel sensor of a
+4D-STEM camera and reduces each diffraction frame to a list of disk centers.
+It is one flat block, ``bragg_locator``, on IHP SG13G2, with about 32,000
+standard cells and ten two-port 256 x 32 SRAM macros. The base revision runs
+at 133 MHz. A 138 MHz revision is made later by timing ECO on the routed
+database, with the outline, pins, macros, grid and clock tree frozen. What
+you see at the ports and registers is in *Bragg-disk locator interface*.
+This page is the specification of the inside: units, pipeline, memories,
+clocks, floorplan, and the budgets that size them.
+
+Data flow
+---------
+
+A frame arrives as 4,096 beats of four pixels. Every stage boundary from the
+pixel port to the bank queues is a valid/ready handshake. Ready is
+registered at the pixel port and at the crossbar input behind two-entry skid
+buffers, so no combinational path runs back by more than one stage. A stall
+anywhere downstream ends as a low ``px_ready`` at the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Main sizes
+   * - Ingest
+     - ``ingest``
+     - Capture registers, skid buffer, row and beat counters, frame
+       faults, line buffer writes and reads
+     - 2 line buffer macros
+   * - Edge filter
+     - ``sobel``
+     - 3 x 3 window, gx and gy, magnitude threshold, 32 sectors
+     - 4 pixel lanes
+   * - Vote generator
+     - ``vote_gen``
+     - Edge pixel FIFO, offset lookup, grid position, lane packing, row
+       and frame markers
+     - ``VOTE_LANES`` lanes, FIFO of 32 edge pixels
+   * - Merging crossbar
+     - ``vote_xbar``
+     - Ring ownership check, merge of votes to one word, steering to 8
+       bank queues, stall
+     - 8 queues
+   * - Accumulator bank
+     - ``acc_bank`` (x8)
+     - Queue, read-modify-write with forwarding, peak reads and clears,
+       clear sweep after reset
+     - 1 macro each
+   * - Peak stage
+     - ``peak``
+     - Row scheduler, 3 x 3 x 3 suppression, centroid, record FIFO,
+       status and frame count
+     - 1 divider
+   * - Registers
+     - ``regs``
+     - AXI4-Lite slave, settings, offset table
+     - 128 offset entries
+   * - Wrappers
+     - ``sram_2p_256x32``, ``clock_gate``, ``reset_sync``
+     - Macro with unused pins tied, ``sg13g2_slgcp_1``, two-flop reset
+       synchronizer
+     - 
+
+The Sobel center lies one row and one beat behind the ingest. The last beat
+of a row is flushed without waiting for the next row, because the last row of
+a frame has none. Border pixels cast no votes.
+
+Vote lanes
+~~~~~~~~~~
+
+``VOTE_LANES`` is four times the number of edge pixels that leave the FIFO in
+one cycle, so lane ``l`` always carries radius ``l mod 4`` and each lane
+chooses its offset among 32 table entries. The width is 8, 12 or 16, and is
+set at the first synthesis to come nearest 32,000 logic cells while the
+acceptance workload still meets 4,500 cycles a frame (see *Runs*). Below 16 a
+beat of four edge pixels takes more than one cycle, and the FIFO of 32 edge
+pixels ahead of the lanes spreads such beats over the following ones. Row
+and frame markers pass through the FIFO in order, and one transfer never
+holds pixels from both sides of a marker, because the ring release waits for
+a marker that would otherwise sit behind a pixel that waits for the release.
+
+Accumulator
+-----------
+
+Each 32-bit word holds the four 8-bit saturating counts of one grid point.
+Grid point ``(col, row)`` lies in bank ``col[2:0] XOR {row[1:0], 0}`` at word
+``{row[4:0], col[5:3]}``. The eight banks therefore hold a ring of 32 grid
+rows over the 64 grid columns. Any 8 consecutive columns of one row fall in 8
+different banks, and so does the 2-column, 4-row pattern that a vertical
+gradient at the top or bottom of a disk gives.
+
+The crossbar merges votes of one transfer that reach the same word and steers
+word updates, each an address and four 3-bit increments, to the bank queues.
+A queue accepts up to two updates a cycle and drains one. What the queues
+cannot take is held back, and the generator stalls.
+
+The bank pipeline has four stages:
+
+1. Issue the read on port A.
+2. Register the macro's read data at the macro pins.
+3. Take the newest value of the word from the last three updates of the bank
+   if one of them has the same address, then add the four increments with
+   saturation.
+4. Write on port B.
+
+The last three updates are exactly those whose writes reach the macro after
+this read or in the same cycle, so a vote to a word still in flight takes the
+forwarded value and the add in one cycle, and the macro never sees a read and
+a write of one address in one cycle without the forward covering it. Peak
+reads and read-and-clears travel the same pipeline, so port B never sees two
+writes in one cycle.
+
+The macros' contents are never reset. After the core reset each bank writes
+zeros to its 256 words, during which ``px_ready`` stays low.
+
+Ring ownership and the peak stage
+---------------------------------
+
+A vote lands at most 24 pixel rows from its pixel, because the offsets are
+held to -24 to +24. Grid row ``g`` can therefore receive votes until center
+row ``min(2g + 25, 126)`` has been processed, and it is complete once the row
+marker of that center row has left every bank, or once the frame's end marker
+has. Row ``g`` is suppressed in pass ``g`` when rows ``g - 1``, ``g`` and
+``g + 1`` are complete. The pass reads the three rows column group by column
+group (one word from each bank, three reads a group) and clears row ``g -
+1`` with its last read. Pass 63 also clears row 63, and no access is made for
+rows -1 and 64. Every frame runs all 64 passes in order, short frames too, so
+that each ring row is cleared once for each grid row that used it.
+
+Each ring row has an owner that steps through (frame parity, lower half),
+(same parity, upper half), (other parity, lower half) each time its clear is
+written in all eight banks. A vote to grid row ``g`` of a frame of parity
+``f`` enters the crossbar only when the owner of ring row ``g mod 32`` is
+``(f, g >= 32)``. Within a frame a vote to row ``g`` waits for the clear of
+row ``g - 32`` in pass ``g - 31``, which needs center row ``2g - 35``, while
+the earliest vote to row ``g`` comes from center row ``2g - 24``. That margin
+of 11 center rows keeps the vote side running on a normal frame. A new frame
+starts at once. Its first votes use ring rows that the previous frame
+released about 11 center rows before its end, and its vote side stalls
+whenever a vote would reach a ring row not yet released. The Murphi models in
+*Protocol models* check this protocol and the bank pipeline, and say what
+they leave out.
+
+The owner holds only the frame's parity, so two frames that are both ahead of
+the peak stage would share it. The crossbar therefore holds a frame's end
+marker until the peak stage has finished the previous frame, and the peak
+stage only ever sees its own frame and the next one. Without this rule a
+blank frame can end while ``disk_ready`` holds the peak stage back, and the
+frame after it votes into the rows of the frame that is still being read.
+
+Reads of the peak stage clear the counts, so a record cannot be computed
+twice. The scheduler issues a column group only when the record FIFO has room
+for the largest number of records that every group in flight can still give.
+A group covers 8 columns and 4 radii, and two neighbors can never both be
+peaks, so it gives at most 8 records. The centroid divider lies inside this
+credit loop. A ``disk_ready`` held low stops the scheduler, the ring fills
+and the vote side stalls, and no record is lost.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Use
+   * - ``u_ingest/u_line[0..1]``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - Even and odd rows, 8 rows each at ``{row[3:1], beat}``. Port A writes
+       row ``y``. Port B reads row ``y - 2`` from the same macro and row
+       ``y - 1`` from the other, never one address in both ports.
+   * - ``u_bank[0..7]``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - Accumulator banks. Port A reads, port B writes.
+
+The wrapper ties the BIST pins low, ``A_DLY`` and ``B_DLY`` high and the bit
+masks high (whole-word writes).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 7.519 ns (133 MHz), 7.246 ns in the 138 MHz revision
+     - Everything but the register slave
+   * - ``cfg_clk``
+     - Twice ``core_clk``, rising edges aligned at the boundary
+     - ``regs`` and the offset table
+
+The two clocks are timed together as related clocks, so no crossing between
+them needs a synchronizer. The core reads the settings from the register
+flops every cycle, and ``regs`` reads the core's status flops directly. A
+W1C write reaches the core as a toggle with a mask, because a one-cycle
+``cfg_clk`` pulse would span two core cycles and clear a fault that the
+second one sets.
+
+Each reset pin passes through a ``reset_sync`` of two flops in its own domain.
+Its output resets the domain's registers synchronously, through their D
+logic, and holds every clock gate open. Assertion and release therefore both
+follow a clock edge, and the paths from the synchronizer to every register
+are ordinary timed paths. An asynchronous reset pin driven from the
+synchronizer would change registers between edges through a reset-to-output
+arc that static timing does not trace by default. The cost is that every
+flop of the kit has a reset pin, which is tied inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - As above
+   * - ``shift``
+     - 1
+     - 1
+     - Both at 25 MHz (40 ns)
+   * - ``capture``
+     - 1
+     - 0
+     - Both at 25 MHz (40 ns)
+
+Scan is full scan with 8 chains. Chains do not mix the two clock domains and
+never end on the first stage of a synchronizer. Clock gates take ``scan_en``
+on their test pin. In ``test_mode`` the reset synchronizers are bypassed.
+
+Budgets
+-------
+
+All figures are at the slow corner (1.08 V, 125 C) with 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 133 MHz
+     - 138 MHz
+     - Consequence
+   * - Macro read: 5.32 ns clock to output, 0.27 ns derate, 3% uncertainty
+     - 1.70 ns
+     - 1.44 ns
+     - Read data is registered within 100 um of the pins, and the macro
+       clock pins are not later than those flops.
+   * - Pixel port: 65% input and output delay, 3% uncertainty
+     - 2.41 ns
+     - 2.32 ns
+     - Capture flops and the ``px_ready`` flop at the west pins, clocked
+       close to the mean arrival
+   * - Disk port: 45% input and output delay
+     - 3.91 ns
+     - 3.77 ns
+     - Registered ``disk_valid`` and ``disk_data``, ``disk_ready`` into one
+       gate level
+   * - AXI4-Lite: 50% of the ``cfg_clk`` period
+     - 7.07 ns
+     - 6.81 ns
+     - Registered responses
+   * - Forward loop: compare, select, 8-bit saturating add
+     - about 3 ns
+     - about 3 ns
+     - Compare registered where possible
+
+Port budgets count from the mean clock arrival at the registers, so the port
+registers must be clocked close to that mean, and the port paths keep the
+ECO's margin of about 0.3 ns.
+
+Throughput
+~~~~~~~~~~
+
+A frame is 4,096 beats, and the acceptance limit is 4,500 cycles, which
+leaves 404 stall cycles a frame for packing and bank conflicts together. At
+10% edge pixels a frame has 1,638 edge pixels and 6,554 votes, 0.2 votes a
+bank and cycle. The peak stage reads 3 x 64 x 64 words a frame (1,536 a bank,
+0.375 a cycle) and clears 512 a bank (0.125 a cycle). Port A is therefore
+loaded to about 58% and port B to about 33%.
+
+Ring depth
+~~~~~~~~~~
+
+While center row ``y`` is processed, votes reach grid rows up to ``(y +
+24) / 2`` and pass ``(y - 27) / 2`` is the last one that can have run, so the
+rows still held span about 27 grid rows. The ring of 32 leaves the margin of
+11 center rows derived above.
+
+Area and outline
+----------------
+
+Utilization is counted as sign-off counts it, standard cells plus macros over
+the core, on the netlist that enters the floorplan with its scan flops. The
+macros take 962,700 um2 (10 x 702.83 x 136.97 um). The outline is a 1.6:1
+rectangle with the long edges north and south at 48% starting utilization,
+because the crossbar wiring beside the macros needs room. The measured area,
+the outline and the row gaps are in *Floorplan*.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - North row, flush with the core edge
+     - ``u_line[0]`` at the west end, then ``u_bank[0]``, ``u_bank[1]``,
+       pins facing south
+   * - South row, flush with the core edge
+     - ``u_line[1]`` at the west end, then ``u_bank[2]``, ``u_bank[3]``,
+       pins facing north
+   * - Center pair, east part of the core
+     - ``u_bank[4]``, ``u_bank[5]`` with pins facing north, back to back
+       with ``u_bank[6]``, ``u_bank[7]`` with pins facing south
+   * - West region, between the line buffers
+     - Ingest at the west pins, edge filter, vote generator, register slave
+       toward the south-west gap
+   * - Junction, west end of the center pair
+     - Merging crossbar, which feeds the north and south bands
+   * - North and south bands
+     - Bank pipelines at their macros' pins, queues beside them, peak
+       stage at the east end with records out on the east edge
+
+The macros cannot be turned, because their pins lie on one long edge
+(Metal2) and their supply pins run upright on Metal4. Signals cannot cross a
+macro north to south, since Metal4 is blocked and TopMetal1 carries the grid,
+so the gap between the center pair's columns carries the wires from the north
+banks to the peak stage.
+
+The grid has Metal1 rails, Metal5 stripes across the whole core and over the
+macros, which join the macros' Metal4 supply pins, and TopMetal1 stripes,
+which are the block's supply pins. TopMetal2 belongs to the chip, and the
+block draws nothing on it. Signals use Metal1 to Metal5.
