@@ -173,10 +173,14 @@ frame parity, so the frame after next sees the same owner state as the frame
 that the peak stage is still passing. When ``disk_ready`` is held low the peak
 stage can fall a whole frame behind, the next frame can end without needing
 any ring row (a frame without votes), and the first votes of the frame after
-it are then counted into the rows of the stalled frame. The crossbar must
-therefore let no transfer (vote or marker) in while two frames that have ended
-on the vote side are not yet finished at the peak stage. It counts end
-markers sent and frames finished (frame-end record issued). With this rule the
+it are then counted into the rows of the stalled frame. The model closes this
+with a gate that lets no transfer (vote or marker) in while two frames that
+have ended on the vote side are not yet finished at the peak stage. The RTL
+uses a stricter gate: the crossbar holds a frame's end marker until the peak
+stage has finished the previous frame. Every behaviour that it allows is
+allowed by the model's gate, so the safety checks carry over. It cannot
+deadlock either, because finishing the previous frame needs nothing that
+follows the held marker. The model was not run with the stricter gate. With this rule the
 peak stage only ever sees markers of the frame it is passing and of the next
 one, and it must keep the row completion of both, because the next frame's
 first rows complete while the current frame's last passes run.
