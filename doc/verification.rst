@@ -1,0 +1,241 @@
+Bragg-disk locator verification
+===============================
+
+The top-level testbench (``tb/bragg_locator_tb.sv``, module
+``bragg_locator_tb``) drives ``bragg_locator`` only through its ports, as
+*Bragg-disk locator interface* describes them. It reads the test cases from
+``tests/cases``, writes their settings over AXI4-Lite, sends their beats and
+compares every record that leaves the block with the records that the
+reference model computed. It was written from the interface document, not
+from the RTL.
+
+Running the testbench
+---------------------
+
+The sign-off command builds the testbench with Verilator and runs every entry
+of the ``bench`` list in ``design.json``, from the project root:
+
+.. code-block:: text
+
+   signoff run signoff/bragg_locator.toml --only design,bench
+
+A run is one set of plusargs. The command appends ``+period_ns`` (the
+``core_clk`` period), and the testbench derives ``cfg_clk`` at twice that
+period with its rising edges on every other rising edge of ``core_clk``. You
+can repeat a single run from the ``.cmd`` file beside its log, or run your own
+build directly:
+
+.. code-block:: text
+
+   ./tb +test=reset_cfg +seed=4 +period_ns=7.519
+
+A run prints its progress with the core cycle in brackets, ends with
+``BENCH PASS``, and stops at the first failure with ``BENCH FAIL`` and
+``$error``. A watchdog stops every run after 600,000 core cycles
+(``+watchdog_cycles`` changes the limit). ``+seed`` seeds ``$urandom``, which
+sets the stalls and the reset points.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Cases
+     - What the run checks
+   * - ``+test=workload``
+     - workload
+     - Every record with ``px_valid`` and ``disk_ready`` held high and the
+       frames back to back. Prints ``FIGURE worst_frame_cycles`` (the longest
+       interval between the first accepted beats of consecutive frames) and
+       ``FIGURE workload_cycles``, and fails above 4,500 cycles a frame.
+   * - ``+test=stalls +seed=1``, ``+seed=2``
+     - smoke, many_disks, bottom_rows
+     - Every record under random ``px_valid`` gaps and ``disk_ready`` stalls.
+       On many_disks ``disk_ready`` is low for stretches of 300 to 3,000
+       cycles, so the record storage fills and ``px_ready`` falls. The
+       settings change between the cases as the interface prescribes.
+   * - ``+test=malformed``
+     - short_frame, long_frame, missing_eor, row63_stale
+     - Records and frame-end status of short, long and misplaced-``px_eor``
+       frames and of the frames after them, the sticky ``STATUS`` bits and
+       their write-one-to-clear.
+   * - ``+test=saturate``
+     - saturate
+     - Records with the saturation flag and the plateau records, the
+       ``SATURATED`` frame-end bit and ``STATUS`` bit, and its clear. The run
+       fails when the case holds no frame that reports ``SATURATED``.
+   * - ``+test=disk_ring``
+     - disk_ring
+     - Every record of the worst packing case with ``px_valid`` and
+       ``disk_ready`` high. Prints ``FIGURE disk_ring_worst_frame_cycles``.
+   * - ``+test=regs``
+     - smoke
+     - Reset values, the access type of every register, ``WSTRB``, clamping
+       of every 6-bit ``DX`` and ``DY`` value, all 128 offset entries,
+       ``SLVERR`` on unmapped addresses and on setting writes while
+       ``IDLE`` is clear, address bits 1:0, a read and a write of one register
+       accepted in the same cycle, a second write held off while a response
+       waits, ``RUN`` sampled at ``px_sof`` (a dropped frame with misplaced
+       ``px_eor`` and a cut end gives no record and no fault), a frame of two
+       rows cut short, and a new ``LONG_FRAME`` fault moved cycle by cycle
+       across a clear.
+   * - ``+test=reset_core +seed=3``
+     - smoke
+     - Twelve core resets of 4 cycles, at each cycle of a register transfer
+       and at both ``core_clk`` cycles of a ``cfg_clk`` cycle, in mid-frame
+       and with records waiting.
+   * - ``+test=reset_cfg +seed=4``
+     - smoke
+     - Sixteen register resets of 4 ``cfg_clk`` cycles in two frames, at each
+       cycle of a register transfer.
+   * - ``+test=reset_both +seed=5``
+     - smoke
+     - Both resets together, ``cfg_rst_n`` falling from 4 cycles before to 3
+       cycles after ``core_rst_n``, from a random state at power-up and in
+       mid-frame.
+
+Every run starts from random inputs on all ports, then resets both domains and
+reads ``STATUS`` and ``FRAME_COUNT`` through the clear sweep. Every run prints
+``FIGURE cycles`` with its length in core cycles.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+The monitors judge the ports on every clock edge once the reset of their
+domain has acted.
+
+- Every accepted record matches the next expected one exactly, and none
+  arrives that is not expected. A record of type other than ``01`` or ``10``
+  fails.
+- ``disk_valid`` never falls and ``disk_data`` never changes while
+  ``disk_ready`` is low.
+- ``AWREADY`` equals ``WREADY``, an address is never accepted without its
+  data, and no write or read is accepted while its response waits. The
+  response comes in the cycle after the request and is held, unchanged, until
+  ``BREADY`` or ``RREADY``. No response comes without a request. The response
+  is ``OKAY`` or ``SLVERR``, and an ``SLVERR`` read returns zero.
+- From the third edge after a reset pin falls to the third edge after it
+  rises, ``px_ready`` and ``disk_valid`` (core) or every AXI ready and valid
+  (register port) are low. The delay of two edges is the synchronizer of the
+  specification.
+- ``px_ready`` stays low for 256 cycles after ``core_rst_n`` rises and is
+  high by cycle 262.
+- No output is unknown while both domains are out of reset.
+
+Settings between cases
+~~~~~~~~~~~~~~~~~~~~~~
+
+Between two cases the testbench clears ``RUN``, tries one setting of the next
+case while frames are still in flight (it must get ``SLVERR`` and change
+nothing), polls ``STATUS`` until ``IDLE``, checks ``STATUS``, ``FRAME_COUNT``,
+``CTRL``, ``THRESHOLD``, ``MIN_VOTES`` and ``RADII`` against what the accepted
+writes left, clears the faults,
+writes the new settings and sets ``RUN``. ``IDLE`` read while a frame-end
+record is still due fails. At the end of a run every offset entry is read
+back.
+
+Records and frame numbers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame numbers in a case count from 0. The testbench puts in the number
+that the block gives the frame: it counts the processed frames since the last
+core reset, so bits 11:0 of a disk record and bits 31:0 of a frame-end record
+carry the case frame plus that offset. A core reset drops every record still
+due and starts the numbering at 0 again.
+
+A register reset in the middle of a frame changes the settings under the
+frames in flight, so their records can no longer be computed. For those frames
+the testbench only checks that their disk records carry their frame number,
+that the frame-end record counts them, and that the frame whose beats were
+arriving reports ``SETTINGS_RESET``. The first frame after ``RUN`` is set
+again is compared exactly, with only ``THRESHOLD``, ``MIN_VOTES`` and
+``RADII`` written again, which shows that the offset table was kept.
+
+Resets
+~~~~~~
+
+Around every reset the testbench starts a register transfer (a ``STATUS``
+clear, a ``STATUS`` or ``FRAME_COUNT`` read, or a ``CTRL`` write) and asserts
+the reset 0 to 7 core cycles later. In the first cycle after the release it
+offers a pixel beat, a register read and a register write, which must be
+accepted and answered.
+
+- After a core reset, ``STATUS`` reads ``SWEEP`` set, ``IDLE`` and the faults
+  clear and ``FRAME_COUNT`` zero during the sweep, and ``SWEEP`` clear once
+  ``px_ready`` is high. The settings and ``RUN`` are kept, the next frame is
+  numbered 0 and its records are exact. A transfer hit by the reset gets
+  ``OKAY``, and a ``FRAME_COUNT`` read gives the old count or zero.
+- After a register reset, ``CTRL``, ``THRESHOLD``, ``MIN_VOTES`` and
+  ``RADII`` read their reset values and a transfer in flight gets no
+  response. ``LONG_FRAME``, set before the resets after a clear, stays set,
+  and setting writes stay refused while the frame is in flight. A frame
+  started while ``RUN`` is clear gives no record and no ``SHORT_FRAME``.
+- After both resets, every register reads its reset value, a setting written
+  during the sweep is refused, and the next frame is numbered 0.
+
+Results
+-------
+
+Results on the RTL at 133 MHz. The sign-off bench check took 25 s with the
+build, 13.4 s of it in simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Core cycles
+   * - workload
+     - pass, worst frame 4,096 cycles
+     - 27,629
+   * - stalls, seed 1 and 2
+     - pass
+     - 52,647 and 51,265
+   * - malformed
+     - pass
+     - 48,679
+   * - saturate
+     - fail, the case holds no count of 255
+     - 10,379 at the failure
+   * - disk_ring
+     - pass, worst frame 4,178 cycles
+     - 19,723
+   * - regs
+     - pass
+     - 24,537
+   * - reset_core
+     - pass
+     - 39,431
+   * - reset_cfg
+     - pass
+     - 22,253
+   * - reset_both
+     - pass
+     - 37,325
+
+What the testbench does not check
+---------------------------------
+
+- The outcome of exactly coincident requests that need the block's internal
+  latency to line up: a clear of a ``STATUS`` bit in the same cycle as a new
+  fault, and a ``RUN`` write in the same cycle as a ``px_sof`` beat. The
+  ``regs`` run moves a fault across a clear one cycle at a time and requires
+  that the bit ends clear for early faults and set for late ones, with one
+  change in between. This cannot tell the coincident cycle from its
+  neighbours.
+- ``SETTINGS_RESET`` of a frame whose beats had all arrived before the
+  register reset. The interface says "while the frame was in flight", and
+  the testbench accepts either value for such a frame.
+- The records of frames in flight at a register reset, beyond their frame
+  numbers and count.
+- When a sticky ``STATUS`` bit is set within its frame. The testbench reads
+  the faults only when the block is idle, and clears them only then.
+- ``LONG_FRAME`` for beats after row 127 of a dropped frame.
+- Test mode and scan (``test_mode`` and ``scan_en`` are held low,
+  ``scan_in`` at zero).
+- Unknown values: Verilator simulates two states, so the ``$isunknown`` checks
+  only act in a four-state simulator.
+- The 4,500-cycle budget on frames other than the workload's. The disk_ring
+  figure is printed, not judged.
