@@ -1,10 +1,73 @@
 include = "signoff/bragg_locator.limits.toml"
 design = "design.json"
+related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
 synth = "build/bragg_locator/synth/synth.v"
 odb = "build/bragg_locator/final/final.odb"
 gds = "build/bragg_locator/final/final.gds"
 
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Macros
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The scan flops replace the plain flops at the floorplan, and the chains are stitched by location after global placement, so scan_in is read and scan_out driven only in the layout. With scan_en low every scan flop loads its D input."
+
+# Resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "Both reset pins are asynchronous and pass through a two-flop reset_sync in their own clock domain."
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift", "capture"]
+reason = "In test_mode the synchronizers are bypassed and the tester drives both reset pins at a clock edge, as the shift and capture constraints time them."
+
+# Port budgets beside the specification's
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*_clk"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+# Tester timing in the scan modes
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 20

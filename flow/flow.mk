@@ -1,0 +1,131 @@
+# Flow rules for bragg_locator
+
+FLOW_BUILD := build/bragg_locator
+FLOW_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SESSION := flow/settings.tcl flow/open.tcl flow/lookup.tcl constraints/func.sdc \
+	constraints/boundary.sdc /opt/signoff/sdc.tcl
+
+.PHONY: synth floorplan pdn global_place place cts route final reports check-floorplan \
+	early ci-flow flow-clean FORCE
+
+synth: $(FLOW_BUILD)/synth/synth.v
+floorplan: $(FLOW_BUILD)/floorplan/floorplan.odb
+pdn: $(FLOW_BUILD)/pdn/pdn.odb
+global_place: $(FLOW_BUILD)/place/global.odb
+place: $(FLOW_BUILD)/place/place.odb
+cts: $(FLOW_BUILD)/cts/cts.odb
+route: $(FLOW_BUILD)/route/route.odb
+final: $(FLOW_BUILD)/final/final.gds
+reports: $(FLOW_BUILD)/reports/place.png
+
+# Rewrite a stage's stamp only when the content of its inputs changes, so that a stage is
+# redone on new content and never on a new date alone
+define flow_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(@D) changed"; fi
+endef
+
+# Run one OpenROAD script: script, input database, log name
+define flow_openroad
+	@echo "Running $(1) on $(2)"
+	@start=$$(date +%s); \
+	STAGE_DIR=$(@D) DESIGN_INPUT=$(2) $(FLOW_OPENROAD) $(1) > $(@D)/$(3).log 2>&1 \
+		|| { tail -20 $(@D)/$(3).log; echo "$(1) failed, see $(@D)/$(3).log"; exit 1; }; \
+	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(@D)/$(3).log
+endef
+
+# Synthesis
+$(FLOW_BUILD)/synth/inputs.sha256: design.json $(FLOW_RTL) flow/synth.tcl flow/abc_delay.script \
+	flow/settings.tcl FORCE
+	$(flow_stamp)
+
+$(FLOW_BUILD)/synth/synth.v: $(FLOW_BUILD)/synth/inputs.sha256
+	@echo "Running flow/synth.tcl"
+	@start=$$(date +%s); \
+	STAGE_DIR=$(@D) RTL_FILES="$(FLOW_RTL)" yosys -c flow/synth.tcl > $(@D)/synth.log 2>&1 \
+		|| { tail -20 $(@D)/synth.log; echo "synthesis failed, see $(@D)/synth.log"; exit 1; }; \
+	echo "flow/synth.tcl took $$(( $$(date +%s) - start )) s" | tee -a $(@D)/synth.log
+	@grep -A2 "cells$$" $(@D)/stat.txt | head -3
+
+# Floorplan, scan replacement and pins
+$(FLOW_BUILD)/floorplan/inputs.sha256: $(FLOW_BUILD)/synth/synth.v flow/floorplan.tcl flow/pins.tcl \
+	$(FLOW_SESSION) FORCE
+	$(flow_stamp)
+
+$(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/floorplan/inputs.sha256
+	$(call flow_openroad,flow/floorplan.tcl,$(FLOW_BUILD)/synth/synth.v,floorplan)
+
+# Power grid
+$(FLOW_BUILD)/pdn/inputs.sha256: $(FLOW_BUILD)/floorplan/floorplan.odb flow/pdn.tcl $(FLOW_SESSION) FORCE
+	$(flow_stamp)
+
+$(FLOW_BUILD)/pdn/pdn.odb: $(FLOW_BUILD)/pdn/inputs.sha256
+	$(call flow_openroad,flow/pdn.tcl,$(FLOW_BUILD)/floorplan/floorplan.odb,pdn)
+
+# Global placement and scan stitching
+$(FLOW_BUILD)/place/global.sha256: $(FLOW_BUILD)/pdn/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl \
+	$(FLOW_SESSION) FORCE
+	$(flow_stamp)
+
+$(FLOW_BUILD)/place/global.odb: $(FLOW_BUILD)/place/global.sha256
+	$(call flow_openroad,flow/global_place.tcl,$(FLOW_BUILD)/pdn/pdn.odb,global)
+
+# Placement repair and legalization
+$(FLOW_BUILD)/place/place.sha256: $(FLOW_BUILD)/place/global.odb flow/place.tcl $(FLOW_SESSION) FORCE
+	$(flow_stamp)
+
+$(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/place/place.sha256
+	$(call flow_openroad,flow/place.tcl,$(FLOW_BUILD)/place/global.odb,place)
+
+# Clock tree and timing repair
+$(FLOW_BUILD)/cts/inputs.sha256: $(FLOW_BUILD)/place/place.odb flow/cts.tcl $(FLOW_SESSION) FORCE
+	$(flow_stamp)
+
+$(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/cts/inputs.sha256
+	$(call flow_openroad,flow/cts.tcl,$(FLOW_BUILD)/place/place.odb,cts)
+
+# Routing
+$(FLOW_BUILD)/route/inputs.sha256: $(FLOW_BUILD)/cts/cts.odb flow/route.tcl $(FLOW_SESSION) FORCE
+	$(flow_stamp)
+
+$(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/route/inputs.sha256
+	$(call flow_openroad,flow/route.tcl,$(FLOW_BUILD)/cts/cts.odb,route)
+
+# Fill and GDS
+$(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/route/route.odb flow/final.tcl flow/stream_gds.py \
+	$(FLOW_SESSION) FORCE
+	$(flow_stamp)
+
+$(FLOW_BUILD)/final/final.odb: $(FLOW_BUILD)/final/inputs.sha256
+	$(call flow_openroad,flow/final.tcl,$(FLOW_BUILD)/route/route.odb,final)
+
+$(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/final.odb
+	@echo "Streaming $@"
+	@$(PYTHON_EXE) flow/stream_gds.py $(FLOW_BUILD)/final/final.def $@ > $(FLOW_BUILD)/final/gds.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/final/gds.log; exit 1; }
+
+# Placement picture and congestion
+$(FLOW_BUILD)/reports/place_boxes.txt: $(FLOW_BUILD)/place/place.odb flow/place_report.tcl
+	@mkdir -p $(@D)
+	$(call flow_openroad,flow/place_report.tcl,$(FLOW_BUILD)/place/place.odb,place_report)
+
+$(FLOW_BUILD)/reports/place.png: $(FLOW_BUILD)/reports/place_boxes.txt flow/place_picture.py
+	$(PYTHON_EXE) flow/place_picture.py $< $@
+
+# Floorplan and scan targets on the latest placed database
+check-floorplan: $(FLOW_BUILD)/place/global.odb
+	FLOORPLAN_DB=$(FLOW_BUILD)/floorplan/floorplan.odb DESIGN_INPUT=$(FLOW_BUILD)/place/global.odb \
+		$(FLOW_OPENROAD) flow/check_floorplan.tcl
+
+# Constraints and taps before routing
+early: $(FLOW_BUILD)/place/global.odb
+	signoff run signoff/bragg_locator.toml --early $(FLOW_BUILD)/place/global.odb --out $(FLOW_BUILD)/early
+
+# Continuous integration: the flow through global placement and its checks
+ci-flow: global_place check-floorplan early
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/pdn $(FLOW_BUILD)/place \
+		$(FLOW_BUILD)/cts $(FLOW_BUILD)/route $(FLOW_BUILD)/final $(FLOW_BUILD)/reports

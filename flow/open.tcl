@@ -1,0 +1,54 @@
+# Stage session setup
+
+source flow/settings.tcl
+set_thread_count $thread_count
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+
+# Read both corners
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib $corner_libs($corner) {
+        read_liberty -corner $corner $lib
+    }
+}
+
+# Read the previous stage
+set design_input $::env(DESIGN_INPUT)
+if {[file extension $design_input] eq ".v"} {
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $macro_lef
+    read_verilog $design_input
+    link_design $design_top
+} else {
+    read_db $design_input
+}
+
+# Read the constraints, and stop on any warning, such as a name that matches nothing
+# scan_en is left free in the flow, so that hold repair covers the shift paths too. Every mode holds it
+# constant, so its own paths keep only a hold check from a mid-cycle input delay.
+proc read_constraints {} {
+    global flow_sdc
+    utl::teeStringBegin
+    read_sdc $flow_sdc
+    if {[regexp {WARNING STA-\d+} [utl::teeStringEnd]]} {
+        utl::error FLW 20 "$flow_sdc raised warnings."
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay [expr {0.5 * [get_property [get_clocks core_clk] period]}] -clock core_clk \
+        [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+read_constraints
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# Stop on unconstrained endpoints, unclocked registers and the like
+proc check_constraints {} {
+    utl::teeStringBegin
+    check_setup -verbose
+    if {[regexp {Warning} [utl::teeStringEnd]]} {
+        utl::error FLW 21 "check_setup found unconstrained or unclocked paths."
+    }
+}
