@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/bragg_locator.toml
 
-.PHONY: all cases test-model cases-current lock bench model ci signoff views clean
+.PHONY: all cases test-model cases-current lock bench model ci signoff clean
 
 all: signoff
 
@@ -27,6 +27,10 @@ lock:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+# Every stage to GDS and the full sign-off run
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
 
 # Protocol models, outside CI
 model:

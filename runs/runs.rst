@@ -1,0 +1,36 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(setup) and the fast corner (hold), in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2, cells)
+   * - 01 lane width
+     - ``dbb6d77``
+     - Synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,062,838
+   * - 02 first placement
+     - ``9fa4e71``
+     - Placement
+     - -2.356
+     - -1,006
+     - -0.386 (before the tree)
+     - 0
+     - not run
+     - 1,226,157 with scan flops

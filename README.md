@@ -1,0 +1,87 @@
+# Bragg-disk locator
+
+`bragg_locator` is the circular Hough transform block of a 4D-STEM detector
+processor. It takes 128 x 128 diffraction frames from the readout front end,
+finds the rims of the Bragg disks with a Sobel operator, lets every strong
+edge pixel vote for disk centers at four programmable radii, and sends each
+vote peak as a 64-bit disk record with its center to 1/16 pixel. It is one
+flat block on IHP SG13G2 with ten two-port 256 x 32 SRAM macros, signed off
+at 133 MHz, with a 138 MHz revision to follow by timing ECO on the routed
+database.
+
+![Placed design: macros grey, registers colored by unit](doc/images/place.png)
+
+The picture is the placed design of the run recorded in
+`runs/02-first-placement.rst` (RTL of commit `9fa4e71`), before the RTL pipelining
+that follows it.
+
+**Status: not signed off.** The design is placed at full size. Placement
+timing misses the setup bound, and the clock tree, routing and sign-off
+stages have not yet completed a run. The open items are listed below.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput, acceptance workload | at most 4,500 cycles a frame | 4,096 | bench `workload`, commit `830f26e` |
+| Throughput, disk-ring frames | at most 4,500 cycles a frame | 4,178 | bench `disk_ring`, commit `830f26e` |
+| Vote lanes | 8 to 16, nearest 32,000 cells | 8 | `runs/01-lane-width.rst` |
+| Logic cells | about 32,000 planned, ceiling 96,000 | 69,835 | `runs/01-lane-width.rst` |
+| Starting utilization | 48% (47% to 49%) | 47.95% | `runs/02-first-placement.rst` |
+| Outline | 1.6:1, long edges north and south | 2,721.6 x 1,712.3 um die | `runs/02-first-placement.rst` |
+| Setup at placement, slow corner | WNS no worse than -0.376 ns | -2.356 ns | `runs/02-first-placement.rst` |
+| Setup after routing, 133 MHz and 138 MHz | met | not run | |
+| Hold, fast corner | met | not run after the clock tree | |
+| Static IR drop | at most 2% a rail | not run | |
+| DRC and LVS | clean | not run | |
+| ECO, 138 MHz | at most 5% of instances, 2% added area | not started | |
+
+## What is closed and what is open
+
+Closed:
+
+- The interface specification (`doc/interface.rst`) and the plan
+  (`doc/plan.rst`), with the review table (`doc/design_review.rst`).
+- The Murphi models of ring ownership and of a bank pipeline
+  (`doc/models.rst`), run by `make model`.
+- The bit-exact reference model and the generated test cases (`model/`,
+  `tests/cases/`).
+- The full-size RTL and the testbench. All ten runs pass on the RTL, and the
+  mutation check passes.
+- The flow through placement, with the floorplan check and the early
+  sign-off run in CI.
+
+Open:
+
+- Placement timing. The crossbar, peak stage and vote generator have long
+  paths that need pipelining (`runs/02-first-placement.rst`).
+- Clock tree, routing, GDS and the first full sign-off run.
+- Coverage in CI, RTL freeze and the outline freeze.
+- The 138 MHz ECO revision.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: model tests, generated cases up to date, lock, `signoff run --only lock,design,bench,mutants`, and the flow through global placement with the floorplan check and `signoff run --early` |
+| `make model` | Both Murphi models (needs the Debian package `rumur`), outside CI |
+| `make cases` | Regenerates `tests/cases/` from the reference model |
+| `make place` | Synthesis, floorplan, grid, scan and placement |
+| `make signoff` | Every stage to GDS and the full sign-off run (the stages after placement have not completed a run yet) |
+
+CI runs `.ci/run`, which installs the Python packages and calls `make ci`.
+
+The tools that the project needs are the machine's `signoff` command (the
+project's sign-off, configured in `signoff/bragg_locator.toml`), OpenROAD,
+Yosys with `read_slang`, Verilator, KLayout, Python 3 with numpy and pytest,
+and the IHP SG13G2 PDK with its SRAM macros under `$PDK_ROOT`. Only
+`SIGNOFF PASS` from `signoff` counts as signed off.
+
+## Documents
+
+- `doc/interface.rst`: ports, registers, records, resets and throughput.
+- `doc/plan.rst`: units, pipeline, memories, clocks, floorplan and budgets.
+- `doc/models.rst`: the protocol models and what they found.
+- `doc/verification.rst`: the testbench runs and their results.
+- `doc/design_review.rst`: the review findings and what covers them.
+- `runs/`: the run table and a record of each run that decided something.
