@@ -70,6 +70,7 @@ module acc_bank #(
     logic [31:0]           h1_data;
     logic [31:0]           h2_data;
 
+    logic                  data_reset_n;
     logic [7:0]            sweep_address;
     logic                  saturated_pending;
 
@@ -89,6 +90,19 @@ module acc_bank #(
     logic                  read_enable;
     logic [31:0]           read_data_macro;
 
+    // copy the reset for the data registers to split its fanout; keep
+    // stops synthesis from merging the copies of all banks. No data
+    // register is read before a register on rst_n marks it valid, and the
+    // sweep writes the reset value, so the cycle of delay has no effect.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            data_reset_n <= 1'b0;
+        end else begin
+            data_reset_n <= 1'b1;
+        end
+    end
+
     // queue pointers and head
     assign queue_empty    = write_pointer == read_pointer;
     assign second_pointer = write_pointer + 1'b1;
@@ -97,13 +111,10 @@ module acc_bank #(
 
     // write up to two entries, drain one
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!data_reset_n) begin
             for (int i = 0; i < QUEUE_DEPTH; i++) begin
                 queue_entry[i] <= '0;
             end
-            write_pointer <= '0;
-            read_pointer  <= '0;
-            pop           <= 1'b0;
         end else begin
             if (push_valid[0]) begin
                 queue_entry[write_pointer[POINTER_BITS-1:0]] <= push_entry[20:0];
@@ -111,6 +122,15 @@ module acc_bank #(
             if (push_valid[1]) begin
                 queue_entry[second_pointer[POINTER_BITS-1:0]] <= push_entry[41:21];
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= '0;
+            read_pointer  <= '0;
+            pop           <= 1'b0;
+        end else begin
             write_pointer <= write_pointer + push_valid[0] + push_valid[1];
             read_pointer  <= read_pointer + take_queue;
             pop           <= take_queue;
@@ -122,16 +142,23 @@ module acc_bank #(
         if (!rst_n) begin
             s1_valid <= 1'b0;
             s1_kind  <= KIND_VOTE;
-            s1_field <= '0;
         end else begin
             s1_valid <= peak_valid || take_queue;
             if (peak_valid) begin
-                s1_kind  <= peak_clear ? KIND_CLEAR : KIND_READ;
-                s1_field <= {peak_address, 12'd0};
+                s1_kind <= peak_clear ? KIND_CLEAR : KIND_READ;
             end else begin
-                s1_kind  <= queue_head[20] ? KIND_MARKER : KIND_VOTE;
-                s1_field <= queue_head[19:0];
+                s1_kind <= queue_head[20] ? KIND_MARKER : KIND_VOTE;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!data_reset_n) begin
+            s1_field <= '0;
+        end else if (peak_valid) begin
+            s1_field <= {peak_address, 12'd0};
+        end else begin
+            s1_field <= queue_head[19:0];
         end
     end
 
@@ -169,10 +196,8 @@ module acc_bank #(
         if (!rst_n) begin
             s2_valid      <= 1'b0;
             s2_kind       <= KIND_VOTE;
-            s2_field      <= '0;
             s3_valid      <= 1'b0;
             s3_kind       <= KIND_VOTE;
-            s3_field      <= '0;
             s3_from_s4    <= 1'b0;
             s3_from_h1    <= 1'b0;
             s3_from_h2    <= 1'b0;
@@ -180,14 +205,22 @@ module acc_bank #(
         end else begin
             s2_valid      <= s1_valid;
             s2_kind       <= s1_kind;
-            s2_field      <= s1_field;
             s3_valid      <= s2_valid;
             s3_kind       <= s2_kind;
-            s3_field      <= s2_field;
             s3_from_s4    <= s2_valid && s2_hits_s3 && s3_kind == KIND_VOTE;
             s3_from_h1    <= s2_valid && !s2_hits_s3 && s2_hits_s4;
             s3_from_h2    <= s2_valid && !s2_hits_s3 && !s2_hits_s4 && s2_hits_h1;
             s3_from_macro <= s2_valid && !s2_hits_s3 && !s2_hits_s4 && !s2_hits_h1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!data_reset_n) begin
+            s2_field <= '0;
+            s3_field <= '0;
+        end else begin
+            s2_field <= s1_field;
+            s3_field <= s2_field;
         end
     end
 
@@ -211,28 +244,35 @@ module acc_bank #(
         if (!rst_n) begin
             s4_valid      <= 1'b0;
             s4_kind       <= KIND_VOTE;
-            s4_address    <= '0;
-            s4_data       <= '0;
-            s4_marker     <= '0;
             s4_lost       <= 1'b0;
             sweep         <= 1'b1;
             sweep_address <= '0;
         end else if (sweep) begin
             s4_valid      <= 1'b1;
             s4_kind       <= KIND_CLEAR;
-            s4_address    <= sweep_address;
-            s4_data       <= '0;
-            s4_marker     <= '0;
             s4_lost       <= 1'b0;
             sweep_address <= sweep_address + 1'b1;
             sweep         <= sweep_address != 8'hFF;
         end else begin
             s4_valid      <= s3_valid;
             s4_kind       <= s3_kind;
-            s4_address    <= s3_field[19:12];
-            s4_data       <= s3_result;
-            s4_marker     <= s3_field[10:0];
             s4_lost       <= s3_valid && s3_kind == KIND_VOTE && |lost_count;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!data_reset_n) begin
+            s4_address <= '0;
+            s4_data    <= '0;
+            s4_marker  <= '0;
+        end else if (sweep) begin
+            s4_address <= sweep_address;
+            s4_data    <= '0;
+            s4_marker  <= '0;
+        end else begin
+            s4_address <= s3_field[19:12];
+            s4_data    <= s3_result;
+            s4_marker  <= s3_field[10:0];
         end
     end
 
@@ -243,12 +283,18 @@ module acc_bank #(
     // keep the last two written words for forwarding
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            h1_valid   <= 1'b0;
+            h1_valid <= 1'b0;
+        end else begin
+            h1_valid <= s4_writes;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!data_reset_n) begin
             h1_address <= '0;
             h1_data    <= '0;
             h2_data    <= '0;
         end else begin
-            h1_valid   <= s4_writes;
             h1_address <= s4_address;
             h1_data    <= write_word;
             h2_data    <= h1_data;

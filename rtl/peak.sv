@@ -67,8 +67,7 @@ module peak #(
     logic                  deciding;
     logic                  start_group;
     logic                  issuing;
-    logic [1:0]            issue_slot;
-    logic signed [7:0]     issue_row;
+    logic [5:0]            issue_row;
     logic                  issue_exists;
     logic                  issue_clear;
     logic                  close_frame;
@@ -87,10 +86,16 @@ module peak #(
     logic [5:0]            arrive_row;
     logic [31:0]           arrive_word [8];
 
-    // evaluation window, 3 rows of 10 columns evaluated in four steps
+    // local copies of the reset for the wide data registers
+    logic                  window_reset_n;
+    logic                  row_reset_n;
+    logic                  record_reset_n;
+
+    // evaluation window, 3 rows of 10 columns evaluated in four steps, and
+    // the two columns shifted out last, which the peak pick still reads
     logic [31:0]           first_row [8];
     logic [31:0]           second_row [8];
-    logic [31:0]           window [3][10];
+    logic [31:0]           window [3][12];
     logic                  eval_active;
     logic [1:0]            eval_step;
     logic [3:0]            eval_group;
@@ -99,6 +104,12 @@ module peak #(
 
     logic [7:0]            found;
     logic [7:0]            point_sat;
+    logic                  found_active;
+    logic [7:0]            found_peak;
+    logic [7:0]            found_sat;
+    logic [1:0]            found_step;
+    logic [3:0]            found_group;
+    logic [5:0]            found_pass;
     logic [2:0]            pick_index [2];
     logic [1:0]            pick_valid;
 
@@ -118,6 +129,7 @@ module peak #(
     logic [POINTER_BITS:0] write_pointer;
     logic [POINTER_BITS:0] divide_pointer;
     logic [POINTER_BITS:0] read_pointer;
+    logic [RECORD_DEPTH-1:0] read_select;
     logic [POINTER_BITS:0] second_pointer;
     logic [POINTER_BITS:0] fifo_used;
 
@@ -157,9 +169,39 @@ module peak #(
     logic [3:0]            end_status;
     logic [57:0]           end_entry;
 
-    // find the rows that every bank has completed
-    assign need_row = cursor_pass >= 6'd50 ? 7'd126 : {cursor_pass, 1'b0} + 7'd27;
+    // copy the reset for the wide data registers, one flop a group, to
+    // split its fanout; keep stops synthesis from merging the copies. None
+    // of these registers is read before a register on rst_n marks it valid,
+    // so the cycle of delay has no effect.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            window_reset_n <= 1'b0;
+        end else begin
+            window_reset_n <= 1'b1;
+        end
+    end
 
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            row_reset_n <= 1'b0;
+        end else begin
+            row_reset_n <= 1'b1;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            record_reset_n <= 1'b0;
+        end else begin
+            record_reset_n <= 1'b1;
+        end
+    end
+
+    // find the rows that every bank has completed; need_row is the row
+    // marker that completes the rows of the current pass
     always_comb begin
         rows_ready = 1'b1;
         all_ended  = 1'b1;
@@ -181,14 +223,16 @@ module peak #(
     assign start_group = deciding && !cursor_done && (cursor_group != 4'd0 || rows_ready)
                       && used + 8'd8 <= 8'(RECORD_DEPTH);
     assign issuing     = start_group || issue_count == 2'd1 || issue_count == 2'd2;
-    assign issue_slot  = deciding ? 2'd0 : issue_count;
 
+    // the slot of a read is issue_count, and rows -1 and 64 are not read
     always_comb begin
-        issue_row    = $signed({2'b00, cursor_pass}) - 8'sd1 + $signed({6'd0, issue_slot});
-        issue_exists = issue_row >= 8'sd0 && issue_row <= 8'sd63 && cursor_group != 4'd8;
+        issue_row    = cursor_pass - 6'd1 + {4'd0, issue_count};
+        issue_exists = cursor_group != 4'd8
+                    && !(cursor_pass == 6'd0 && issue_count == 2'd0)
+                    && !(cursor_pass == 6'd63 && issue_count == 2'd2);
         issue_clear  = issue_exists
-                    && ((issue_slot == 2'd0 && cursor_pass != 6'd0)
-                     || (issue_slot == 2'd1 && cursor_pass == 6'd63));
+                    && ((issue_count == 2'd0 && cursor_pass != 6'd0)
+                     || (issue_count == 2'd1 && cursor_pass == 6'd63));
     end
 
     // close the frame once its last group is evaluated and every bank has
@@ -202,6 +246,7 @@ module peak #(
             cursor_pass  <= '0;
             cursor_group <= '0;
             cursor_done  <= 1'b0;
+            need_row     <= 7'd27;
             issue_count  <= '0;
             reserved     <= '0;
             frame_done   <= 1'b0;
@@ -218,6 +263,7 @@ module peak #(
                     cursor_group <= '0;
                     cursor_pass  <= cursor_pass + 1'b1;
                     cursor_done  <= cursor_pass == 6'd63;
+                    need_row     <= cursor_pass >= 6'd49 ? 7'd126 : {cursor_pass, 1'b0} + 7'd29;
                 end else begin
                     cursor_group <= cursor_group + 1'b1;
                 end
@@ -227,11 +273,12 @@ module peak #(
                 cursor_pass  <= '0;
                 cursor_group <= '0;
                 cursor_done  <= 1'b0;
+                need_row     <= 7'd27;
                 frame_parity <= !frame_parity;
             end
             frame_done <= close_frame;
 
-            reserved <= reserved + (start_group ? 8'd8 : 8'd0) - (eval_active ? 8'd2 : 8'd0);
+            reserved <= reserved + (start_group ? 8'd8 : 8'd0) - (found_active ? 8'd2 : 8'd0);
 
             peak_valid   <= issuing && issue_exists;
             peak_clear   <= issuing && issue_clear;
@@ -252,7 +299,7 @@ module peak #(
             end
         end else begin
             tag_valid[0] <= issuing;
-            tag_slot[0]  <= issue_slot;
+            tag_slot[0]  <= issue_count;
             tag_zero[0]  <= !issue_exists;
             tag_clear[0] <= issue_clear;
             tag_group[0] <= cursor_group;
@@ -297,22 +344,13 @@ module peak #(
         end
     end
 
-    // collect rows and shift the window two columns a step
+    // collect the first two rows of a group
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!row_reset_n) begin
             for (int i = 0; i < 8; i++) begin
                 first_row[i]  <= '0;
                 second_row[i] <= '0;
             end
-            for (int r = 0; r < 3; r++) begin
-                for (int c = 0; c < 10; c++) begin
-                    window[r][c] <= '0;
-                end
-            end
-            eval_active <= 1'b0;
-            eval_step   <= '0;
-            eval_group  <= '0;
-            eval_pass   <= '0;
         end else begin
             if (arrive_valid && arrive_slot == 2'd0) begin
                 first_row <= arrive_word;
@@ -320,20 +358,29 @@ module peak #(
             if (arrive_valid && arrive_slot == 2'd1) begin
                 second_row <= arrive_word;
             end
+        end
+    end
 
+    // shift the window two columns a step and load a group
+    always_ff @(posedge clk) begin
+        if (!window_reset_n) begin
+            for (int r = 0; r < 3; r++) begin
+                for (int c = 0; c < 12; c++) begin
+                    window[r][c] <= '0;
+                end
+            end
+        end else begin
             if (eval_active) begin
                 for (int r = 0; r < 3; r++) begin
-                    for (int c = 0; c < 8; c++) begin
+                    for (int c = 0; c < 10; c++) begin
                         window[r][c] <= window[r][c+2];
                     end
                 end
-                eval_step   <= eval_step + 1'b1;
-                eval_active <= eval_step != 2'd3;
             end
 
             if (load_window) begin
                 for (int r = 0; r < 3; r++) begin
-                    for (int c = 0; c < 2; c++) begin
+                    for (int c = 2; c < 4; c++) begin
                         if (arrive_group == 4'd0) begin
                             window[r][c] <= '0;
                         end else if (eval_active) begin
@@ -342,10 +389,28 @@ module peak #(
                     end
                 end
                 for (int c = 0; c < 8; c++) begin
-                    window[0][c+2] <= first_row[c];
-                    window[1][c+2] <= second_row[c];
-                    window[2][c+2] <= arrive_word[c];
+                    window[0][c+4] <= first_row[c];
+                    window[1][c+4] <= second_row[c];
+                    window[2][c+4] <= arrive_word[c];
                 end
+            end
+        end
+    end
+
+    // step through the four evaluations of a group
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            eval_active <= 1'b0;
+            eval_step   <= '0;
+            eval_group  <= '0;
+            eval_pass   <= '0;
+        end else begin
+            if (eval_active) begin
+                eval_step   <= eval_step + 1'b1;
+                eval_active <= eval_step != 2'd3;
+            end
+
+            if (load_window) begin
                 eval_active <= 1'b1;
                 eval_step   <= '0;
                 eval_group  <= arrive_group;
@@ -364,14 +429,14 @@ module peak #(
                 logic [26:0]       full;
                 logic signed [8:0] column;
                 logic              in_grid;
-                value    = window[1][i+1][8*k +: 8];
+                value    = window[1][i+3][8*k +: 8];
                 order_ok = '1;
                 full     = '0;
                 for (int r = 0; r < 3; r++) begin
                     for (int dc = -1; dc <= 1; dc++) begin
                         for (int dk = -1; dk <= 1; dk++) begin
                             if (k + dk >= 0 && k + dk <= 3) begin
-                                neighbor = window[r][i+1+dc][8*(k+dk) +: 8];
+                                neighbor = window[r][i+3+dc][8*(k+dk) +: 8];
                                 full[9*r + 3*(dc+1) + dk + 1] = neighbor == 8'hFF;
                                 if (r < 1 || (r == 1 && (dc < 0 || (dc == 0 && dk < 0)))) begin
                                     order_ok[9*r + 3*(dc+1) + dk + 1] = value >= neighbor;
@@ -391,6 +456,26 @@ module peak #(
         end
     end
 
+    // register the peak tests; the window has shifted by one step when
+    // the counts are picked, so they come from two columns further left
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            found_active <= 1'b0;
+            found_peak   <= '0;
+            found_sat    <= '0;
+            found_step   <= '0;
+            found_group  <= '0;
+            found_pass   <= '0;
+        end else begin
+            found_active <= eval_active;
+            found_peak   <= eval_active ? found : 8'd0;
+            found_sat    <= point_sat;
+            found_step   <= eval_step;
+            found_group  <= eval_group;
+            found_pass   <= eval_pass;
+        end
+    end
+
     // keep the first two peaks in column and radius order with their 3 x 3
     // counts; the step cannot hold more, because no two neighbors are both
     // peaks
@@ -399,11 +484,11 @@ module peak #(
         pick_index[0] = '0;
         pick_index[1] = '0;
         for (int p = 0; p < 8; p++) begin
-            if (found[p] && pick_valid[0] && !pick_valid[1]) begin
+            if (found_peak[p] && pick_valid[0] && !pick_valid[1]) begin
                 pick_index[1] = 3'(p);
                 pick_valid[1] = 1'b1;
             end
-            if (found[p] && !pick_valid[0]) begin
+            if (found_peak[p] && !pick_valid[0]) begin
                 pick_index[0] = 3'(p);
                 pick_valid[0] = 1'b1;
             end
@@ -418,6 +503,22 @@ module peak #(
                 held_radius[j] <= '0;
                 held_column[j] <= '0;
                 held_row[j]    <= '0;
+            end
+        end else begin
+            for (int j = 0; j < 2; j++) begin
+                held_valid[j]  <= pick_valid[j];
+                held_sat[j]    <= found_sat[pick_index[j]];
+                held_radius[j] <= pick_index[j][1:0];
+                held_column[j] <= {found_group[2:0], 3'd0} + {3'd0, found_step, 1'b0}
+                                + {5'd0, pick_index[j][2]} - 6'd1;
+                held_row[j]    <= found_pass;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!row_reset_n) begin
+            for (int j = 0; j < 2; j++) begin
                 for (int r = 0; r < 3; r++) begin
                     for (int c = 0; c < 3; c++) begin
                         held_count[j][r][c] <= '0;
@@ -426,12 +527,6 @@ module peak #(
             end
         end else begin
             for (int j = 0; j < 2; j++) begin
-                held_valid[j]  <= eval_active && pick_valid[j];
-                held_sat[j]    <= point_sat[pick_index[j]];
-                held_radius[j] <= pick_index[j][1:0];
-                held_column[j] <= {eval_group[2:0], 3'd0} + {3'd0, eval_step, 1'b0}
-                                + {5'd0, pick_index[j][2]} - 6'd1;
-                held_row[j]    <= eval_pass;
                 for (int r = 0; r < 3; r++) begin
                     for (int c = 0; c < 3; c++) begin
                         held_count[j][r][c] <= window[r][c + int'(pick_index[j][2])][8*pick_index[j][1:0] +: 8];
@@ -541,12 +636,10 @@ module peak #(
     assign first_entry    = held_valid[0] ? held_entry[0] : end_entry;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!record_reset_n) begin
             for (int e = 0; e < RECORD_DEPTH; e++) begin
                 fifo[e] <= '0;
             end
-            write_pointer <= '0;
-            frame_disks   <= '0;
         end else begin
             if (write_first) begin
                 fifo[write_pointer[POINTER_BITS-1:0]] <= first_entry;
@@ -560,6 +653,14 @@ module peak #(
             if (write_back_y) begin
                 fifo[divide_pointer[POINTER_BITS-1:0]][F_Y +: 11] <= coordinate[10:0];
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= '0;
+            frame_disks   <= '0;
+        end else begin
             write_pointer <= write_pointer + write_first + write_second;
             if (close_frame) begin
                 frame_disks <= '0;
@@ -569,10 +670,18 @@ module peak #(
         end
     end
 
+    // read the head through a one-hot copy of the read pointer, which
+    // keeps the select fanout low on the way to the record port
+    always_comb begin
+        head_entry = '0;
+        for (int e = 0; e < RECORD_DEPTH; e++) begin
+            head_entry = head_entry | ({58{read_select[e]}} & fifo[e]);
+        end
+    end
+
     // format the head record with its frame number and radius value; the
     // frame number steps in the cycle after an end record leaves, and no
     // record is taken in that cycle
-    assign head_entry  = fifo[read_pointer[POINTER_BITS-1:0]];
     assign head_ready  = read_pointer != divide_pointer;
     assign take        = head_ready && !spare_valid && !end_taken;
     assign head_radius = head_entry[F_K +: 2];
@@ -592,43 +701,58 @@ module peak #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             read_pointer <= '0;
+            read_select  <= RECORD_DEPTH'(1);
             record_frame <= '0;
             end_taken    <= 1'b0;
             disk_valid   <= 1'b0;
-            disk_data    <= '0;
             spare_valid  <= 1'b0;
-            spare_data   <= '0;
         end else begin
             if (take) begin
                 read_pointer <= read_pointer + 1'b1;
-                spare_data   <= fresh;
+                read_select  <= {read_select[RECORD_DEPTH-2:0], read_select[RECORD_DEPTH-1]};
             end
             end_taken    <= take && head_entry[F_END];
             record_frame <= record_frame + {31'd0, end_taken};
             if (disk_ready) begin
-                disk_data   <= spare_valid ? spare_data : fresh;
                 disk_valid  <= spare_valid || take;
                 spare_valid <= 1'b0;
             end else begin
-                disk_data   <= disk_valid ? disk_data : fresh;
                 disk_valid  <= disk_valid || take;
                 spare_valid <= spare_valid || (take && disk_valid);
             end
         end
     end
 
-    // count accepted frames and frames in flight
+    always_ff @(posedge clk) begin
+        if (!record_reset_n) begin
+            disk_data  <= '0;
+            spare_data <= '0;
+        end else begin
+            if (take) begin
+                spare_data <= fresh;
+            end
+            if (disk_ready) begin
+                disk_data <= spare_valid ? spare_data : fresh;
+            end else begin
+                disk_data <= disk_valid ? disk_data : fresh;
+            end
+        end
+    end
+
+    // count accepted frames and frames in flight; the frame count steps in
+    // two halves to keep its carry chain short
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            accepted_end     <= 1'b0;
-            frame_count      <= '0;
-            frames_in_flight <= '0;
-            core_idle        <= 1'b0;
+            accepted_end       <= 1'b0;
+            frame_count        <= '0;
+            frames_in_flight   <= '0;
+            core_idle          <= 1'b0;
         end else begin
-            accepted_end     <= disk_valid && disk_ready && disk_data[63];
-            frame_count      <= frame_count + {31'd0, accepted_end};
-            frames_in_flight <= frames_in_flight + {7'd0, frame_start} - {7'd0, accepted_end};
-            core_idle        <= !sweep && frames_in_flight == 8'd0 && !frame_start;
+            accepted_end       <= disk_valid && disk_ready && disk_data[63];
+            frame_count[15:0]  <= frame_count[15:0] + {15'd0, accepted_end};
+            frame_count[31:16] <= frame_count[31:16] + {15'd0, accepted_end && &frame_count[15:0]};
+            frames_in_flight   <= frames_in_flight + {7'd0, frame_start} - {7'd0, accepted_end};
+            core_idle          <= !sweep && frames_in_flight == 8'd0 && !frame_start;
         end
     end
 

@@ -66,7 +66,9 @@ module regs (
 
     logic        read_accept;
     logic        read_fire;
-    logic [9:0]  read_word;
+    logic        read_capture;
+    logic [9:0]  read_address;
+    logic        read_address_clk;
     logic        read_offset;
     logic        read_known;
     logic [31:0] read_value;
@@ -236,29 +238,47 @@ module regs (
     end
 
     // Accept a read when no read data waits
+    assign read_capture = s_axi_arvalid & ~s_axi_rvalid & ~read_accept;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             read_accept <= 1'b0;
         end else begin
-            read_accept <= s_axi_arvalid & ~s_axi_rvalid & ~read_accept;
+            read_accept <= read_capture;
         end
     end
 
     assign s_axi_arready = read_accept;
     assign read_fire     = read_accept & s_axi_arvalid;
 
+    // Register the read address in the cycle before ARREADY, so the decode starts from a flop.
+    // The master holds ARADDR stable while ARVALID is high, so the address still matches at the handshake.
+    clock_gate u_read_address_gate (
+        .clk         (clk),
+        .enable      (read_capture | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (read_address_clk)
+    );
+
+    always_ff @(posedge read_address_clk) begin
+        if (!rst_n) begin
+            read_address <= '0;
+        end else begin
+            read_address <= s_axi_araddr[11:2];
+        end
+    end
+
     // Select the read value
-    assign read_word   = s_axi_araddr[11:2];
-    assign read_offset = s_axi_araddr[11:9] == 3'b001;
+    assign read_offset = read_address[9:7] == 3'b001;
 
     always_comb begin
         read_known = 1'b1;
         read_value = 32'd0;
         if (read_offset) begin
-            read_value[5:0]  = offset_dx[s_axi_araddr[8:2]];
-            read_value[13:8] = offset_dy[s_axi_araddr[8:2]];
+            read_value[5:0]  = offset_dx[read_address[6:0]];
+            read_value[13:8] = offset_dy[read_address[6:0]];
         end else begin
-            case (read_word)
+            case (read_address)
                 10'h000: read_value[0] = run;
                 10'h001: read_value = {23'd0, core_sweep, 2'd0, core_status, idle};
                 10'h002: read_value = frame_count;

@@ -69,6 +69,17 @@ module sobel (
     logic [FLAG_BITS-1:0]  stage3_flags;
     logic                  stage3_clk;
 
+    logic [3:0]            bound [4];
+    logic                  stage4_valid;
+    logic [3:0]            stage4_strong;
+    logic [3:0]            stage4_bound [4];
+    logic [3:0]            stage4_steep;
+    logic [3:0]            stage4_negative_x;
+    logic [3:0]            stage4_negative_y;
+    logic [4:0]            stage4_beat;
+    logic [FLAG_BITS-1:0]  stage4_flags;
+    logic                  stage4_clk;
+
     logic [2:0]            sector_count [4];
     logic [3:0]            sector_offset [4];
     logic [4:0]            sector [4];
@@ -230,15 +241,63 @@ module sobel (
         end
     end
 
-    // Count the tangent bounds below the angle and fold into 32 sectors
+    // Compare the ratio of the magnitudes with the four tangent bounds
     always_comb begin
         for (int i = 0; i < 4; i++) begin
-            sector_count[i] = 3'(({stage3_low[i], 8'd0} >= 18'(stage3_high[i]) * 18'd25))
-                            + 3'(({stage3_low[i], 8'd0} >= 18'(stage3_high[i]) * 18'd78))
-                            + 3'(({stage3_low[i], 8'd0} >= 18'(stage3_high[i]) * 18'd137))
-                            + 3'(({stage3_low[i], 8'd0} >= 18'(stage3_high[i]) * 18'd210));
-            sector_offset[i] = stage3_steep[i] ? 4'd8 - 4'(sector_count[i]) : 4'(sector_count[i]);
-            case ({stage3_negative_x[i], stage3_negative_y[i]})
+            bound[i][0] = {stage3_low[i], 8'd0} >= 18'(stage3_high[i]) * 18'd25;
+            bound[i][1] = {stage3_low[i], 8'd0} >= 18'(stage3_high[i]) * 18'd78;
+            bound[i][2] = {stage3_low[i], 8'd0} >= 18'(stage3_high[i]) * 18'd137;
+            bound[i][3] = {stage3_low[i], 8'd0} >= 18'(stage3_high[i]) * 18'd210;
+        end
+    end
+
+    // Stage 4 holds the bound comparisons
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            stage4_valid  <= 1'b0;
+            stage4_strong <= '0;
+        end else begin
+            stage4_valid  <= stage3_valid;
+            stage4_strong <= stage3_strong;
+        end
+    end
+
+    clock_gate u_stage4_gate (
+        .clk         (clk),
+        .enable      (stage3_valid | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (stage4_clk)
+    );
+
+    always_ff @(posedge stage4_clk) begin
+        if (!rst_n) begin
+            stage4_beat       <= '0;
+            stage4_flags      <= '0;
+            stage4_steep      <= '0;
+            stage4_negative_x <= '0;
+            stage4_negative_y <= '0;
+            for (int i = 0; i < 4; i++) begin
+                stage4_bound[i] <= '0;
+            end
+        end else begin
+            stage4_beat       <= stage3_beat;
+            stage4_flags      <= stage3_flags;
+            stage4_steep      <= stage3_steep;
+            stage4_negative_x <= stage3_negative_x;
+            stage4_negative_y <= stage3_negative_y;
+            for (int i = 0; i < 4; i++) begin
+                stage4_bound[i] <= bound[i];
+            end
+        end
+    end
+
+    // Count the bounds below the angle and fold into 32 sectors
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            sector_count[i]  = 3'(stage4_bound[i][0]) + 3'(stage4_bound[i][1]) + 3'(stage4_bound[i][2])
+                             + 3'(stage4_bound[i][3]);
+            sector_offset[i] = stage4_steep[i] ? 4'd8 - 4'(sector_count[i]) : 4'(sector_count[i]);
+            case ({stage4_negative_x[i], stage4_negative_y[i]})
                 2'b00:   sector[i] = 5'(sector_offset[i]);
                 2'b10:   sector[i] = 5'd16 - 5'(sector_offset[i]);
                 2'b11:   sector[i] = 5'd16 + 5'(sector_offset[i]);
@@ -247,20 +306,20 @@ module sobel (
         end
     end
 
-    // Stage 4 is the output register
+    // Stage 5 is the output register
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             edge_valid <= 1'b0;
             edge_flags <= '0;
         end else begin
-            edge_valid <= stage3_valid;
-            edge_flags <= stage3_strong;
+            edge_valid <= stage4_valid;
+            edge_flags <= stage4_strong;
         end
     end
 
     clock_gate u_output_gate (
         .clk         (clk),
-        .enable      (stage3_valid | ~rst_n),
+        .enable      (stage4_valid | ~rst_n),
         .test_enable (test_enable),
         .gated_clk   (output_clk)
     );
@@ -277,11 +336,11 @@ module sobel (
             for (int i = 0; i < 4; i++) begin
                 edge_sector[5*i +: 5] <= sector[i];
             end
-            edge_beat      <= stage3_beat;
-            edge_row_end   <= stage3_flags[0];
-            edge_frame_end <= stage3_flags[1];
-            edge_discard   <= stage3_flags[2];
-            edge_status    <= stage3_flags[5:3];
+            edge_beat      <= stage4_beat;
+            edge_row_end   <= stage4_flags[0];
+            edge_frame_end <= stage4_flags[1];
+            edge_discard   <= stage4_flags[2];
+            edge_status    <= stage4_flags[5:3];
         end
     end
 

@@ -37,13 +37,13 @@ module vote_gen #(
 
     // One entry for every beat between the ingest pop and the FIFO write, counted
     // from the cycle whose occupancy sets fifo_space
-    localparam int RESERVE = 9;
+    localparam int RESERVE = 10;
 
     logic [ENTRY_BITS-1:0] entry [DEPTH];
     logic [ENTRY_BITS-1:0] new_entry;
     logic [5:0]            write_pointer;
     logic [5:0]            commit_pointer;
-    logic [5:0]            read_pointer;
+    logic [DEPTH-1:0]      read_select;
     logic [5:0]            store_pointer;
     logic [5:0]            pending;
     logic [5:0]            committed;
@@ -51,7 +51,12 @@ module vote_gen #(
     logic                  store;
     logic                  commit;
 
+    logic [DEPTH-1:0]      entry_column [ENTRY_BITS];
+    logic [ENTRY_BITS-1:0] next_head;
     logic [ENTRY_BITS-1:0] head;
+    logic                  head_valid;
+    logic                  load;
+    logic                  head_clk;
     logic [3:0]            head_flags;
     logic [19:0]           head_sector;
     logic [4:0]            head_beat;
@@ -157,20 +162,61 @@ module vote_gen #(
                     pending <= pending + 6'd1;
                 end
             end
-            committed  <= committed + added - 6'(release_entry);
+            committed  <= committed + added - 6'(load);
             fifo_space <= (7'(committed) + 7'(pending)) <= 7'(DEPTH - RESERVE);
         end
     end
 
+    // Choose the oldest entry with a one-hot read select, one OR tree per bit
+    always_comb begin
+        for (int b = 0; b < ENTRY_BITS; b++) begin
+            for (int e = 0; e < DEPTH; e++) begin
+                entry_column[b][e] = entry[e][b];
+            end
+            next_head[b] = |(entry_column[b] & read_select);
+        end
+    end
+
+    // Load the head register whenever it is empty or its entry leaves
+    assign available = committed != 6'd0;
+    assign load      = available & (~head_valid | release_entry);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_select <= DEPTH'(1);
+            head_valid  <= 1'b0;
+        end else begin
+            if (load) begin
+                read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+                head_valid  <= 1'b1;
+            end else if (release_entry) begin
+                head_valid <= 1'b0;
+            end
+        end
+    end
+
+    clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (load | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+        if (!rst_n) begin
+            head <= '0;
+        end else begin
+            head <= next_head;
+        end
+    end
+
     // Split the head entry into pixel groups, then its row and end markers
-    assign head           = entry[read_pointer];
     assign head_flags     = head[3:0];
     assign head_sector    = head[23:4];
     assign head_beat      = head[28:24];
     assign head_row_end   = head[29];
     assign head_frame_end = head[30];
     assign head_status    = head[33:31];
-    assign available      = committed != 6'd0;
     assign remaining      = head_flags & ~taken;
 
     always_comb begin
@@ -203,21 +249,19 @@ module vote_gen #(
         end else begin
             release_entry = 1'b1;
         end
-        release_entry = release_entry & advance & available;
+        release_entry = release_entry & advance & head_valid;
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            read_pointer <= 6'd0;
             taken        <= 4'd0;
             row_sent     <= 1'b0;
             read_row     <= 7'd1;
             frame_parity <= 1'b0;
-        end else if (advance & available) begin
+        end else if (advance & head_valid) begin
             if (release_entry) begin
-                read_pointer <= next_pointer(read_pointer);
-                taken        <= 4'd0;
-                row_sent     <= 1'b0;
+                taken    <= 4'd0;
+                row_sent <= 1'b0;
             end else begin
                 taken    <= taken | picked;
                 row_sent <= row_sent | row_step;
@@ -240,16 +284,16 @@ module vote_gen #(
             stage1_valid      <= 1'b0;
             stage1_slot_valid <= '0;
         end else if (advance) begin
-            stage1_valid <= available;
+            stage1_valid <= head_valid;
             for (int s = 0; s < SLOTS; s++) begin
-                stage1_slot_valid[s] <= available & pixel_step & slot_pick_valid[s];
+                stage1_slot_valid[s] <= head_valid & pixel_step & slot_pick_valid[s];
             end
         end
     end
 
     clock_gate u_stage1_gate (
         .clk         (clk),
-        .enable      ((advance & available) | ~rst_n),
+        .enable      ((advance & head_valid) | ~rst_n),
         .test_enable (test_enable),
         .gated_clk   (stage1_clk)
     );
