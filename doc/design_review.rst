@@ -66,9 +66,13 @@ Findings
      - Saturation and plateaus give extra or moved peaks.
      - Medium
      - The peak rule is stated exactly, a plateau can give more than one
-       peak, and a record whose window holds 255 carries a flag.
-     - Case ``saturate`` in bench run ``saturate``, and the model's own
-       tests
+       peak, and a record whose window holds 255 carries a flag. The
+       saturation part of the case cannot occur: a pixel has one sector, so a
+       count never passes 4 x 32 = 128 in a frame. The flag is kept as a
+       guard.
+     - Case ``saturate`` in bench run ``saturate`` (plateau records, and the
+       densest counts, which reach 128 without saturating), and the model's
+       own tests of the bound
    * - R7
      - Below 16 lanes the packing of edge pixels was missing from the
        throughput budget.

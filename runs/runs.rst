@@ -34,3 +34,12 @@ One row for each run that decided something. Slack is at the slow corner
      - 0
      - not run
      - 1,226,157 with scan flops
+   * - 03 pipelined placement
+     - ``16f983d``
+     - Placement
+     - -0.017
+     - -0.043
+     - -0.346 (before the tree)
+     - 
+     - not run
+     - 70,969 cells after synthesis
