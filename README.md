@@ -9,27 +9,28 @@ flat block on IHP SG13G2 with ten two-port 256 x 32 SRAM macros, signed off
 at 133 MHz, with a 138 MHz revision to follow by timing ECO on the routed
 database.
 
-![Placed design: macros grey, registers colored by unit](doc/images/place.png)
+![Placed design](doc/images/place.png)
 
-The picture is the placed design of the run recorded in
-`runs/02-first-placement.rst` (RTL of commit `9fa4e71`), before the RTL pipelining
-that follows it.
+The placed design of run 03 (`runs/03-pipelined-placement.rst`, RTL of
+commit `16f983d`). Macros are grey, and registers are colored by unit:
+ingest red, Sobel orange, vote generator yellow, crossbar green, banks blue,
+peak stage purple, register slave cyan.
 
-**Status: not signed off.** The design is placed at full size. Placement
-timing misses the setup bound, and the clock tree, routing and sign-off
-stages have not yet completed a run. The open items are listed below.
+**Status: not signed off.** The design is placed at full size and meets
+the placement setup bound. The clock tree, routing and sign-off stages have
+not yet completed a run on it. The open items are listed below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, acceptance workload | at most 4,500 cycles a frame | 4,096 | bench `workload`, commit `830f26e` |
-| Throughput, disk-ring frames | at most 4,500 cycles a frame | 4,178 | bench `disk_ring`, commit `830f26e` |
+| Throughput, acceptance workload | at most 4,500 cycles a frame | 4,096 | bench `workload`, commit `16f983d` |
+| Throughput, disk-ring frames | at most 4,500 cycles a frame | 4,178 | bench `disk_ring`, commit `16f983d` |
 | Vote lanes | 8 to 16, nearest 32,000 cells | 8 | `runs/01-lane-width.rst` |
-| Logic cells | about 32,000 planned, ceiling 96,000 | 69,835 | `runs/01-lane-width.rst` |
-| Starting utilization | 48% (47% to 49%) | 47.95% | `runs/02-first-placement.rst` |
-| Outline | 1.6:1, long edges north and south | 2,721.6 x 1,712.3 um die | `runs/02-first-placement.rst` |
-| Setup at placement, slow corner | WNS no worse than -0.376 ns | -2.356 ns | `runs/02-first-placement.rst` |
+| Logic cells | about 32,000 planned, ceiling 96,000 | 69,835 (70,969 cells with macros after pipelining) | `runs/01-lane-width.rst`, run 03 |
+| Starting utilization | 48% (47% to 49%) | 47.9% | `runs/03-pipelined-placement.rst` |
+| Outline | 1.6:1, long edges north and south | 2,718.24 x 1,701.00 um core (1.598:1) | `runs/03-pipelined-placement.rst` |
+| Setup at placement, slow corner | WNS no worse than -0.376 ns | -0.017 ns | `runs/03-pipelined-placement.rst` |
 | Setup after routing, 133 MHz and 138 MHz | met | not run | |
 | Hold, fast corner | met | not run after the clock tree | |
 | Static IR drop | at most 2% a rail | not run | |
@@ -46,24 +47,27 @@ Closed:
   (`doc/models.rst`), run by `make model`.
 - The bit-exact reference model and the generated test cases (`model/`,
   `tests/cases/`).
-- The full-size RTL and the testbench. All ten runs pass on the RTL, and the
-  mutation check passes.
+- The full-size RTL and the testbench. All ten runs pass on the RTL, the
+  mutation check passes, and coverage is 99.4% of lines and 98.8% of
+  branches.
 - The flow through placement, with the floorplan check and the early
   sign-off run in CI.
 
 Open:
 
-- Placement timing. The crossbar, peak stage and vote generator have long
-  paths that need pipelining (`runs/02-first-placement.rst`).
+- The logic is 2.2 times the planned 32,000 cells (`runs/01-lane-width.rst`),
+  and the 13,795 tie cells on the flops' reset pins are not shared yet.
+- The crossbar and the peak stage have less than the 0.3 ns setup margin
+  that the 138 MHz ECO wants (`runs/03-pipelined-placement.rst`).
 - Clock tree, routing, GDS and the first full sign-off run.
-- Coverage in CI, RTL freeze and the outline freeze.
+- RTL freeze and the outline freeze.
 - The 138 MHz ECO revision.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, generated cases up to date, lock, `signoff run --only lock,design,bench,mutants`, and the flow through global placement with the floorplan check and `signoff run --early` |
+| `make ci` | The test command: model tests, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with the floorplan check and `signoff run --early` |
 | `make model` | Both Murphi models (needs the Debian package `rumur`), outside CI |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make place` | Synthesis, floorplan, grid, scan and placement |
