@@ -71,3 +71,8 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# The block's share of the 2% drop; the chip's TopMetal2 grid takes the rest
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
