@@ -51,25 +51,28 @@ Runs
        interval between the first accepted beats of consecutive frames) and
        ``FIGURE workload_cycles``, and fails above 4,500 cycles a frame.
    * - ``+test=stalls +seed=1``, ``+seed=2``
-     - smoke, many_disks, bottom_rows
+     - smoke, many_disks, bottom_rows, frame_two_ahead
      - Every record under random ``px_valid`` gaps and ``disk_ready`` stalls.
        On many_disks ``disk_ready`` is low for stretches of 300 to 3,000
        cycles, so the record storage fills and ``px_ready`` falls. The
        settings change between the cases as the interface prescribes.
+       frame_two_ahead is described below.
    * - ``+test=malformed``
      - short_frame, long_frame, missing_eor, row63_stale
      - Records and frame-end status of short, long and misplaced-``px_eor``
        frames and of the frames after them, the sticky ``STATUS`` bits and
        their write-one-to-clear.
    * - ``+test=saturate``
-     - saturate
-     - Records with the saturation flag and the plateau records, the
-       ``SATURATED`` frame-end bit and ``STATUS`` bit, and its clear. The run
-       fails when the case holds no frame that reports ``SATURATED``.
+     - saturate, bank_counts
+     - Records of the densest counts the pixel data can give (128) and the
+       plateau records. Because a count never passes 128, the run fails if
+       a frame reports ``SATURATED``. bank_counts then puts a radius 0 count
+       of 64 to 127 in each of the eight accumulator banks.
    * - ``+test=disk_ring``
-     - disk_ring
+     - disk_ring, ring_margin
      - Every record of the worst packing case with ``px_valid`` and
-       ``disk_ready`` high. Prints ``FIGURE disk_ring_worst_frame_cycles``.
+       ``disk_ready`` high. Prints ``FIGURE disk_ring_worst_frame_cycles``
+       (disk_ring only). Then the ring_margin case, described below.
    * - ``+test=regs``
      - smoke
      - Reset values, the access type of every register, ``WSTRB``, clamping
@@ -99,6 +102,42 @@ Runs
 Every run starts from random inputs on all ports, then resets both domains and
 reads ``STATUS`` and ``FRAME_COUNT`` through the clear sweep. Every run prints
 ``FIGURE cycles`` with its length in core cycles.
+
+Cases for the shared vote storage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three cases stress the sharing of the vote storage between frames.
+frame_two_ahead and ring_margin repeat counterexamples of the protocol models
+(*Protocol models*, section Test cases from the counterexamples) at the ports.
+
+In frame_two_ahead and next_owner the testbench sends the frames in groups and
+holds ``disk_ready`` low from the first beat of each group. The last frame of a
+group must wait for the first, so the run fails unless ``px_ready`` stays low
+for 2,000 cycles while beats of the last frame are still to be sent. The
+testbench then raises ``disk_ready`` and compares every record exactly.
+
+frame_two_ahead has two groups of three frames. Frame A holds 27 small disks
+whose votes stay in grid rows 0 to 10, frame B has no edge pixels, and frame C
+has one disk with votes in grid rows 4 to 10. In the second group frame B is
+cut by ``px_sof`` after 20 rows. A gives more records than the block can hold
+while ``disk_ready`` is low, so its peak passes stop in the first grid rows,
+and C, which has the frame parity of A, must wait until A is finished. If C's
+votes were counted while A still held its rows, they would show in A's
+records.
+
+next_owner has two pairs of frames. Every offset entry is (0, +6), so each
+vote lands 3 grid rows below its edge pixel. Frame A has 21 records in grid row
+35 and none above it, so with ``disk_ready`` low its peak passes stop in that
+row, after grid row 33 has been read and cleared and before grid row 35 has.
+The first votes of frame B go to grid row 3 in the first pair and to grid
+row 9 in the second, and only to that row. Their storage still belongs to A,
+so B must stall until ``disk_ready`` rises. A vote of B taken early would
+change the records of both frames.
+
+ring_margin sets ``dy`` to +24 in every offset entry, and its first frame has
+vertical stripes that give edge pixels in every center row, so the votes run
+12 grid rows ahead of the row being read. A normal frame follows. Both frames
+must end and every record must match.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
@@ -178,8 +217,8 @@ accepted and answered.
 Results
 -------
 
-Results on the RTL at 133 MHz. The sign-off bench check took 25 s with the
-build, 13.4 s of it in simulation.
+Results on the RTL at 133 MHz. The sign-off bench check took 35 s with the
+build, and the runs took 25 s of simulation together, on a loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -192,16 +231,16 @@ build, 13.4 s of it in simulation.
      - 27,629
    * - stalls, seed 1 and 2
      - pass
-     - 52,647 and 51,265
+     - 121,367 and 120,041
    * - malformed
      - pass
      - 48,679
    * - saturate
-     - fail, the case holds no count of 255
-     - 10,379 at the failure
+     - pass
+     - 17,317
    * - disk_ring
      - pass, worst frame 4,178 cycles
-     - 19,723
+     - 29,761
    * - regs
      - pass
      - 24,537
@@ -214,6 +253,30 @@ build, 13.4 s of it in simulation.
    * - reset_both
      - pass
      - 37,325
+
+The mutant check catches 29 of the 30 mutants drawn over all modules and 19
+of the 20 drawn in control logic. Neither survivor changes what the ports can
+show:
+
+- The reset value of one lane of the crossbar's decoded head address (bit 2
+  set). The head is empty in reset, so the value is never read, and the
+  first cycle after reset loads every lane of the head.
+- The peak stage's check that every bank has passed the frame's end marker
+  before the frame closes, held true. The last 14 passes of a frame need the
+  row marker of center row 126, which enters every bank queue just ahead of
+  the end marker. The end marker can be held only while the
+  previous frame is unfinished, and then no pass of this frame has started,
+  so it always reaches the banks long before the last pass ends.
+
+Generated cases
+---------------
+
+``make cases-current`` regenerates ``tests/cases`` with
+``model/make_cases.py`` and fails when the committed files differ from the
+generator's output. It runs in CI. It was seen to fail on a checkout whose
+committed ``smoke.rec.hex`` had one extra line ("tests/cases differ from
+model/make_cases.py"). ``make test-model`` runs the model's own tests
+(``tests/test_model.py``, 55 tests).
 
 What the testbench does not check
 ---------------------------------

@@ -348,7 +348,116 @@ def many_disks():
     return Case('many_disks', settings, stream(frames), disks)
 
 
-CASES = [smoke, workload, disk_ring, bottom_rows, row63_stale, short_frame, long_frame, missing_eor, saturate, many_disks]
+def quiet_render(rng, spots, threshold, last_row):
+    # Draw again until no noise edge lies below the given row
+    while True:
+        pixels = render(rng, spots)
+        if model.edges(pixels, threshold).y.max(initial=0) <= last_row:
+            return pixels
+
+
+def frame_two_ahead():
+    # Frame A gives more records than the peak stage can hold while disk_ready
+    # is low, so its passes stop in grid rows 2 to 6. Frame B casts no vote,
+    # so the votes of frame C, which carries A's frame parity, come next.
+    rng = np.random.default_rng(1111)
+    settings = model.Settings.circles((3, 4, 5, 6), threshold=100, min_votes=12)
+    frames = []
+    lengths = []
+    disks = []
+    for cut in (None, 20 * model.BEATS_PER_ROW + 7):
+        crowd = []
+        for y, shift in ((4.5, 0.0), (12.5, 4.0)):
+            for i in range(14):
+                x = 6.5 + 8.7 * i + shift
+                if x < 123:
+                    crowd.append(Spot(x, y, int(rng.choice((3, 4))), rng.uniform(120, 200), rng.uniform(0.8, 1.3)))
+        late = [Spot(rng.uniform(30, 98), rng.uniform(13, 16), 6, 180, 1.2)]
+        frames += [quiet_render(rng, crowd, 100, 20), quiet_render(rng, [], 100, 0), quiet_render(rng, late, 100, 24)]
+        lengths += [None, cut, None]
+        disks += [len(crowd), 0, 1]
+
+    def check(result):
+        for first in (0, 3):
+            crowd, blank, late = result.frames[first:first + 3]
+            rows = [record.row for record in crowd.disks]
+            require(len(rows) >= 20 and max(rows) <= 8, f'frame_two_ahead: frame A records in rows {rows}')
+            require(max(crowd.votes.row) <= 10, 'frame_two_ahead: frame A votes outside grid rows 0 to 10')
+            require(len(blank.edges.y) == 0, 'frame_two_ahead: edge pixels in frame B')
+            require(late.disks and max(late.votes.row) <= 10, 'frame_two_ahead: frame C votes outside grid rows 0 to 10')
+        require(result.frames[4].frame.short, 'frame_two_ahead: second frame B is not short')
+    return Case('frame_two_ahead', settings, stream(frames, lengths), disks, check=check)
+
+
+def ring_margin():
+    # Every offset has dy = +24, and stripes put edge pixels in every center
+    # row, so the votes run 12 grid rows ahead of the row being passed
+    rng = np.random.default_rng(1212)
+    settings = model.Settings.circles(WORKLOAD_RADII, threshold=120, min_votes=6)
+    settings.offsets[:, 1] = model.OFFSET_LIMIT
+    y, x = coordinates()
+    stripes = 90.0 * ((x.astype(int) + 3) // 12 % 2)
+    image = background(rng.uniform(4, 10), rng.uniform(10, 20), *rng.uniform(44, 84, 2)) + stripes
+    first = expose(image, rng.standard_normal(image.shape), 1.5, 0.2)
+    second, spots = diffraction_frame(rng, 120, WORKLOAD_RADII, (300, 900), (3, 5))
+
+    def check(result):
+        rows = set(result.frames[0].edges.y.tolist())
+        require(rows == set(range(1, model.FRAME_ROWS - 1)), 'ring_margin: a center row without edge pixels')
+        require(result.frames[0].votes.row.max() == model.GRID - 1, 'ring_margin: no votes in the last grid row')
+    return Case('ring_margin', settings, stream([first, second]), [0, len(spots)], check=check)
+
+
+def dot_rows(rows):
+    # Draw 2 x 2 dots every 6 pixels along the given pixel rows
+    image = np.full((model.FRAME_ROWS, model.WIDTH), 10, dtype=np.uint8)
+    for row in rows:
+        for x in range(3, model.WIDTH - 3, 6):
+            image[row:row + 2, x:x + 2] = 200
+    return image
+
+
+def next_owner():
+    # Every offset is (0, +6), so a vote lands 3 grid rows below its edge
+    # pixel. Frame A puts 21 records in grid row 35, which stops its passes
+    # there while disk_ready is low. The first votes of frame B go to grid
+    # row 3 or 9 alone, whose ring rows A still holds.
+    settings = model.Settings(threshold=200, min_votes=3)
+    settings.radius[0] = 6
+    settings.enable[0] = True
+    settings.offsets[:model.SECTORS] = (0, 6)
+    frames = [dot_rows([64]), dot_rows([1]), dot_rows([64]), dot_rows([13])]
+
+    def check(result):
+        for crowd, late, first_row in ((result.frames[0], result.frames[1], 3), (result.frames[2], result.frames[3], 9)):
+            require({record.row for record in crowd.disks} == {35} and len(crowd.disks) >= 20,
+                    'next_owner: frame A records outside grid row 35')
+            first = late.votes.source_y == late.votes.source_y.min()
+            require(set(late.votes.row[first].tolist()) == {first_row}, f'next_owner: first votes of frame B off grid row {first_row}')
+            require(any(record.row in (first_row, first_row + 1) for record in late.disks), 'next_owner: no record of frame B')
+    return Case('next_owner', settings, stream(frames), [21, 21, 21, 21], check=check)
+
+
+def bank_counts():
+    # Put one radius 6 disk on the center of a grid point of each bank, so
+    # that every bank holds a radius 0 count between 64 and 127
+    rng = np.random.default_rng(1313)
+    settings = model.Settings.circles(WORKLOAD_RADII, threshold=100, min_votes=16)
+    points = [(8, 9 * bank + 8) for bank in range(4)] + [(28, 9 * bank - 24) for bank in range(4, 8)]
+    image = background(8, 20, 64, 64)
+    for row, col in points:
+        image = image + disk(2 * col + 0.5, 2 * row + 0.5, 6, 200, 0.6)
+    frame = expose(image, rng.standard_normal(image.shape), 0.5, 0.0)
+
+    def check(result):
+        banks = {model.bank_of(record.row, record.col) for record in result.frames[0].disks
+                 if record.radius_index == 0 and 64 <= record.count <= 127}
+        require(banks == set(range(8)), f'bank_counts: counts of 64 to 127 only in banks {sorted(banks)}')
+    return Case('bank_counts', settings, stream([frame]), [len(points)], check=check)
+
+
+CASES = [smoke, workload, disk_ring, bottom_rows, row63_stale, short_frame, long_frame, missing_eor, saturate, many_disks,
+         frame_two_ahead, ring_margin, next_owner, bank_counts]
 
 
 # Output
