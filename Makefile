@@ -51,3 +51,9 @@ ci:
 
 clean:
 	rm -rf build/signoff build/bragg_locator
+
+# Four-state reset check in Icarus
+.PHONY: xcheck
+
+xcheck:
+	PYTHON=$(PYTHON) tests/xcheck/run.sh

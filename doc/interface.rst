@@ -511,10 +511,13 @@ the pins act at the next clock edge.
        ``SETTINGS_RESET``. No new frame is processed until ``RUN`` is set
        again.
 
-While ``core_rst_n`` is low, ``px_ready`` and ``disk_valid`` are low. After it
-rises, the core clears its vote storage in a sweep of 256 cycles, during which
-``px_ready`` stays low. ``px_ready`` rises at most 262 cycles after the
-release. While ``cfg_rst_n`` is low the AXI ready and valid outputs are low.
+A reset pin acts through its synchronizer, so the domain is in reset from
+the third edge of its clock after the pin falls until the third edge after
+it rises. During that time ``core_rst_n`` holds ``px_ready`` and
+``disk_valid`` low, and ``cfg_rst_n`` holds the AXI ready and valid outputs
+low. After the core reset the core clears its vote storage in a sweep of 256
+cycles, during which ``px_ready`` stays low. ``px_ready`` rises at most 262
+cycles after the pin rises.
 An access presented in the first cycle after either reset ends is accepted
 once the port is ready, and is never lost. Both resets may be asserted
 together, in either order and at any phase of ``cfg_clk``.
