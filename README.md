@@ -52,6 +52,7 @@ Closed:
   branches.
 - The flow through placement, with the floorplan check and the early
   sign-off run in CI.
+- The four-state reset check (`make xcheck`), which passes on the RTL.
 
 Open:
 
@@ -68,6 +69,7 @@ Open:
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with the floorplan check and `signoff run --early` |
+| `make xcheck` | Four-state reset check of the RTL in Icarus (no control output unknown after reset) |
 | `make model` | Both Murphi models (needs the Debian package `rumur`), outside CI |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make place` | Synthesis, floorplan, grid, scan and placement |
@@ -77,7 +79,7 @@ CI runs `.ci/run`, which installs the Python packages and calls `make ci`.
 
 The tools that the project needs are the machine's `signoff` command (the
 project's sign-off, configured in `signoff/bragg_locator.toml`), OpenROAD,
-Yosys with `read_slang`, Verilator, KLayout, Python 3 with numpy and pytest,
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy and pytest,
 and the IHP SG13G2 PDK with its SRAM macros under `$PDK_ROOT`. Only
 `SIGNOFF PASS` from `signoff` counts as signed off.
 
