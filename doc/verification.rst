@@ -51,12 +51,13 @@ Runs
        interval between the first accepted beats of consecutive frames) and
        ``FIGURE workload_cycles``, and fails above 4,500 cycles a frame.
    * - ``+test=stalls +seed=1``, ``+seed=2``
-     - smoke, many_disks, bottom_rows, frame_two_ahead
+     - smoke, many_disks, bottom_rows, frame_two_ahead, next_owner,
+       marker_pack
      - Every record under random ``px_valid`` gaps and ``disk_ready`` stalls.
        On many_disks ``disk_ready`` is low for stretches of 300 to 3,000
        cycles, so the record storage fills and ``px_ready`` falls. The
        settings change between the cases as the interface prescribes.
-       frame_two_ahead is described below.
+       frame_two_ahead, next_owner and marker_pack are described below.
    * - ``+test=malformed``
      - short_frame, long_frame, missing_eor, row63_stale
      - Records and frame-end status of short, long and misplaced-``px_eor``
@@ -106,11 +107,11 @@ reads ``STATUS`` and ``FRAME_COUNT`` through the clear sweep. Every run prints
 Cases for the shared vote storage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three cases stress the sharing of the vote storage between frames.
+Four cases stress the sharing of the vote storage.
 frame_two_ahead and ring_margin repeat counterexamples of the protocol models
 (*Protocol models*, section Test cases from the counterexamples) at the ports.
 
-In frame_two_ahead and next_owner the testbench sends the frames in groups and
+In frame_two_ahead, next_owner and marker_pack the testbench sends the frames in groups and
 holds ``disk_ready`` low from the first beat of each group. The last frame of a
 group must wait for the first, so the run fails unless ``px_ready`` stays low
 for 2,000 cycles while beats of the last frame are still to be sent. The
@@ -133,6 +134,21 @@ The first votes of frame B go to grid row 3 in the first pair and to grid
 row 9 in the second, and only to that row. Their storage still belongs to A,
 so B must stall until ``disk_ready`` rises. A vote of B taken early would
 change the records of both frames.
+
+marker_pack has two frames, each sent as a group of one. Every radius 3
+offset entry is (0, +24), and the other radii are circles. The crowd of
+frame_two_ahead fills grid rows 0 to 8, so with ``disk_ready`` low the passes
+stop there. Below the crowd a single bright pixel in row 59 gives the last
+edge pixels before the gap (center rows 58 to 60), center rows 61 to 71 have
+none, and a second pixel in row 73 gives edge pixels in center rows 72 to 74.
+The radius 3 votes of center row 60 need grid row 42 and stall, while the row
+markers of center rows 61 to 71 and the pixels of center row 72 queue behind
+them. Those pixels vote into grid row 48, whose ring row is released only in
+pass 17, after the marker of center row 61. A transfer that held pixels of
+center rows 60 and 72 would therefore never leave, and the watchdog would
+stop the run. The two frames place the edge pixels of row 60 in one beat
+(three pixels) and across two beats, so that the last pixel of the row
+arrives both alone and paired in a transfer of two pixels.
 
 ring_margin sets ``dy`` to +24 in every offset entry, and its first frame has
 vertical stripes that give edge pixels in every center row, so the votes run
@@ -217,8 +233,8 @@ accepted and answered.
 Results
 -------
 
-Results on the RTL at 133 MHz. The sign-off bench check took 35 s with the
-build, and the runs took 25 s of simulation together, on a loaded machine.
+Results on the RTL at 133 MHz. The sign-off bench check took 29 s with the
+build, on a loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +247,7 @@ build, and the runs took 25 s of simulation together, on a loaded machine.
      - 27,629
    * - stalls, seed 1 and 2
      - pass
-     - 121,367 and 120,041
+     - 141,007 and 139,703
    * - malformed
      - pass
      - 48,679

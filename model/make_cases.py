@@ -456,8 +456,49 @@ def bank_counts():
     return Case('bank_counts', settings, stream([frame]), [len(points)], check=check)
 
 
+def marker_pack():
+    # Radius 3 votes 24 pixel rows down from every edge pixel. With disk_ready
+    # low the crowd of frame_two_ahead stops the passes in the first grid rows,
+    # so the dot in pixel row 59 stalls in the vote generator while center rows
+    # 61 to 71 bring only row markers and the dot in pixel row 73 queues behind
+    # them. The radius 3 votes of center row 72 go to grid row 48, whose ring
+    # row is released in pass 17, and that pass needs the marker of center row
+    # 61. A transfer holding pixels of both center rows 60 and 72 would wait
+    # for a marker behind itself.
+    rng = np.random.default_rng(1414)
+    settings = model.Settings.circles((3, 4, 5, 6), threshold=100, min_votes=12)
+    settings.offsets[3 * model.SECTORS:] = (0, model.OFFSET_LIMIT)
+    frames = []
+    disks = []
+    for upper, lower in ((61, 41), (64, 86)):
+        crowd = []
+        for y, shift in ((4.5, 0.0), (12.5, 4.0)):
+            for i in range(14):
+                x = 6.5 + 8.7 * i + shift
+                if x < 123:
+                    crowd.append(Spot(x, y, int(rng.choice((3, 4))), rng.uniform(120, 200), rng.uniform(0.8, 1.3)))
+        pixels = quiet_render(rng, crowd, 100, 20)
+        pixels[59, upper] = 220
+        pixels[73, lower] = 220
+        frames.append(pixels)
+        disks.append(len(crowd))
+
+    def check(result):
+        for frame in result.frames:
+            rows = [record.row for record in frame.disks]
+            require(len(rows) >= 20 and max(rows) <= 8, f'marker_pack: crowd records in rows {rows}')
+            lower_rows = set(frame.edges.y[frame.edges.y > 20].tolist())
+            require(lower_rows == {58, 59, 60, 72, 73, 74}, f'marker_pack: edge rows {sorted(lower_rows)}')
+            votes = frame.votes
+            late = (votes.radius == 3) & (votes.source_y == 72)
+            require(set(votes.row[late].tolist()) == {48}, 'marker_pack: center row 72 misses grid row 48')
+            early = (votes.radius == 3) & (votes.source_y == 60)
+            require(set(votes.row[early].tolist()) == {42}, 'marker_pack: center row 60 misses grid row 42')
+    return Case('marker_pack', settings, stream(frames), disks, check=check)
+
+
 CASES = [smoke, workload, disk_ring, bottom_rows, row63_stale, short_frame, long_frame, missing_eor, saturate, many_disks,
-         frame_two_ahead, ring_margin, next_owner, bank_counts]
+         frame_two_ahead, ring_margin, next_owner, bank_counts, marker_pack]
 
 
 # Output
