@@ -123,8 +123,9 @@ A second reading of the plan gave four more cases.
      - Every frame runs all 64 passes. A ring row's owner steps only when
        its clear is written, so a vote to row ``r`` of the new frame waits
        for the clear of row ``r + 32`` of the old one.
-     - Case ``short_frame`` in bench run ``malformed``, and the ring
-       ownership model
+     - Case ``short_frame`` in bench run ``malformed``, cases
+       ``frame_two_ahead`` and ``next_owner`` in bench run ``stalls``, and
+       the ring ownership model
    * - S2
      - Below 16 lanes, packing pixels from both sides of a row marker into
        one transfer deadlocks the vote side against the peak stage when
@@ -132,7 +133,8 @@ A second reading of the plan gave four more cases.
      - High
      - Markers pass through the edge FIFO in order, and no transfer holds
        pixels from both sides of a marker.
-     - The vote stream rule in the plan, and the ring ownership model
+     - Case ``marker_pack`` in bench run ``stalls``, the vote stream rule
+       in the plan, and the ring ownership model
    * - S3
      - A reset synchronizer that drives asynchronous reset pins changes
        live registers between clock edges through an untimed path.
