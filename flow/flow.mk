@@ -7,7 +7,7 @@ FLOW_SESSION := flow/settings.tcl flow/open.tcl flow/lookup.tcl constraints/func
 	constraints/boundary.sdc /opt/signoff/sdc.tcl
 
 .PHONY: synth floorplan pdn global_place place cts route final reports check-floorplan \
-	early ci-flow flow-clean FORCE
+	clock-report check-topmetal2 early ci-flow flow-clean FORCE
 
 synth: $(FLOW_BUILD)/synth/synth.v
 floorplan: $(FLOW_BUILD)/floorplan/floorplan.odb
@@ -105,6 +105,25 @@ $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/final.odb
 	@echo "Streaming $@"
 	@$(PYTHON_EXE) flow/stream_gds.py $(FLOW_BUILD)/final/final.def $@ > $(FLOW_BUILD)/final/gds.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/final/gds.log; exit 1; }
+
+# Clock tree at both corners, on the final database unless CLOCK_DB names another
+CLOCK_DB ?= $(FLOW_BUILD)/final/final.odb
+
+clock-report: $(CLOCK_DB) flow/clock_report.tcl
+	@mkdir -p $(FLOW_BUILD)/reports
+	@failed=0; \
+	for corner in slow fast; do \
+		echo "Running flow/clock_report.tcl on $(CLOCK_DB) at the $$corner corner"; \
+		CORNER=$$corner DESIGN_INPUT=$(CLOCK_DB) REPORT_FILE=$(FLOW_BUILD)/reports/clock_$$corner.rpt \
+			$(FLOW_OPENROAD) flow/clock_report.tcl > $(FLOW_BUILD)/reports/clock_$$corner.log 2>&1 \
+			|| { tail -3 $(FLOW_BUILD)/reports/clock_$$corner.log; failed=1; }; \
+		grep -v "^#" $(FLOW_BUILD)/reports/clock_$$corner.rpt 2>/dev/null | grep -v -E "^(px|disk)_\*: .* arrives"; \
+	done; \
+	test $$failed -eq 0
+
+# Nothing on TopMetal2 in the streamed layout
+check-topmetal2: $(FLOW_BUILD)/final/final.gds flow/check_topmetal2.py
+	$(PYTHON_EXE) flow/check_topmetal2.py $<
 
 # Placement picture and congestion
 $(FLOW_BUILD)/reports/place_boxes.txt: $(FLOW_BUILD)/place/place.odb flow/place_report.tcl

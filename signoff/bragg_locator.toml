@@ -76,3 +76,14 @@ load_ff = 20
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
+
+# AXI4-Lite bits that the register map never uses
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[14]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[29]", "s_axi_wdata[30]"]
+reason = "Accesses are whole words, so address bits 1:0 are ignored, and no register has a field in write data bits 14, 21, 22, 29 or 30."
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "The slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0."
