@@ -43,3 +43,12 @@ One row for each run that decided something. Slack is at the slow corner
      - 
      - not run
      - 70,969 cells after synthesis
+   * - 04 first back-end pass
+     - ``9fa4e71``
+     - Detailed route, not finished
+     - -2.562 (global route)
+     - -1,468
+     - -0.270 (global route)
+     - 0
+     - 26,818 router violations after the first iteration
+     - 104,951 instances after the tree

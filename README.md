@@ -17,8 +17,10 @@ ingest red, Sobel orange, vote generator yellow, crossbar green, banks blue,
 peak stage purple, register slave cyan.
 
 **Status: not signed off.** The design is placed at full size and meets
-the placement setup bound. The clock tree, routing and sign-off stages have
-not yet completed a run on it. The open items are listed below.
+the placement setup bound. The clock tree and routing stages have run once,
+on the earlier placement of run 02, and detailed routing did not finish
+(`runs/04-first-back-end.rst`). No GDS and no full sign-off run exist yet.
+The open items are listed below.
 
 ## Targets and results
 
@@ -32,7 +34,7 @@ not yet completed a run on it. The open items are listed below.
 | Outline | 1.6:1, long edges north and south | 2,718.24 x 1,701.00 um core (1.598:1) | `runs/03-pipelined-placement.rst` |
 | Setup at placement, slow corner | WNS no worse than -0.376 ns | -0.017 ns | `runs/03-pipelined-placement.rst` |
 | Setup after routing, 133 MHz and 138 MHz | met | not run | |
-| Hold, fast corner | met | not run after the clock tree | |
+| Hold, fast corner | met | +0.031 ns after the tree, -0.270 ns at global route (run 02 placement) | `runs/04-first-back-end.rst` |
 | Static IR drop | at most 2% a rail | not run | |
 | DRC and LVS | clean | not run | |
 | ECO, 138 MHz | at most 5% of instances, 2% added area | not started | |
@@ -60,7 +62,11 @@ Open:
   and the 13,795 tie cells on the flops' reset pins are not shared yet.
 - The crossbar and the peak stage have less than the 0.3 ns setup margin
   that the 138 MHz ECO wants (`runs/03-pipelined-placement.rst`).
-- Clock tree, routing, GDS and the first full sign-off run.
+- Clock tree and routing on the pipelined design: the first pass left
+  26,818 router violations after one iteration, 0.53 ns of clock skew, and
+  bank macros clocked up to 210 ps after their read data flops
+  (`runs/04-first-back-end.rst`).
+- GDS, the full sign-off run, the scan shift simulation and RTL freeze.
 - RTL freeze and the outline freeze.
 - The 138 MHz ECO revision.
 
