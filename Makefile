@@ -28,9 +28,19 @@ lock:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# Every stage to GDS and the full sign-off run
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+# Every stage to GDS, the full sign-off run and the project's own checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := check-floorplan clock-report check-topmetal2 scan-shift xcheck
+
+signoff: final views power-sources-current
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || failed=1; \
+	for check in $(OWN_CHECKS); do \
+		echo "signoff: $$check"; \
+		$(MAKE) --no-print-directory $$check || { failed=1; echo "signoff: $$check failed"; }; \
+	done; \
+	test $$failed -eq 0
 
 # Protocol models, outside CI
 model:
@@ -51,6 +61,15 @@ ci:
 
 clean:
 	rm -rf build/signoff build/bragg_locator
+
+# Scan shift through every chain of a gate-level netlist
+SCAN_NETLIST ?= build/bragg_locator/final/final.v
+SCAN_CHAINS ?= build/bragg_locator/place/scan_chains.txt
+
+.PHONY: scan-shift
+
+scan-shift:
+	$(PYTHON) flow/scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 # Four-state reset check in Icarus
 .PHONY: xcheck

@@ -1,4 +1,4 @@
-include = "signoff/bragg_locator.limits.toml"
+include = ["signoff/bragg_locator.limits.toml", "signoff/bragg_locator.sources.toml"]
 design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
