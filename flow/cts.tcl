@@ -1,6 +1,7 @@
 # Clock tree and timing repair
 
 source flow/open.tcl
+source flow/lookup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -21,21 +22,19 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+    -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets
 
-# Find the read data flop of a macro that lies nearest its clock pins
+# Find the read data flops of a macro
 # Read data can pass a gate or two first, such as the line buffers' reset gating.
-proc read_data_flop {macro} {
-    lassign [[$macro findITerm A_CLK] getAvgXY] found pin_x pin_y
+proc read_data_flops {macro} {
     set front {}
     foreach iterm [$macro getITerms] {
         if {[string match *_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
             lappend front [$iterm getNet]
         }
     }
-    set best NULL
-    set best_distance 0
-    for {set depth 0} {$depth < 4 && $best eq "NULL"} {incr depth} {
+    set flops {}
+    for {set depth 0} {$depth < 4 && [llength $front] > 0} {incr depth} {
         set next {}
         foreach net $front {
             foreach load [$net getITerms] {
@@ -43,12 +42,7 @@ proc read_data_flop {macro} {
                 set inst [$load getInst]
                 if {[[$inst getMaster] isBlock]} continue
                 if {[$inst findITerm CLK] ne "NULL"} {
-                    lassign [$inst getLocation] x y
-                    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-                    if {$best eq "NULL" || $distance < $best_distance} {
-                        set best $inst
-                        set best_distance $distance
-                    }
+                    lappend flops $inst
                     continue
                 }
                 foreach output [$inst getITerms] {
@@ -60,7 +54,7 @@ proc read_data_flop {macro} {
         }
         set front [lsort -unique $next]
     }
-    return $best
+    return [lsort -unique $flops]
 }
 
 # Return the driving instance of a net, or NULL
@@ -71,6 +65,21 @@ proc net_driver {net} {
         }
     }
     return NULL
+}
+
+# Return the input pin of a clock buffer or clock gate
+proc clock_input {inst} {
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+        set input [$inst findITerm A]
+    }
+    return $input
+}
+
+# Return the latest rising arrival at a pin, in ns
+proc pin_arrival {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [get_property $pin arrival_max_rise]
 }
 
 # Collect the nets of a clock's free-running tree, below its root net through buffers only
@@ -95,66 +104,237 @@ proc free_running_nets {root} {
     return $nets
 }
 
-# Hang each macro on a buffer of its own beside the free-running leaf that serves its read data flop
-# The macro keeps its free-running clock, so where the flop sits behind a clock gate the buffer goes
-# beside the leaf that feeds the gate. A leaf net carries 8 sinks already, so the macro pins get a
-# sibling buffer on the parent net rather than two more loads on the leaf.
-foreach {macro root} $macro_clocks {
-    set flop [read_data_flop $macro]
-    if {$flop eq "NULL"} {
-        utl::error FLW 50 "No read data flop found for [$macro getName]."
-    }
-    set free [free_running_nets $root]
-    set leaf [[$flop findITerm CLK] getNet]
-    while {[lsearch -exact $free $leaf] < 0} {
-        set gate [net_driver $leaf]
-        if {$gate eq "NULL"} {
-            utl::error FLW 52 "[$flop getName] is not clocked from [$root getName]."
-        }
-        set input [$gate findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [$gate findITerm A]
-        }
-        set leaf [$input getNet]
-    }
-    set leaf_driver [net_driver $leaf]
-    if {$leaf_driver eq "NULL"} {
-        set parent $leaf
-        set buffer_master [lindex $cts_buffers 0]
-    } else {
-        set parent [[$leaf_driver findITerm A] getNet]
-        set buffer_master [[$leaf_driver getMaster] getName]
-    }
-    set pins {}
-    foreach pin {A_CLK B_CLK} {
-        [$macro findITerm $pin] connect $parent
-        lappend pins [sta::find_pin "[$macro getName]/$pin"]
-    }
-    lassign [[$macro findITerm A_CLK] getAvgXY] found pin_x pin_y
-    set name [string map {\\ "" [ _ ] _ . _} [$macro getName]]
-    insert_buffer -net [$parent getName] -load_pins $pins -buffer_cell $buffer_master \
-        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-        -buffer_name clkbuf_${name} -net_name clknet_${name}
-    set fanout [expr {[llength [$parent getITerms]] - 1}]
-    puts "[$macro getName]: clocked from [$parent getName] (fanout $fanout) beside the leaf of [$flop getName]"
-    if {$fanout > 8} {
-        utl::warn FLW 51 "[$parent getName] drives $fanout pins."
-    }
-}
-
-# Time with the built tree
+# Hang each macro on a buffer of its own, high enough in the tree to clock it ahead of its read data flops
+# The read path has about 1.5 ns left after the macro's clock to output, so the macro clock must not
+# arrive after the earliest of these flops. The walk starts at the free-running leaf that serves the
+# flop nearest the macro clock pins and climbs one net at a time. A net qualifies when a buffer on it,
+# costing what its own driver costs, ends at least macro_clock_lead before that earliest flop, and it
+# has room for one more load under the kit's fanout limit of 8.
+set macro_clock_lead 0.05
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+foreach {macro root} $macro_clocks {
+    set flops [read_data_flops $macro]
+    if {[llength $flops] == 0} {
+        utl::error FLW 50 "No read data flop found for [$macro getName]."
+    }
+    lassign [[$macro findITerm A_CLK] getAvgXY] found pin_x pin_y
+    set nearest [lindex $flops 0]
+    set nearest_distance {}
+    set earliest {}
+    foreach flop $flops {
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest_distance eq "" || $distance < $nearest_distance} {
+            set nearest $flop
+            set nearest_distance $distance
+        }
+        set arrival [pin_arrival [$flop findITerm CLK]]
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+    }
+    set target [expr {$earliest - $macro_clock_lead}]
+
+    # Climb from the nearest flop to the free-running tree
+    set free [free_running_nets $root]
+    set net [[$nearest findITerm CLK] getNet]
+    while {[lsearch -exact $free $net] < 0} {
+        set gate [net_driver $net]
+        if {$gate eq "NULL"} {
+            utl::error FLW 52 "[$nearest getName] is not clocked from [$root getName]."
+        }
+        set net [[clock_input $gate] getNet]
+    }
+
+    # Climb until a buffer on the net ends early enough
+    set parent NULL
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            utl::error FLW 53 "No tree net clocks [$macro getName] ahead of [format %.3f $earliest] ns."
+        }
+        set input [clock_input $driver]
+        set output [$driver findITerm X]
+        set buffer_delay [expr {[pin_arrival $output] - [pin_arrival $input]}]
+        set candidate [$input getNet]
+        set fanout [expr {[llength [$candidate getITerms]] - 1}]
+        if {[pin_arrival $input] + $buffer_delay <= $target && $fanout < 8} {
+            set parent $candidate
+            set buffer_master [[$driver getMaster] getName]
+            break
+        }
+        set net $candidate
+    }
+
+    # Place the macro's own buffer at its clock pins
+    # The buffer is made in the database, because insert_buffer refuses a net that changed after the
+    # parasitics were estimated.
+    set name [string map {\\ "" [ _ ] _ . _} [$macro getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] clkbuf_${name}]
+    set leaf [odb::dbNet_create $block clknet_${name}]
+    $leaf setSigType CLOCK
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $leaf
+    foreach pin {A_CLK B_CLK} {
+        [$macro findITerm $pin] connect $leaf
+    }
+    puts [format "%s: clocked from %s, target %.3f ns, earliest of %d read data flops %.3f ns" \
+        [$macro getName] [$parent getName] $target [llength $flops] $earliest]
+}
+global_connect
+estimate_parasitics -placement
+foreach {macro root} $macro_clocks {
+    puts [format "%s: macro clock at %.3f ns" [$macro getName] [pin_arrival [$macro findITerm A_CLK]]]
+}
+
+# Collect the clock pins of the flops behind a clock gate
+proc gate_sinks {gate} {
+    set sinks {}
+    set front [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach net $front {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set inst [$load getInst]
+                if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm X] getNet]
+                } elseif {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+                    lappend sinks $load
+                }
+            }
+        }
+        set front $next
+    }
+    return $sinks
+}
+
+# Delay early gated branches
+# The tree builder balances a gated branch only coarsely, and on this block the flops behind clock
+# gates arrived about 0.25 ns ahead of the free-running ones. Each gate whose flops arrive early by
+# more than gate_balance_step gets buffers ahead of its clock pin, one for each step of lateness.
+set gate_balance_step 0.08
+set balance_master sg13g2_buf_2
+estimate_parasitics -placement
+set balanced 0
+foreach clock {core_clk cfg_clk} {
+    set free_arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[$inst findITerm GCLK] eq "NULL" && ![[$inst getMaster] isBlock]} {
+            lappend free_arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm GCLK] ne "NULL" && [clock_port [[$inst findITerm CLK] getNet]] eq $clock} {
+            lappend gates $inst
+        }
+    }
+    set free_arrivals [lsort -real $free_arrivals]
+    set target [lindex $free_arrivals [expr {[llength $free_arrivals] / 2}]]
+    set plan {}
+    foreach gate $gates {
+        set sinks [gate_sinks $gate]
+        if {[llength $sinks] == 0} continue
+        set sum 0.0
+        foreach sink $sinks {
+            set sum [expr {$sum + [pin_arrival $sink]}]
+        }
+        set early [expr {$target - $sum / [llength $sinks]}]
+        set count [expr {int($early / $gate_balance_step)}]
+        if {$count > 0} {
+            lappend plan $gate $count
+        }
+    }
+    foreach {gate count} $plan {
+        lassign [$gate getLocation] x y
+        set input [$gate findITerm CLK]
+        set net [$input getNet]
+        $input disconnect
+        for {set index 0} {$index < $count} {incr index} {
+            set name "clkbuf_balance_${balanced}_$index"
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_master] $name]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            set net [odb::dbNet_create $block "clknet_balance_${balanced}_$index"]
+            $net setSigType CLOCK
+            [$buffer findITerm X] connect $net
+        }
+        $input connect $net
+        incr balanced
+    }
+    puts [format "%s: free-running flops at a median of %.3f ns, %d of %d gates delayed" $clock $target \
+        [expr {[llength $plan] / 2}] [llength $gates]]
+}
+global_connect
+
+# Return the median arrival at the free-running flops of a clock
+proc median_arrival {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[$inst findITerm GCLK] eq "NULL" && ![[$inst getMaster] isBlock]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# Delay the register clock to the core clock
+# The register slave's tree is far smaller than the core's, so cfg_clk reached its flops about 1.1 ns
+# ahead of core_clk. Every path between the slave and the core lost that time to setup or hold, so
+# buffers at the root of cfg_clk bring its median arrival to the core's.
+set root_master sg13g2_buf_8
+set root_step 0.05
+set root_net [[[$block findBTerm cfg_clk] getNet] getName]
+set root_driver ""
+foreach iterm [[$block findNet $root_net] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set root_driver [$iterm getInst]
+    }
+}
+set root_net [[[$root_driver findITerm X] getNet] getName]
+set inserted 0
+while {1} {
+    set lag [expr {[median_arrival core_clk] - [median_arrival cfg_clk]}]
+    if {$lag < $root_step || $inserted >= 40} break
+    set net [$block findNet $root_net]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_master] clkbuf_cfg_delay_$inserted]
+    set next [odb::dbNet_create $block clknet_cfg_delay_$inserted]
+    $next setSigType CLOCK
+    lassign [$root_driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $next
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $next
+    set root_net [$next getName]
+    incr inserted
+}
+puts [format "cfg_clk: %d buffers at the root, %.3f ns behind core_clk at the median" $inserted $lag]
+global_connect
+
+# Time with the built tree
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Repair setup with margin for the later frequency step, then hold
-# Setup repair is capped at 10 iterations on the worst endpoint. With the logic nanoseconds short,
-# uncapped repair was still running after five minutes, over all 1,948 failing endpoints or the worst alone.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_iterations 10
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

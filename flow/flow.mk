@@ -1,13 +1,14 @@
 # Flow rules for bragg_locator
 
 FLOW_BUILD := build/bragg_locator
+FLOW_TOP := bragg_locator
 FLOW_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SESSION := flow/settings.tcl flow/open.tcl flow/lookup.tcl constraints/func.sdc \
 	constraints/boundary.sdc /opt/signoff/sdc.tcl
 
-.PHONY: synth floorplan pdn global_place place cts route final reports check-floorplan \
-	clock-report check-topmetal2 early ci-flow flow-clean FORCE
+.PHONY: synth floorplan pdn global_place place cts route repair final reports check-floorplan \
+	clock-report check-topmetal2 early ci-flow flow-clean views power-sources power-sources-current FORCE
 
 synth: $(FLOW_BUILD)/synth/synth.v
 floorplan: $(FLOW_BUILD)/floorplan/floorplan.odb
@@ -16,6 +17,7 @@ global_place: $(FLOW_BUILD)/place/global.odb
 place: $(FLOW_BUILD)/place/place.odb
 cts: $(FLOW_BUILD)/cts/cts.odb
 route: $(FLOW_BUILD)/route/route.odb
+repair: $(FLOW_BUILD)/repair/repair.odb
 final: $(FLOW_BUILD)/final/final.gds
 reports: $(FLOW_BUILD)/reports/place.png
 
@@ -93,13 +95,20 @@ $(FLOW_BUILD)/route/inputs.sha256: $(FLOW_BUILD)/cts/cts.odb flow/route.tcl $(FL
 $(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/route/inputs.sha256
 	$(call flow_openroad,flow/route.tcl,$(FLOW_BUILD)/cts/cts.odb,route)
 
+# Timing repair on the extracted routing
+$(FLOW_BUILD)/repair/inputs.sha256: $(FLOW_BUILD)/route/route.odb flow/route_repair.tcl $(FLOW_SESSION) FORCE
+	$(flow_stamp)
+
+$(FLOW_BUILD)/repair/repair.odb: $(FLOW_BUILD)/repair/inputs.sha256
+	$(call flow_openroad,flow/route_repair.tcl,$(FLOW_BUILD)/route/route.odb,repair)
+
 # Fill and GDS
-$(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/route/route.odb flow/final.tcl flow/stream_gds.py \
+$(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/repair/repair.odb flow/final.tcl flow/stream_gds.py \
 	$(FLOW_SESSION) FORCE
 	$(flow_stamp)
 
 $(FLOW_BUILD)/final/final.odb: $(FLOW_BUILD)/final/inputs.sha256
-	$(call flow_openroad,flow/final.tcl,$(FLOW_BUILD)/route/route.odb,final)
+	$(call flow_openroad,flow/final.tcl,$(FLOW_BUILD)/repair/repair.odb,final)
 
 $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/final.odb
 	@echo "Streaming $@"
@@ -125,6 +134,32 @@ clock-report: $(CLOCK_DB) flow/clock_report.tcl
 check-topmetal2: $(FLOW_BUILD)/final/final.gds flow/check_topmetal2.py
 	$(PYTHON_EXE) flow/check_topmetal2.py $<
 
+# Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and constraints
+VIEW_DIR := $(FLOW_BUILD)/views
+VIEW_CORNERS := slow typ fast
+
+views: $(VIEW_DIR)/$(FLOW_TOP).gds
+
+$(VIEW_DIR)/$(FLOW_TOP).gds: $(FLOW_BUILD)/final/final.gds flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+		echo "Writing the $$corner views"; \
+		CORNER=$$corner VIEW_DIR=$(VIEW_DIR) DESIGN_INPUT=$(FLOW_BUILD)/final/final.odb \
+			$(FLOW_OPENROAD) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
+			|| { tail -5 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_BUILD)/final/final.gds $@
+	@ls $(VIEW_DIR)
+
+# Supply feed points for the drop analysis, regenerated from the power grid
+power-sources: $(FLOW_BUILD)/pdn/pdn.odb flow/power_sources.tcl
+	DESIGN_INPUT=$< OUTPUT_FILE=signoff/bragg_locator.sources.toml $(FLOW_OPENROAD) flow/power_sources.tcl
+
+power-sources-current: power-sources
+	@git diff --quiet --exit-code -- signoff/bragg_locator.sources.toml \
+		|| { echo "signoff/bragg_locator.sources.toml differs from the power grid"; exit 1; }
+	@echo "The feed points match the power grid"
+
 # Placement picture and congestion
 $(FLOW_BUILD)/reports/place_boxes.txt: $(FLOW_BUILD)/place/place.odb flow/place_report.tcl
 	@mkdir -p $(@D)
@@ -147,4 +182,4 @@ ci-flow: global_place check-floorplan early
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/pdn $(FLOW_BUILD)/place \
-		$(FLOW_BUILD)/cts $(FLOW_BUILD)/route $(FLOW_BUILD)/final $(FLOW_BUILD)/reports
+		$(FLOW_BUILD)/cts $(FLOW_BUILD)/route $(FLOW_BUILD)/repair $(FLOW_BUILD)/final $(FLOW_BUILD)/reports

@@ -1,0 +1,73 @@
+# Timing repair on the routed database
+
+source flow/open.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+
+# Extract the routing
+# Global routing reads setup and hold about half a nanosecond worse than the routed wires, so the
+# last hold and setup repair is made here, on extracted parasitics, as sign-off times them.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $stage_dir/routed.spef
+foreach corner $corners {
+    read_spef -corner $corner $stage_dir/routed.spef
+}
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# Hold the placed cells
+# Only new and resized cells may move, so the wires of every other cell stay valid.
+set placed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst
+    }
+}
+
+# Repair hold, then setup
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set before [dict create]
+foreach inst $placed {
+    dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+repair_timing -setup -setup_margin 0.0
+foreach inst $placed {
+    if {[dict exists $before $inst] && [[$inst getMaster] getName] eq [lindex [dict get $before $inst] 0]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# Reroute the nets of moved and new cells
+set changed 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before $inst] && [$inst getLocation] eq [lindex [dict get $before $inst] 1] &&
+        [[$inst getMaster] getName] eq [lindex [dict get $before $inst] 0]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+    }
+}
+puts "Wires removed from $changed nets"
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+global_connect
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+check_antennas -report_file $stage_dir/antenna.rpt
+
+write_db $stage_dir/repair.odb
