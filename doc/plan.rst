@@ -238,6 +238,28 @@ Scan is full scan with 8 chains. Chains do not mix the two clock domains and
 never end on the first stage of a synchronizer. Clock gates take ``scan_en``
 on their test pin. In ``test_mode`` the reset synchronizers are bypassed.
 
+Clock trees
+~~~~~~~~~~~
+
+OpenROAD builds one tree for each clock, with at most 8 sinks a buffer
+because of the kit's fanout limit. ``flow/cts.tcl`` then changes the tree in
+three places, in this order:
+
+- The bank and line buffer macros are taken off the tree before it is built,
+  because the tree builder gives them a branch of their own. Each macro then
+  gets a buffer on the tree net that ends at least 50 ps ahead of the
+  earliest of its read data flops. Its read path has about 1.5 ns after the
+  macro's clock to output, so the macro clock must never be later than these
+  flops. An earlier macro clock also eases hold at the macro inputs.
+- The flops behind clock gates arrived about 0.25 ns ahead of the
+  free-running ones. Each gate whose flops are early by more than 80 ps gets
+  one ``sg13g2_buf_2`` ahead of its clock pin for every 80 ps.
+- The register slave's tree is much smaller than the core's, so ``cfg_clk``
+  reached its flops about 1.1 ns ahead of ``core_clk``. Buffers at the root
+  of ``cfg_clk`` bring its median arrival to within 50 ps of the core's.
+  Without them every path between the offset table and the vote generator
+  needed hold buffers that also delayed its setup.
+
 Budgets
 -------
 

@@ -27,18 +27,29 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair hold, then setup
+# Repair slew, capacitance, setup and hold
+# The repair sees the extracted parasitics of the routed nets. Nets that it changes get estimates
+# from the placement, because their global routes no longer cover every pin after detailed routing,
+# and buffering from them stops with RSZ-0074.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner $stage_dir/routed.spef
+}
 set before [dict create]
 foreach inst $placed {
     dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
 foreach inst $placed {
     if {[dict exists $before $inst] && [[$inst getMaster] getName] eq [lindex [dict get $before $inst] 0]} {
         $inst setPlacementStatus LOCKED
@@ -68,6 +79,13 @@ puts "Wires removed from $changed nets"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 global_connect
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+
+# Repair antennas and route the diodes
+if {[check_antennas] > 0} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    global_connect
+    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+}
 check_antennas -report_file $stage_dir/antenna.rpt
 
 write_db $stage_dir/repair.odb

@@ -2,10 +2,14 @@ include = ["signoff/bragg_locator.limits.toml", "signoff/bragg_locator.sources.t
 design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# The flow's build folder, which a trial run can point elsewhere with -D flow_build=...
+[vars]
+flow_build = "build/bragg_locator"
+
 [files]
-synth = "build/bragg_locator/synth/synth.v"
-odb = "build/bragg_locator/final/final.odb"
-gds = "build/bragg_locator/final/final.gds"
+synth = "$flow_build/synth/synth.v"
+odb = "$flow_build/final/final.odb"
+gds = "$flow_build/final/final.gds"
 
 # Modes
 [[mode]]
