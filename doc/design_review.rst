@@ -50,9 +50,11 @@ Findings
      - High
      - Two-flop synchronizers whose outputs reset every register
        synchronously. Minimum lengths in cycles of the own clock.
-     - Bench runs ``reset_core``, ``reset_cfg`` and ``reset_both``, and the
-       recovery and removal items of sign-off timing (none remain, because
-       no register has an asynchronous reset)
+     - Bench runs ``reset_core``, ``reset_cfg`` and ``reset_both``, and
+       sign-off timing in all three modes (run 06). No register has an
+       asynchronous reset, so the reset paths are timed as setup and hold
+       paths from the synchronizers, and no recovery or removal check
+       exists.
    * - R5
      - Peak reads clear the counts, so a scheduler that issues while the
        record FIFO is merely not full drops records when ``disk_ready`` is
@@ -88,7 +90,8 @@ Findings
      - ``px_`` and ``disk_`` port registers are clocked near the mean
        arrival and keep the ECO's margin.
      - Sign-off's clocks and slack items after routing, and the clock tree
-       report of each port register's arrival
+       report (``make clock-report``) of each port register's arrival
+       against the mean at the slow and fast corners (run 06)
    * - R9
      - The outline was sized without the scan flops.
      - Medium

@@ -18,6 +18,20 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
+# Keep the port nets as routed
+# A buffer that repair adds on a port net leaves a diagonal stub between the pin and the new cell,
+# which the detailed router refuses (DRT-1010). The port buffers were sized at placement.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        set port_net [sta::find_net [$net getName]]
+        if {$port_net eq "NULL" || $port_net eq ""} {
+            utl::error FLW 70 "Port net [$net getName] not found in the timing graph."
+        }
+        set_dont_touch $port_net
+    }
+}
+
 # Hold the placed cells
 # Only new and resized cells may move, so the wires of every other cell stay valid.
 set placed {}
@@ -28,14 +42,9 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, capacitance, setup and hold
-# The repair sees the extracted parasitics of the routed nets. Nets that it changes get estimates
-# from the placement, because their global routes no longer cover every pin after detailed routing,
-# and buffering from them stops with RSZ-0074.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
+# The repair sees the extracted parasitics of the routed nets, and placement estimates for the nets
+# that it changes. No incremental global route is kept open: one restored from the router's guides
+# stopped repair with RSZ-0074 and GRT-0703, because those guides no longer reach every pin.
 estimate_parasitics -placement
 foreach corner $corners {
     read_spef -corner $corner $stage_dir/routed.spef
@@ -45,7 +54,7 @@ foreach inst $placed {
     dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 report_worst_slack -max -digits 3
 report_tns -digits 3
@@ -64,6 +73,8 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # Reroute the nets of moved and new cells
+# The global route gives every net fresh guides. The detailed router keeps the wires that are left
+# and routes only the nets whose wires were removed.
 set changed 0
 foreach inst [$block getInsts] {
     if {[dict exists $before $inst] && [$inst getLocation] eq [lindex [dict get $before $inst] 1] &&
@@ -76,7 +87,11 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Wires removed from $changed nets"
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $stage_dir/congestion.rpt
 global_connect
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 
