@@ -291,16 +291,12 @@ proc median_arrival {clock} {
 # The register slave's tree is far smaller than the core's, so cfg_clk reached its flops about 1.1 ns
 # ahead of core_clk. Every path between the slave and the core lost that time to setup or hold, so
 # buffers at the root of cfg_clk bring its median arrival to the core's.
+# The chain starts at the pin, because the tree builder hangs more than one branch on the pin's net.
 set root_master sg13g2_buf_8
 set root_step 0.05
-set root_net [[[$block findBTerm cfg_clk] getNet] getName]
-set root_driver ""
-foreach iterm [[$block findNet $root_net] getITerms] {
-    if {[$iterm isInputSignal]} {
-        set root_driver [$iterm getInst]
-    }
-}
-set root_net [[[$root_driver findITerm X] getNet] getName]
+set root_pin [$block findBTerm cfg_clk]
+set root_net [[$root_pin getNet] getName]
+lassign [$root_pin getFirstPinLocation] found root_x root_y
 set inserted 0
 while {1} {
     set lag [expr {[median_arrival core_clk] - [median_arrival cfg_clk]}]
@@ -309,8 +305,7 @@ while {1} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_master] clkbuf_cfg_delay_$inserted]
     set next [odb::dbNet_create $block clknet_cfg_delay_$inserted]
     $next setSigType CLOCK
-    lassign [$root_driver getLocation] x y
-    $buffer setLocation $x $y
+    $buffer setLocation $root_x $root_y
     $buffer setPlacementStatus PLACED
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {

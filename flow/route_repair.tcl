@@ -86,6 +86,15 @@ foreach inst [$block getInsts] {
         incr changed
     }
 }
+
+# Route the port nets again
+# Their wires end in a short diagonal step onto the pin, which the router cannot read back (DRT-1010).
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+}
 puts "Wires removed from $changed nets"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
