@@ -7,7 +7,7 @@ FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FLOW_SESSION := flow/settings.tcl flow/open.tcl flow/lookup.tcl constraints/func.sdc \
 	constraints/boundary.sdc /opt/signoff/sdc.tcl
 
-.PHONY: synth floorplan pdn global_place place cts route repair final reports check-floorplan \
+.PHONY: synth floorplan pdn global_place place cts route final reports check-floorplan \
 	clock-report check-topmetal2 early ci-flow flow-clean views power-sources power-sources-current FORCE
 
 synth: $(FLOW_BUILD)/synth/synth.v
@@ -17,7 +17,6 @@ global_place: $(FLOW_BUILD)/place/global.odb
 place: $(FLOW_BUILD)/place/place.odb
 cts: $(FLOW_BUILD)/cts/cts.odb
 route: $(FLOW_BUILD)/route/route.odb
-repair: $(FLOW_BUILD)/repair/repair.odb
 final: $(FLOW_BUILD)/final/final.gds
 reports: $(FLOW_BUILD)/reports/place.png
 
@@ -95,20 +94,13 @@ $(FLOW_BUILD)/route/inputs.sha256: $(FLOW_BUILD)/cts/cts.odb flow/route.tcl $(FL
 $(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/route/inputs.sha256
 	$(call flow_openroad,flow/route.tcl,$(FLOW_BUILD)/cts/cts.odb,route)
 
-# Timing repair on the extracted routing
-$(FLOW_BUILD)/repair/inputs.sha256: $(FLOW_BUILD)/route/route.odb flow/route_repair.tcl $(FLOW_SESSION) FORCE
-	$(flow_stamp)
-
-$(FLOW_BUILD)/repair/repair.odb: $(FLOW_BUILD)/repair/inputs.sha256
-	$(call flow_openroad,flow/route_repair.tcl,$(FLOW_BUILD)/route/route.odb,repair)
-
 # Fill and GDS
-$(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/repair/repair.odb flow/final.tcl flow/stream_gds.py \
+$(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/route/route.odb flow/final.tcl flow/stream_gds.py \
 	$(FLOW_SESSION) FORCE
 	$(flow_stamp)
 
 $(FLOW_BUILD)/final/final.odb: $(FLOW_BUILD)/final/inputs.sha256
-	$(call flow_openroad,flow/final.tcl,$(FLOW_BUILD)/repair/repair.odb,final)
+	$(call flow_openroad,flow/final.tcl,$(FLOW_BUILD)/route/route.odb,final)
 
 $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/final.odb
 	@echo "Streaming $@"
@@ -182,4 +174,4 @@ ci-flow: global_place check-floorplan early
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/pdn $(FLOW_BUILD)/place \
-		$(FLOW_BUILD)/cts $(FLOW_BUILD)/route $(FLOW_BUILD)/repair $(FLOW_BUILD)/final $(FLOW_BUILD)/reports
+		$(FLOW_BUILD)/cts $(FLOW_BUILD)/route $(FLOW_BUILD)/final $(FLOW_BUILD)/reports

@@ -9,15 +9,14 @@ import klayout.lay as lay
 gds_file, image_file = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
 
-# Show the routing layers and the macros' outlines
-# Layer numbers are the kit's GDS numbers of Metal2 to TopMetal1 and of the cell boundary.
+# Show the routing layers
+# Layer numbers are the kit's GDS numbers of Metal2 to TopMetal1.
 layers = {
     "Metal2": ((10, 0), "#4060ff"),
     "Metal3": ((30, 0), "#30b030"),
     "Metal4": ((50, 0), "#e0a020"),
     "Metal5": ((67, 0), "#d04040"),
-    "TopMetal1": ((126, 0), "#808080"),
-    "prBoundary": ((189, 4), "#000000"),
+    "TopMetal1": ((126, 0), "#909090"),
 }
 
 print(f"layout-picture: reading {gds_file}")
@@ -34,7 +33,7 @@ for name, ((layer, datatype), color) in layers.items():
     properties.name = name
     properties.fill_color = int(color[1:], 16)
     properties.frame_color = int(color[1:], 16)
-    properties.dither_pattern = 1 if name != "prBoundary" else 5
+    properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 view.zoom_fit()
 
