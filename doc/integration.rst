@@ -50,6 +50,27 @@ for at least 4 ``cfg_clk`` cycles. In ``test_mode`` the synchronizers are
 bypassed, and the tester must change the reset pins away from the clock
 edges as it changes any other input.
 
+The block's own clock trees give these insertion delays from the clock pins
+to the registers (run 07, extracted). The mean is the arrival that the port
+budgets count from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner, mean and range (ns)
+     - Fast corner, mean and range (ns)
+   * - ``core_clk``
+     - 2.193, 1.993 to 2.542
+     - 0.965, 0.879 to 1.114
+   * - ``cfg_clk``
+     - 2.939, 2.799 to 3.112
+     - 1.284, 1.222 to 1.360
+
+Note that ``cfg_clk`` reaches its registers 0.75 ns after ``core_clk`` at the
+slow corner. The block times the paths between the two clocks with these
+trees, so the chip must only keep its two clock inputs aligned.
+
 Port budgets
 ------------
 

@@ -52,3 +52,30 @@ One row for each run that decided something. Slack is at the slow corner
      - 0
      - 26,818 router violations after the first iteration
      - 104,951 instances after the tree
+   * - 05 clock tree balance
+     - ``69afb73``
+     - Clock tree (three trees)
+     - +0.157 (tree C)
+     - 0.000
+     - -0.057 (estimated)
+     -
+     - not run
+     - 563 hold buffers (tree C)
+   * - 06 trial sign-off
+     - ``6464b07``
+     - Full sign-off run on tree C's routing
+     - -4.206
+     - -108.5
+     - -0.212
+     - 0
+     - not finished
+     - routed, 0 router violations
+   * - 07 first full sign-off
+     - ``805c489``
+     - Full sign-off run
+     - -3.590
+     - -103.1
+     - -0.356
+     - 0
+     - not finished
+     - 4,623,726 um2 core, 47.9% starting utilization
