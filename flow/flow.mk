@@ -8,7 +8,7 @@ FLOW_SESSION := flow/settings.tcl flow/open.tcl flow/lookup.tcl constraints/func
 	constraints/boundary.sdc /opt/signoff/sdc.tcl
 
 .PHONY: synth floorplan pdn global_place place cts route final reports check-floorplan \
-	clock-report check-topmetal2 early ci-flow flow-clean views power-sources power-sources-current FORCE
+	clock-report check-topmetal2 early ci-flow flow-clean views power-sources power-sources-current layout-picture FORCE
 
 synth: $(FLOW_BUILD)/synth/synth.v
 floorplan: $(FLOW_BUILD)/floorplan/floorplan.odb
@@ -151,6 +151,10 @@ power-sources-current: power-sources
 	@git diff --quiet --exit-code -- signoff/bragg_locator.sources.toml \
 		|| { echo "signoff/bragg_locator.sources.toml differs from the power grid"; exit 1; }
 	@echo "The feed points match the power grid"
+
+# Layout picture for the README
+layout-picture: $(FLOW_BUILD)/final/final.gds flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $< doc/images/layout.png 1000
 
 # Placement picture and congestion
 $(FLOW_BUILD)/reports/place_boxes.txt: $(FLOW_BUILD)/place/place.odb flow/place_report.tcl

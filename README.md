@@ -120,6 +120,7 @@ Open:
 | `make check-topmetal2` | Fails on any TopMetal2 shape in the GDS |
 | `make xcheck` | Four-state reset check of the RTL in Icarus (no control output unknown after reset) |
 | `make power-sources` | Writes the drop analysis feed points from the power grid |
+| `make layout-picture` | Draws `doc/images/layout.png` from the final GDS |
 | `make model` | Both Murphi models (needs the Debian package `rumur`), outside CI |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
