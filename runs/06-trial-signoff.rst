@@ -15,7 +15,9 @@ full-size design:
 What it found
 -------------
 
-Every function, logic and layout check passed except four. Equivalence,
+The run ended in ``SIGNOFF FAIL`` after 2 hours 20 minutes, most of it the
+kit's DRC deck. Every function, logic and layout check passed except four,
+and ``record``. Equivalence,
 the RTL match, crossings, gate-level simulation of all ten bench runs on both
 netlists, routing (0 router violations), the grid, the static drop at the
 assumed TopMetal2 feed points and LVS passed.
@@ -36,7 +38,12 @@ assumed TopMetal2 feed points and LVS passed.
      - Fail: ``cfg_clk`` port skew 1.205 ns (40 port registers), one clock
        pin at 199 ps slew at the typical corner
    * - ``drc``
-     - Not finished when this record was written
+     - Pass, 3 of 3 items, after 8,414 s. Density was not checked
+   * - ``goals``
+     - Pass: worst frame 4,096 cycles, drop within 1.5%
+   * - ``record``
+     - Fail: no ``runs/signoff.csv`` existed yet, because this run was not
+       recorded
 
 The register slave's port registers
 -----------------------------------
@@ -95,5 +102,14 @@ global route against -0.091 ns after the tree).
 Not run
 -------
 
-Nothing was left out of the sign-off run. The project's own checks (scan
-shift, clock report, TopMetal2) ran only on the design of run 07.
+Nothing was left out of the sign-off run, but the kit's density rules were
+not checked (the command's own note). The project's own checks (scan shift,
+clock report, TopMetal2) ran only on the design of run 07.
+
+.. code-block:: text
+
+   figures: bench_worst_frame_cycles=4096 synth_cells=70959 die_area_um2=4.7201e+06
+   core_area_um2=4.6237e+06 cell_area_um2=1.653e+06 wire_length_um=6.2823e+06
+   power_mw=138.17 setup_slack_ns=-4.2056 hold_slack_ns=-0.2118
+   SIGNOFF FAIL bragg_locator (not signed off): 25 passed; failed: antenna, slack,
+   clocks, electrical, record

@@ -4,11 +4,15 @@ Run 07: first full sign-off run of the routed design
 The whole flow of commit ``805c489`` ran on the frozen RTL (commit
 ``16f983d``) with 8 threads: clock tree with the corrected ``cfg_clk`` root
 chain, global route, antenna repair, detailed route, fill and GDS. Then the
-sign-off command ran in full, recorded in ``runs/signoff.csv``:
+sign-off command ran in full:
 
 .. code-block:: text
 
    signoff run signoff/bragg_locator.toml --out build/signoff/full --record
+
+Its DRC deck had not finished when these results were committed, so the
+figures in ``runs/signoff.csv`` come from a second run of every other check
+on the same database (``--only`` all checks but ``drc``, with ``--record``).
 
 The project's own checks ran on the same database.
 
@@ -68,7 +72,8 @@ Sign-off
    * - antenna
      - Fail, 28 nets
    * - drc
-     - Not finished when this record was written
+     - Not finished at this commit. The kit's deck took 8,414 s on run 06's
+       layout and passed there
 
 Every miss stands in ``signoff/pending`` with its figure. The misses share
 one cause, which run 06 found first. Setup, slew and capacitance all fail on
@@ -152,5 +157,18 @@ Next
 
 Move timing repair ahead of the detailed route: ``repair_design``, setup and
 hold repair on the global routes inside an incremental global route, with a
-setup margin for the 138 MHz ECO. Size the ``cfg_clk`` root chain from the
+setup margin for the 138 MHz ECO. A trial of this on run 07's tree, stopped
+before the detailed route, gave:
+
+.. code-block:: text
+
+   worst slack max -1.149                  (global route, before repair)
+   [INFO RSZ-0038] Inserted 74 buffers in 96 nets.
+       final |  0 |  51 |  13 |  0 |  11 | +0.0% |  0.100 | ... u_peak.fifo\[9\]\[44\]$_DFFE_PP_/D
+   [INFO RSZ-0046] Found 524 endpoints with hold violations.
+
+Setup repair met its 0.1 ns margin on the global routes, with no RSZ-0074,
+because the global routes were made in the same session. Hold repair on the
+global routes had not finished after 25 minutes and was stopped, so its
+figure is not known. Size the ``cfg_clk`` root chain from the
 global routes. Repeat the antenna repair after the detailed route.

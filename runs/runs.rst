@@ -68,8 +68,8 @@ One row for each run that decided something. Slack is at the slow corner
      - -108.5
      - -0.212
      - 0
-     - not finished
-     - routed, 0 router violations
+     - 0 (density not checked)
+     - 1,653,000 um2 of cells, 138.17 mW
    * - 07 first full sign-off
      - ``805c489``
      - Full sign-off run
