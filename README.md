@@ -18,8 +18,10 @@ south macro rows hold the line buffers (west ends) and banks 0 to 3, and the
 center pair in the east holds banks 4 to 7.
 
 **Status: not signed off.** The RTL is frozen and the design has been taken
-through every stage to GDS and one full sign-off run (run 07). The run
-ended in `SIGNOFF OPEN`: setup, hold, slew, capacitance and antenna misses
+through every stage to GDS and the full sign-off command. Run 06 is a
+complete sign-off run of an earlier routing (DRC included), and run 07, of
+the current flow, has a result for every check but DRC, whose deck had not
+finished at this commit. Setup, hold, slew, capacitance and antenna misses
 remain, all listed in `signoff/pending` with their figures, and their common
 cause is known (no timing repair after the global route). The figures below
 come from run 07 unless a row names another run.
