@@ -12,7 +12,18 @@ sign-off command ran in full:
 
 Its DRC deck had not finished when these results were committed, so the
 figures in ``runs/signoff.csv`` come from a second run of every other check
-on the same database (``--only`` all checks but ``drc``, with ``--record``).
+on the same database (``--only`` all checks but ``drc``, with ``--record``),
+which read the pending list and ended as follows:
+
+.. code-block:: text
+
+   figures: bench_worst_frame_cycles=4096 synth_cells=70959 die_area_um2=4.7201e+06
+   core_area_um2=4.6237e+06 cell_area_um2=1.6517e+06 wire_length_um=6.3012e+06
+   power_mw=138.2 period_ns=7.519 setup_slack_ns=-3.5895 hold_slack_ns=-0.35647
+   SIGNOFF PARTIAL bragg_locator (not signed off): 25 passed; open: antenna, slack,
+   electrical; not applicable: record; not run: frozen, drc, rebuilt, levels, faults
+
+The goals, the die area added after the first run among them, passed 4 of 4.
 
 The project's own checks ran on the same database.
 
