@@ -10,7 +10,8 @@ sign-off command ran in full:
 
    signoff run signoff/bragg_locator.toml --out build/signoff/full --record
 
-Its DRC deck had not finished when these results were committed, so the
+Its DRC deck was stopped unfinished after 86 minutes, to leave the machine to
+the landing checks (on run 06 the deck took 8,414 s). The
 figures in ``runs/signoff.csv`` come from a second run of every other check
 on the same database (``--only`` all checks but ``drc``, with ``--record``),
 which read the pending list and ended as follows:
@@ -83,8 +84,8 @@ Sign-off
    * - antenna
      - Fail, 28 nets
    * - drc
-     - Not finished at this commit. The kit's deck took 8,414 s on run 06's
-       layout and passed there
+     - Not finished: stopped after 86 minutes. The kit's deck took 8,414 s
+       on run 06's layout and passed there
 
 Every miss stands in ``signoff/pending`` with its figure. The misses share
 one cause, which run 06 found first. Setup, slew and capacitance all fail on

@@ -20,8 +20,8 @@ center pair in the east holds banks 4 to 7.
 **Status: not signed off.** The RTL is frozen and the design has been taken
 through every stage to GDS and the full sign-off command. Run 06 is a
 complete sign-off run of an earlier routing (DRC included), and run 07, of
-the current flow, has a result for every check but DRC, whose deck had not
-finished at this commit. Setup, hold, slew, capacitance and antenna misses
+the current flow, has a result for every check but DRC, whose deck was
+stopped unfinished after 86 minutes. Setup, hold, slew, capacitance and antenna misses
 remain, all listed in `signoff/pending` with their figures, and their common
 cause is known (no timing repair after the global route). The figures below
 come from run 07 unless a row names another run.
@@ -43,7 +43,7 @@ come from run 07 unless a row names another run.
 | Slew, capacitance, fanout | Liberty limits | 86 slew and 20 capacitance pins over (slow) | run 07 |
 | Antenna | no violation | 28 nets over | run 07 |
 | Static IR drop | at most 2% a rail, 1.5% for the block | 0.35% on VDD, 0.30% on VSS, fed at the assumed TopMetal2 crossings | run 07 |
-| DRC and LVS | clean | LVS clean (run 07). DRC clean on run 06, density not checked. The DRC of run 07 had not finished at this commit | runs 06 and 07 |
+| DRC and LVS | clean | LVS clean (run 07). DRC clean on run 06, density not checked. The DRC of run 07 was stopped unfinished | runs 06 and 07 |
 | Coverage | 90% of lines and branches | 99.4% and 98.8% | CI |
 | Scan shift, 8 chains | every chain shifts | pass, 11,646 flops | run 07 |
 | TopMetal2 | nothing drawn | pass | run 07 |
