@@ -76,12 +76,6 @@ output_pct = [0, 50]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# The outline frozen with the RTL: a die of 2,738.40 x 1,723.68 um
-[[goal]]
-figure = "die_area_um2"
-min = 4720100
-max = 4720200
-
 # The block's share of the 2% drop; the chip's TopMetal2 grid takes the rest
 [[goal]]
 figure = "ir_drop_pct"
