@@ -37,7 +37,7 @@ set tie_low {sg13g2_tielo L_LO}
 # utilization, unless core_size {width height} holds the frozen outline.
 set core_utilization 0.48
 set core_aspect 1.6
-set core_size {}
+set core_size {2718.24 1701.00}
 set core_margin {10.08 11.34}
 set site_width 0.48
 set row_height 3.78

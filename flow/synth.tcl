@@ -19,7 +19,11 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design_top {
 setattr -unset init
 hierarchy -check -top $design_top
 
-# Run the generic passes and flatten
+# Run the generic passes and flatten all but the accumulator banks
+# Flat synthesis merges equal registers, so that one flop of a bank would serve all eight banks and its
+# net would cross the die. Each bank keeps its hierarchy until its logic is mapped, so that its
+# registers stay its own, and is flattened before the tie cells.
+setattr -mod -set keep_hierarchy 1 {acc_bank$*}
 synth -flatten -top $design_top -run :fine
 synth -top $design_top -run fine:check -noabc \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
@@ -40,6 +44,11 @@ puts $constraints "set_load $abc_load_ff"
 close $constraints
 abc -script flow/abc_delay.script -liberty $cell_lib {*}$dont_use_args -constr $stage_dir/abc.constr
 splitnets
+opt_clean -purge
+
+# Flatten the banks
+setattr -mod -unset keep_hierarchy {acc_bank$*}
+flatten
 opt_clean -purge
 
 # Drive constants from tie cells
