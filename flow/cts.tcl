@@ -2,6 +2,7 @@
 
 source flow/open.tcl
 source flow/lookup.tcl
+source flow/clock_arrival.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -274,19 +275,6 @@ foreach clock {core_clk cfg_clk} {
 }
 global_connect
 
-# Return the median arrival at the free-running flops of a clock
-proc median_arrival {clock} {
-    set arrivals {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set inst [[sta::sta_to_db_pin $pin] getInst]
-        if {[$inst findITerm GCLK] eq "NULL" && ![[$inst getMaster] isBlock]} {
-            lappend arrivals [get_property $pin arrival_max_rise]
-        }
-    }
-    set arrivals [lsort -real $arrivals]
-    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-}
-
 # Delay the register clock to the core clock
 # The register slave's tree is far smaller than the core's, so cfg_clk reached its flops about 1.1 ns
 # ahead of core_clk. Every path between the slave and the core lost that time to setup or hold, so
@@ -328,7 +316,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Repair setup with margin for the later frequency step, then hold
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_modes
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -81,14 +81,16 @@ $(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/place/place.sha256
 	$(call flow_openroad,flow/place.tcl,$(FLOW_BUILD)/place/global.odb,place)
 
 # Clock tree and timing repair
-$(FLOW_BUILD)/cts/inputs.sha256: $(FLOW_BUILD)/place/place.odb flow/cts.tcl $(FLOW_SESSION) FORCE
+$(FLOW_BUILD)/cts/inputs.sha256: $(FLOW_BUILD)/place/place.odb flow/cts.tcl flow/clock_arrival.tcl \
+	$(FLOW_SESSION) FORCE
 	$(flow_stamp)
 
 $(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/cts/inputs.sha256
 	$(call flow_openroad,flow/cts.tcl,$(FLOW_BUILD)/place/place.odb,cts)
 
 # Routing
-$(FLOW_BUILD)/route/inputs.sha256: $(FLOW_BUILD)/cts/cts.odb flow/route.tcl $(FLOW_SESSION) FORCE
+$(FLOW_BUILD)/route/inputs.sha256: $(FLOW_BUILD)/cts/cts.odb flow/route.tcl flow/clock_arrival.tcl \
+	$(FLOW_SESSION) FORCE
 	$(flow_stamp)
 
 $(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/route/inputs.sha256

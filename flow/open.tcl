@@ -44,6 +44,26 @@ read_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# Estimate clock wires on the clock layers
+# The platform gives clock wires 2.49 ohm/um, a figure of the lower metals, while the trees are routed
+# on Metal3 to Metal5. At that figure the core tree of run 07 read 0.9 ns later before routing than
+# extracted, and cfg_clk, aligned to it at the tree, arrived 0.75 ns after core_clk once extracted.
+set_wire_rc -clock -h_resistance 1.54329E-03 -h_capacitance 1.82832E-04 \
+    -v_resistance 6.31424E-04 -v_capacitance 1.66454E-04
+
+# Repair slew, capacitance and fanout in every mode
+# The flow holds test_mode low, so the nets behind the reset bypass carry no slew in its constraints. A
+# second pass with test_mode high repairs them as the shift and capture modes time them.
+proc repair_design_modes {} {
+    global slew_margin cap_margin
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    unset_case_analysis [get_ports test_mode]
+    set_case_analysis 1 [get_ports test_mode]
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    unset_case_analysis [get_ports test_mode]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
 # Stop on unconstrained endpoints, unclocked registers and the like
 proc check_constraints {} {
     utl::teeStringBegin

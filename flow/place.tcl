@@ -4,7 +4,7 @@ source flow/open.tcl
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_modes
 
 # Legalize
 detailed_placement
