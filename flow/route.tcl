@@ -1,6 +1,7 @@
 # Routing
 
 source flow/open.tcl
+source flow/clock_arrival.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
@@ -53,6 +54,27 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+puts [format "cfg_clk: %.3f ns behind core_clk at the median on the global routes" \
+    [expr {[median_arrival cfg_clk] - [median_arrival core_clk]}]]
+
+# Repair on the global routes
+# Hold goes in the same incremental route as setup. Outside it, on run 07's tree, hold repair had not
+# finished its first pass after 15 minutes.
+global_route -start_incremental
+repair_design_modes
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $stage_dir/setup_ends.rpt
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 > $stage_dir/setup_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format end > $stage_dir/hold_ends.rpt
 
 # Repair antennas on the global routes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
@@ -61,6 +83,18 @@ check_placement -verbose
 
 # Route in detail
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+
+# Repair antennas on the detailed routes
+# Nets that the detailed router takes round a blockage can break the ratio again, so diodes go in and
+# the router runs again until check_antennas finds no net.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 4} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    global_connect
+    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+    incr antenna_rounds
+}
+puts "Antenna repair rounds after the detailed route: $antenna_rounds"
 check_antennas -report_file $stage_dir/antenna.rpt
 
 write_db $stage_dir/route.odb
