@@ -91,3 +91,46 @@ reason = "Accesses are whole words, so address bits 1:0 are ignored, and no regi
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "The slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0."
+
+# Faults of the own checks
+# Turn the bank 4 macro from MX to R0 in the placed database, which also moves it north by its height.
+[[fault]]
+name = "turned_bank_macro"
+build = "QT_QPA_PLATFORM=offscreen DESIGN_INPUT=$flow_build/place/global.odb openroad -no_init -exit tests/faults/turn_macro.tcl"
+needs = ["$flow_build/floorplan/floorplan.odb", "$flow_build/place/global.odb"]
+command = "QT_QPA_PLATFORM=offscreen FLOORPLAN_DB=$flow_build/floorplan/floorplan.odb DESIGN_INPUT=$flow_build/place/global.odb openroad -no_init -exit flow/check_floorplan.tcl"
+says = "FAIL orientation u_bank[4]: R0"
+
+# Move the clock pin of the disk_valid register from its leaf net to the core_clk pin net in the final database.
+# The report runs at the slow corner alone, and taskset holds it to four cores because the script asks for
+# the flow's eight threads.
+[[fault]]
+name = "unbuffered_clock_pin"
+build = "QT_QPA_PLATFORM=offscreen DESIGN_INPUT=$flow_build/final/final.odb openroad -no_init -exit tests/faults/unbuffer_clock_pin.tcl"
+needs = ["$flow_build/final/final.odb"]
+command = "mkdir -p build/faults && CORNER=slow DESIGN_INPUT=$flow_build/final/final.odb REPORT_FILE=build/faults/clock_slow.rpt QT_QPA_PLATFORM=offscreen taskset -c 0-3 openroad -no_init -exit flow/clock_report.tcl"
+says = "FAIL core_clk: 1 clock pins on the port net"
+
+# Draw a 10 um square on TopMetal2 in the top cell of the final GDS.
+[[fault]]
+name = "topmetal2_square"
+build = "$PYTHON_EXE tests/faults/draw_topmetal2.py $flow_build/final/final.gds"
+needs = ["$flow_build/final/final.gds"]
+command = "$PYTHON_EXE flow/check_topmetal2.py $flow_build/final/final.gds"
+says = "FAIL: 1 shapes on TopMetal2 or TopVia2"
+
+# Swap the SCD connections of two neighbouring flops in the middle of chain 3 of the final netlist.
+# The chain file and the netlist still agree on every flop, and only the shift simulation sees the swap.
+[[fault]]
+name = "swapped_scan_links"
+build = "python3 tests/faults/swap_scan_links.py $flow_build/final/final.v $flow_build/place/scan_chains.txt --chain 3"
+needs = ["$flow_build/final/final.v"]
+command = "python3 flow/scan_shift.py $flow_build/final/final.v $flow_build/place/scan_chains.txt --build build/faults/scan-shift"
+says = "scan-shift: FAIL chain 3 on core_clk"
+
+# Remove the reset of disk_valid from the RTL, which the four-state check must then see unknown in reset.
+[[fault]]
+name = "unreset_disk_valid"
+patch = "tests/faults/unreset_disk_valid.patch"
+command = "make xcheck"
+says = "xcheck: ERROR disk_valid = x"
