@@ -71,6 +71,17 @@ SCAN_CHAINS ?= build/bragg_locator/place/scan_chains.txt
 scan-shift:
 	$(PYTHON) flow/scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAINS)
 
+# Register bits by unit against the RTL, and the long nets of the placed design
+.PHONY: register-report long-nets
+
+register-report: $(FLOW_BUILD)/synth/synth.v flow/register_count.py flow/rtl_registers.tcl
+	$(PYTHON) flow/register_count.py --netlist synth=$< --out-dir $(FLOW_BUILD)/reports
+
+long-nets: $(FLOW_BUILD)/place/place.odb flow/long_nets.tcl
+	@mkdir -p $(FLOW_BUILD)/reports
+	DESIGN_INPUT=$< REPORT_FILE=$(FLOW_BUILD)/reports/long_nets_place.txt \
+		UNIT_MAP=$(wildcard $(FLOW_BUILD)/reports/flop_units_synth.txt) $(FLOW_OPENROAD) flow/long_nets.tcl
+
 # Four-state reset check in Icarus
 .PHONY: xcheck
 

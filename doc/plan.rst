@@ -3,8 +3,8 @@ Bragg-disk locator plan
 
 The Bragg-disk locator sits behind the 128 x 128 hybrid pixel sensor of a
 4D-STEM camera and reduces each diffraction frame to a list of disk centers.
-It is one flat block, ``bragg_locator``, on IHP SG13G2, with about 32,000
-standard cells and ten two-port 256 x 32 SRAM macros. The base revision runs
+It is one flat block, ``bragg_locator``, on IHP SG13G2, with about 70,000
+logic cells and ten two-port 256 x 32 SRAM macros. The base revision runs
 at 133 MHz. A 138 MHz revision is made later by timing ECO on the routed
 database, with the outline, pins, macros, grid and clock tree frozen. What
 you see at the ports and registers is in *Bragg-disk locator interface*.
@@ -214,6 +214,15 @@ synchronizer would change registers between edges through a reset-to-output
 arc that static timing does not trace by default. The cost is that every
 flop of the kit has a reset pin, which is tied inactive.
 
+Tie repair at the floorplan puts one tie cell beside each tied pin, which
+gives about 13,800 tie cells of 7.26 um2 each (about 0.10 mm2, 2.2% of the
+core), nearly all on the flops' reset pins. Sharing a tie cell among up to 8
+pins, the kit's fanout limit, would save about 0.09 mm2, but every shared tie
+net would then be routed through its flops' rows on Metal2, the most crowded
+layer. A tie cell beside its pin needs only a connection of a few microns, and the
+free sites that it takes are within the 48% starting utilization, so one tie
+cell for each pin is kept.
+
 .. list-table::
    :header-rows: 1
 
@@ -320,6 +329,40 @@ rows still held span about 27 grid rows. The ring of 32 leaves the margin of
 
 Area and outline
 ----------------
+
+The size was planned at about 32,000 logic cells. The first synthesis (run 01)
+gave 69,835 logic cells with 11,245 flops at ``VOTE_LANES`` = 8, the smallest
+allowed width, so the planned size is corrected to about 70,000 logic cells.
+The function is neither padded nor cut to meet the old figure. The units,
+synthesized alone in run 01, divide it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Logic cells
+     - Main contributors
+   * - Peak stage
+     - about 20,700
+     - 26 comparisons for each of 8 points, 1,472 flops of window and row
+       storage, record FIFO, divider
+   * - Accumulator banks
+     - about 13,800 (1,730 each)
+     - forward compare, select and saturating add, queue
+   * - Vote generator
+     - about 7,250
+     - edge pixel FIFO, offset selection for 8 lanes
+   * - Merging crossbar
+     - about 6,950
+     - merge compares and steering for 8 lanes into 8 queues
+   * - Ingest, edge filter, register slave with the offset table, resets
+     - about 21,100
+     - the remainder of the 69,835
+
+Every register has a synchronous reset, which costs about one gate for each
+flop. Taking it off the datapath registers would recover area, but the
+outline is frozen from this netlist, so it is left for a later revision.
+
 
 Utilization is counted as sign-off counts it, standard cells plus macros over
 the core, on the netlist that enters the floorplan with its scan flops. The
