@@ -31,7 +31,7 @@ bench:
 # Every stage to GDS, the full sign-off run and the project's own checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan clock-report check-topmetal2 scan-shift xcheck
+OWN_CHECKS := check-floorplan clock-report check-topmetal2 scan-shift xcheck check-views
 
 signoff: final views power-sources-current
 	@failed=0; \

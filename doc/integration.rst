@@ -2,18 +2,49 @@ Bragg-disk locator integration notes
 ====================================
 
 The block is hardened as one flat macro with its own supply grid up to
-TopMetal1. This page lists what the chip must provide and what it can expect
-at the block's edges. The port behaviour is in *Bragg-disk locator
-interface*, and the floorplan and budgets are derived in *Bragg-disk locator
-plan*.
+TopMetal1. It comes in two revisions with the same pins, outline, macros,
+grid and clock trees: ``bragg_locator`` at 133 MHz, and
+``bragg_locator-eco138`` at 138 MHz, which is made from the routed database of
+the first by timing ECO rounds. This page lists what the chip must provide
+and what it can expect at the block's edges. The port behaviour is in
+*Bragg-disk locator interface*, and the floorplan and budgets are derived in
+*Bragg-disk locator plan*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``core_clk``
+     - ``cfg_clk``
+     - Database
+     - Functional constraints
+     - Views
+   * - ``bragg_locator``
+     - 7.519 ns (133 MHz)
+     - 15.038 ns
+     - ``build/bragg_locator/final/final.odb``
+     - ``constraints/func.sdc``
+     - ``make views``, in ``build/bragg_locator/views``
+   * - ``bragg_locator-eco138``
+     - 7.246 ns (138 MHz)
+     - 14.492 ns
+     - ``build/bragg_locator-eco138/final/final.odb``
+     - ``constraints/eco138/func.sdc``
+     - ``make views-eco138``, in ``build/bragg_locator-eco138/views``
+
+Both revisions use ``constraints/shift.sdc`` and ``constraints/capture.sdc``
+for the scan modes, at 25 MHz. The views of the ECO revision take its own
+scan constraints once ``constraints/eco138/`` holds them.
 
 Outline and pins
 ----------------
 
-The core is 2,718.24 x 1,701.00 um (run 03), inside a die margin of 10.08 um
-east and west and 11.34 um north and south. The outline is not frozen yet,
-because the RTL is not frozen. Pins sit on Metal2 and Metal4 on the north and
-south edges and on Metal3 on the east and west edges.
+The die is 2,738.40 x 1,723.68 um. The core is 2,718.24 x 1,701.00 um with
+its origin at (10.08, 11.34) um, so the margin is 10.08 um east and west and
+11.34 um north and south. The outline is frozen with the RTL, and the ECO
+rounds keep the ports, the pins and their order, and the outline. Pins sit on
+Metal2 and Metal4 on the north and south edges and on Metal3 on the east and
+west edges.
 
 .. list-table::
    :header-rows: 1
@@ -48,70 +79,244 @@ Both resets are asynchronous active-low pins, synchronized inside the block.
 Hold ``core_rst_n`` low for at least 4 ``core_clk`` cycles and ``cfg_rst_n``
 for at least 4 ``cfg_clk`` cycles. In ``test_mode`` the synchronizers are
 bypassed, and the tester must change the reset pins away from the clock
-edges as it changes any other input.
+edges as it changes any other input. Inside the block the path from each
+reset pin to its synchronizer is bounded to 3.0 ns.
 
 The block's own clock trees give these insertion delays from the clock pins
-to the registers (run 07, extracted). The mean is the arrival that the port
-budgets count from.
+to the register and macro clock pins. They come from sign-off's timing of
+run 07 with sign-off's extracted parasitics, counted from the edge at the pin
+with the slew that an ``sg13g2_buf_4`` gives there. The earliest and latest
+figures carry the 5% derates. The mean is the arrival that the port budgets
+count from, and it leaves out the macros. With the delay of the
+``sg13g2_buf_4`` ahead of the pin counted in, as the sign-off configuration
+counts it, the mean of ``core_clk`` is 0.077 ns later at the slow corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Slow corner, mean and range (ns)
+     - Typical corner, mean and range (ns)
      - Fast corner, mean and range (ns)
    * - ``core_clk``
-     - 2.193, 1.993 to 2.542
-     - 0.965, 0.879 to 1.114
+     - 2.929, 1.574 to 4.039
+     - 1.939, 1.012 to 2.830
+     - 1.380, 0.704 to 2.114
    * - ``cfg_clk``
-     - 2.939, 2.799 to 3.112
-     - 1.284, 1.222 to 1.360
+     - 3.116, 2.838 to 3.484
+     - 1.982, 1.806 to 2.214
+     - 1.370, 1.248 to 1.528
 
-Note that ``cfg_clk`` reaches its registers 0.75 ns after ``core_clk`` at the
-slow corner. The block times the paths between the two clocks with these
-trees, so the chip must only keep its two clock inputs aligned.
+The range of ``core_clk`` includes the macros, which are clocked ahead of
+their read data flops. ``cfg_clk`` reaches its registers 0.19 ns after
+``core_clk`` at the slow corner and 0.01 ns before it at the fast corner. The
+block times the paths between the two clocks with these trees, so the chip
+must only keep its two clock inputs aligned.
+
+The ECO rounds keep the clock trees of the base, so the insertion delays of
+the ECO revision are expected to stay close to these. They are not measured
+yet. ``make check-views-eco138``, run after
+``make eco-signoff``, prints each mean, and the minimum and maximum clock tree
+arcs of its Liberty views give the range.
 
 Port budgets
 ------------
 
 Port delays are counted from the mean clock arrival at the block's registers.
-The chip's clock tree must be balanced to that mean.
+The chip's clock tree must be balanced to that mean. The table gives the
+share of the period that the chip may take outside the block, as input delay
+before the block's inputs and as output delay after its outputs.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input delay
-     - Output delay
+     - Share of the period
+     - 133 MHz
+     - 138 MHz
    * - ``px_*``
      - ``core_clk``
-     - 65% of the period
-     - 65% of the period
+     - 65%
+     - 4.887 ns
+     - 4.710 ns
    * - ``disk_*``
      - ``core_clk``
      - 45%
-     - 45%
+     - 3.384 ns
+     - 3.261 ns
    * - ``s_axi_*``
      - ``cfg_clk``
      - 50%
+     - 7.519 ns
+     - 7.246 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
      - 50%
+     - 3.760 ns
+     - 3.623 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``cfg_clk``
+     - 50%
+     - 7.519 ns
+     - 7.246 ns
 
 Every input is assumed to be driven by an ``sg13g2_buf_4``, and every output
-to see 20 fF.
+to see 20 fF. The minimum input and output delay is 0 in every case. The
+setup uncertainty is 0.226 ns on ``core_clk`` and 0.452 ns on ``cfg_clk`` in
+both revisions, and the hold uncertainty 0.05 ns.
+
+Timing views
+------------
+
+``make views`` writes the views of the base revision, and ``make
+views-eco138`` those of the ECO revision, from its database and constraints.
+Each corner and mode is written in an OpenROAD session of its own, with one
+corner loaded, because several loaded corners mix their clock-to-output
+figures. The Liberty views have the library names ``bragg_locator_CORNER``
+and ``bragg_locator_eco138_CORNER``, and the cell ``bragg_locator`` in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``bragg_locator.gds``, ``bragg_locator.lef``, ``bragg_locator.v``
+     - Layout, abstract and netlist
+   * - ``bragg_locator_CORNER.lib``
+     - Timing model at the slow, typical and fast corner
+   * - ``bragg_locator_CORNER.spef``
+     - Extracted parasitics at that corner
+   * - ``bragg_locator_MODE_CORNER.sdc``
+     - The constraints of the ``func``, ``shift`` and ``capture`` mode as
+       the timer holds them at that corner
+
+The parasitics are extracted as sign-off extracts them: the kit's rules, the
+via resistances of the technology LEF, and 1.12 and 0.88 times the nominal
+capacitance at the slow and fast corners. The SDC views differ between
+corners only in the register that each port delay counts from, which is the
+one nearest the mean arrival at that corner. For run 07 the SPEF views equal
+sign-off's parasitics apart from the date line, and the SDC views equal the
+constraints that sign-off's timing read back apart from the load unit.
+
+The Liberty views are made by ``write_timing_model`` and corrected in three
+ways, and you should time them as follows:
+
+- Every arc counts from the edge at the block's pin, with the slew that an
+  ``sg13g2_buf_4`` gives there. The chip's timing adds the delay of its own
+  driver ahead of each pin.
+- Setup and hold at the inputs include the block's 5% derates, and the clock
+  uncertainty is left to the chip. Time them as they stand, with no derate
+  on checks.
+- Clock to output and the clock tree arcs are nominal. The chip's 5% derates
+  on cell delays then give the block's late and early figures. The view has
+  one clock-to-output table for both, so the early figure holds only if the
+  chip derates the block's arcs as the specification asks.
+
+The output tables are timed at each load on freshly read parasitics, because
+the timer otherwise keeps the constraints' 20 fF in every entry. The setup
+arcs of ``core_rst_n`` and ``cfg_rst_n`` come from the timer and mean little
+for an asynchronous input. The block needs only the reset pulse width given
+above.
+
+Comparison with sign-off's timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` compares each Liberty view with sign-off's timing at the
+same corner: the routed database, sign-off's extracted parasitics from
+``VIEW_SIGNOFF`` (``build/signoff/full`` by default), and the functional
+constraints and libraries that sign-off's timing read. It checks first that
+the sign-off run timed the same database. The sign-off timing is measured
+from the pins as described above. Setup and hold are compared as they stand.
+Clock to output is read from the table at the constraints' load of 20 fF and
+compared, after the late and early derates, with the late and early
+arrivals. The minimum and maximum clock tree arcs are compared, after the
+derates, with the earliest and latest arrival at any register or macro clock
+pin. The check fails on any figure more than 0.005 ns away, on an arc that
+only one side has, and on a missing file, an unread line or a failed session.
+Output transitions and pin capacitances are not compared.
+
+The views of run 07 gave this table against sign-off's run of the same
+database (``make check-views VIEW_SIGNOFF=build/signoff/record`` on those
+views, 8 minutes on 4 threads). Every figure passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Arcs
+     - Slow, largest difference (ns)
+     - Typical
+     - Fast
+   * - Setup at the inputs
+     - 204
+     - 0.0000
+     - 0.0000
+     - 0.0000
+   * - Hold at the inputs
+     - 200
+     - 0.0000
+     - 0.0000
+     - 0.0000
+   * - Clock to output, late
+     - 226
+     - -0.0007
+     - -0.0008
+     - -0.0008
+   * - Clock to output, early
+     - 226
+     - -0.0006
+     - -0.0007
+     - -0.0007
+   * - Earliest clock tree arrival
+     - 4
+     - 0.0000
+     - 0.0000
+     - 0.0000
+   * - Latest clock tree arrival
+     - 4
+     - 0.0000
+     - 0.0000
+     - 0.0000
+
+The largest clock-to-output difference is on ``disk_data[48]`` at every
+corner and comes from reading the table between its load points. Setup,
+hold and the output tables are measured by ``flow/views.tcl`` in the same
+way as the check measures them, so for these the check guards against views
+of another database, corner or extraction and against a changed file more
+than it measures them independently. The clock tree arcs come from
+``write_timing_model`` alone. ``make check-views-fault`` moves the rising setup of
+``px_valid`` in a copy of the slow view by 0.1 ns and passes only if the
+check then fails on that arc.
+
+For the ECO revision, run ``make check-views-eco138`` after ``make
+views-eco138`` and ``make eco-signoff``. It compares against the sign-off run
+in ``build/signoff/eco138``. Neither has been run yet, so no figure of the
+ECO views is given here.
 
 Power
 -----
 
 The block's supply pins are the TopMetal1 stripes of ``VDD`` and ``VSS``,
 4 um wide at a pitch of 75.6 um, running north to south over the whole core.
-The block draws nothing on TopMetal2, which belongs to the chip. The chip's
-TopMetal2 straps must cross the TopMetal1 stripes and join them with vias.
-The static drop is analyzed with the block fed only where such straps would
-cross its stripes: straps running east to west, alternating ``VDD`` and
-``VSS`` at a pitch of 100 um, so that each net is fed every 200 um along each
-of its stripes. A denser chip grid only lowers the drop. The specification
-allows 2% of the supply on each rail for the block and the chip together.
-The block takes 1.5% of it, which its sign-off configuration sets as a goal
-on the measured drop, and leaves 0.5% for the chip's TopMetal2 grid down to
-the crossings.
+The ECO rounds keep TopVia1 and TopMetal1 unchanged, so both revisions have
+the same supply pins. Nothing of the block is drawn on TopMetal2, which
+belongs to the chip.
+
+The chip's TopMetal2 straps must cross the TopMetal1 stripes and join them
+with vias. The static drop is analyzed with the block fed only where such
+straps would cross its stripes: straps running east to west, alternating
+``VDD`` and ``VSS`` at a pitch of 100 um, with ``VDD`` at y = 50, 250, ...,
+1,650 um and ``VSS`` at y = 150, 350, ..., 1,550 um, counted from the
+die's lower left corner. Each net is thus fed every 200 um along each of its stripes, at
+324 points for ``VDD`` and 288 for ``VSS``. The chip must keep at least
+these straps above the block, at these heights or denser. A denser chip grid
+only lowers the drop. The rest of TopMetal2 above the block is free for the
+chip.
+
+The specification allows 2% of the supply on each rail for the block and the
+chip together. The block takes 1.5% of it, which its sign-off configuration
+sets as a goal on the measured drop, and leaves 0.5% for the chip's TopMetal2
+grid down to the crossings. Run 07 measured 0.35% on ``VDD`` and 0.30% on
+``VSS``. The drop of the ECO revision is not measured yet. ``make
+eco-signoff`` gives it, against the same goal and feed points.

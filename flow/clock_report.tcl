@@ -26,9 +26,11 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    puts "Parasitics extracted from the routing"
+    source flow/extract.tcl
+    set spef_file [file rootname $report_file].spef
+    extract_corner $corner $spef_file
+    read_spef $spef_file
+    puts "Parasitics extracted from the routing into $spef_file"
 } else {
     estimate_parasitics -placement
     puts "Parasitics estimated from the placement"

@@ -112,7 +112,7 @@ $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/final.odb
 # Clock tree at both corners, on the final database unless CLOCK_DB names another
 CLOCK_DB ?= $(FLOW_BUILD)/final/final.odb
 
-clock-report: $(CLOCK_DB) flow/clock_report.tcl
+clock-report: $(CLOCK_DB) flow/clock_report.tcl flow/extract.tcl
 	@mkdir -p $(FLOW_BUILD)/reports
 	@failed=0; \
 	for corner in slow fast; do \
@@ -128,22 +128,75 @@ clock-report: $(CLOCK_DB) flow/clock_report.tcl
 check-topmetal2: $(FLOW_BUILD)/final/final.gds flow/check_topmetal2.py
 	$(PYTHON_EXE) flow/check_topmetal2.py $<
 
-# Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and constraints
-VIEW_DIR := $(FLOW_BUILD)/views
-VIEW_CORNERS := slow typ fast
+# Hand-off views: GDS, LEF, netlist, and Liberty, SPEF and the constraints of each mode at each corner
+# The variables select a revision and its folders, so a trial can write elsewhere. The functional
+# constraints come first, because their session writes the SPEF that the other modes read.
+VIEW_DB ?= $(FLOW_BUILD)/final/final.odb
+VIEW_GDS ?= $(patsubst %.odb,%.gds,$(VIEW_DB))
+VIEW_SDC ?= constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
+VIEW_DIR ?= $(FLOW_BUILD)/views
+VIEW_LIBRARY ?= $(FLOW_TOP)
+VIEW_CORNERS ?= slow typ fast
+VIEW_THREADS ?=
+VIEW_SIGNOFF ?= build/signoff/full
+
+.PHONY: views-eco138 check-views check-views-eco138 check-views-fault
 
 views: $(VIEW_DIR)/$(FLOW_TOP).gds
 
-$(VIEW_DIR)/$(FLOW_TOP).gds: $(FLOW_BUILD)/final/final.gds flow/views.tcl
+$(VIEW_DIR)/$(FLOW_TOP).gds: $(VIEW_GDS) $(VIEW_DB) $(VIEW_SDC) constraints/boundary.sdc flow/views.tcl flow/extract.tcl \
+	flow/settings.tcl
 	@mkdir -p $(VIEW_DIR)
 	@for corner in $(VIEW_CORNERS); do \
-		echo "Writing the $$corner views"; \
-		CORNER=$$corner VIEW_DIR=$(VIEW_DIR) DESIGN_INPUT=$(FLOW_BUILD)/final/final.odb \
-			$(FLOW_OPENROAD) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
-			|| { tail -5 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+		for sdc in $(VIEW_SDC); do \
+			mode=$$(basename $$sdc .sdc); \
+			echo "Writing the $$mode views at the $$corner corner from $(VIEW_DB)"; \
+			start=$$(date +%s); \
+			CORNER=$$corner MODE=$$mode SDC_FILE=$$sdc VIEW_DIR=$(VIEW_DIR) VIEW_LIBRARY=$(VIEW_LIBRARY) \
+				THREADS=$(VIEW_THREADS) DESIGN_INPUT=$(VIEW_DB) \
+				$(FLOW_OPENROAD) flow/views.tcl > $(VIEW_DIR)/views_$${mode}_$$corner.log 2>&1 \
+				|| { tail -5 $(VIEW_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
+			echo "$$mode at $$corner took $$(( $$(date +%s) - start )) s"; \
+		done; \
 	done
-	cp $(FLOW_BUILD)/final/final.gds $@
+	cp $(VIEW_GDS) $@
 	@ls $(VIEW_DIR)
+
+# Liberty views against sign-off's timing of the same database, once sign-off has run on it
+check-views:
+	$(PYTHON) flow/check_views.py --views $(VIEW_DIR) --database $(VIEW_DB) --signoff $(VIEW_SIGNOFF) \
+		--corners "$(VIEW_CORNERS)" --out $(VIEW_DIR)/check $(if $(VIEW_THREADS),--threads $(VIEW_THREADS))
+
+# Show the check failing on a copy of the slow view with one setup arc moved
+check-views-fault:
+	@mkdir -p $(VIEW_DIR)/fault
+	$(PYTHON) tests/faults/views_arc.py $(VIEW_DIR)/$(FLOW_TOP)_slow.lib $(VIEW_DIR)/fault/$(FLOW_TOP)_slow.lib
+	@$(PYTHON) flow/check_views.py --views $(VIEW_DIR)/fault --database $(VIEW_DB) --signoff $(VIEW_SIGNOFF) \
+		--corners slow --out $(VIEW_DIR)/fault/check $(if $(VIEW_THREADS),--threads $(VIEW_THREADS)) \
+		> $(VIEW_DIR)/fault/check.log 2>&1; status=$$?; \
+	cat $(VIEW_DIR)/fault/check.log; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL px_valid setup rise" $(VIEW_DIR)/fault/check.log; then \
+		echo "check-views-fault: the check failed on the moved arc, as it must"; \
+	else \
+		echo "check-views-fault: the check did not fail on the moved arc (status $$status)"; exit 1; \
+	fi
+
+# The ECO revision, from the database and sign-off run that flow/eco.mk writes
+# Its functional constraints are its own. The scan modes take its own constraints where they exist,
+# and the base revision's otherwise, as its sign-off configuration does.
+VIEW_ECO_DB ?= build/bragg_locator-eco138/final/final.odb
+VIEW_ECO_SIGNOFF ?= build/signoff/eco138
+VIEW_ECO_DIR ?= build/bragg_locator-eco138/views
+VIEW_ECO_SDC := constraints/eco138/func.sdc \
+	$(foreach mode,shift capture,$(firstword $(wildcard constraints/eco138/$(mode).sdc) constraints/$(mode).sdc))
+VIEW_ECO = VIEW_DB=$(VIEW_ECO_DB) VIEW_DIR=$(VIEW_ECO_DIR) VIEW_LIBRARY=$(FLOW_TOP)_eco138 \
+	VIEW_SDC="$(VIEW_ECO_SDC)" VIEW_SIGNOFF=$(VIEW_ECO_SIGNOFF)
+
+views-eco138:
+	@$(MAKE) --no-print-directory views $(VIEW_ECO)
+
+check-views-eco138:
+	@$(MAKE) --no-print-directory check-views $(VIEW_ECO)
 
 # Supply feed points for the drop analysis, regenerated from the power grid
 power-sources: $(FLOW_BUILD)/pdn/pdn.odb flow/power_sources.tcl
