@@ -4,11 +4,12 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/bragg_locator.toml
 
-.PHONY: all cases test-model cases-current lock bench model ci signoff clean
+.PHONY: all cases test-model cases-current lock lock-eco bench model ci signoff clean
 
 all: signoff
 
 include flow/flow.mk
+include flow/eco.mk
 
 # Reference model and generated cases
 cases:
@@ -24,6 +25,9 @@ cases-current: cases
 # Function checks of the sign-off command
 lock:
 	signoff lock
+
+lock-eco:
+	signoff run signoff/bragg_locator-eco138.toml --only lock --out build/signoff/eco138-lock
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
@@ -47,7 +51,7 @@ model:
 	$(MAKE) -C model model
 
 # Continuous integration
-CI_STEPS := test-model cases-current lock bench ci-flow
+CI_STEPS := test-model cases-current lock lock-eco bench ci-flow
 
 ci:
 	@passed=0; failed=0; \

@@ -7,7 +7,7 @@ FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FLOW_SESSION := flow/settings.tcl flow/open.tcl flow/lookup.tcl constraints/func.sdc \
 	constraints/boundary.sdc /opt/signoff/sdc.tcl
 
-.PHONY: synth floorplan pdn global_place place cts route final reports check-floorplan \
+.PHONY: repair-round synth floorplan pdn global_place place cts route final reports check-floorplan \
 	clock-report check-topmetal2 early ci-flow flow-clean views power-sources power-sources-current layout-picture FORCE
 
 synth: $(FLOW_BUILD)/synth/synth.v
@@ -234,3 +234,18 @@ ci-flow: global_place check-floorplan early
 flow-clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/pdn $(FLOW_BUILD)/place \
 		$(FLOW_BUILD)/cts $(FLOW_BUILD)/route $(FLOW_BUILD)/final $(FLOW_BUILD)/reports
+
+# Repair round on the routed base, with sign-off's parasitics of its last full run
+# This is eco/round.tcl at the base's constraints and the 0.3 ns setup margin. It is not yet a stage
+# of make signoff.
+REPAIR_PARASITICS ?= build/signoff/full/parasitics
+REPAIR_DIR := $(FLOW_BUILD)/repair
+
+repair-round: $(FLOW_BUILD)/final/final.odb eco/round.tcl
+	@mkdir -p $(REPAIR_DIR)
+	STAGE_DIR=$(REPAIR_DIR) DESIGN_INPUT=$< ECO_PARASITICS=$(REPAIR_PARASITICS) ECO_SDC=constraints/func.sdc \
+		ECO_SETUP_MARGIN=0.3 $(FLOW_OPENROAD) eco/round.tcl > $(REPAIR_DIR)/round.log 2>&1 \
+		|| { tail -20 $(REPAIR_DIR)/round.log; exit 1; }
+	$(PYTHON_EXE) flow/stream_gds.py $(REPAIR_DIR)/final.def $(REPAIR_DIR)/final.gds > $(REPAIR_DIR)/gds.log 2>&1
+	@cat $(REPAIR_DIR)/changes.rpt
+

@@ -1,0 +1,85 @@
+# ECO rounds of the 138 MHz revision
+
+# Base database, rounds and their folders
+# The first round reads the parasitics of the base's sign-off run, and each later one those of a
+# parasitics-only sign-off run on the round before it.
+ECO_CONFIG := signoff/bragg_locator-eco138.toml
+ECO_BASE ?= $(FLOW_BUILD)
+ECO_BUILD ?= build/bragg_locator-eco138
+ECO_ROUNDS ?= 1 2
+ECO_SIGNOFF ?= build/signoff/eco138
+ECO_PARASITICS ?= build/signoff/full/parasitics
+ECO_VARS = -D base_build=$(ECO_BASE) -D eco_build=$(ECO_BUILD)
+ECO_SESSION := eco/round.tcl constraints/eco138/func.sdc $(FLOW_SESSION)
+ECO_LAST := $(lastword $(ECO_ROUNDS))
+
+# A trial can set ECO_THREADS, ECO_MAX_PASSES and ECO_ANTENNA_ROUNDS for eco/round.tcl
+ECO_LIMITS = $(foreach name,ECO_THREADS ECO_MAX_PASSES ECO_ANTENNA_ROUNDS,$(if $($(name)),$(name)=$($(name))))
+
+.PHONY: eco eco-signoff eco-check-frozen eco-scan-shift $(foreach round,$(ECO_ROUNDS),eco-round$(round))
+
+eco: $(ECO_BUILD)/final/final.gds
+
+# Database and parasitics that a round reads from the previous round, or from the base for 0
+eco_odb = $(if $(filter 0,$(1)),$(ECO_BASE)/final/final.odb,$(ECO_BUILD)/round$(1)/final.odb)
+eco_parasitics = $(if $(filter 0,$(1)),$(ECO_PARASITICS),$(ECO_SIGNOFF)-round$(1)/parasitics)
+
+# One round and the extraction that the next round reads: round, previous round, earlier rounds
+define eco_round_rules
+eco-round$(1): $(ECO_BUILD)/round$(1)/final.gds
+
+$(ECO_BUILD)/round$(1)/inputs.sha256: $(call eco_odb,$(2)) $(call eco_parasitics,$(2))/slow_1p08V_125C.spef \
+	$(call eco_parasitics,$(2))/fast_1p32V_m40C.spef $(patsubst %,$(ECO_BUILD)/round%/changes.rpt,$(3)) \
+	$(ECO_SESSION) FORCE
+	$$(flow_stamp)
+
+$(ECO_BUILD)/round$(1)/final.odb $(ECO_BUILD)/round$(1)/changes.rpt &: $(ECO_BUILD)/round$(1)/inputs.sha256
+	@echo "Running eco/round.tcl on $(call eco_odb,$(2))"
+	@start=$$$$(date +%s); \
+	STAGE_DIR=$(ECO_BUILD)/round$(1) DESIGN_INPUT=$(call eco_odb,$(2)) ECO_PARASITICS=$(call eco_parasitics,$(2)) \
+		ECO_EARLIER_REPORTS="$(strip $(patsubst %,$(ECO_BUILD)/round%/changes.rpt,$(3)))" $(ECO_LIMITS) \
+		$(FLOW_OPENROAD) eco/round.tcl > $(ECO_BUILD)/round$(1)/round.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/round$(1)/round.log; \
+			echo "eco/round.tcl failed, see $(ECO_BUILD)/round$(1)/round.log"; exit 1; }; \
+	echo "eco/round.tcl took $$$$(( $$$$(date +%s) - start )) s" | tee -a $(ECO_BUILD)/round$(1)/round.log
+	@cat $(ECO_BUILD)/round$(1)/changes.rpt
+
+$(ECO_BUILD)/round$(1)/final.gds: $(ECO_BUILD)/round$(1)/final.odb flow/stream_gds.py
+	@echo "Streaming $$@"
+	@$(PYTHON_EXE) flow/stream_gds.py $(ECO_BUILD)/round$(1)/final.def $$@ > $(ECO_BUILD)/round$(1)/gds.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/round$(1)/gds.log; exit 1; }
+
+$(ECO_SIGNOFF)-round$(1)/parasitics/slow_1p08V_125C.spef $(ECO_SIGNOFF)-round$(1)/parasitics/fast_1p32V_m40C.spef &: \
+	$(ECO_BUILD)/round$(1)/final.gds
+	signoff run $(ECO_CONFIG) --only parasitics $(ECO_VARS) -D eco_round=round$(1) --out $(ECO_SIGNOFF)-round$(1)
+endef
+
+# Rules of the round at a place in ECO_ROUNDS
+eco_rules_at = $(call eco_round_rules,$(word $(1),$(ECO_ROUNDS)),$(word $(1),0 $(ECO_ROUNDS)),$(wordlist 2,$(1),0 $(ECO_ROUNDS)))
+$(foreach index,$(shell seq $(words $(ECO_ROUNDS))),$(eval $(call eco_rules_at,$(index))))
+
+# The last round is the revision's database
+$(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/round$(ECO_LAST)/final.gds
+	@mkdir -p $(@D)
+	cp $(ECO_BUILD)/round$(ECO_LAST)/final.odb $(ECO_BUILD)/round$(ECO_LAST)/final.v $(@D)/
+	cp $< $@
+
+# Macros and power grid against the base
+eco-check-frozen: $(ECO_BUILD)/final/final.gds flow/check_frozen.tcl
+	ECO_START=$(ECO_BASE)/final/final.odb DESIGN_INPUT=$(ECO_BUILD)/final/final.odb $(FLOW_OPENROAD) flow/check_frozen.tcl
+
+# Scan shift through the chains of the base, which the rounds keep
+eco-scan-shift: $(ECO_BUILD)/final/final.gds
+	$(PYTHON) flow/scan_shift.py $(ECO_BUILD)/final/final.v $(ECO_BASE)/place/scan_chains.txt
+
+# The revision's sign-off run and the own checks on its database
+ECO_OWN_CHECKS := eco-check-frozen eco-scan-shift
+
+eco-signoff: $(ECO_BUILD)/final/final.gds
+	@failed=0; \
+	signoff run $(ECO_CONFIG) $(ECO_VARS) --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || failed=1; \
+	for check in $(ECO_OWN_CHECKS); do \
+		echo "eco-signoff: $$check"; \
+		$(MAKE) --no-print-directory $$check || { failed=1; echo "eco-signoff: $$check failed"; }; \
+	done; \
+	test $$failed -eq 0
