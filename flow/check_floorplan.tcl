@@ -94,12 +94,13 @@ foreach {row slots edge} {north {u_line[0] u_bank[0] u_bank[1]} top south {u_lin
         [format "flush %d, gaps %s um" $flush [lmap gap $gaps {format %.1f $gap}]]
 }
 
-# Center pair back to back, in the east half, columns 100 um or more apart
+# Center pair back to back across its seam, in the east half, columns 100 um or more apart
 lassign [dict get $boxes u_bank\[4\]] b4_lx b4_ly b4_ux b4_uy
 lassign [dict get $boxes u_bank\[5\]] b5_lx b5_ly b5_ux b5_uy
 lassign [dict get $boxes u_bank\[6\]] b6_lx b6_ly b6_ux b6_uy
 lassign [dict get $boxes u_bank\[7\]] b7_lx b7_ly b7_ux b7_uy
-set back_to_back [expr {abs($b6_uy - $b4_ly) < 0.01 && abs($b7_uy - $b5_ly) < 0.01 &&
+set back_to_back [expr {abs($b4_ly - $b6_uy - $center_pair_seam) < 0.01 &&
+    abs($b5_ly - $b7_uy - $center_pair_seam) < 0.01 &&
     abs($b4_ly - $b5_ly) < 0.01 && abs($b4_lx - $b6_lx) < 0.01 && abs($b5_lx - $b7_lx) < 0.01}]
 set column_gap [expr {$b5_lx - $b4_ux}]
 check "center pair" [expr {$back_to_back && $column_gap >= 100.0 &&

@@ -108,8 +108,8 @@ set placement [list \
     u_bank\[3\] $third_x $core_ly MX \
     u_bank\[4\] $center_west_x $center_y MX \
     u_bank\[5\] $center_east_x $center_y MX \
-    u_bank\[6\] $center_west_x [expr {$center_y - $macro_height}] R0 \
-    u_bank\[7\] $center_east_x [expr {$center_y - $macro_height}] R0]
+    u_bank\[6\] $center_west_x [expr {$center_y - $center_pair_seam - $macro_height}] R0 \
+    u_bank\[7\] $center_east_x [expr {$center_y - $center_pair_seam - $macro_height}] R0]
 foreach {slot x y orientation} $placement {
     set x [expr {round($x * 200) / 200.0}]
     set y [expr {round($y * 200) / 200.0}]
@@ -126,7 +126,7 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # A soft blockage keeps global placement out and still lets repair buffers in.
 set channel [odb::dbBlockage_create $block \
     [expr {round(($center_west_x + $macro_width + $macro_halo) * $dbu)}] \
-    [expr {round(($center_y - $macro_height) * $dbu)}] \
+    [expr {round(($center_y - $center_pair_seam - $macro_height) * $dbu)}] \
     [expr {round(($center_east_x - $macro_halo) * $dbu)}] \
     [expr {round(($center_y + $macro_height) * $dbu)}]]
 $channel setSoft

@@ -39,6 +39,14 @@ proc read_constraints {} {
     set_input_delay [expr {0.5 * [get_property [get_clocks core_clk] period]}] -clock core_clk \
         [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
+
+    # Time the reset pins for hold as the test modes do
+    # In shift and capture the tester drives both reset pins like any other input, so the first stage of
+    # each synchronizer needs the hold repair that the functional false path withholds (run 08).
+    global core_outside cfg_outside
+    unset_path_exceptions -hold -from [get_ports {core_rst_n cfg_rst_n}]
+    set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+    set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
 }
 read_constraints
 source $platform_dir/setRC.tcl

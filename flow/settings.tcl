@@ -47,6 +47,9 @@ set macro_halo 10.0
 set row_gap_min 100.0
 set center_pair_gap 120.0
 set center_pair_east_space 160.0
+# The macros' own Metal2 and N-well shapes reach their edges, so the center pair's two rows stand one
+# row apart. Abutted, they broke M2.b and NW.b1 along the seam (run 08).
+set center_pair_seam 3.78
 
 # Pins
 set pin_layers_vertical {Metal2 Metal4}
