@@ -27,7 +27,7 @@ lock:
 	signoff lock
 
 lock-eco:
-	signoff run signoff/bragg_locator-eco138.toml --only lock --out build/signoff/eco138-lock
+	signoff run signoff/bragg_locator-eco138.toml --only lock,design --out build/signoff/eco138-lock
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
