@@ -219,9 +219,9 @@ gives about 13,800 tie cells of 7.26 um2 each (about 0.10 mm2, 2.2% of the
 core), nearly all on the flops' reset pins. Sharing a tie cell among up to 8
 pins, the kit's fanout limit, would save about 0.09 mm2, but every shared tie
 net would then be routed through its flops' rows on Metal2, the most crowded
-layer. A tie cell beside its pin needs only a connection of a few microns, and the
-free sites that it takes are within the 48% starting utilization, so one tie
-cell for each pin is kept.
+layer. A tie cell beside its pin needs only a connection of a few
+microns, and the free sites that it takes are within the 48% starting
+utilization, so one tie cell for each pin is kept.
 
 .. list-table::
    :header-rows: 1

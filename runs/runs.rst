@@ -79,3 +79,21 @@ One row for each run that decided something. Slack is at the slow corner
      - 0
      - not finished
      - 4,623,726 um2 core, 47.9% starting utilization
+   * - 08 closure of the base
+     - ``f72bb3f``
+     - Full sign-off run
+     - -0.301
+     - -1.30
+     - -0.056
+     - 0
+     - pass (2,079 at the macro seam, left out by sign-off)
+     - 1,688,192 um2 of cells, 106,259 instances
+   * - 09 repair round on run 08
+     - ``079ccca``
+     - Sign-off run of every check but DRC, faults and record
+     - -0.611
+     - -11.6
+     - -0.055 (test modes)
+     - 0
+     - not run
+     - 244 cells changed, 2,535 um2 added
