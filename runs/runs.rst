@@ -87,7 +87,7 @@ One row for each run that decided something. Slack is at the slow corner
      - -0.056
      - 0
      - pass (2,079 at the macro seam, left out by sign-off)
-     - 1,688,192 um2 of cells, 106,259 instances
+     - 1,688,190 um2 of cells, 139.62 mW
    * - 09 repair round on run 08
      - ``079ccca``
      - Sign-off run of every check but DRC, faults and record
