@@ -84,12 +84,12 @@ reset pin to its synchronizer is bounded to 3.0 ns.
 
 The block's own clock trees give these insertion delays from the clock pins
 to the register and macro clock pins. They come from sign-off's timing of
-run 07 with sign-off's extracted parasitics, counted from the edge at the pin
+run 08 with sign-off's extracted parasitics, counted from the edge at the pin
 with the slew that an ``sg13g2_buf_4`` gives there. The earliest and latest
 figures carry the 5% derates. The mean is the arrival that the port budgets
 count from, and it leaves out the macros. With the delay of the
 ``sg13g2_buf_4`` ahead of the pin counted in, as the sign-off configuration
-counts it, the mean of ``core_clk`` is 0.077 ns later at the slow corner.
+counts it, the mean of ``core_clk`` is 0.079 ns later at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -99,17 +99,17 @@ counts it, the mean of ``core_clk`` is 0.077 ns later at the slow corner.
      - Typical corner, mean and range (ns)
      - Fast corner, mean and range (ns)
    * - ``core_clk``
-     - 2.929, 1.574 to 4.039
-     - 1.939, 1.012 to 2.830
-     - 1.380, 0.704 to 2.114
+     - 2.639, 1.580 to 3.196
+     - 1.706, 1.019 to 2.148
+     - 1.193, 0.714 to 1.553
    * - ``cfg_clk``
-     - 3.116, 2.838 to 3.484
-     - 1.982, 1.806 to 2.214
-     - 1.370, 1.248 to 1.528
+     - 3.031, 2.823 to 3.287
+     - 1.929, 1.797 to 2.091
+     - 1.333, 1.242 to 1.446
 
 The range of ``core_clk`` includes the macros, which are clocked ahead of
-their read data flops. ``cfg_clk`` reaches its registers 0.19 ns after
-``core_clk`` at the slow corner and 0.01 ns before it at the fast corner. The
+their read data flops. ``cfg_clk`` reaches its registers 0.39 ns after
+``core_clk`` at the slow corner and 0.14 ns after it at the fast corner. The
 block times the paths between the two clocks with these trees, so the chip
 must only keep its two clock inputs aligned.
 
@@ -195,7 +195,7 @@ The parasitics are extracted as sign-off extracts them: the kit's rules, the
 via resistances of the technology LEF, and 1.12 and 0.88 times the nominal
 capacitance at the slow and fast corners. The SDC views differ between
 corners only in the register that each port delay counts from, which is the
-one nearest the mean arrival at that corner. For run 07 the SPEF views equal
+one nearest the mean arrival at that corner. For run 07 the SPEF views equaled
 sign-off's parasitics apart from the date line, and the SDC views equal the
 constraints that sign-off's timing read back apart from the load unit.
 
@@ -236,9 +236,9 @@ pin. The check fails on any figure more than 0.005 ns away, on an arc that
 only one side has, and on a missing file, an unread line or a failed session.
 Output transitions and pin capacitances are not compared.
 
-The views of run 07 gave this table against sign-off's run of the same
-database (``make check-views VIEW_SIGNOFF=build/signoff/record`` on those
-views, 8 minutes on 4 threads). Every figure passed.
+The views of run 08 gave this table against sign-off's run of the same
+database (``make check-views``, 8 minutes on 8 threads). Every figure
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -260,14 +260,14 @@ views, 8 minutes on 4 threads). Every figure passed.
      - 0.0000
    * - Clock to output, late
      - 226
-     - -0.0007
-     - -0.0008
-     - -0.0008
+     - -0.0009
+     - -0.0009
+     - -0.0009
    * - Clock to output, early
      - 226
-     - -0.0006
-     - -0.0007
-     - -0.0007
+     - -0.0008
+     - -0.0008
+     - -0.0008
    * - Earliest clock tree arrival
      - 4
      - 0.0000
@@ -317,6 +317,6 @@ chip.
 The specification allows 2% of the supply on each rail for the block and the
 chip together. The block takes 1.5% of it, which its sign-off configuration
 sets as a goal on the measured drop, and leaves 0.5% for the chip's TopMetal2
-grid down to the crossings. Run 07 measured 0.35% on ``VDD`` and 0.30% on
+grid down to the crossings. Run 08 measured 0.64% on ``VDD`` and 0.33% on
 ``VSS``. The drop of the ECO revision is not measured yet. ``make
 eco-signoff`` gives it, against the same goal and feed points.

@@ -57,7 +57,7 @@ names another run.
 | Scan shift, 8 chains | every chain shifts | pass, 8 chains and 11,755 flops | run 08 |
 | Macro clock not after its read data flops | the plan's budget | fails on `u_bank[5]` by 53 ps (slow corner) | run 08, `make clock-report` |
 | TopMetal2 | nothing drawn | pass | run 08 |
-| Liberty views against sign-off's timing | within 5 ps | @@VIEWS@@ | run 08 |
+| Liberty views against sign-off's timing | within 5 ps | pass, largest difference 0.9 ps | run 08, `make check-views` |
 | ECO, 138 MHz | at most 5% of instances, 2% added area | not signed off. Trial rounds only | |
 
 ## RTL and netlist
@@ -112,7 +112,8 @@ Open:
 - Commit `0364a17` parts the center pair's macro rows by 3.78 um (the seam
   that the deck reports in run 08) and times the reset pins for hold in the
   flow's constraints. Neither change has been through a run.
-- `cfg_clk` arrives 0.34 ns after `core_clk` on the mean at the slow corner,
+- `cfg_clk` arrives 0.34 ns after `core_clk` on the mean at the slow corner
+  (clock report, late derate),
   and the macro clock of `u_bank[5]` is 53 ps after its first read data
   flop. Both come from tree estimates that miss the extraction by about
   0.16 ns.
