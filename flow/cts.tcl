@@ -111,7 +111,10 @@ proc free_running_nets {root} {
 # flop nearest the macro clock pins and climbs one net at a time. A net qualifies when a buffer on it,
 # costing what its own driver costs, ends at least macro_clock_lead before that earliest flop, and it
 # has room for one more load under the kit's fanout limit of 8.
-set macro_clock_lead 0.05
+# Run 08 hung the macros with 50 ps of lead on placement estimates, and once extracted the macro clock of
+# u_bank[5] came 53 ps after its first read data flop: the estimates of that branch missed by about
+# 0.1 ns. The lead now covers that miss.
+set macro_clock_lead 0.15
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -280,15 +283,20 @@ global_connect
 # ahead of core_clk. Every path between the slave and the core lost that time to setup or hold, so
 # buffers at the root of cfg_clk bring its median arrival to the core's.
 # The chain starts at the pin, because the tree builder hangs more than one branch on the pin's net.
+# The chain is sized on placement estimates. On run 08's tree those put the median core_clk flop 0.16 ns
+# later and the median cfg_clk flop 0.16 ns earlier than sign-off's extraction, and cfg_clk ended 0.34 ns
+# behind core_clk at the slow corner. The chain therefore stops with cfg_clk that much ahead on the
+# estimates (cfg_clk_estimate_lead, measured on run 08 and to be measured again on each run's record).
 set root_master sg13g2_buf_8
 set root_step 0.05
+set cfg_clk_estimate_lead 0.30
 set root_pin [$block findBTerm cfg_clk]
 set root_net [[$root_pin getNet] getName]
 lassign [$root_pin getFirstPinLocation] found root_x root_y
 set inserted 0
 while {1} {
     set lag [expr {[median_arrival core_clk] - [median_arrival cfg_clk]}]
-    if {$lag < $root_step || $inserted >= 40} break
+    if {$lag < $cfg_clk_estimate_lead + $root_step || $inserted >= 40} break
     set net [$block findNet $root_net]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_master] clkbuf_cfg_delay_$inserted]
     set next [odb::dbNet_create $block clknet_cfg_delay_$inserted]

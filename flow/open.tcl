@@ -43,10 +43,17 @@ proc read_constraints {} {
     # Time the reset pins for hold as the test modes do
     # In shift and capture the tester drives both reset pins like any other input, so the first stage of
     # each synchronizer needs the hold repair that the functional false path withholds (run 08).
-    global core_outside cfg_outside
     unset_path_exceptions -hold -from [get_ports {core_rst_n cfg_rst_n}]
-    set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-    set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
+    # The minimum delay counts from the clock's mean arrival, as the test modes' reference pin gives it.
+    # The reference pin moves the maximum delay too, so that counts back from the mean arrival at the
+    # slow corner, and the functional max_delay sees the same path as in func.
+    global core_outside cfg_outside
+    foreach {port clock outside} [list core_rst_n core_clk $core_outside cfg_rst_n cfg_clk $cfg_outside] {
+        set late [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? \
+            [mean_clock_arrival $clock slow] : 0}]
+        set_input_delay {*}$outside -min 0 [get_ports $port]
+        set_input_delay {*}$outside -max [expr {-$late}] [get_ports $port]
+    }
 }
 read_constraints
 source $platform_dir/setRC.tcl

@@ -60,8 +60,16 @@ puts [format "cfg_clk: %.3f ns behind core_clk at the median on the global route
 # Repair on the global routes
 # Hold goes in the same incremental route as setup. Outside it, on run 07's tree, hold repair had not
 # finished its first pass after 15 minutes.
+# Legalizing the hold buffers gave back 0.14 ns of setup on run 08, so setup and hold are repaired a
+# second time on the legal placement, and only the few cells of that pass are legalized again.
 global_route -start_incremental
 repair_design_modes
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -89,7 +97,8 @@ detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 # the router runs again until check_antennas finds no net.
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 4} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    # On detailed routes the repair makes one iteration (GRT-0121), so the rounds repeat it.
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     global_connect
     detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
     incr antenna_rounds

@@ -90,8 +90,11 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Placement
 set place_density 0.55
-set slew_margin 20
-set cap_margin 20
+# The sign-off extraction of run 08 read up to 1.57 times the global route's capacitance on the
+# peak stage's long address nets (376 fF against 240 fF allowed at a margin of 20%), and 2.8% over the
+# slew limit. The margins leave room for that.
+set slew_margin 30
+set cap_margin 40
 set setup_margin 0.3
 set hold_margin 0.05
 
