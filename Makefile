@@ -26,8 +26,20 @@ cases-current: cases
 lock:
 	signoff lock
 
-lock-eco:
+lock-eco: eco-design-current
 	signoff run signoff/bragg_locator-eco138.toml --only lock,design --out build/signoff/eco138-lock
+
+# The 138 MHz revision's design file, generated from the base's
+.PHONY: eco-design eco-design-current
+eco-design:
+	$(PYTHON) flow/eco_design.py design.json design-eco138.json
+
+eco-design-current:
+	@mkdir -p build
+	@$(PYTHON) flow/eco_design.py design.json build/design-eco138.json
+	@cmp -s build/design-eco138.json design-eco138.json || \
+		{ echo "design-eco138.json is not what flow/eco_design.py writes from design.json: run make eco-design"; exit 1; }
+	@echo "design-eco138.json is current"
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
