@@ -237,13 +237,69 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -start_incremental
 progress "removed the fill and opened the incremental global route"
 
+# Give each loaded net without parasitics a wire capacitance from its pins' half perimeter
+# The round keeps sign-off's parasitics and estimates none: a placement estimate inside the incremental
+# global route stops with EST-0104, global-route estimates there with RSZ-0074, and outside it the
+# resizer crashes in the router's callbacks. A net that the repair creates or splits therefore has no
+# parasitics, and run 09 judged its buffers with no wire load (setup fell from -0.301 to -0.611 ns). Each
+# such net gets a wire capacitance by set_load: its pins' half perimeter, times new_net_detour for the
+# Steiner tree and the route's detours, times the platform's signal capacitance per um (setRC.tcl),
+# times 1.12 for sign-off's slow extraction. Its wire resistance is left out.
+set new_net_detour 1.3
+set new_net_cap_per_um [expr {1.73072e-4 * 1.12}]
+proc load_unannotated_nets {} {
+    global block dbu new_net_detour new_net_cap_per_um
+    utl::redirectStringBegin
+    report_parasitic_annotation -report_unannotated
+    set lines [split [utl::redirectStringEnd] "\n"]
+    if {[llength [lsearch -all -regexp $lines {^Found \d+ (partially )?unannotated drivers}]] != 2} {
+        utl::error FLW 108 "report_parasitic_annotation gave no count of unannotated drivers."
+    }
+    set loaded 0
+    set total 0.0
+    foreach line $lines {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name] || [driver_loads $name] == 0} continue
+        if {[string first / $name] < 0} {
+            set net [[$block findBTerm $name] getNet]
+        } else {
+            set net [[$block findITerm $name] getNet]
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lassign [$bterm getFirstPinLocation] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] < 2} continue
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set length [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+        set cap [expr {$new_net_detour * $length * $new_net_cap_per_um}]
+        set_load $cap [get_nets [$net getName]]
+        incr loaded
+        set total [expr {$total + $cap}]
+    }
+    puts [format "eco: %d nets without parasitics loaded with %.3f pF of wire in all" $loaded $total]
+    return $loaded
+}
+
 # Repair slew and capacitance, setup with a small margin, then hold
-# No parasitics are estimated, so a resized driver keeps the extracted parasitics of its net (0.41 pF on
-# one detoured net of run 07, where a placement estimate gave 0.16 pF, and global routes restored from
-# the guides stopped the repair with RSZ-0074). A net that the repair creates has no wire load until
-# the next round's extraction, so buffers are judged optimistically, and buffer removal, which would
-# merge two extracted nets into one without parasitics, is left out. ECO_MAX_PASSES caps the setup
-# repair of a trial.
+# A resized driver keeps the extracted parasitics of its net (0.41 pF on one detoured net of run 07,
+# where a placement estimate gave 0.16 pF). New and split nets are loaded by load_unannotated_nets after
+# each repair, and setup is repaired a second time on those loads. Buffer removal, which would merge two
+# extracted nets into one without parasitics, is left out. ECO_MAX_PASSES caps the setup repair of a
+# trial.
 set eco_setup_margin 0.05
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
     set eco_setup_margin $::env(ECO_SETUP_MARGIN)
@@ -252,9 +308,14 @@ set setup_limits {}
 if {[info exists ::env(ECO_MAX_PASSES)]} {
     lappend setup_limits -max_passes $::env(ECO_MAX_PASSES)
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-progress "repaired slew and capacitance"
+repair_design_modes
+load_unannotated_nets
+progress "repaired slew and capacitance in both test_mode states"
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal {*}$setup_limits
+load_unannotated_nets
+report_round_timing "after the first setup repair, new nets loaded"
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal {*}$setup_limits
+load_unannotated_nets
 progress "repaired setup"
 set changes [cell_changes]
 set buffer_percent [expr {100.0 * ($change_budget - [changed_count $changes]) / $instances_before}]
@@ -263,8 +324,9 @@ if {$buffer_percent <= 0} {
         over the budget of $change_budget."
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
+load_unannotated_nets
 progress "repaired hold"
-report_round_timing "after repair, new nets without wires"
+report_round_timing "after repair, new nets loaded by their half perimeter"
 
 # Legalize only new and resized cells
 set locked {}

@@ -7,7 +7,7 @@ FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FLOW_SESSION := flow/settings.tcl flow/open.tcl flow/lookup.tcl constraints/func.sdc \
 	constraints/boundary.sdc /opt/signoff/sdc.tcl
 
-.PHONY: repair-round synth floorplan pdn global_place place cts route final reports check-floorplan \
+.PHONY: repair extract synth floorplan pdn global_place place cts route final reports check-floorplan \
 	clock-report check-topmetal2 early ci-flow flow-clean views power-sources power-sources-current layout-picture FORCE
 
 synth: $(FLOW_BUILD)/synth/synth.v
@@ -17,6 +17,8 @@ global_place: $(FLOW_BUILD)/place/global.odb
 place: $(FLOW_BUILD)/place/place.odb
 cts: $(FLOW_BUILD)/cts/cts.odb
 route: $(FLOW_BUILD)/route/route.odb
+extract: $(FLOW_BUILD)/extract/slow_1p08V_125C.spef
+repair: $(FLOW_BUILD)/repair/final.odb
 final: $(FLOW_BUILD)/final/final.gds
 reports: $(FLOW_BUILD)/reports/place.png
 
@@ -96,13 +98,42 @@ $(FLOW_BUILD)/route/inputs.sha256: $(FLOW_BUILD)/cts/cts.odb flow/route.tcl flow
 $(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/route/inputs.sha256
 	$(call flow_openroad,flow/route.tcl,$(FLOW_BUILD)/cts/cts.odb,route)
 
+# Repair on the extracted routing
+# The routing is extracted as sign-off extracts it, and eco/round.tcl repairs slew, capacitance, setup
+# with the 0.3 ns margin and hold at the base's constraints on those parasitics, routes the touched nets
+# again and repeats antenna repair. The global route's parasitics miss the extraction on long detoured
+# nets (run 08: 0.17 ns of setup, 7 slew and 7 capacitance pins).
+REPAIR_SETUP_MARGIN := 0.3
+
+$(FLOW_BUILD)/extract/inputs.sha256: $(FLOW_BUILD)/route/route.odb flow/extract_routed.tcl flow/extract.tcl \
+	$(FLOW_SESSION) FORCE
+	$(flow_stamp)
+
+$(FLOW_BUILD)/extract/slow_1p08V_125C.spef $(FLOW_BUILD)/extract/fast_1p32V_m40C.spef &: \
+	$(FLOW_BUILD)/extract/inputs.sha256
+	$(call flow_openroad,flow/extract_routed.tcl,$(FLOW_BUILD)/route/route.odb,extract)
+
+$(FLOW_BUILD)/repair/inputs.sha256: $(FLOW_BUILD)/route/route.odb $(FLOW_BUILD)/extract/slow_1p08V_125C.spef \
+	$(FLOW_BUILD)/extract/fast_1p32V_m40C.spef eco/round.tcl $(FLOW_SESSION) FORCE
+	$(flow_stamp)
+
+$(FLOW_BUILD)/repair/final.odb: $(FLOW_BUILD)/repair/inputs.sha256
+	@echo "Running eco/round.tcl on $(FLOW_BUILD)/route/route.odb at the base's constraints"
+	@start=$$(date +%s); \
+	STAGE_DIR=$(@D) DESIGN_INPUT=$(FLOW_BUILD)/route/route.odb ECO_PARASITICS=$(FLOW_BUILD)/extract \
+		ECO_SDC=constraints/func.sdc ECO_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) \
+		$(FLOW_OPENROAD) eco/round.tcl > $(@D)/repair.log 2>&1 \
+		|| { tail -20 $(@D)/repair.log; echo "eco/round.tcl failed, see $(@D)/repair.log"; exit 1; }; \
+	echo "eco/round.tcl took $$(( $$(date +%s) - start )) s" | tee -a $(@D)/repair.log
+	@cat $(@D)/changes.rpt
+
 # Fill and GDS
-$(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/route/route.odb flow/final.tcl flow/stream_gds.py \
+$(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/repair/final.odb flow/final.tcl flow/stream_gds.py \
 	$(FLOW_SESSION) FORCE
 	$(flow_stamp)
 
 $(FLOW_BUILD)/final/final.odb: $(FLOW_BUILD)/final/inputs.sha256
-	$(call flow_openroad,flow/final.tcl,$(FLOW_BUILD)/route/route.odb,final)
+	$(call flow_openroad,flow/final.tcl,$(FLOW_BUILD)/repair/final.odb,final)
 
 $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/final.odb
 	@echo "Streaming $@"
@@ -233,19 +264,7 @@ ci-flow: global_place check-floorplan early
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/pdn $(FLOW_BUILD)/place \
-		$(FLOW_BUILD)/cts $(FLOW_BUILD)/route $(FLOW_BUILD)/final $(FLOW_BUILD)/reports
+		$(FLOW_BUILD)/cts $(FLOW_BUILD)/route $(FLOW_BUILD)/extract $(FLOW_BUILD)/repair $(FLOW_BUILD)/final \
+		$(FLOW_BUILD)/reports
 
-# Repair round on the routed base, with sign-off's parasitics of its last full run
-# This is eco/round.tcl at the base's constraints and the 0.3 ns setup margin. It is not yet a stage
-# of make signoff.
-REPAIR_PARASITICS ?= build/signoff/full/parasitics
-REPAIR_DIR := $(FLOW_BUILD)/repair
-
-repair-round: $(FLOW_BUILD)/final/final.odb eco/round.tcl
-	@mkdir -p $(REPAIR_DIR)
-	STAGE_DIR=$(REPAIR_DIR) DESIGN_INPUT=$< ECO_PARASITICS=$(REPAIR_PARASITICS) ECO_SDC=constraints/func.sdc \
-		ECO_SETUP_MARGIN=0.3 $(FLOW_OPENROAD) eco/round.tcl > $(REPAIR_DIR)/round.log 2>&1 \
-		|| { tail -20 $(REPAIR_DIR)/round.log; exit 1; }
-	$(PYTHON_EXE) flow/stream_gds.py $(REPAIR_DIR)/final.def $(REPAIR_DIR)/final.gds > $(REPAIR_DIR)/gds.log 2>&1
-	@cat $(REPAIR_DIR)/changes.rpt
 
