@@ -1,5 +1,7 @@
 # ECO round on a routed database
 
+# The round keeps the Liberty's slew limit, not the flow's own (flow/open.tcl).
+set ::eco_round 1
 source flow/open.tcl
 if {[info exists ::env(ECO_THREADS)]} {
     set_thread_count $::env(ECO_THREADS)
@@ -311,11 +313,20 @@ if {[info exists ::env(ECO_MAX_PASSES)]} {
 repair_design_modes
 load_unannotated_nets
 progress "repaired slew and capacitance in both test_mode states"
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal {*}$setup_limits
-load_unannotated_nets
-report_round_timing "after the first setup repair, new nets loaded"
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal {*}$setup_limits
-load_unannotated_nets
+# A resized driver's net loses its parasitics too, so each pass is judged with the wires of the nets
+# that it changes left out, and the loads that follow it show a worse slack (run 12: -0.225 ns in the
+# resizer, -0.623 ns once loaded). The passes repeat on the new loads until the worst slack gains less
+# than 10 ps, or for setup_passes passes.
+set setup_passes 6
+set last_slack [sta::worst_slack -max]
+for {set pass 1} {$pass <= $setup_passes} {incr pass} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal {*}$setup_limits
+    load_unannotated_nets
+    set slack [sta::worst_slack -max]
+    progress [format "setup pass %d: worst slack %.3f ns with the new nets loaded" $pass $slack]
+    if {$slack >= $eco_setup_margin || $slack - $last_slack < 0.010} break
+    set last_slack $slack
+}
 progress "repaired setup"
 set changes [cell_changes]
 set buffer_percent [expr {100.0 * ($change_budget - [changed_count $changes]) / $instances_before}]
