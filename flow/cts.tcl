@@ -112,9 +112,10 @@ proc free_running_nets {root} {
 # costing what its own driver costs, ends at least macro_clock_lead before that earliest flop, and it
 # has room for one more load under the kit's fanout limit of 8.
 # Run 08 hung the macros with 50 ps of lead on placement estimates, and once extracted the macro clock of
-# u_bank[5] came 53 ps after its first read data flop: the estimates of that branch missed by about
-# 0.1 ns. The lead now covers that miss.
-set macro_clock_lead 0.15
+# u_bank[5] came 53 ps after its first read data flop. Run 10, at 0.15 ns, clocked u_bank[7] 25 ps after
+# its first read data flop: the estimates of the macro branches missed the extraction by -0.12 to
+# +0.22 ns. The lead covers that spread. An earlier macro clock also eases hold at the macro inputs.
+set macro_clock_lead 0.30
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -285,11 +286,12 @@ global_connect
 # The chain starts at the pin, because the tree builder hangs more than one branch on the pin's net.
 # The chain is sized on placement estimates. On run 08's tree those put the median core_clk flop 0.16 ns
 # later and the median cfg_clk flop 0.16 ns earlier than sign-off's extraction, and cfg_clk ended 0.34 ns
-# behind core_clk at the slow corner. The chain therefore stops with cfg_clk that much ahead on the
-# estimates (cfg_clk_estimate_lead, measured on run 08 and to be measured again on each run's record).
+# behind core_clk at the slow corner. The chain therefore stops with cfg_clk ahead on the estimates by
+# cfg_clk_estimate_lead. At 0.30 ns (run 10) cfg_clk ended 0.10 ns ahead of core_clk on the mean,
+# extracted, so the lead is now 0.20 ns.
 set root_master sg13g2_buf_8
 set root_step 0.05
-set cfg_clk_estimate_lead 0.30
+set cfg_clk_estimate_lead 0.20
 set root_pin [$block findBTerm cfg_clk]
 set root_net [[$root_pin getNet] getName]
 lassign [$root_pin getFirstPinLocation] found root_x root_y
@@ -314,7 +316,7 @@ while {1} {
     set root_net [$next getName]
     incr inserted
 }
-puts [format "cfg_clk: %d buffers at the root, %.3f ns behind core_clk at the median" $inserted $lag]
+puts [format "cfg_clk: %d buffers at the root, %.3f ns ahead of core_clk at the median" $inserted $lag]
 global_connect
 
 # Time with the built tree

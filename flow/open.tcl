@@ -40,6 +40,14 @@ proc read_constraints {} {
         [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
 
+    # Hold slew to the flow's own limit (flow/settings.tcl) in the stages up to routing. A round on the
+    # routed database (eco/round.tcl sets ::eco_round) keeps the Liberty's limit, so that its budget of
+    # changed cells goes to the failing paths.
+    global flow_max_slew
+    if {![info exists ::eco_round]} {
+        set_max_transition $flow_max_slew [current_design]
+    }
+
     # Time the reset pins for hold as the test modes do
     # In shift and capture the tester drives both reset pins like any other input, so the first stage of
     # each synchronizer needs the hold repair that the functional false path withholds (run 08).

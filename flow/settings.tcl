@@ -95,6 +95,11 @@ set place_density 0.55
 # slew limit. The margins leave room for that.
 set slew_margin 30
 set cap_margin 40
+# Once extracted, run 10's worst path ran through gates at 0.5 to 1.0 ns of slew, where 30% to 60% more
+# wire capacitance than the placement estimate cost 0.1 to 0.2 ns a stage (-0.956 ns extracted against
+# +0.172 ns estimated on the same path). The flow holds slew to flow_max_slew, less slew_margin, so that
+# no gate drives a long net that slowly. Sign-off holds the Liberty's limit.
+set flow_max_slew 1.2
 set setup_margin 0.3
 set hold_margin 0.05
 
