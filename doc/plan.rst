@@ -256,16 +256,23 @@ three places, in this order:
 
 - The bank and line buffer macros are taken off the tree before it is built,
   because the tree builder gives them a branch of their own. Each macro then
-  gets a buffer on the tree net that ends at least 50 ps ahead of the
-  earliest of its read data flops. Its read path has about 1.5 ns after the
-  macro's clock to output, so the macro clock must never be later than these
-  flops. An earlier macro clock also eases hold at the macro inputs.
+  gets a buffer on the tree net that ends, on placement estimates, at least
+  0.30 ns ahead of the earliest of its read data flops. Its read path has
+  about 1.5 ns after the macro's clock to output, so the macro clock must
+  never be later than these flops. An earlier macro clock also eases hold at
+  the macro inputs. The lead covers the estimates' miss on the macro
+  branches, which run 10 measured at -0.12 to +0.22 ns once extracted (runs
+  08 and 10 had leads of 50 and 150 ps, and one macro came late in each).
 - The flops behind clock gates arrived about 0.25 ns ahead of the
   free-running ones. Each gate whose flops are early by more than 80 ps gets
   one ``sg13g2_buf_2`` ahead of its clock pin for every 80 ps.
 - The register slave's tree is much smaller than the core's, so ``cfg_clk``
   reached its flops about 1.1 ns ahead of ``core_clk``. Buffers at the root
-  of ``cfg_clk`` bring its median arrival to within 50 ps of the core's.
+  of ``cfg_clk`` bring its median arrival to the core's. They are sized on
+  placement estimates, which put ``cfg_clk`` later against ``core_clk`` than
+  the extraction does, so the chain stops with ``cfg_clk`` 0.20 ns ahead on
+  the estimates (run 08 ended 0.34 ns behind at none, run 10 0.10 ns ahead
+  at 0.30 ns).
   Without them every path between the offset table and the vote generator
   needed hold buffers that also delayed its setup.
 
