@@ -80,6 +80,32 @@ proc read_parasitics {} {
 read_parasitics
 progress "read the parasitics of $parasitics_dir"
 
+# Read each net's extracted wire capacitance at the slow and fast corners, in pF
+# A resized driver's net loses its parasitics in the timer, and load_unannotated_nets gives it back its
+# extracted total by set_load, since its wire has not changed.
+proc extracted_totals {file} {
+    set unit 1.0
+    set names [dict create]
+    set totals [dict create]
+    set lines [split [exec grep -E {^\*(C_UNIT|D_NET|[0-9]+ )} $file] "\n"]
+    foreach line $lines {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+PF} $line -> unit]} continue
+        if {[regexp {^\*D_NET\s+(\S+)\s+(\S+)} $line -> id total]} {
+            set name [expr {[dict exists $names $id] ? [dict get $names $id] : $id}]
+            dict set totals [string map {\\ ""} $name] [expr {$total * $unit}]
+        } elseif {[regexp {^(\*\d+)\s+(\S+)} $line -> id name]} {
+            dict set names $id $name
+        }
+    }
+    if {[dict size $totals] == 0} {
+        utl::error FLW 109 "$file has no *D_NET."
+    }
+    return $totals
+}
+set extracted_slow [extracted_totals $parasitics_dir/slow_1p08V_125C.spef]
+set extracted_fast [extracted_totals $parasitics_dir/fast_1p32V_m40C.spef]
+progress "read the extracted wire capacitance of [dict size $extracted_slow] nets"
+
 # Read the ECO constraints with the built tree, then the parasitics again
 # The constraints ask for the mean clock arrival, after which the timer keeps each net's reduced model
 # and misses the port loads that they set. Reading the parasitics once more renews those models.
@@ -249,8 +275,17 @@ progress "removed the fill and opened the incremental global route"
 # times 1.12 for sign-off's slow extraction. Its wire resistance is left out.
 set new_net_detour 1.3
 set new_net_cap_per_um [expr {1.73072e-4 * 1.12}]
+# Return the cells (and ports) of a net's pin names
+proc pin_cells {pins} {
+    set cells {}
+    foreach pin $pins {
+        set slash [string last / $pin]
+        lappend cells [expr {$slash < 0 ? $pin : [string range $pin 0 [expr {$slash - 1}]]}]
+    }
+    return [lsort $cells]
+}
 proc load_unannotated_nets {} {
-    global block dbu new_net_detour new_net_cap_per_um
+    global block dbu new_net_detour new_net_cap_per_um extracted_slow extracted_fast pins_before
     utl::redirectStringBegin
     report_parasitic_annotation -report_unannotated
     set lines [split [utl::redirectStringEnd] "\n"]
@@ -258,7 +293,9 @@ proc load_unannotated_nets {} {
         utl::error FLW 108 "report_parasitic_annotation gave no count of unannotated drivers."
     }
     set loaded 0
+    set kept 0
     set total 0.0
+    set pins_now [net_pins]
     foreach line $lines {
         set name [string trim $line]
         if {$name eq "" || [string match "Found *" $name] || [driver_loads $name] == 0} continue
@@ -266,6 +303,16 @@ proc load_unannotated_nets {} {
             set net [[$block findBTerm $name] getNet]
         } else {
             set net [[$block findITerm $name] getNet]
+        }
+        set net_name [$net getName]
+        if {[dict exists $extracted_slow $net_name] && [dict exists $pins_before $net_name] &&
+                [pin_cells [dict get $pins_before $net_name]] eq [pin_cells [dict get $pins_now $net_name]]} {
+            # Same cells, same wire: the extracted total. A pin swap or a resized driver keeps the net's
+            # cells, and their pins stand within a cell's width.
+            set_load -max [dict get $extracted_slow $net_name] [get_nets $net_name]
+            set_load -min [dict get $extracted_fast $net_name] [get_nets $net_name]
+            incr kept
+            continue
         }
         set xs {}
         set ys {}
@@ -292,8 +339,9 @@ proc load_unannotated_nets {} {
         incr loaded
         set total [expr {$total + $cap}]
     }
-    puts [format "eco: %d nets without parasitics loaded with %.3f pF of wire in all" $loaded $total]
-    return $loaded
+    puts [format "eco: %d nets without parasitics kept their extracted wire, %d new or split nets loaded\
+        with %.3f pF of wire in all" $kept $loaded $total]
+    return [expr {$kept + $loaded}]
 }
 
 # Repair slew and capacitance, setup with a small margin, then hold
