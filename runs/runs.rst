@@ -97,3 +97,30 @@ One row for each run that decided something. Slack is at the slow corner
      - 0
      - not run
      - 244 cells changed, 2,535 um2 added
+   * - 10 whole flow with run 08's fixes
+     - ``38f18e6``
+     - Full sign-off run
+     - -0.956
+     - -23.91
+     - -0.054
+     - 0
+     - pass (density not checked), seam clean
+     - 1,685,400 um2 of cells, 139.52 mW
+   * - 12 post-route repair on run 10
+     - ``8f6f007``
+     - Sign-off run of every check but DRC, bench, coverage, mutants, gate-level simulation, power, IR, faults and record
+     - -0.486
+     - -0.486
+     - met
+     - 0
+     - not run
+     - 246 cells changed, 2,306 um2 added
+   * - 13 second repair round on run 12
+     - ``d1c4e8c``
+     - Sign-off run of slack and electrical only
+     - -0.550
+     - -0.555
+     - met
+     - 0
+     - not run
+     - 11 cells changed, 91 um2 added

@@ -11,53 +11,56 @@ routed database.
 
 ![Routed design](doc/images/layout.png)
 
-The routed design of run 08 (`runs/08-closure.rst`, flow of commit
-`f72bb3f`), drawn from the GDS by `flow/layout_picture.py`: Metal2 blue,
+The routed design of run 10 (`runs/10-margins.rst`, flow of commit
+`38f18e6`), drawn from the GDS by `flow/layout_picture.py`: Metal2 blue,
 Metal3 green, Metal4 orange, Metal5 red, TopMetal1 grey. The north and
 south macro rows hold the line buffers (west ends) and banks 0 to 3, and the
-center pair in the east holds banks 4 to 7.
+center pair in the east holds banks 4 to 7, its two rows now one cell row
+apart.
 
-**Status: not signed off.** Run 08 is a complete sign-off run of the whole
-flow at commit `f72bb3f`, and ended SIGNOFF FAIL on slack, electrical and
-faults. Every function, logic, layout, power, IR, antenna, DRC and LVS check
-passes. Setup misses by 0.301 ns on 23 endpoints, hold by 0.056 ns, 7 slew
-and 7 capacitance pins are over, and the clock report fails on one bank
-macro, which also fails its planted fault. All are listed in
-`signoff/pending`, and `runs/signoff.csv` holds the run's figures. Run 09 is
-a repair round on run 08's routed database (`runs/09-repair-round.rst`):
-hold in `func` and all but one capacitance pin are repaired, but setup falls
-to -0.611 ns on 76 endpoints, because the round judges the buffers that it
-adds with no wire load. Its DRC has not run, and the round is not yet a
-stage of `make signoff`. The figures below come from run 08 unless a row
-names another run.
+**Status: not signed off.** Run 10 is the whole flow at commit `38f18e6`
+with a full sign-off run (`runs/signoff.csv` holds its figures), and ended
+SIGNOFF OPEN: every check passes but slack, electrical and faults, which
+fail only on the items that `signoff/pending` lists. Once extracted, setup misses by 0.956 ns on
+210 endpoints of the crossbar's credit logic, where the global routes had
+read +0.047 ns, hold by 0.054 ns on six bank 5 macro inputs, and one pin is
+over 300 fF. Run 12 is the flow's new post-route stages on run 10's routing
+(`make final` from commit `8f6f007`: sign-off's extraction, then a repair
+round at the base's constraints): setup -0.486 ns on one endpoint, hold met,
+no capacitance pin, but one macro address pin over its slew limit
+(`runs/12-post-route-repair.rst`). Its DRC and the other checks that read
+the GDS's layers did not run. The fixes for the rest are committed but have
+not been through a run: a flow-only slew limit of 1.2 ns before routing, a
+macro clock lead of 0.30 ns and a repeating setup repair in the round. The
+figures below come from run 10 unless a row names another run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, acceptance workload | at most 4,500 cycles a frame | 4,096 | bench `workload`, run 08 |
-| Throughput, disk-ring frames | at most 4,500 cycles a frame | 4,178 | bench `disk_ring`, run 08 |
+| Throughput, acceptance workload | at most 4,500 cycles a frame | 4,096 | bench `workload`, run 10 |
+| Throughput, disk-ring frames | at most 4,500 cycles a frame | 4,178 | bench `disk_ring`, run 10 |
 | Vote lanes | 8 to 16 | 8 | run 01 |
-| Logic cells | about 70,000 (the planned 32,000 as corrected by run 01), ceiling 96,000 | 72,116 cells after synthesis with the macros | run 08 |
+| Logic cells | about 70,000 (the planned 32,000 as corrected by run 01), ceiling 96,000 | 72,116 cells after synthesis with the macros | run 08 (same netlist in run 10) |
 | Starting utilization | 48% (47% to 49%) | 48.3% | run 08 |
-| Outline | 1.6:1, long edges north and south, frozen | die 2,738.40 x 1,723.68 um, core 2,718.24 x 1,701.00 um | run 08 |
-| Setup at 133 MHz, slow corner, extracted | met | -0.301 ns, 23 endpoints, -1.30 ns in all | run 08 |
-| Setup at 133 MHz after the repair round | met | -0.611 ns, 76 endpoints (worse: new buffers judged with no wire load) | run 09 |
-| Setup margin for the 138 MHz ECO | about 0.3 ns | not reached. At 7.246 ns: -0.574 ns, 561 endpoints, -57.6 ns in all | run 08 |
-| Hold, all modes and corners | met | -0.052 ns in `func`, -0.056 ns in `shift` and `capture` (fast corner) | run 08 |
-| Hold after the repair round | met | met in `func`. -0.055 ns in `shift` and `capture` on the two reset synchronizers | run 09 |
-| Slew, capacitance, fanout | Liberty limits | 7 slew and 7 capacitance pins over (slow corner) | run 08 |
-| Slew and capacitance after the repair round | Liberty limits | 1 capacitance pin over (319.5 fF against 300 fF) | run 09 |
-| Port budgets and port register skew | the specification's | met (`clocks` 24 of 24) | run 08 |
-| Antenna | no violation | none | run 08 |
-| Static IR drop | at most 2% a rail, 1.5% for the block | 0.64% on VDD, 0.33% on VSS, fed at the assumed TopMetal2 crossings | run 08 |
-| DRC | clean | sign-off passes (density not checked). The deck's report lists 2,071 M2.b and 8 NW.b1 faults at the seam of the center pair's abutting macros, which sign-off leaves out as inside the macros | run 08 |
-| LVS | clean | clean (macros as the kit's black boxes) | run 08 |
-| Coverage | 90% of lines and branches | 99.4% and 98.8% | run 08 |
-| Scan shift, 8 chains | every chain shifts | pass, 8 chains and 11,755 flops | run 08 |
-| Macro clock not after its read data flops | the plan's budget | fails on `u_bank[5]` by 53 ps (slow corner) | run 08, `make clock-report` |
-| TopMetal2 | nothing drawn | pass | run 08 |
-| Liberty views against sign-off's timing | within 5 ps | pass, largest difference 0.9 ps | run 08, `make check-views` |
+| Outline | 1.6:1, long edges north and south, frozen | die 2,738.40 x 1,723.68 um, core 2,718.24 x 1,701.00 um | run 10 |
+| Setup at 133 MHz, slow corner, extracted | met | -0.956 ns, 210 endpoints, -23.91 ns in all | run 10 |
+| Setup at 133 MHz after the post-route repair | met | -0.486 ns, 1 endpoint | run 12 (no DRC) |
+| Setup margin for the 138 MHz ECO | about 0.3 ns | not reached. At 7.246 ns: -1.229 ns, 747 endpoints, -157.6 ns in all | run 10 |
+| Hold, all modes and corners | met | -0.054 ns on 6 bank 5 macro data inputs, every mode (fast corner) | run 10 |
+| Hold after the post-route repair | met | met | run 12 |
+| Slew, capacitance, fanout | Liberty limits | 1 capacitance pin over (389 fF against 300 fF), no slew pin | run 10 |
+| Slew and capacitance after the post-route repair | Liberty limits | 1 slew pin over (`u_bank[7]` address, 0.735 ns against 0.595 ns) | run 12 |
+| Port budgets and port register skew | the specification's | met (`clocks` 24 of 24) | run 10, run 12 |
+| Antenna | no violation | none | run 10, run 12 |
+| Static IR drop | at most 2% a rail, 1.5% for the block | 0.35% on VDD, 0.28% on VSS, fed at the assumed TopMetal2 crossings | run 10 |
+| DRC | clean | sign-off passes (density not checked); the deck's back-end and well reports list no fault, where run 08's listed 2,079 at the macro seam | run 10 |
+| LVS | clean | clean (macros as the kit's black boxes) | run 10 |
+| Coverage | 90% of lines and branches | 99.8% and 99.3% | run 10 |
+| Scan shift, 8 chains | every chain shifts | pass, 8 chains and 11,755 flops | run 10 |
+| Macro clock not after its read data flops | the plan's budget | fails on `u_bank[7]` by 25 ps (slow corner) | run 10, `clock_report.tcl` |
+| TopMetal2 | nothing drawn | pass | run 10 |
+| Liberty views against sign-off's timing | within 5 ps | pass, largest difference 0.9 ps (not run on run 10) | run 08, `make check-views` |
 | ECO, 138 MHz | at most 5% of instances, 2% added area | not signed off. Trial rounds only | |
 
 ## RTL and netlist
@@ -90,40 +93,60 @@ Closed:
 - The full-size RTL, frozen, and the testbench: all ten runs pass on the
   RTL and on both netlists, the mutation check passes, and coverage is
   checked in CI.
-- Every flow stage to GDS, with repair of slew, setup and hold on the global
-  routes and antenna repair after the detailed route (run 08: no antenna
-  violation, 0 router violations).
+- Every flow stage to GDS: repair of slew, setup and hold at placement,
+  after the tree and on the global routes, antenna repair after the detailed
+  route, and now a post-route repair on sign-off's extraction (`make
+  extract`, `make repair`). Runs 10 and 12: no antenna violation, 0 router
+  violations.
 - Sign-off's function, logic, layout, power, IR drop and LVS checks on run
-  08, and the port budgets and port register skew of both clocks.
+  10, and the port budgets and port register skew of both clocks.
+- Hold on the reset synchronizers' first stages in the test modes (met in
+  run 10: the flow now times the reset pins for hold as the test modes do).
+- The balance of the two trees: `cfg_clk` arrives 0.10 ns ahead of
+  `core_clk` on the mean at the slow corner in run 10 (run 08: 0.34 ns
+  behind).
 - The hand-off views of the base (`make views`), written from sign-off's
   extraction one corner and one mode a session, and compared with
-  sign-off's timing (`make check-views`).
+  sign-off's timing (`make check-views`), last on run 08.
+- The seam of the center pair: its macro rows stand one cell row apart, and
+  the deck's back-end and well reports of run 10 list no fault (run 08: 2,071
+  M2.b and 8 NW.b1 along the seam).
 - A `[[fault]]` entry for each own check in the sign-off configuration.
+- The 138 MHz revision's own design file (`design-eco138.json`, generated by
+  `flow/eco_design.py`), so that sign-off holds its constraints to 7.246 ns.
 
 Open:
 
-- Setup (-0.301 ns, 23 endpoints), hold (-0.056 ns) and 7 slew and 7
-  capacitance pins on run 08. Their causes are in `runs/08-closure.rst`:
-  drivers left weak on nets that the global route underestimated, and hold
-  on the reset synchronizers' first stages in the test modes, which the
-  flow's functional constraints leave untimed.
-- The repair round of run 09 as a stage of `make signoff`, with a full run
-  and DRC on its layout.
-- Commit `0364a17` parts the center pair's macro rows by 3.78 um (the seam
-  that the deck reports in run 08) and times the reset pins for hold in the
-  flow's constraints. Neither change has been through a run.
-- `cfg_clk` arrives 0.34 ns after `core_clk` on the mean at the slow corner
-  (clock report, late derate),
-  and the macro clock of `u_bank[5]` is 53 ps after its first read data
-  flop. Both come from tree estimates that miss the extraction by about
-  0.16 ns.
-- The 0.3 ns setup margin for the 138 MHz ECO.
-- The 138 MHz revision `bragg_locator-eco138`: its configuration, ECO round
-  script and frozen check exist and a trial round ran on run 07, but no
-  round has run on a signed-off base.
+- Setup on the base: -0.956 ns on 210 endpoints in run 10, -0.486 ns on one
+  endpoint after the post-route repair (run 12). The paths run through the
+  crossbar's credit logic, where gates of the smallest size drive long nets
+  at 0.5 to 1.2 ns of slew, and 30% to 60% more wire than estimated costs
+  0.1 to 0.2 ns a stage. Committed, not yet run: a flow-only slew limit of
+  1.2 ns up to routing (commit `5739dd4`) and a repeating setup repair in
+  the post-route round (commit `d1c4e8c`). The round cannot insert buffers
+  (RSZ-0075) and judges the nets that it changes without their wires; a
+  second round on run 12 mended the slew pin but left setup at -0.550 ns on
+  two endpoints (run 13, sign-off's slack and electrical checks only). Commit
+  `e48fc93` lets an unchanged net keep its extracted wire in the round.
+- Hold on bank 5's macro data inputs (-0.054 ns, run 10), met after the
+  post-route repair (run 12).
+- One capacitance pin in run 10 (389 fF); in run 12 one macro address pin
+  over the macro's own slew limit (0.735 ns against 0.595 ns).
+- The macro clock of `u_bank[7]` comes 25 ps after its first read data flop
+  (run 10, `clock_report.tcl`), so the planted `unbuffered_clock_pin` fault
+  cannot be told from the clean database. The estimates of the macro
+  branches missed the extraction by -0.12 to +0.22 ns; the lead is now
+  0.30 ns (commit `5739dd4`, not yet run).
+- The 0.3 ns setup margin for the 138 MHz ECO: at 7.246 ns run 10 misses by
+  1.229 ns on 747 endpoints.
+- The 138 MHz revision `bragg_locator-eco138`: its configuration, design
+  file, ECO round script and frozen check exist, but no round has run on a
+  signed-off base.
 - `make signoff` has not run end to end from a clean checkout at one commit.
-  Run 08 ran its stages with `make`, the sign-off command by hand and the
-  views beside it.
+  Run 10 ran its stages with `make` at commit `38f18e6` and the sign-off
+  command beside it; run 12 ran the post-route stages with `make` at commit
+  `8f6f007` on run 10's routing.
+- The views and `check_views.py` have not run on run 10 or 12.
 
 ## What sign-off does not measure
 
@@ -146,10 +169,11 @@ failing once on a bad input by a `[[fault]]` entry or a make target:
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with the floorplan check and `signoff run --early` |
-| `make signoff` | Every stage to GDS, the hand-off views, the full sign-off run and the project's own checks (about four hours on 8 threads) |
+| `make signoff` | Every stage to GDS, the hand-off views, the full sign-off run and the project's own checks (about six and a half hours on 8 threads: two for the stages to routing, one for the post-route repair, one for the views, two and a half for sign-off, whose DRC alone takes over two) |
 | `make views` | GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners, in `build/bragg_locator/views` |
 | `make check-views` | Compares the Liberty views with sign-off's timing of the same database |
 | `make place`, `cts`, `route`, `final` | The flow up to one stage. A stage reruns when the content of its inputs changes |
+| `make extract`, `repair` | The post-route stages: the routed database extracted as sign-off extracts it, and a repair round (`eco/round.tcl`) at the base's constraints with the 0.3 ns margin, whose output `final` fills and streams |
 | `make clock-report` | Insertion delay and skew of both trees, port registers against the mean, and each macro clock against its read data flops, at the slow and fast corners |
 | `make register-report` | Register bits of each unit, bank and lane in the netlist against the RTL, and merged registers |
 | `make long-nets` | Nets over 1 mm and nets across the center pair in the placed design |
@@ -158,6 +182,7 @@ failing once on a bad input by a `[[fault]]` entry or a make target:
 | `make xcheck` | Four-state reset check of the RTL in Icarus |
 | `make power-sources` | Writes the drop analysis feed points from the power grid |
 | `make layout-picture` | Draws `doc/images/layout.png` from the final GDS |
+| `flow/parasitics_compare.py` | Compares estimated and extracted wire capacitance net by net (used in run 10's record) |
 | `make eco`, `eco-signoff` | The ECO rounds of the 138 MHz revision and its sign-off run |
 | `make model` | Both Murphi models (needs the Debian package `rumur`), outside CI |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
