@@ -21,15 +21,16 @@ apart.
 **Status: not signed off.** Run 10 is the whole flow at commit `38f18e6`
 with a full sign-off run (`runs/signoff.csv` holds its figures), and ended
 SIGNOFF OPEN: every check passes but slack, electrical and faults, which
-fail only on the items that `signoff/pending` lists. Once extracted, setup misses by 0.956 ns on
-210 endpoints of the crossbar's credit logic, where the global routes had
+fail only on the items that `signoff/pending` lists. Once extracted, setup
+misses by 0.956 ns on 210 endpoints of the crossbar's credit logic, where the global routes had
 read +0.047 ns, hold by 0.054 ns on six bank 5 macro inputs, and one pin is
 over 300 fF. Run 12 is the flow's new post-route stages on run 10's routing
 (`make final` from commit `8f6f007`: sign-off's extraction, then a repair
 round at the base's constraints): setup -0.486 ns on one endpoint, hold met,
 no capacitance pin, but one macro address pin over its slew limit
-(`runs/12-post-route-repair.rst`). Its DRC and the other checks that read
-the GDS's layers did not run. The fixes for the rest are committed but have
+(`runs/12-post-route-repair.rst`). Its DRC, power, drop analysis, bench
+and faults did not run. A second round by hand on run 12 mended that pin but
+left setup at -0.550 ns on two endpoints (run 13). The fixes for the rest are committed but have
 not been through a run: a flow-only slew limit of 1.2 ns before routing, a
 macro clock lead of 0.30 ns and a repeating setup repair in the round. The
 figures below come from run 10 unless a row names another run.
