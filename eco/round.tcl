@@ -365,15 +365,83 @@ progress "repaired slew and capacitance in both test_mode states"
 # that it changes left out, and the loads that follow it show a worse slack (run 12: -0.225 ns in the
 # resizer, -0.623 ns once loaded). The passes repeat on the new loads until the worst slack gains less
 # than 10 ps, or for setup_passes passes.
-set setup_passes 6
-set last_slack [sta::worst_slack -max]
-for {set pass 1} {$pass <= $setup_passes} {incr pass} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal {*}$setup_limits
+# The resizer builds a buffered net only from its own wire estimates, so with no parasitics source every
+# buffering move stops with RSZ-0075 (run 12: 471 times, no buffer inserted). Once sizing alone gains
+# less than 10 ps, the source is set to placement, without an estimate being run: unchanged nets keep
+# sign-off's parasitics, and each net that a later move changes gets a placement estimate of its wire.
+# That estimate misses detoured nets (0.065 pF for 0.383 pF extracted on one resized net of run 10),
+# which is why sizing goes first on the extracted totals. The placement passes split loads and clone
+# gates but do not rebuffer: in trials on run 10's routing, rebuffering strung up to 18 sg13g2_buf_1 in a
+# row on side paths, which then failed (-0.181 ns after the driver buffers below, +0.306 ns without it).
+set setup_passes 4
+foreach source {none placement} {
+    if {$source eq "placement"} {
+        est::set_parasitics_src placement
+        progress "parasitics source set to placement"
+    }
+    set last_slack [sta::worst_slack -max]
+    for {set pass 1} {$pass <= $setup_passes} {incr pass} {
+        set buffering [expr {$source eq "placement" ? "-skip_buffering" : ""}]
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal {*}$buffering {*}$setup_limits
+        load_unannotated_nets
+        set slack [sta::worst_slack -max]
+        progress [format "setup pass %d with parasitics source %s: worst slack %.3f ns with the new nets\
+            loaded" $pass $source $slack]
+        if {$slack >= $eco_setup_margin || $slack - $last_slack < 0.010} break
+        set last_slack $slack
+    }
+    if {$slack >= $eco_setup_margin} break
+}
+
+# Buffer the slow drivers that the setup passes leave on failing paths
+# The kit has a single size of some gates, sg13g2_o21ai_1 and sg13g2_nand3_1 among them, and the setup
+# repair buffers no net whose estimate shows no gain. On run 10's routing the worst path kept an
+# o21ai_1 driving 78 fF at 1.19 ns of slew and a nand3_1 driving 60 fF at 0.83 ns after every pass. On
+# each failing path, a gate whose output slew is still over driver_buffer_slew gets a buffer at its own
+# location, so that it drives the buffer's input only, and setup is repaired once more, rebuffering
+# allowed in that one pass. Buffers and delay cells are left to the resizer, which can size them. The
+# same trial read -0.448 ns before the two buffers that this step inserted, +0.128 ns after them and
+# +0.306 ns after the pass.
+set driver_buffer_slew 0.6
+set driver_buffer_cell sg13g2_buf_4
+proc buffer_slow_drivers {} {
+    global driver_buffer_slew driver_buffer_cell dbu
+    set buffered 0
+    set seen [dict create]
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
+            -endpoint_path_count 1 -slack_max 0.0] {
+        foreach pin [[$path_end path] pins] {
+            if {[sta::Pin_is_top_level_port $pin]} continue
+            if {[get_property $pin direction] ne "output"} continue
+            set name [get_full_name $pin]
+            if {[dict exists $seen $name]} continue
+            dict set seen $name 1
+            if {[get_property $pin slew_max] < $driver_buffer_slew} continue
+            set cell [get_property [get_cells -of_objects $pin] ref_name]
+            if {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} continue
+            set net [get_nets -of_objects $pin]
+            set slew [get_property $pin slew_max]
+            # Without -buffer_name and -net_name the command crashes (signal 11 in makeNewName).
+            insert_buffer -net $net -buffer_cell $driver_buffer_cell -buffer_name eco_drive \
+                -net_name eco_drive_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            puts [format "eco: %s (%s) drove %s at %.3f ns: buffered" $name $cell [get_full_name $net] $slew]
+            incr buffered
+        }
+    }
+    return $buffered
+}
+if {$slack < $eco_setup_margin} {
+    set buffered [buffer_slow_drivers]
     load_unannotated_nets
-    set slack [sta::worst_slack -max]
-    progress [format "setup pass %d: worst slack %.3f ns with the new nets loaded" $pass $slack]
-    if {$slack >= $eco_setup_margin || $slack - $last_slack < 0.010} break
-    set last_slack $slack
+    progress [format "buffered %d slow drivers: worst slack %.3f ns" $buffered [sta::worst_slack -max]]
+    if {$buffered > 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal {*}$setup_limits
+        load_unannotated_nets
+        progress [format "setup pass after the driver buffers: worst slack %.3f ns" [sta::worst_slack -max]]
+    }
 }
 progress "repaired setup"
 set changes [cell_changes]
