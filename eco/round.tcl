@@ -453,6 +453,19 @@ if {$buffer_percent <= 0} {
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
 load_unannotated_nets
 progress "repaired hold"
+
+# Repair slew and capacitance again on the new loads
+# repair_design_modes judges the nets that it splits without their wire, since they are loaded only after
+# it, so a buffer that it inserts can drive a long new net: in run 14, wire51240, an sg13g2_buf_1 placed
+# 600 um from bank 6's macro, drove its A_REN and A_MEN at 0.998 ns against the macro's 0.595 ns. With the
+# new nets and the hold buffers loaded, slew and capacitance are repaired again, up to three times.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$violations == 0} break
+    repair_design_modes
+    load_unannotated_nets
+    progress "repaired $violations slew and capacitance violations again"
+}
 report_round_timing "after repair, new nets loaded by their half perimeter"
 
 # Legalize only new and resized cells
