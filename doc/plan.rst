@@ -252,8 +252,14 @@ Clock trees
 
 OpenROAD builds one tree for each clock, with at most 8 sinks a buffer
 because of the kit's fanout limit. ``flow/cts.tcl`` then changes the tree in
-three places, in this order:
+four places, in this order:
 
+- Register clock pins that the tree builder hangs on the nets between its
+  levels move to the nearest leaf net of their tree with room, when its
+  buffer stands nearer than their own driver. Run 14 had 1,350 such pins,
+  up to 560 um from their buffer and one over the clock slew limit at the
+  typical corner. This step is committed and has not yet been through a
+  run.
 - The bank and line buffer macros are taken off the tree before it is built,
   because the tree builder gives them a branch of their own. Each macro then
   gets a buffer on the tree net that ends, on placement estimates, at least
@@ -263,6 +269,8 @@ three places, in this order:
   the macro inputs. The lead covers the estimates' miss on the macro
   branches, which run 10 measured at -0.12 to +0.22 ns once extracted (runs
   08 and 10 had leads of 50 and 150 ps, and one macro came late in each).
+  With 0.30 ns, run 14 clocked every macro at least 0.158 ns ahead of its
+  first read data flop once extracted.
 - The flops behind clock gates arrived about 0.25 ns ahead of the
   free-running ones. Each gate whose flops are early by more than 80 ps gets
   one ``sg13g2_buf_2`` ahead of its clock pin for every 80 ps.
@@ -272,7 +280,7 @@ three places, in this order:
   placement estimates, which put ``cfg_clk`` later against ``core_clk`` than
   the extraction does, so the chain stops with ``cfg_clk`` 0.20 ns ahead on
   the estimates (run 08 ended 0.34 ns behind at none, run 10 0.10 ns ahead
-  at 0.30 ns).
+  at 0.30 ns, run 14 0.05 ns ahead at 0.20 ns).
   Without them every path between the offset table and the vote generator
   needed hold buffers that also delayed its setup.
 

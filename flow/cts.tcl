@@ -105,6 +105,122 @@ proc free_running_nets {root} {
     return $nets
 }
 
+# Move register clock pins off the tree's inner nets
+# The tree builder hangs some register clock pins straight on the nets between its levels. Run 14 had
+# 1,350 of them, up to 560 um from the buffer that drives them and a buffer ahead of the leaves, and one,
+# u_bank[7].u_acc.stored_word[27], 320 um from its buffer, read 170 ps of clock slew at the typical corner
+# against sign-off's 150 ps. Each such pin moves to the nearest leaf net of its own tree that has room
+# under the fanout limit, when that leaf's buffer stands nearer than the pin's own driver. A pin that stays
+# more than cts_sink_reach from its driver gets a leaf buffer of the tree's kind, shared by up to
+# cts_cluster_size such pins of the same net within cts_sink_reach of the first. The wire's share of the
+# slew grows about with the square of its length, so at 200 um the pin that read 170 ps at 320 um would
+# read well under the limit. On run 14's placement, 24 pins moved to a leaf and 143 got 107 buffers at
+# 200 um, where 100 um gave 542 buffers for 898 pins.
+# Clock gates stay where the tree builder put them.
+set cts_sink_reach 200.0
+proc rehang_inner_sinks {} {
+    global block cts_cluster_size cts_sink_reach
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {$cts_sink_reach * $dbu}]
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree]} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getLocation] x y
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr sinks
+            }
+        }
+        lappend leaves [list $net $tree $x $y]
+        set ::leaf_sinks([$net getName]) $sinks
+    }
+    set moved 0
+    set kept 0
+    set buffered 0
+    set buffers 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        if {![regexp {^clknet_\d+_\d+_\d+_(.+)$} [$net getName] -> tree]} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getLocation] driver_x driver_y
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {![$master isSequential] || [string match *lgcp* [$master getName]]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            set own [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            set best ""
+            set best_distance $own
+            foreach leaf $leaves {
+                lassign $leaf leaf_net leaf_tree leaf_x leaf_y
+                if {$leaf_tree ne $tree || $::leaf_sinks([$leaf_net getName]) >= $cts_cluster_size} continue
+                set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+                if {$distance < $best_distance} {
+                    set best $leaf_net
+                    set best_distance $distance
+                }
+            }
+            if {$best ne ""} {
+                $iterm disconnect
+                $iterm connect $best
+                incr ::leaf_sinks([$best getName])
+                incr moved
+            } elseif {$own > $reach} {
+                lappend far [list $iterm $x $y]
+            } else {
+                incr kept
+            }
+        }
+        # Give the far pins leaf buffers of their own, the kind that drives this net
+        while {[llength $far] > 0} {
+            lassign [lindex $far 0] first first_x first_y
+            set group {}
+            set rest {}
+            foreach item $far {
+                lassign $item iterm x y
+                if {[llength $group] < $cts_cluster_size &&
+                        abs($x - $first_x) + abs($y - $first_y) <= $reach} {
+                    lappend group $item
+                } else {
+                    lappend rest $item
+                }
+            }
+            set far $rest
+            set sum_x 0
+            set sum_y 0
+            foreach item $group {
+                set sum_x [expr {$sum_x + [lindex $item 1]}]
+                set sum_y [expr {$sum_y + [lindex $item 2]}]
+            }
+            set name clknet_reach_${buffers}_$tree
+            set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_reach_${buffers}_$tree]
+            set leaf [odb::dbNet_create $block $name]
+            $leaf setSigType CLOCK
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $leaf
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $leaf
+                incr buffered
+            }
+            incr buffers
+        }
+    }
+    puts [format "Register clock pins on inner tree nets: %d moved to a leaf, %d given %d leaf buffers of\
+        their own, %d kept within %.0f um" $moved $buffered $buffers $kept $cts_sink_reach]
+}
+rehang_inner_sinks
+global_connect
+
 # Hang each macro on a buffer of its own, high enough in the tree to clock it ahead of its read data flops
 # The read path has about 1.5 ns left after the macro's clock to output, so the macro clock must not
 # arrive after the earliest of these flops. The walk starts at the free-running leaf that serves the
