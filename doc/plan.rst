@@ -256,7 +256,7 @@ four places, in this order:
 
 - Register clock pins that the tree builder hangs on the nets between its
   levels move to the nearest leaf net of their tree with room, when its
-  buffer stands nearer than their own driver. Run 14 had 1,350 such pins,
+  buffer stands nearer than their own driver. Run 14 had 2,125 such pins,
   up to 560 um from their buffer and one over the clock slew limit at the
   typical corner. This step is committed and has not yet been through a
   run.

@@ -106,10 +106,10 @@ proc free_running_nets {root} {
 }
 
 # Move register clock pins off the tree's inner nets
-# The tree builder hangs some register clock pins straight on the nets between its levels. Run 14 had
-# 1,350 of them, up to 560 um from the buffer that drives them and a buffer ahead of the leaves, and one,
-# u_bank[7].u_acc.stored_word[27], 320 um from its buffer, read 170 ps of clock slew at the typical corner
-# against sign-off's 150 ps. Each such pin moves to the nearest leaf net of its own tree that has room
+# The tree builder hangs some register clock pins straight on the nets between its levels. Run 14's tree
+# had 2,125 of them (counted in a trial of this step on its placement), up to 560 um from the buffer that
+# drives them and a buffer ahead of the leaves, and one, u_bank[7].u_acc.stored_word[27], 320 um from its
+# buffer, read 170 ps of clock slew at the typical corner against sign-off's 150 ps. Each such pin moves to the nearest leaf net of its own tree that has room
 # under the fanout limit, when that leaf's buffer stands nearer than the pin's own driver. A pin that stays
 # more than cts_sink_reach from its driver gets a leaf buffer of the tree's kind, shared by up to
 # cts_cluster_size such pins of the same net within cts_sink_reach of the first. The wire's share of the
