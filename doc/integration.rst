@@ -84,12 +84,12 @@ reset pin to its synchronizer is bounded to 3.0 ns.
 
 The block's own clock trees give these insertion delays from the clock pins
 to the register and macro clock pins. They come from sign-off's timing of
-run 08 with sign-off's extracted parasitics, counted from the edge at the pin
+run 14 with sign-off's extracted parasitics, counted from the edge at the pin
 with the slew that an ``sg13g2_buf_4`` gives there. The earliest and latest
 figures carry the 5% derates. The mean is the arrival that the port budgets
 count from, and it leaves out the macros. With the delay of the
 ``sg13g2_buf_4`` ahead of the pin counted in, as the sign-off configuration
-counts it, the mean of ``core_clk`` is 0.079 ns later at the slow corner.
+counts it, the mean of ``core_clk`` is 0.093 ns later at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -99,17 +99,17 @@ counts it, the mean of ``core_clk`` is 0.079 ns later at the slow corner.
      - Typical corner, mean and range (ns)
      - Fast corner, mean and range (ns)
    * - ``core_clk``
-     - 2.639, 1.580 to 3.196
-     - 1.706, 1.019 to 2.148
-     - 1.193, 0.714 to 1.553
+     - 2.753, 1.697 to 3.502
+     - 1.783, 1.089 to 2.361
+     - 1.249, 0.761 to 1.711
    * - ``cfg_clk``
-     - 3.031, 2.823 to 3.287
-     - 1.929, 1.797 to 2.091
-     - 1.333, 1.242 to 1.446
+     - 2.789, 2.558 to 2.976
+     - 1.776, 1.629 to 1.895
+     - 1.226, 1.124 to 1.314
 
 The range of ``core_clk`` includes the macros, which are clocked ahead of
-their read data flops. ``cfg_clk`` reaches its registers 0.39 ns after
-``core_clk`` at the slow corner and 0.14 ns after it at the fast corner. The
+their read data flops. ``cfg_clk`` reaches its registers 0.04 ns after
+``core_clk`` at the slow corner and 0.02 ns before it at the fast corner. The
 block times the paths between the two clocks with these trees, so the chip
 must only keep its two clock inputs aligned.
 
@@ -236,9 +236,11 @@ pin. The check fails on any figure more than 0.005 ns away, on an arc that
 only one side has, and on a missing file, an unread line or a failed session.
 Output transitions and pin capacitances are not compared.
 
-The views of run 08 gave this table against sign-off's run of the same
-database (``make check-views``, 8 minutes on 8 threads). Every figure
-passed.
+The views of run 14 gave this table against sign-off's run of the same
+database (``make check-views``, 7 minutes on 8 threads). Every figure
+passed. Run 14 is not signed off (``clocks`` fails on one register clock
+pin's slew, ``electrical`` on three macro input pins), so these views are
+not hand-off views yet.
 
 .. list-table::
    :header-rows: 1
@@ -279,8 +281,9 @@ passed.
      - 0.0000
      - 0.0000
 
-The largest clock-to-output difference is on ``disk_data[48]`` at every
-corner and comes from reading the table between its load points. Setup,
+The largest clock-to-output differences, on ``disk_data[60]``,
+``disk_data[26]`` and ``s_axi_rdata[14]`` at the slow, typical and fast
+corners, come from reading the table between its load points. Setup,
 hold and the output tables are measured by ``flow/views.tcl`` in the same
 way as the check measures them, so for these the check guards against views
 of another database, corner or extraction and against a changed file more

@@ -124,3 +124,39 @@ One row for each run that decided something. Slack is at the slow corner
      - 0
      - not run
      - 11 cells changed, 91 um2 added
+   * - 14 whole flow with the flow slew limit and the buffering round
+     - ``0e6eed1``
+     - Full sign-off run (at ``38c289a``)
+     - +0.137
+     - 0.000
+     - +0.045
+     - 0
+     - pass (density not checked)
+     - 1,694,982 um2 of cells, 139.93 mW
+   * - 15 round with the second slew repair, on run 14's routing
+     - ``27d1f34``
+     - Sign-off run of slack, electrical and clocks only
+     - +0.124
+     - 0.000
+     - +0.043
+     - 0
+     - not run
+     - 195 cells changed, 2,326 um2 added
+   * - 16 first ECO round at 138 MHz, on run 14
+     - ``27d1f34``
+     - Sign-off run of the revision's slack, electrical, frozen and clocks only
+     - -0.156 (at 7.246 ns)
+     - -0.392
+     - +0.045
+     - 0
+     - not run
+     - 67 cells changed, 379 um2 added
+   * - 17 second ECO round at 138 MHz, on run 16
+     - ``27d1f34``
+     - Stopped in its first setup pass (RSZ-0074)
+     - -0.157 (input, at 7.246 ns)
+     - -0.393
+     - +0.045
+     - 
+     - not run
+     - none

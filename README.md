@@ -11,58 +11,56 @@ routed database.
 
 ![Routed design](doc/images/layout.png)
 
-The routed design of run 10 (`runs/10-margins.rst`, flow of commit
-`38f18e6`), drawn from the GDS by `flow/layout_picture.py`: Metal2 blue,
+The routed design of run 14 (`runs/14-slew-limit.rst`, flow of commit
+`0e6eed1`), drawn from the GDS by `flow/layout_picture.py`: Metal2 blue,
 Metal3 green, Metal4 orange, Metal5 red, TopMetal1 grey. The north and
 south macro rows hold the line buffers (west ends) and banks 0 to 3, and the
-center pair in the east holds banks 4 to 7, its two rows now one cell row
+center pair in the east holds banks 4 to 7, its two rows one cell row
 apart.
 
-**Status: not signed off.** Run 10 is the whole flow at commit `38f18e6`
-with a full sign-off run (`runs/signoff.csv` holds its figures), and ended
-SIGNOFF OPEN: every check passes but slack, electrical and faults, which
-fail only on the items that `signoff/pending` lists. Once extracted, setup
-misses by 0.956 ns on 210 endpoints of the crossbar's credit logic, where the global routes had
-read +0.047 ns, hold by 0.054 ns on six bank 5 macro inputs, and one pin is
-over 300 fF. Run 12 is the flow's new post-route stages on run 10's routing
-(`make final` from commit `8f6f007`: sign-off's extraction, then a repair
-round at the base's constraints): setup -0.486 ns on one endpoint, hold met,
-no capacitance pin, but one macro address pin over its slew limit
-(`runs/12-post-route-repair.rst`). Its DRC, power, drop analysis, bench
-and faults did not run. A second round by hand on run 12 mended that pin but
-left setup at -0.550 ns on two endpoints (run 13). The fixes for the rest are committed but have
-not been through a run: a flow-only slew limit of 1.2 ns before routing, a
-macro clock lead of 0.30 ns and a repeating setup repair in the round. The
-figures below come from run 10 unless a row names another run.
+**Status: not signed off.** Run 14 is the whole flow at commit `0e6eed1`
+(`make final`) with a full sign-off run at commit `38c289a`, whose figures
+`runs/signoff.csv` holds. It ended SIGNOFF FAIL: 28 checks pass,
+`electrical` is open on its pending row, and `clocks` fails. For the first
+time setup and hold are met once extracted: setup +0.137 ns at 133 MHz at
+the slow corner, hold +0.045 ns at the fast corner, in every mode. What
+fails: three macro input pins over the macro's own slew limit (the
+`electrical` check, listed in `signoff/pending`) and one register clock pin
+over the 150 ps clock slew limit at the typical corner (the `clocks` check,
+which `signoff/pending` did not list when the run started). The setup margin
+of 0.137 ns is short of the 0.3 ns that the 138 MHz ECO asks for. The
+round's fix for the slew pins (commit `27d1f34`) ran on run 14's routing as
+run 15 (setup +0.124 ns, hold +0.043 ns, no slew or capacitance pin; a
+sign-off run of slack, electrical and clocks only,
+`runs/15-slew-again.rst`). The figures below come from run 14 unless a row
+names another run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, acceptance workload | at most 4,500 cycles a frame | 4,096 | bench `workload`, run 10 |
-| Throughput, disk-ring frames | at most 4,500 cycles a frame | 4,178 | bench `disk_ring`, run 10 |
+| Throughput, acceptance workload | at most 4,500 cycles a frame | 4,096 | bench `workload`, run 14 |
+| Throughput, disk-ring frames | at most 4,500 cycles a frame | 4,178 | bench `disk_ring`, run 14 |
 | Vote lanes | 8 to 16 | 8 | run 01 |
-| Logic cells | about 70,000 (the planned 32,000 as corrected by run 01), ceiling 96,000 | 72,116 cells after synthesis with the macros | run 08 (same netlist in run 10) |
-| Starting utilization | 48% (47% to 49%) | 48.3% | run 08 |
-| Outline | 1.6:1, long edges north and south, frozen | die 2,738.40 x 1,723.68 um, core 2,718.24 x 1,701.00 um | run 10 |
-| Setup at 133 MHz, slow corner, extracted | met | -0.956 ns, 210 endpoints, -23.91 ns in all | run 10 |
-| Setup at 133 MHz after the post-route repair | met | -0.486 ns, 1 endpoint | run 12 (no DRC) |
-| Setup margin for the 138 MHz ECO | about 0.3 ns | not reached. At 7.246 ns: -1.229 ns, 747 endpoints, -157.6 ns in all | run 10 |
-| Hold, all modes and corners | met | -0.054 ns on 6 bank 5 macro data inputs, every mode (fast corner) | run 10 |
-| Hold after the post-route repair | met | met | run 12 |
-| Slew, capacitance, fanout | Liberty limits | 1 capacitance pin over (389 fF against 300 fF), no slew pin | run 10 |
-| Slew and capacitance after the post-route repair | Liberty limits | 1 slew pin over (`u_bank[7]` address, 0.735 ns against 0.595 ns) | run 12 |
-| Port budgets and port register skew | the specification's | met (`clocks` 24 of 24) | run 10, run 12 |
-| Antenna | no violation | none | run 10, run 12 |
-| Static IR drop | at most 2% a rail, 1.5% for the block | 0.35% on VDD, 0.28% on VSS, fed at the assumed TopMetal2 crossings | run 10 |
-| DRC | clean | sign-off passes (density not checked); the deck's back-end and well reports list no fault, where run 08's listed 2,079 at the macro seam | run 10 |
-| LVS | clean | clean (macros as the kit's black boxes) | run 10 |
-| Coverage | 90% of lines and branches | 99.8% and 99.3% | run 10 |
-| Scan shift, 8 chains | every chain shifts | pass, 8 chains and 11,755 flops | run 10 |
-| Macro clock not after its read data flops | the plan's budget | fails on `u_bank[7]` by 25 ps (slow corner) | run 10, `clock_report.tcl` |
-| TopMetal2 | nothing drawn | pass | run 10 |
-| Liberty views against sign-off's timing | within 5 ps | pass, largest difference 0.9 ps (not run on run 10) | run 08, `make check-views` |
-| ECO, 138 MHz | at most 5% of instances, 2% added area | not signed off. Trial rounds only | |
+| Logic cells | about 70,000 (the planned 32,000 as corrected by run 01), ceiling 96,000 | 72,116 cells after synthesis with the macros | run 14 |
+| Starting utilization | 48% (47% to 49%) | 48.31% | run 14, `make check-floorplan` |
+| Outline | 1.6:1, long edges north and south, frozen | die 2,738.40 x 1,723.68 um, core 2,718.24 x 1,701.00 um | run 14 |
+| Setup at 133 MHz, slow corner, extracted | met | +0.137 ns | run 14 |
+| Setup margin for the 138 MHz ECO | about 0.3 ns | not reached: +0.137 ns | run 14 |
+| Hold, all modes and corners | met | +0.045 ns (fast corner) | run 14 |
+| Slew, capacitance, fanout | Liberty limits | 3 slew pins over, on `u_bank[6]`'s macro (`A_REN`, `A_MEN`: 0.998 ns against 0.595 ns); no capacitance or fanout pin | run 14 |
+| Clock slew | 150 ps | 1 register clock pin at 170 ps at the typical corner | run 14 |
+| Port budgets and port register skew | the specification's | met | run 14 |
+| Antenna | no violation | none | run 14 |
+| Static IR drop | at most 2% a rail, 1.5% for the block | 0.35% on VDD, 0.29% on VSS, fed at the assumed TopMetal2 crossings | run 14 |
+| DRC | clean | pass, in 8,855 s (density not checked, the macros as the kit's black boxes) | run 14 |
+| LVS | clean | clean (306,349 instances, 106,885 nets; the macros as the kit's black boxes) | run 14 |
+| Coverage | 90% of lines and branches | 99.8% and 99.3% | run 14 |
+| Scan shift, 8 chains | every chain shifts | pass, 8 chains and 11,755 flops | run 14, `make scan-shift` |
+| Macro clock not after its read data flops | the plan's budget | pass, 0.158 ns ahead or more (slow corner) | run 14, `make clock-report` |
+| TopMetal2 | nothing drawn | pass | run 14 |
+| Liberty views against sign-off's timing | within 5 ps | pass, largest difference 0.9 ps | run 14, `make check-views` |
+| ECO, 138 MHz | at most 5% of instances, 2% added area | not signed off; a first round on run 14 (run 16) left setup at -0.156 ns on 5 endpoints at 7.246 ns, with 67 cells changed (0.06%) and 379 um2 added (0.02%) | |
 
 ## RTL and netlist
 
@@ -85,69 +83,78 @@ declared yet, since the base is not signed off.
 
 Closed:
 
-- The interface specification (`doc/interface.rst`), the plan with its
-  clock trees and size (`doc/plan.rst`), and the review table
+- The interface specification (`doc/interface.rst`), the plan with its clock
+  trees and size (`doc/plan.rst`), and the review table
   (`doc/design_review.rst`).
 - The Murphi models of ring ownership and of a bank pipeline
   (`doc/models.rst`), run by `make model`.
 - The bit-exact reference model and the generated test cases.
-- The full-size RTL, frozen, and the testbench: all ten runs pass on the
-  RTL and on both netlists, the mutation check passes, and coverage is
-  checked in CI.
-- Every flow stage to GDS: repair of slew, setup and hold at placement,
-  after the tree and on the global routes, antenna repair after the detailed
-  route, and now a post-route repair on sign-off's extraction (`make
-  extract`, `make repair`). Runs 10 and 12: no antenna violation, 0 router
-  violations.
-- Sign-off's function, logic, layout, power, IR drop and LVS checks on run
-  10, and the port budgets and port register skew of both clocks.
-- Hold on the reset synchronizers' first stages in the test modes (met in
-  run 10: the flow now times the reset pins for hold as the test modes do).
-- The balance of the two trees: `cfg_clk` arrives 0.10 ns ahead of
-  `core_clk` on the mean at the slow corner in run 10 (run 08: 0.34 ns
-  behind).
-- The hand-off views of the base (`make views`), written from sign-off's
-  extraction one corner and one mode a session, and compared with
-  sign-off's timing (`make check-views`), last on run 08.
-- The seam of the center pair: its macro rows stand one cell row apart, and
-  the deck's back-end and well reports of run 10 list no fault (run 08: 2,071
-  M2.b and 8 NW.b1 along the seam).
-- A `[[fault]]` entry for each own check in the sign-off configuration.
+- The full-size RTL, frozen, and the testbench: all ten runs pass on the RTL
+  and on both netlists, the mutation check passes, and coverage is checked
+  in CI.
+- Every flow stage to GDS, with the post-route stages (`make extract`, `make
+  repair`): repair of slew, setup and hold at placement, after the tree, on
+  the global routes and on sign-off's extraction, and antenna repair after
+  each detailed route. Run 14: no antenna violation, 0 router violations.
+- Setup at 133 MHz and hold in every mode and corner, once extracted (run
+  14: +0.137 ns and +0.045 ns). Run 10 missed setup by 0.956 ns; the flow's
+  slew limit of 1.2 ns up to routing took the extracted figure of the routed
+  database to -0.179 ns (`make extract`), and the post-route round's sizing
+  on the extracted loads met it.
+- The macro clocks: every one arrives at least 0.158 ns before its first
+  read data flop (run 14, `make clock-report`; run 10 had `u_bank[7]` 25 ps
+  late). The planted `unbuffered_clock_pin` fault is caught again.
+- The balance of the two trees: `cfg_clk` arrives 0.05 ns ahead of
+  `core_clk` on the mean at the slow corner (run 14).
+- Sign-off's function, logic, layout, power, IR drop and LVS checks, and the
+  port budgets and port register skew of both clocks (run 14:
+  bench, coverage, mutants, gate-level simulation, equivalence, crossings, structure, macros, grid, routing, antenna, power 139.93 mW, drop, DRC, LVS, constraints and slack all pass).
+- The seam of the center pair: its macro rows stand one cell row apart.
+- A `[[fault]]` entry for each own check in the sign-off configuration; a
+  full sign-off run on run 14 caught all five planted faults.
+- The hand-off views of the base (`make views`), written from the final
+  database one corner and one mode a session, and compared with sign-off's
+  timing (`make check-views`; run 14, every figure within 0.9 ps; not hand-off views until the base passes).
 - The 138 MHz revision's own design file (`design-eco138.json`, generated by
-  `flow/eco_design.py`), so that sign-off holds its constraints to 7.246 ns.
+  `flow/eco_design.py`).
 
 Open:
 
-- Setup on the base: -0.956 ns on 210 endpoints in run 10, -0.486 ns on one
-  endpoint after the post-route repair (run 12). The paths run through the
-  crossbar's credit logic, where gates of the smallest size drive long nets
-  at 0.5 to 1.2 ns of slew, and 30% to 60% more wire than estimated costs
-  0.1 to 0.2 ns a stage. Committed, not yet run: a flow-only slew limit of
-  1.2 ns up to routing (commit `5739dd4`) and a repeating setup repair in
-  the post-route round (commit `d1c4e8c`). The round cannot insert buffers
-  (RSZ-0075) and judges the nets that it changes without their wires; a
-  second round on run 12 mended the slew pin but left setup at -0.550 ns on
-  two endpoints (run 13, sign-off's slack and electrical checks only). Commit
-  `e48fc93` lets an unchanged net keep its extracted wire in the round.
-- Hold on bank 5's macro data inputs (-0.054 ns, run 10), met after the
-  post-route repair (run 12).
-- One capacitance pin in run 10 (389 fF); in run 12 one macro address pin
-  over the macro's own slew limit (0.735 ns against 0.595 ns).
-- The macro clock of `u_bank[7]` comes 25 ps after its first read data flop
-  (run 10, `clock_report.tcl`), so the planted `unbuffered_clock_pin` fault
-  cannot be told from the clean database. The estimates of the macro
-  branches missed the extraction by -0.12 to +0.22 ns; the lead is now
-  0.30 ns (commit `5739dd4`, not yet run).
-- The 0.3 ns setup margin for the 138 MHz ECO: at 7.246 ns run 10 misses by
-  1.229 ns on 747 endpoints.
+- Three slew pins (run 14): `u_bank[6]`'s macro inputs `A_REN` and `A_MEN`
+  at 0.998 ns against the macro's 0.595 ns, and one more pin of that net.
+  The driver is a buffer that the round's first slew repair inserted 600 um
+  from the macro and judged without its wire. Commit `27d1f34` repairs slew
+  again once the round's new nets are loaded; run 15 ran it on run 14's
+  routing (all three mended, setup +0.124 ns, hold +0.043 ns, in a sign-off
+  run of slack, electrical and clocks only).
+- One register clock pin over the 150 ps clock slew limit at the typical
+  corner (run 14): the tree builder hangs 2,125 register clock pins on
+  upper-level tree nets, up to 560 um from their buffer, and one of them,
+  `u_bank[7].u_acc.stored_word[27]`, reads 170 ps. Commit `aa43ae8` moves
+  such pins to a leaf after the tree, or gives those over 200 um away a
+  leaf buffer of their own (107 buffers for 143 pins in a trial on run 14's
+  placement); it has not yet been through a run. `signoff/pending` did not
+  list the pin when run 14's sign-off started, so that run ended SIGNOFF
+  FAIL; the row stands now.
+- The 0.3 ns setup margin for the 138 MHz ECO: run 14 has 0.137 ns.
 - The 138 MHz revision `bragg_locator-eco138`: its configuration, design
-  file, ECO round script and frozen check exist, but no round has run on a
-  signed-off base.
+  file, round script and frozen check exist, and a first round ran on run
+  14, which is not signed off (run 16, `runs/16-eco138-round1.rst`): setup
+  -0.156 ns on 5 endpoints at 7.246 ns where run 14 started at -0.136 ns on
+  the round's own timing, hold +0.045 ns, no slew or capacitance pin,
+  `frozen` 10 of 10, 67 cells changed and 379 um2 added. A second round
+  stopped in its first setup pass with RSZ-0074, a route tree that the
+  resizer could not build (run 17), cause not yet found. Round 1's DRC, LVS
+  and the rest of its sign-off did not run, and no netlist freeze is
+  declared. Release 1.0 waits for a signed-off base.
 - `make signoff` has not run end to end from a clean checkout at one commit.
-  Run 10 ran its stages with `make` at commit `38f18e6` and the sign-off
-  command beside it; run 12 ran the post-route stages with `make` at commit
-  `8f6f007` on run 10's routing.
-- The views and `check_views.py` have not run on run 10 or 12.
+  Run 14 ran its stages with `make final` at commit `0e6eed1` and the
+  sign-off command beside it at `38c289a`; the views and own checks were run
+  by their make targets on the same database.
+- The stage databases of run 14 from the tree on are not what the current
+  flow makes: `flow/cts.tcl` (commit `aa43ae8`) and `eco/round.tcl`
+  (commit `27d1f34`) changed after it, so the next `make` redoes the stages
+  from the tree.
 
 ## What sign-off does not measure
 
