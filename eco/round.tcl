@@ -366,7 +366,9 @@ progress "repaired slew and capacitance in both test_mode states"
 # resizer, -0.623 ns once loaded). The passes repeat on the new loads until the worst slack gains less
 # than 10 ps, or for setup_passes passes.
 # The resizer builds a buffered net only from its own wire estimates, so with no parasitics source every
-# buffering move stops with RSZ-0075 (run 12: 471 times, no buffer inserted). Once sizing alone gains
+# buffering move stops with RSZ-0075 (run 12: 471 times, no buffer inserted), or, on a round's own
+# output, with RSZ-0074, which ends the round (run 17: a tree from the incremental global route reached
+# 1 of a net's 4 pins). The passes without a source therefore skip buffering. Once sizing alone gains
 # less than 10 ps, the source is set to placement, without an estimate being run: unchanged nets keep
 # sign-off's parasitics, and each net that a later move changes gets a placement estimate of its wire.
 # That estimate misses detoured nets (0.065 pF for 0.383 pF extracted on one resized net of run 10),
@@ -381,8 +383,7 @@ foreach source {none placement} {
     }
     set last_slack [sta::worst_slack -max]
     for {set pass 1} {$pass <= $setup_passes} {incr pass} {
-        set buffering [expr {$source eq "placement" ? "-skip_buffering" : ""}]
-        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal {*}$buffering {*}$setup_limits
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_buffering {*}$setup_limits
         load_unannotated_nets
         set slack [sta::worst_slack -max]
         progress [format "setup pass %d with parasitics source %s: worst slack %.3f ns with the new nets\
