@@ -109,5 +109,6 @@ loads then stopped the round:
 With no parasitics source set, round 1 met only RSZ-0075 at this point,
 and both input databases carry routing guides on every net (105,560 and
 105,573 nets), so the guides alone do not explain why round 2's resizer
-took a route tree from the incremental global route. The cause is not yet
-found, and the revision has no second round.
+took a route tree from the incremental global route. The cause was not
+found in this run; run 19 (``runs/19-eco138-round2.rst``) ran the second
+round once the passes without a parasitics source skipped buffering.

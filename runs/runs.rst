@@ -160,3 +160,12 @@ One row for each run that decided something. Slack is at the slow corner
      - 
      - not run
      - none
+   * - 19 second ECO round at 138 MHz, on run 16 (RSZ-0074 fixed)
+     - ``adcae6a``
+     - Sign-off run of the revision's slack, electrical, frozen and clocks only
+     - +0.014 (at 7.246 ns)
+     - 0.000
+     - +0.045
+     - 
+     - not run
+     - 48 cells changed, 305 um2 added (115 and 684 in both rounds)
