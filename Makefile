@@ -44,10 +44,12 @@ eco-design-current:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# Every stage to GDS, the full sign-off run and the project's own checks
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Every stage to GDS, the full sign-off run and the project's own checks, for both revisions
+# The base comes first: the 138 MHz revision's rounds start from its final database and read the
+# parasitics of its sign-off run. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan clock-report check-topmetal2 scan-shift xcheck check-views
+ECO_STEPS := eco views-eco138 eco-signoff check-views-eco138
 
 signoff: final views power-sources-current
 	@failed=0; \
@@ -56,6 +58,18 @@ signoff: final views power-sources-current
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || { failed=1; echo "signoff: $$check failed"; }; \
 	done; \
+	for step in $(ECO_STEPS); do \
+		echo "signoff: $$step"; \
+		$(MAKE) --no-print-directory $$step || { failed=1; echo "signoff: $$step failed"; }; \
+	done; \
+	test $$failed -eq 0
+
+# The release bars on both revisions, after make signoff
+.PHONY: release
+release:
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release || failed=1; \
+	signoff run $(ECO_CONFIG) $(ECO_VARS) --release --out build/signoff/eco138-release || failed=1; \
 	test $$failed -eq 0
 
 # Protocol models, outside CI
