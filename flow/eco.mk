@@ -13,7 +13,9 @@ ECO_VARS = -D base_build=$(ECO_BASE) -D eco_build=$(ECO_BUILD)
 ECO_SESSION := eco/round.tcl constraints/eco138/func.sdc $(FLOW_SESSION)
 ECO_LAST := $(lastword $(ECO_ROUNDS))
 
-# A trial can set ECO_THREADS, ECO_MAX_PASSES and ECO_ANTENNA_ROUNDS for eco/round.tcl
+# A round runs on 4 threads, so that it repeats exactly and leaves cores to the base's sign-off run
+# beside it. A trial can set ECO_THREADS, ECO_MAX_PASSES and ECO_ANTENNA_ROUNDS for eco/round.tcl.
+ECO_THREADS ?= 4
 ECO_LIMITS = $(foreach name,ECO_THREADS ECO_MAX_PASSES ECO_ANTENNA_ROUNDS,$(if $($(name)),$(name)=$($(name))))
 
 .PHONY: eco eco-signoff eco-check-frozen eco-scan-shift $(foreach round,$(ECO_ROUNDS),eco-round$(round))
