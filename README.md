@@ -177,7 +177,8 @@ failing once on a bad input by a `[[fault]]` entry or a make target:
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with the floorplan check and `signoff run --early` |
-| `make signoff` | Every stage to GDS, the hand-off views, the full sign-off run and the project's own checks (about six and a half hours on 8 threads: two for the stages to routing, one for the post-route repair, one for the views, two and a half for sign-off, whose DRC alone takes over two) |
+| `make signoff` | Every stage to GDS, the hand-off views, the full sign-off run and the project's own checks of the base, then the 138 MHz revision: its ECO rounds, views, sign-off run and own checks (the base alone takes about six and a half hours on 8 threads: two for the stages to routing, one for the post-route repair, one for the views, two and a half for sign-off, whose DRC alone takes over two; each ECO round about 50 minutes on 4 threads) |
+| `make release` | `signoff run --release` on both configurations, after `make signoff` |
 | `make views` | GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners, in `build/bragg_locator/views` |
 | `make check-views` | Compares the Liberty views with sign-off's timing of the same database |
 | `make place`, `cts`, `route`, `final` | The flow up to one stage. A stage reruns when the content of its inputs changes |
