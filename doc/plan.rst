@@ -256,10 +256,12 @@ four places, in this order:
 
 - Register clock pins that the tree builder hangs on the nets between its
   levels move to the nearest leaf net of their tree with room, when its
-  buffer stands nearer than their own driver. Run 14 had 2,125 such pins,
-  up to 560 um from their buffer and one over the clock slew limit at the
-  typical corner. This step is committed and has not yet been through a
-  run.
+  buffer stands nearer than their own driver. Those still more than 200 um
+  from their buffer get leaf buffers of their own, of the driver's size.
+  Run 14, without this step, had 2,125 such pins, up to 560 um from their
+  buffer and one over the clock slew limit at the typical corner (170 ps).
+  In run 18 the step moved 24 pins and gave 143 pins 107 buffers, and the
+  worst register clock pin read 60 ps at the typical corner at sign-off.
 - The bank and line buffer macros are taken off the tree before it is built,
   because the tree builder gives them a branch of their own. Each macro then
   gets a buffer on the tree net that ends, on placement estimates, at least
