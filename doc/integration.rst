@@ -84,12 +84,12 @@ reset pin to its synchronizer is bounded to 3.0 ns.
 
 The block's own clock trees give these insertion delays from the clock pins
 to the register and macro clock pins. They come from sign-off's timing of
-run 14 with sign-off's extracted parasitics, counted from the edge at the pin
+run 18 with sign-off's extracted parasitics, counted from the edge at the pin
 with the slew that an ``sg13g2_buf_4`` gives there. The earliest and latest
 figures carry the 5% derates. The mean is the arrival that the port budgets
 count from, and it leaves out the macros. With the delay of the
 ``sg13g2_buf_4`` ahead of the pin counted in, as the sign-off configuration
-counts it, the mean of ``core_clk`` is 0.093 ns later at the slow corner.
+counts it, the mean of ``core_clk`` is 0.091 ns later at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -99,18 +99,19 @@ counts it, the mean of ``core_clk`` is 0.093 ns later at the slow corner.
      - Typical corner, mean and range (ns)
      - Fast corner, mean and range (ns)
    * - ``core_clk``
-     - 2.753, 1.697 to 3.502
-     - 1.783, 1.089 to 2.361
-     - 1.249, 0.761 to 1.711
+     - 2.747, 1.677 to 3.495
+     - 1.782, 1.077 to 2.365
+     - 1.250, 0.754 to 1.724
    * - ``cfg_clk``
-     - 2.789, 2.558 to 2.976
-     - 1.776, 1.629 to 1.895
-     - 1.226, 1.124 to 1.314
+     - 2.769, 2.538 to 3.101
+     - 1.762, 1.614 to 1.966
+     - 1.218, 1.113 to 1.368
 
 The range of ``core_clk`` includes the macros, which are clocked ahead of
-their read data flops. ``cfg_clk`` reaches its registers 0.04 ns after
-``core_clk`` at the slow corner and 0.02 ns before it at the fast corner. The
-block times the paths between the two clocks with these trees, so the chip
+their read data flops. ``cfg_clk`` reaches its registers 0.02 ns after
+``core_clk`` at the slow corner and 0.02 to 0.03 ns before it at the typical
+and fast corners. The block times the paths between the two clocks with
+these trees, so the chip
 must only keep its two clock inputs aligned.
 
 The ECO rounds keep the clock trees of the base, so the insertion delays of
@@ -236,11 +237,12 @@ pin. The check fails on any figure more than 0.005 ns away, on an arc that
 only one side has, and on a missing file, an unread line or a failed session.
 Output transitions and pin capacitances are not compared.
 
-The views of run 14 gave this table against sign-off's run of the same
-database (``make check-views``, 7 minutes on 8 threads). Every figure
-passed. Run 14 is not signed off (``clocks`` fails on one register clock
-pin's slew, ``electrical`` on three macro input pins), so these views are
-not hand-off views yet.
+The views of run 18 gave this table against sign-off's run of the same
+database (``make check-views``, 8 minutes on 8 threads). Every figure
+passed. Run 18 passes sign-off at 133 MHz, and these are the base's views;
+the project's own clock report still fails on one macro clock at the fast
+corner (*Bragg-disk locator plan*, clock trees), which a new run from the
+tree on will change.
 
 .. list-table::
    :header-rows: 1
@@ -281,8 +283,7 @@ not hand-off views yet.
      - 0.0000
      - 0.0000
 
-The largest clock-to-output differences, on ``disk_data[60]``,
-``disk_data[26]`` and ``s_axi_rdata[14]`` at the slow, typical and fast
+The largest clock-to-output differences, on ``disk_data[26]`` at all three
 corners, come from reading the table between its load points. Setup,
 hold and the output tables are measured by ``flow/views.tcl`` in the same
 way as the check measures them, so for these the check guards against views

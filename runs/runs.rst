@@ -169,3 +169,21 @@ One row for each run that decided something. Slack is at the slow corner
      - 
      - not run
      - 48 cells changed, 305 um2 added (115 and 684 in both rounds)
+   * - 18 tree step's leaf buffers, second slew repair
+     - ``adcae6a``
+     - Full sign-off run (at ``e05af2f``)
+     - +0.189
+     - 0.000
+     - +0.047
+     - 0
+     - pass (density not checked)
+     - 1,704,092 um2 of cells, 140.12 mW
+   * - 20 two ECO rounds at 138 MHz, on run 18
+     - ``22153d9`` (round script of ``adcae6a``)
+     - Sign-off run of the revision without drc, bench, coverage, mutants, faults and record
+     - -0.059 (at 7.246 ns)
+     - -0.142
+     - +0.051
+     - 
+     - not run
+     - 13 cells changed, 103 um2 added over both rounds

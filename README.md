@@ -11,56 +11,66 @@ routed database.
 
 ![Routed design](doc/images/layout.png)
 
-The routed design of run 14 (`runs/14-slew-limit.rst`, flow of commit
-`0e6eed1`), drawn from the GDS by `flow/layout_picture.py`: Metal2 blue,
+The routed design of run 18 (`runs/18-tree-leaves.rst`, flow of commit
+`adcae6a`), drawn from the GDS by `flow/layout_picture.py`: Metal2 blue,
 Metal3 green, Metal4 orange, Metal5 red, TopMetal1 grey. The north and
 south macro rows hold the line buffers (west ends) and banks 0 to 3, and the
 center pair in the east holds banks 4 to 7, its two rows one cell row
 apart.
 
-**Status: not signed off.** Run 14 is the whole flow at commit `0e6eed1`
-(`make final`) with a full sign-off run at commit `38c289a`, whose figures
-`runs/signoff.csv` holds. It ended SIGNOFF FAIL: 28 checks pass,
-`electrical` is open on its pending row, and `clocks` fails. For the first
-time setup and hold are met once extracted: setup +0.137 ns at 133 MHz at
-the slow corner, hold +0.045 ns at the fast corner, in every mode. What
-fails: three macro input pins over the macro's own slew limit (the
-`electrical` check, listed in `signoff/pending`) and one register clock pin
-over the 150 ps clock slew limit at the typical corner (the `clocks` check,
-which `signoff/pending` did not list when the run started). The setup margin
-of 0.137 ns is short of the 0.3 ns that the 138 MHz ECO asks for. The
-round's fix for the slew pins (commit `27d1f34`) ran on run 14's routing as
-run 15 (setup +0.124 ns, hold +0.043 ns, no slew or capacitance pin; a
-sign-off run of slack, electrical and clocks only,
-`runs/15-slew-again.rst`). The figures below come from run 14 unless a row
-names another run.
+**Status: the 133 MHz base passes sign-off; the 138 MHz revision does not
+yet; not released.** Run 18 is the whole flow of commit `adcae6a` (`make
+final`, the stages from the clock tree on run again) with a full sign-off
+run at commit `e05af2f`, whose figures `runs/signoff.csv` holds. It ended
+**SIGNOFF PASS** (30 checks pass, 4 not applicable): setup +0.189 ns at
+133 MHz at the slow corner, hold +0.047 ns at the fast corner, in every
+mode, no slew, capacitance or clock slew pin over, DRC and LVS clean. One
+of the project's own checks fails on it: `make clock-report` finds bank 7's
+macro clock 40 ps after its first read data flop at the fast corner (the
+plan's clock budget; sign-off's timing is met on those paths), so the base
+is not closed. The 138 MHz revision has two ECO rounds on run 18 (run 20):
+setup misses at 7.246 ns by 0.059 ns on 7 endpoints after them, where run
+18 starts at -0.084 ns, with 13 cells changed and 103 um2 added. Release
+1.0 waits for both. The figures below come from run 18 unless a row names
+another run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, acceptance workload | at most 4,500 cycles a frame | 4,096 | bench `workload`, run 14 |
-| Throughput, disk-ring frames | at most 4,500 cycles a frame | 4,178 | bench `disk_ring`, run 14 |
+| Throughput, acceptance workload | at most 4,500 cycles a frame | 4,096 | bench `workload`, run 18 |
+| Throughput, disk-ring frames | at most 4,500 cycles a frame | 4,178 | bench `disk_ring`, run 18 |
 | Vote lanes | 8 to 16 | 8 | run 01 |
-| Logic cells | about 70,000 (the planned 32,000 as corrected by run 01), ceiling 96,000 | 72,116 cells after synthesis with the macros | run 14 |
-| Starting utilization | 48% (47% to 49%) | 48.31% | run 14, `make check-floorplan` |
-| Outline | 1.6:1, long edges north and south, frozen | die 2,738.40 x 1,723.68 um, core 2,718.24 x 1,701.00 um | run 14 |
-| Setup at 133 MHz, slow corner, extracted | met | +0.137 ns | run 14 |
-| Setup margin for the 138 MHz ECO | about 0.3 ns | not reached: +0.137 ns | run 14 |
-| Hold, all modes and corners | met | +0.045 ns (fast corner) | run 14 |
-| Slew, capacitance, fanout | Liberty limits | 3 slew pins over, on `u_bank[6]`'s macro (`A_REN`, `A_MEN`: 0.998 ns against 0.595 ns); no capacitance or fanout pin | run 14 |
-| Clock slew | 150 ps | 1 register clock pin at 170 ps at the typical corner | run 14 |
-| Port budgets and port register skew | the specification's | met | run 14 |
-| Antenna | no violation | none | run 14 |
-| Static IR drop | at most 2% a rail, 1.5% for the block | 0.35% on VDD, 0.29% on VSS, fed at the assumed TopMetal2 crossings | run 14 |
-| DRC | clean | pass, in 8,855 s (density not checked, the macros as the kit's black boxes) | run 14 |
-| LVS | clean | clean (306,349 instances, 106,885 nets; the macros as the kit's black boxes) | run 14 |
-| Coverage | 90% of lines and branches | 99.8% and 99.3% | run 14 |
-| Scan shift, 8 chains | every chain shifts | pass, 8 chains and 11,755 flops | run 14, `make scan-shift` |
-| Macro clock not after its read data flops | the plan's budget | pass, 0.158 ns ahead or more (slow corner) | run 14, `make clock-report` |
-| TopMetal2 | nothing drawn | pass | run 14 |
-| Liberty views against sign-off's timing | within 5 ps | pass, largest difference 0.9 ps | run 14, `make check-views` |
-| ECO, 138 MHz | at most 5% of instances, 2% added area | not signed off; a first round on run 14 (run 16) left setup at -0.156 ns on 5 endpoints at 7.246 ns, with 67 cells changed (0.06%) and 379 um2 added (0.02%) | |
+| Logic cells | about 70,000 (the planned 32,000 as corrected by run 01), ceiling 96,000 | 72,116 cells after synthesis with the macros | run 18 |
+| Starting utilization | 48% (47% to 49%) | 48.31% | run 18, `make check-floorplan` |
+| Outline | 1.6:1, long edges north and south, frozen | die 2,738.40 x 1,723.68 um, core 2,718.24 x 1,701.00 um | run 18 |
+| Setup at 133 MHz, slow corner, extracted | met | +0.189 ns | run 18 |
+| Setup margin for the 138 MHz ECO | about 0.3 ns | +0.189 ns; at 7.246 ns the base starts at -0.084 ns (TNS -0.273 ns) | run 18 |
+| Hold, all modes and corners | met | +0.047 ns (fast corner) | run 18 |
+| Slew, capacitance, fanout | Liberty limits | none over | run 18 |
+| Clock slew | 150 ps | 60 ps at the typical corner, the worst register clock pin | run 18 |
+| Port budgets and port register skew | the specification's | met | run 18 |
+| Antenna | no violation | none | run 18 |
+| Static IR drop | at most 2% a rail, 1.5% for the block | 0.35% on VDD, 0.29% on VSS, fed at the assumed TopMetal2 crossings | run 18 |
+| DRC | clean | pass, 862 KLayout rules in 8,064 s (density not checked, the macros as the kit's black boxes) | run 18 |
+| LVS | clean | clean (305,893 instances, 107,109 nets; the macros as the kit's black boxes) | run 18 |
+| Coverage | 90% of lines and branches | 99.8% and 99.3% | run 18 |
+| Scan shift, 8 chains | every chain shifts | pass, 8 chains and 11,755 flops | run 18, `make scan-shift` |
+| Macro clock not after its read data flops | the plan's budget | **fails**: bank 7's macro clock 40 ps after its first read data flop at the fast corner (62 ps ahead at the slow corner); the other nine pass at both | run 18, `make clock-report` |
+| TopMetal2 | nothing drawn | pass | run 18 |
+| Liberty views against sign-off's timing | within 5 ps | pass, largest difference 0.9 ps | run 18, `make check-views` |
+| ECO, 138 MHz | met at 7.246 ns, at most 5% of instances, 2% added area | not met: -0.059 ns on 7 endpoints (TNS -0.142 ns) after two rounds on run 18, where run 18 starts at -0.084 ns; 13 cells changed (0.012%), 103 um2 added (0.006%); hold +0.051 ns | run 20 |
+
+## Release 1.0
+
+Not released. Release 1.0 needs both revisions to pass sign-off from one
+`make signoff` on a clean checkout, the project's checks of both, and
+`make release` (`signoff run --release` on both configurations). `make
+signoff` now goes on from the base's checks to the 138 MHz revision: its ECO
+rounds, views, sign-off run and view check. It has not yet run end to end:
+run 18's stages ran with `make final`, its sign-off run and own checks by
+their commands and make targets on the same database, and run 20's rounds
+with `make eco`.
 
 ## RTL and netlist
 
@@ -77,7 +87,8 @@ mapped, so that no bank register serves other banks (run 08). The netlist
 has 72,126 cells with 11,755 flops. The planned size of 32,000 logic cells
 was corrected by the first synthesis (run 01) to about 70,000, with the
 breakdown by unit in `doc/plan.rst`. No netlist freeze for the ECO is
-declared yet, since the base is not signed off.
+declared yet: the ECO rounds of run 20 start from run 18's database, whose
+clock budget still fails.
 
 ## What is closed and what is open
 
@@ -95,66 +106,56 @@ Closed:
 - Every flow stage to GDS, with the post-route stages (`make extract`, `make
   repair`): repair of slew, setup and hold at placement, after the tree, on
   the global routes and on sign-off's extraction, and antenna repair after
-  each detailed route. Run 14: no antenna violation, 0 router violations.
+  each detailed route. Run 18: no antenna violation, 0 router violations.
 - Setup at 133 MHz and hold in every mode and corner, once extracted (run
-  14: +0.137 ns and +0.045 ns). Run 10 missed setup by 0.956 ns; the flow's
-  slew limit of 1.2 ns up to routing took the extracted figure of the routed
-  database to -0.179 ns (`make extract`), and the post-route round's sizing
-  on the extracted loads met it.
-- The macro clocks: every one arrives at least 0.158 ns before its first
-  read data flop (run 14, `make clock-report`; run 10 had `u_bank[7]` 25 ps
-  late). The planted `unbuffered_clock_pin` fault is caught again.
-- The balance of the two trees: `cfg_clk` arrives 0.05 ns ahead of
-  `core_clk` on the mean at the slow corner (run 14).
-- Sign-off's function, logic, layout, power, IR drop and LVS checks, and the
-  port budgets and port register skew of both clocks (run 14:
-  bench, coverage, mutants, gate-level simulation, equivalence, crossings, structure, macros, grid, routing, antenna, power 139.93 mW, drop, DRC, LVS, constraints and slack all pass).
-- The seam of the center pair: its macro rows stand one cell row apart.
-- A `[[fault]]` entry for each own check in the sign-off configuration; a
-  full sign-off run on run 14 caught all five planted faults.
+  18: +0.189 ns and +0.047 ns; run 14: +0.137 ns and +0.045 ns).
+- Slew, capacitance and fanout in every mode and corner (run 18). Run 14's
+  three macro slew pins went with the round's second slew repair (commit
+  `27d1f34`, runs 15 and 18).
+- Clock slew: the tree step moves register clock pins off the tree's inner
+  nets and gives the far ones leaf buffers (commit `aa43ae8`); run 18's
+  worst register clock pin reads 60 ps at the typical corner, where run 14
+  had one at 170 ps.
+- The balance of the two trees and the port register skew (run 18:
+  `cfg_clk` 0.06 ns ahead of `core_clk` on the mean at the slow corner).
+- Sign-off's checks of run 18, SIGNOFF PASS: bench, coverage, mutants, gate-level simulation, equivalence, crossings, structure, macros, grid, routing, antenna, power 140.12 mW, drop, DRC, LVS, constraints, clocks, electrical, slack, faults and goals.
+- A `[[fault]]` entry for each own check in the sign-off configuration; the full sign-off run on run 18 caught all five planted faults.
 - The hand-off views of the base (`make views`), written from the final
   database one corner and one mode a session, and compared with sign-off's
-  timing (`make check-views`; run 14, every figure within 0.9 ps; not hand-off views until the base passes).
+  timing (`make check-views`; run 18, every figure within 0.9 ps).
+- The ECO round script: run 17's RSZ-0074 is gone (commit `adcae6a`), and
+  two rounds met setup at 7.246 ns on run 14's routing (run 19, a trial).
 - The 138 MHz revision's own design file (`design-eco138.json`, generated by
   `flow/eco_design.py`).
 
 Open:
 
-- Three slew pins (run 14): `u_bank[6]`'s macro inputs `A_REN` and `A_MEN`
-  at 0.998 ns against the macro's 0.595 ns, and one more pin of that net.
-  The driver is a buffer that the round's first slew repair inserted 600 um
-  from the macro and judged without its wire. Commit `27d1f34` repairs slew
-  again once the round's new nets are loaded; run 15 ran it on run 14's
-  routing (all three mended, setup +0.124 ns, hold +0.043 ns, in a sign-off
-  run of slack, electrical and clocks only).
-- One register clock pin over the 150 ps clock slew limit at the typical
-  corner (run 14): the tree builder hangs 2,125 register clock pins on
-  upper-level tree nets, up to 560 um from their buffer, and one of them,
-  `u_bank[7].u_acc.stored_word[27]`, reads 170 ps. Commit `aa43ae8` moves
-  such pins to a leaf after the tree, or gives those over 200 um away a
-  leaf buffer of their own (107 buffers for 143 pins in a trial on run 14's
-  placement); it has not yet been through a run. `signoff/pending` did not
-  list the pin when run 14's sign-off started, so that run ended SIGNOFF
-  FAIL; the row stands now.
-- The 0.3 ns setup margin for the 138 MHz ECO: run 14 has 0.137 ns.
-- The 138 MHz revision `bragg_locator-eco138`: its configuration, design
-  file, round script and frozen check exist, and a first round ran on run
-  14, which is not signed off (run 16, `runs/16-eco138-round1.rst`): setup
-  -0.156 ns on 5 endpoints at 7.246 ns where run 14 started at -0.136 ns on
-  the round's own timing, hold +0.045 ns, no slew or capacitance pin,
-  `frozen` 10 of 10, 67 cells changed and 379 um2 added. A second round
-  stopped in its first setup pass with RSZ-0074, a route tree that the
-  resizer could not build (run 17), cause not yet found. Round 1's DRC, LVS
-  and the rest of its sign-off did not run, and no netlist freeze is
-  declared. Release 1.0 waits for a signed-off base.
-- `make signoff` has not run end to end from a clean checkout at one commit.
-  Run 14 ran its stages with `make final` at commit `0e6eed1` and the
-  sign-off command beside it at `38c289a`; the views and own checks were run
-  by their make targets on the same database.
-- The stage databases of run 14 from the tree on are not what the current
-  flow makes: `flow/cts.tcl` (commit `aa43ae8`) and `eco/round.tcl`
-  (commit `27d1f34`) changed after it, so the next `make` redoes the stages
-  from the tree.
+- The macro clock budget (`make clock-report`, run 18): bank 7's macro clock
+  arrives 40 ps after its first read data flop at the fast corner. The tree
+  step hung its buffer on `clknet_5_28_0_core_clk_regs`, a net of 432 fF
+  (slow corner) that also feeds bank 5's macro buffer, 0.264 ns ahead on the
+  estimates rather than the 0.30 ns asked for; the extraction put it 0.20 ns
+  later, and the wire weighs more at the fast corner. The fix belongs in the
+  tree step (the macro's tap chosen by its wire too, and the estimate checked
+  after the buffer is placed), which means a new run from the tree on. The
+  tree is frozen for the ECO revision.
+- The 0.3 ns setup margin planned for the 138 MHz ECO: run 18 has 0.189 ns.
+  The rounds of run 20 show what it costs at 7.246 ns.
+- The 138 MHz revision `bragg_locator-eco138`: two rounds on run 18 (run 20,
+  `runs/20-eco138-run18.rst`) leave setup at -0.059 ns on 7 endpoints at
+  7.246 ns, in the peak stage. The rounds read +0.052 ns in the resizer only
+  because their pin swaps left the swapped nets without their extracted
+  wire; with swaps left out, sizing on sign-off's parasitics did not mend
+  the worst path (a trial read -0.049 ns). The next round needs a move that
+  sign-off's parasitics can judge, such as a buffer on the path's long nets
+  checked by a new extraction, or swaps judged on one. Frozen (10 of 10),
+  equivalence, the gate-level bench, LVS, drop and `make eco-check-frozen`
+  and `make eco-scan-shift` pass on run 20; its DRC, bench, coverage,
+  mutants, faults and record did not run, and no views of the revision are
+  written. Run 19 met setup at 7.246 ns on run 14 with two rounds of
+  resizing (+0.014 ns).
+- `make signoff` has not run end to end from a clean checkout at one commit,
+  and release 1.0 has not been made.
 
 ## What sign-off does not measure
 
