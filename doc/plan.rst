@@ -272,7 +272,12 @@ four places, in this order:
   branches, which run 10 measured at -0.12 to +0.22 ns once extracted (runs
   08 and 10 had leads of 50 and 150 ps, and one macro came late in each).
   With 0.30 ns, run 14 clocked every macro at least 0.158 ns ahead of its
-  first read data flop once extracted.
+  first read data flop once extracted. Run 18 did not: bank 7's buffer hung
+  on a tree net east of the center pair while its clock pins face south,
+  the estimate (0.264 ns ahead) drew that wire straight through the macros,
+  and once extracted the macro clock came 62 ps ahead at the slow corner
+  and 40 ps after the flop at the fast corner. The tap must be judged with
+  the route round the macros, and the lead checked at the fast corner too.
 - The flops behind clock gates arrived about 0.25 ns ahead of the
   free-running ones. Each gate whose flops are early by more than 80 ps gets
   one ``sg13g2_buf_2`` ahead of its clock pin for every 80 ps.
