@@ -375,6 +375,10 @@ progress "repaired slew and capacitance in both test_mode states"
 # which is why sizing goes first on the extracted totals. The placement passes split loads and clone
 # gates but do not rebuffer: in trials on run 10's routing, rebuffering strung up to 18 sg13g2_buf_1 in a
 # row on side paths, which then failed (-0.181 ns after the driver buffers below, +0.306 ns without it).
+# Pin swaps are left out: a swapped net keeps only its extracted total as a load, without the wire's
+# resistance, so the resizer reads it too well. Run 20's second round made only 5 swaps, read +0.052 ns
+# and came out at -0.059 ns once extracted; in a trial of that round without swaps (stopped before
+# routing), every net kept its extracted parasitics.
 set setup_passes 4
 foreach source {none placement} {
     if {$source eq "placement"} {
@@ -383,7 +387,8 @@ foreach source {none placement} {
     }
     set last_slack [sta::worst_slack -max]
     for {set pass 1} {$pass <= $setup_passes} {incr pass} {
-        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_buffering {*}$setup_limits
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_pin_swap -skip_buffering \
+            {*}$setup_limits
         load_unannotated_nets
         set slack [sta::worst_slack -max]
         progress [format "setup pass %d with parasitics source %s: worst slack %.3f ns with the new nets\
@@ -439,7 +444,7 @@ if {$slack < $eco_setup_margin} {
     load_unannotated_nets
     progress [format "buffered %d slow drivers: worst slack %.3f ns" $buffered [sta::worst_slack -max]]
     if {$buffered > 0} {
-        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal {*}$setup_limits
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_pin_swap {*}$setup_limits
         load_unannotated_nets
         progress [format "setup pass after the driver buffers: worst slack %.3f ns" [sta::worst_slack -max]]
     }

@@ -223,23 +223,88 @@ global_connect
 
 # Hang each macro on a buffer of its own, high enough in the tree to clock it ahead of its read data flops
 # The read path has about 1.5 ns left after the macro's clock to output, so the macro clock must not
-# arrive after the earliest of these flops. The walk starts at the free-running leaf that serves the
-# flop nearest the macro clock pins and climbs one net at a time. A net qualifies when a buffer on it,
-# costing what its own driver costs, ends at least macro_clock_lead before that earliest flop, and it
-# has room for one more load under the kit's fanout limit of 8.
+# arrive after the earliest of these flops. A tree net qualifies as the macro's tap when a buffer on it,
+# costing what its own driver costs, ends at least the macro's lead before that earliest flop, it has
+# room for one more load under the kit's fanout limit of 8, and the box round its pins and the new
+# buffer clears every macro.
 # Run 08 hung the macros with 50 ps of lead on placement estimates, and once extracted the macro clock of
 # u_bank[5] came 53 ps after its first read data flop. Run 10, at 0.15 ns, clocked u_bank[7] 25 ps after
 # its first read data flop: the estimates of the macro branches missed the extraction by -0.12 to
 # +0.22 ns. The lead covers that spread. An earlier macro clock also eases hold at the macro inputs.
+# Run 18 hung both u_bank[5] (pins facing north) and u_bank[7] (pins facing south) on one net east of
+# the center pair. The placement estimate drew that net's tree straight through both macros, where the
+# router has to go round them: bank 7's lead was 0.264 ns on the estimates and 0.062 ns extracted at
+# the slow corner, and at the fast corner its macro clock came 40 ps after its first read data flop.
+# The 432 fF on that net also slowed the worst setup path's launch clock, which hangs below it. With
+# the box clear of the macros, the estimate's tree is one that the router can draw.
+# The walk starts at the free-running leaf that serves the flop nearest the macro clock pins and climbs
+# one net at a time. When no net on that climb qualifies, every free-running net of the tree is a
+# candidate, and the one that adds the least wire wins among those that end within
+# macro_clock_window of the macro's target, so that the macro is not clocked so early that its read
+# data flops lose hold. Once all macros hang, the leads are read again on the estimates, and a macro
+# whose lead fell short by more than macro_lead_tolerance moves to another tap with its lead raised by
+# the shortfall, up to macro_tap_tries times.
 set macro_clock_lead 0.30
+set macro_clock_window 0.30
+set macro_lead_tolerance 0.02
+set macro_tap_tries 3
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# The macros' boxes, drawn in by macro_box_inset so that a buffer at a macro's pins stands outside
+set macro_box_inset [expr {2 * $dbu}]
+set ::macro_boxes {}
 foreach {macro root} $macro_clocks {
-    set flops [read_data_flops $macro]
-    if {[llength $flops] == 0} {
-        utl::error FLW 50 "No read data flop found for [$macro getName]."
+    set box [$macro getBBox]
+    lappend ::macro_boxes [list [expr {[$box xMin] + $macro_box_inset}] [expr {[$box yMin] + $macro_box_inset}] \
+        [expr {[$box xMax] - $macro_box_inset}] [expr {[$box yMax] - $macro_box_inset}]]
+}
+
+# Return 1 when the box round a net's pins and the point x y clears every macro
+proc clear_of_macros {net x y} {
+    set x_min $x
+    set x_max $x
+    set y_min $y
+    set y_max $y
+    set points {}
+    foreach iterm [$net getITerms] {
+        lappend points [lrange [$iterm getAvgXY] 1 2]
     }
+    foreach bterm [$net getBTerms] {
+        lappend points [lrange [$bterm getFirstPinLocation] 1 2]
+    }
+    foreach point $points {
+        lassign $point px py
+        set x_min [expr {min($x_min, $px)}]
+        set x_max [expr {max($x_max, $px)}]
+        set y_min [expr {min($y_min, $py)}]
+        set y_max [expr {max($y_max, $py)}]
+    }
+    foreach box $::macro_boxes {
+        lassign $box bx_min by_min bx_max by_max
+        if {$x_min < $bx_max && $x_max > $bx_min && $y_min < $by_max && $y_max > $by_min} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Return the shortest distance from the point x y to a pin of a net
+proc wire_to_net {net x y} {
+    set best {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+        }
+    }
+    return $best
+}
+
+# Return the earliest clock arrival of a macro's read data flops, and the flop nearest its clock pins
+proc read_data_front {macro flops} {
     lassign [[$macro findITerm A_CLK] getAvgXY] found pin_x pin_y
     set nearest [lindex $flops 0]
     set nearest_distance {}
@@ -256,10 +321,36 @@ foreach {macro root} $macro_clocks {
             set earliest $arrival
         }
     }
-    set target [expr {$earliest - $macro_clock_lead}]
+    return [list $earliest $nearest]
+}
+
+# Return {net master end} when a buffer on the net qualifies as a tap for the target, else {}
+proc tap_candidate {net target x y} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        return {}
+    }
+    set input [clock_input $driver]
+    set output [$driver findITerm X]
+    if {$input eq "NULL" || $output eq "NULL"} {
+        return {}
+    }
+    set buffer_delay [expr {[pin_arrival $output] - [pin_arrival $input]}]
+    set end [expr {[pin_arrival $output] + $buffer_delay}]
+    set fanout [expr {[llength [$net getITerms]] - 1}]
+    if {$end > $target || $fanout >= 8 || ![clear_of_macros $net $x $y]} {
+        return {}
+    }
+    return [list $net [[$driver getMaster] getName] $end]
+}
+
+# Choose a macro's tap for a target arrival, leaving out the nets in exclude
+proc macro_tap {macro root nearest target exclude} {
+    global macro_clock_window
+    lassign [[$macro findITerm A_CLK] getAvgXY] found pin_x pin_y
+    set free [free_running_nets $root]
 
     # Climb from the nearest flop to the free-running tree
-    set free [free_running_nets $root]
     set net [[$nearest findITerm CLK] getNet]
     while {[lsearch -exact $free $net] < 0} {
         set gate [net_driver $net]
@@ -269,29 +360,56 @@ foreach {macro root} $macro_clocks {
         set net [[clock_input $gate] getNet]
     }
 
-    # Climb until a buffer on the net ends early enough
-    set parent NULL
+    # Climb towards the root, taking the output net of each driver in turn
     while {1} {
+        if {[lsearch -exact $exclude $net] < 0} {
+            set candidate [tap_candidate $net $target $pin_x $pin_y]
+            if {[llength $candidate] > 0} {
+                return [linsert $candidate end climb]
+            }
+        }
         set driver [net_driver $net]
-        if {$driver eq "NULL"} {
-            utl::error FLW 53 "No tree net clocks [$macro getName] ahead of [format %.3f $earliest] ns."
-        }
+        if {$driver eq "NULL"} break
         set input [clock_input $driver]
-        set output [$driver findITerm X]
-        set buffer_delay [expr {[pin_arrival $output] - [pin_arrival $input]}]
-        set candidate [$input getNet]
-        set fanout [expr {[llength [$candidate getITerms]] - 1}]
-        if {[pin_arrival $input] + $buffer_delay <= $target && $fanout < 8} {
-            set parent $candidate
-            set buffer_master [[$driver getMaster] getName]
-            break
-        }
-        set net $candidate
+        if {$input eq "NULL"} break
+        set net [$input getNet]
     }
 
-    # Place the macro's own buffer at its clock pins
-    # The buffer is made in the database, because insert_buffer refuses a net that changed after the
-    # parasitics were estimated.
+    # Search the whole free-running tree
+    set best {}
+    set best_key {}
+    foreach net $free {
+        if {[lsearch -exact $exclude $net] >= 0} continue
+        set candidate [tap_candidate $net $target $pin_x $pin_y]
+        if {[llength $candidate] == 0} continue
+        set end [lindex $candidate 2]
+        set outside [expr {$end < $target - $macro_clock_window ? 1 : 0}]
+        set key [list $outside [expr {$outside ? $target - $end : [wire_to_net $net $pin_x $pin_y]}]]
+        if {$best_key eq "" || [lindex $key 0] < [lindex $best_key 0] ||
+                ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+            set best $candidate
+            set best_key $key
+        }
+    }
+    if {[llength $best] == 0} {
+        utl::error FLW 53 "No tree net clocks [$macro getName] by [format %.3f $target] ns clear of the macros."
+    }
+    return [linsert $best end search]
+}
+
+# Hang each macro on its own buffer at its clock pins
+# The buffer is made in the database, because insert_buffer refuses a net that changed after the
+# parasitics were estimated.
+set macro_taps {}
+foreach {macro root} $macro_clocks {
+    set flops [read_data_flops $macro]
+    if {[llength $flops] == 0} {
+        utl::error FLW 50 "No read data flop found for [$macro getName]."
+    }
+    lassign [read_data_front $macro $flops] earliest nearest
+    set target [expr {$earliest - $macro_clock_lead}]
+    lassign [macro_tap $macro $root $nearest $target {}] parent buffer_master end how
+    lassign [[$macro findITerm A_CLK] getAvgXY] found pin_x pin_y
     set name [string map {\\ "" [ _ ] _ . _} [$macro getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] clkbuf_${name}]
     set leaf [odb::dbNet_create $block clknet_${name}]
@@ -303,13 +421,47 @@ foreach {macro root} $macro_clocks {
     foreach pin {A_CLK B_CLK} {
         [$macro findITerm $pin] connect $leaf
     }
-    puts [format "%s: clocked from %s, target %.3f ns, earliest of %d read data flops %.3f ns" \
-        [$macro getName] [$parent getName] $target [llength $flops] $earliest]
+    lappend macro_taps $macro $root $buffer $flops [list $parent] $macro_clock_lead
+    puts [format "%s: clocked from %s (%s), target %.3f ns, earliest of %d read data flops %.3f ns" \
+        [$macro getName] [$parent getName] $how $target [llength $flops] $earliest]
 }
 global_connect
-estimate_parasitics -placement
-foreach {macro root} $macro_clocks {
-    puts [format "%s: macro clock at %.3f ns" [$macro getName] [pin_arrival [$macro findITerm A_CLK]]]
+
+# Read the leads again, and move a macro that fell short to another tap
+for {set try 1} {$try <= $macro_tap_tries} {incr try} {
+    estimate_parasitics -placement
+    set next {}
+    set moved 0
+    foreach {macro root buffer flops tried lead} $macro_taps {
+        lassign [read_data_front $macro $flops] earliest nearest
+        set clock [pin_arrival [$macro findITerm A_CLK]]
+        set short [expr {$macro_clock_lead - ($earliest - $clock)}]
+        puts [format "%s: macro clock at %.3f ns, %.3f ns ahead of its read data flops on the estimates" \
+            [$macro getName] $clock [expr {$earliest - $clock}]]
+        if {$short > $macro_lead_tolerance && $try < $macro_tap_tries} {
+            set lead [expr {$lead + $short}]
+            set target [expr {$earliest - $lead}]
+            set input [$buffer findITerm A]
+            $input disconnect
+            lassign [macro_tap $macro $root $nearest $target $tried] parent buffer_master end how
+            $input connect $parent
+            lappend tried $parent
+            incr moved
+            puts [format "%s: moved to %s (%s), lead raised to %.3f ns" [$macro getName] [$parent getName] \
+                $how $lead]
+        }
+        lappend next $macro $root $buffer $flops $tried $lead
+    }
+    set macro_taps $next
+    if {$moved == 0} break
+}
+foreach {macro root buffer flops tried lead} $macro_taps {
+    lassign [read_data_front $macro $flops] earliest nearest
+    set ahead [expr {$earliest - [pin_arrival [$macro findITerm A_CLK]]}]
+    if {$ahead < $macro_clock_lead - $macro_lead_tolerance} {
+        puts [format "Warning: %s is clocked only %.3f ns ahead of its read data flops on the estimates." \
+            [$macro getName] $ahead]
+    }
 }
 
 # Collect the clock pins of the flops behind a clock gate
