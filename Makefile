@@ -45,19 +45,29 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Every stage to GDS, the full sign-off run and the project's own checks, for both revisions
-# The base comes first: the 138 MHz revision's rounds start from its final database and read the
-# parasitics of its sign-off run. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The base comes first. The 138 MHz revision's rounds start from its final database, and they run
+# beside the base's sign-off run and its own checks, with their output in build/signoff-eco138.log.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan clock-report check-topmetal2 scan-shift xcheck check-views
 ECO_STEPS := eco views-eco138 eco-signoff check-views-eco138
 
 signoff: final views power-sources-current
 	@failed=0; \
+	$(MAKE) --no-print-directory signoff-eco138 > build/signoff-eco138.log 2>&1 & eco=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || { failed=1; echo "signoff: $$check failed"; }; \
 	done; \
+	wait $$eco || failed=1; \
+	cat build/signoff-eco138.log; \
+	test $$failed -eq 0
+
+# The ECO revision's steps, one after the other
+.PHONY: signoff-eco138
+signoff-eco138:
+	@failed=0; \
 	for step in $(ECO_STEPS); do \
 		echo "signoff: $$step"; \
 		$(MAKE) --no-print-directory $$step || { failed=1; echo "signoff: $$step failed"; }; \

@@ -1,14 +1,16 @@
 # ECO rounds of the 138 MHz revision
 
 # Base database, rounds and their folders
-# The first round reads the parasitics of the base's sign-off run, and each later one those of a
-# parasitics-only sign-off run on the round before it.
+# The first round reads sign-off's parasitics of the base's database, from a parasitics-only sign-off
+# run of its own, so that the rounds can run beside the base's full sign-off run. Each later round
+# reads those of a parasitics-only sign-off run on the round before it.
 ECO_CONFIG := signoff/bragg_locator-eco138.toml
 ECO_BASE ?= $(FLOW_BUILD)
 ECO_BUILD ?= build/bragg_locator-eco138
 ECO_ROUNDS ?= 1 2
 ECO_SIGNOFF ?= build/signoff/eco138
-ECO_PARASITICS ?= build/signoff/full/parasitics
+ECO_BASE_SIGNOFF ?= build/signoff/eco138-base
+ECO_PARASITICS ?= $(ECO_BASE_SIGNOFF)/parasitics
 ECO_VARS = -D base_build=$(ECO_BASE) -D eco_build=$(ECO_BUILD)
 ECO_SESSION := eco/round.tcl constraints/eco138/func.sdc $(FLOW_SESSION)
 ECO_LAST := $(lastword $(ECO_ROUNDS))
@@ -55,6 +57,11 @@ $(ECO_SIGNOFF)-round$(1)/parasitics/slow_1p08V_125C.spef $(ECO_SIGNOFF)-round$(1
 	$(ECO_BUILD)/round$(1)/final.gds
 	signoff run $(ECO_CONFIG) --only parasitics $(ECO_VARS) -D eco_round=round$(1) --out $(ECO_SIGNOFF)-round$(1)
 endef
+
+# Sign-off's parasitics of the base's database
+$(ECO_BASE_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_BASE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef &: \
+	$(ECO_BASE)/final/final.gds
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(ECO_BASE_SIGNOFF)
 
 # Rules of the round at a place in ECO_ROUNDS
 eco_rules_at = $(call eco_round_rules,$(word $(1),$(ECO_ROUNDS)),$(word $(1),0 $(ECO_ROUNDS)),$(wordlist 2,$(1),0 $(ECO_ROUNDS)))

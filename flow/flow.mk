@@ -23,11 +23,12 @@ final: $(FLOW_BUILD)/final/final.gds
 reports: $(FLOW_BUILD)/reports/place.png
 
 # Rewrite a stage's stamp only when the content of its inputs changes, so that a stage is
-# redone on new content and never on a new date alone
+# redone on new content and never on a new date alone. The new stamp is written under a name of its
+# own first, so that two makes can weigh one stamp at once.
 define flow_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(@D) changed"; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv $@.new.$$$$ $@; echo "Inputs of $(@D) changed"; fi
 endef
 
 # Run one OpenROAD script: script, input database, log name
