@@ -276,8 +276,19 @@ four places, in this order:
   on a tree net east of the center pair while its clock pins face south,
   the estimate (0.264 ns ahead) drew that wire straight through the macros,
   and once extracted the macro clock came 62 ps ahead at the slow corner
-  and 40 ps after the flop at the fast corner. The tap must be judged with
-  the route round the macros, and the lead checked at the fast corner too.
+  and 40 ps after the flop at the fast corner. The same net also carried
+  bank 5's buffer, and its 432 fF slowed the launch clock of the worst setup
+  path, which hangs below it. Since run 21 a tap qualifies only when the box
+  round its net's pins and the new buffer clears every macro, so that the
+  estimate draws a tree that the router can follow; when no net on the climb
+  from the nearest read data flop qualifies, the nearest qualifying net of
+  the tree that ends within 0.30 ns of the target is taken. Once all macros
+  hang, the leads are read again, and a macro more than 20 ps short moves to
+  another tap with its lead raised by the shortfall. On run 18's placement
+  bank 7 moved to a net south of the center pair (0.313 ns ahead on the
+  estimates), and a trial global route of that database read every bank's
+  macro clock at least 0.255 ns ahead of its first read data flop at the
+  slow corner.
 - The flops behind clock gates arrived about 0.25 ns ahead of the
   free-running ones. Each gate whose flops are early by more than 80 ps gets
   one ``sg13g2_buf_2`` ahead of its clock pin for every 80 ps.

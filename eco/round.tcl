@@ -407,8 +407,11 @@ foreach source {none placement} {
 # location, so that it drives the buffer's input only, and setup is repaired once more, rebuffering
 # allowed in that one pass. Buffers and delay cells are left to the resizer, which can size them. The
 # same trial read -0.448 ns before the two buffers that this step inserted, +0.128 ns after them and
-# +0.306 ns after the pass.
+# +0.306 ns after the pass. ECO_DRIVER_SLEW sets the threshold of a round (flow/eco.mk).
 set driver_buffer_slew 0.6
+if {[info exists ::env(ECO_DRIVER_SLEW)]} {
+    set driver_buffer_slew $::env(ECO_DRIVER_SLEW)
+}
 set driver_buffer_cell sg13g2_buf_4
 proc buffer_slow_drivers {} {
     global driver_buffer_slew driver_buffer_cell dbu

@@ -12,13 +12,23 @@ ECO_SIGNOFF ?= build/signoff/eco138
 ECO_BASE_SIGNOFF ?= build/signoff/eco138-base
 ECO_PARASITICS ?= $(ECO_BASE_SIGNOFF)/parasitics
 ECO_VARS = -D base_build=$(ECO_BASE) -D eco_build=$(ECO_BUILD)
-ECO_SESSION := eco/round.tcl constraints/eco138/func.sdc $(FLOW_SESSION)
+ECO_SESSION := eco/round.tcl flow/eco.mk constraints/eco138/func.sdc $(FLOW_SESSION)
 ECO_LAST := $(lastword $(ECO_ROUNDS))
 
 # A round runs on 4 threads, so that it repeats exactly and leaves cores to the base's sign-off run
 # beside it. A trial can set ECO_THREADS, ECO_MAX_PASSES and ECO_ANTENNA_ROUNDS for eco/round.tcl.
+# The rounds' inputs include this file, which sets them.
 ECO_THREADS ?= 4
-ECO_LIMITS = $(foreach name,ECO_THREADS ECO_MAX_PASSES ECO_ANTENNA_ROUNDS,$(if $($(name)),$(name)=$($(name))))
+
+# A round repairs setup to ECO_SETUP_MARGIN, and a driver still over ECO_DRIVER_SLEW on a failing path
+# gets a buffer at its own place. On run 18 at 7.246 ns the worst path kept two gates driving long wires
+# at 0.465 and 0.469 ns, under the repair's default of 0.6 ns, and sizing alone left it at -0.080 ns;
+# with both buffered, a trial round read +0.052 ns before routing. The margin leaves room for the
+# extraction of the new nets.
+ECO_SETUP_MARGIN ?= 0.1
+ECO_DRIVER_SLEW ?= 0.4
+ECO_LIMITS = $(foreach name,ECO_THREADS ECO_MAX_PASSES ECO_ANTENNA_ROUNDS ECO_SETUP_MARGIN ECO_DRIVER_SLEW,\
+	$(if $($(name)),$(name)=$($(name))))
 
 .PHONY: eco eco-signoff eco-check-frozen eco-scan-shift $(foreach round,$(ECO_ROUNDS),eco-round$(round))
 
