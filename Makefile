@@ -45,17 +45,23 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Every stage to GDS, the full sign-off run and the project's own checks, for both revisions
-# The base comes first. The 138 MHz revision's rounds start from its final database, and they run
-# beside the base's sign-off run and its own checks, with their output in build/signoff-eco138.log.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The base comes first. Its views are written beside its sign-off run, and the 138 MHz revision's
+# rounds, which start from its final database, run beside both; their output goes to
+# build/signoff-views.log and build/signoff-eco138.log and is printed at the end. The base's sign-off
+# run takes SIGNOFF_JOBS cores and the revision's ECO_SIGNOFF_JOBS. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
+ECO_SIGNOFF_JOBS ?= 6
 OWN_CHECKS := check-floorplan clock-report check-topmetal2 scan-shift xcheck check-views
-ECO_STEPS := eco views-eco138 eco-signoff check-views-eco138
 
-signoff: final views power-sources-current
+signoff: final power-sources-current
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-eco138 > build/signoff-eco138.log 2>&1 & eco=$$!; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) --no-print-directory views > build/signoff-views.log 2>&1 & views=$$!; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	wait $$views || { failed=1; echo "signoff: views failed"; }; \
+	cat build/signoff-views.log; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || { failed=1; echo "signoff: $$check failed"; }; \
@@ -64,23 +70,31 @@ signoff: final views power-sources-current
 	cat build/signoff-eco138.log; \
 	test $$failed -eq 0
 
-# The ECO revision's steps, one after the other
+# The 138 MHz revision: its rounds, then its sign-off run and own checks beside its views, then the
+# views against its sign-off timing
 .PHONY: signoff-eco138
 signoff-eco138:
 	@failed=0; \
-	for step in $(ECO_STEPS); do \
-		echo "signoff: $$step"; \
-		$(MAKE) --no-print-directory $$step || { failed=1; echo "signoff: $$step failed"; }; \
-	done; \
+	echo "signoff: eco"; \
+	if $(MAKE) --no-print-directory eco; then \
+		$(MAKE) --no-print-directory views-eco138 > build/signoff-views-eco138.log 2>&1 & views=$$!; \
+		echo "signoff: eco-signoff"; \
+		$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_FLAGS="-j $(ECO_SIGNOFF_JOBS)" || \
+			{ failed=1; echo "signoff: eco-signoff failed"; }; \
+		wait $$views || { failed=1; echo "signoff: views-eco138 failed"; }; \
+		cat build/signoff-views-eco138.log; \
+		echo "signoff: check-views-eco138"; \
+		$(MAKE) --no-print-directory check-views-eco138 || { failed=1; echo "signoff: check-views-eco138 failed"; }; \
+	else \
+		failed=1; echo "signoff: eco failed"; \
+	fi; \
 	test $$failed -eq 0
 
-# The release bars on both revisions, after make signoff
+# Release 1.0: make signoff with the release bars, under which nothing may stand open, on both
+# revisions, and their figures recorded in runs/signoff.csv
 .PHONY: release
 release:
-	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release || failed=1; \
-	signoff run $(ECO_CONFIG) $(ECO_VARS) --release --out build/signoff/eco138-release || failed=1; \
-	test $$failed -eq 0
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--record --release"
 
 # Protocol models, outside CI
 model:

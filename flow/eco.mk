@@ -7,8 +7,11 @@
 ECO_CONFIG := signoff/bragg_locator-eco138.toml
 ECO_BASE ?= $(FLOW_BUILD)
 ECO_BUILD ?= build/bragg_locator-eco138
-ECO_ROUNDS ?= 1 2
+# Rounds are added only while the revision fails: one round with the driver buffers met setup at
+# 7.246 ns on run 18 (run 22, +0.103 ns once extracted).
+ECO_ROUNDS ?= 1
 ECO_SIGNOFF ?= build/signoff/eco138
+ECO_SIGNOFF_FLAGS ?=
 ECO_BASE_SIGNOFF ?= build/signoff/eco138-base
 ECO_PARASITICS ?= $(ECO_BASE_SIGNOFF)/parasitics
 ECO_VARS = -D base_build=$(ECO_BASE) -D eco_build=$(ECO_BUILD)
@@ -96,7 +99,7 @@ ECO_OWN_CHECKS := eco-check-frozen eco-scan-shift
 
 eco-signoff: $(ECO_BUILD)/final/final.gds
 	@failed=0; \
-	signoff run $(ECO_CONFIG) $(ECO_VARS) --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run $(ECO_CONFIG) $(ECO_VARS) --out $(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(ECO_OWN_CHECKS); do \
 		echo "eco-signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || { failed=1; echo "eco-signoff: $$check failed"; }; \
