@@ -187,3 +187,12 @@ One row for each run that decided something. Slack is at the slow corner
      - 
      - not run
      - 13 cells changed, 103 um2 added over both rounds
+   * - 22 ECO round with driver buffers at 138 MHz, on run 18 (trial)
+     - ``ac45100``
+     - Sign-off run of the revision's lock, design, parasitics, slack, electrical, frozen and clocks only
+     - +0.103 (at 7.246 ns)
+     - 0.000
+     - +0.051
+     - 
+     - not run
+     - 42 cells changed, 238 um2 added
