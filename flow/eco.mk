@@ -71,10 +71,16 @@ $(ECO_SIGNOFF)-round$(1)/parasitics/slow_1p08V_125C.spef $(ECO_SIGNOFF)-round$(1
 	signoff run $(ECO_CONFIG) --only parasitics $(ECO_VARS) -D eco_round=round$(1) --out $(ECO_SIGNOFF)-round$(1)
 endef
 
-# Sign-off's parasitics of the base's database
+# Sign-off's parasitics of the base's database, and its placed cells and cell area, which the ECO's
+# goals count from
 $(ECO_BASE_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_BASE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef &: \
 	$(ECO_BASE)/final/final.gds
-	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(ECO_BASE_SIGNOFF)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics,placement --out $(ECO_BASE_SIGNOFF)
+
+# -D settings of the base's placed cells and cell area, from that run's report
+ECO_BASE_FIGURES = $(PYTHON) -c 'import json, sys; f = json.load(open(sys.argv[1]))["figures"]; \
+	print("-D base_placed_cells=%d -D base_cell_area_um2=%s" % (f["placed_cells"], f["cell_area_um2"]))' \
+	$(ECO_BASE_SIGNOFF)/report.json
 
 # Rules of the round at a place in ECO_ROUNDS
 eco_rules_at = $(call eco_round_rules,$(word $(1),$(ECO_ROUNDS)),$(word $(1),0 $(ECO_ROUNDS)),$(wordlist 2,$(1),0 $(ECO_ROUNDS)))
@@ -97,9 +103,11 @@ eco-scan-shift: $(ECO_BUILD)/final/final.gds
 # The revision's sign-off run and the own checks on its database
 ECO_OWN_CHECKS := eco-check-frozen eco-scan-shift
 
-eco-signoff: $(ECO_BUILD)/final/final.gds
+eco-signoff: $(ECO_BUILD)/final/final.gds $(ECO_BASE_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 	@failed=0; \
-	signoff run $(ECO_CONFIG) $(ECO_VARS) --out $(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS) $(SIGNOFF_FLAGS) || failed=1; \
+	base=$$($(ECO_BASE_FIGURES)) || { echo "eco-signoff: no placement figures of the base in $(ECO_BASE_SIGNOFF)"; exit 1; }; \
+	echo "eco-signoff: the base's figures: $$base"; \
+	signoff run $(ECO_CONFIG) $(ECO_VARS) $$base --out $(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(ECO_OWN_CHECKS); do \
 		echo "eco-signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || { failed=1; echo "eco-signoff: $$check failed"; }; \
