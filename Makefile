@@ -48,17 +48,18 @@ bench:
 # The base comes first. Its views are written beside its sign-off run, and the 138 MHz revision's
 # rounds, which start from its final database, run beside both; their output goes to
 # build/signoff-views.log and build/signoff-eco138.log and is printed at the end. The base's sign-off
-# run takes SIGNOFF_JOBS cores and the revision's ECO_SIGNOFF_JOBS. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# run takes SIGNOFF_JOBS cores, the revision's ECO_SIGNOFF_JOBS, and each view session
+# SIGNOFF_VIEW_THREADS threads. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 ECO_SIGNOFF_JOBS ?= 6
+SIGNOFF_VIEW_THREADS ?= 4
 OWN_CHECKS := check-floorplan clock-report check-topmetal2 scan-shift xcheck check-views
 
 signoff: final power-sources-current
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-eco138 > build/signoff-eco138.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory views > build/signoff-views.log 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory views VIEW_THREADS=$(SIGNOFF_VIEW_THREADS) > build/signoff-views.log 2>&1 & views=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	wait $$views || { failed=1; echo "signoff: views failed"; }; \
 	cat build/signoff-views.log; \
@@ -77,7 +78,8 @@ signoff-eco138:
 	@failed=0; \
 	echo "signoff: eco"; \
 	if $(MAKE) --no-print-directory eco; then \
-		$(MAKE) --no-print-directory views-eco138 > build/signoff-views-eco138.log 2>&1 & views=$$!; \
+		$(MAKE) --no-print-directory views-eco138 VIEW_THREADS=$(SIGNOFF_VIEW_THREADS) \
+			> build/signoff-views-eco138.log 2>&1 & views=$$!; \
 		echo "signoff: eco-signoff"; \
 		$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_FLAGS="-j $(ECO_SIGNOFF_JOBS)" || \
 			{ failed=1; echo "signoff: eco-signoff failed"; }; \
