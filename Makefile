@@ -92,11 +92,17 @@ signoff-eco138:
 	fi; \
 	test $$failed -eq 0
 
-# Release 1.0: make signoff with the release bars, under which nothing may stand open, on both
-# revisions, and their figures recorded in runs/signoff.csv
+# The release bars, under which nothing may stand open, on both revisions, after make signoff
+# A release run compares its figures with runs/signoff.csv, so the record is written first, by make
+# signoff SIGNOFF_FLAGS=--record, and committed; the command refuses --record and --release in one run.
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--record --release"
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release -j $(SIGNOFF_JOBS) || failed=1; \
+	base=$$($(ECO_BASE_FIGURES)) || { echo "release: no placement figures of the base"; exit 1; }; \
+	signoff run $(ECO_CONFIG) $(ECO_VARS) $$base --release --out build/signoff/eco138-release \
+		-j $(ECO_SIGNOFF_JOBS) || failed=1; \
+	test $$failed -eq 0
 
 # Protocol models, outside CI
 model:
