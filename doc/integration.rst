@@ -84,7 +84,7 @@ reset pin to its synchronizer is bounded to 3.0 ns.
 
 The block's own clock trees give these insertion delays from the clock pins
 to the register and macro clock pins. They come from sign-off's timing of
-run 18 with sign-off's extracted parasitics, counted from the edge at the pin
+run 21 with sign-off's extracted parasitics, counted from the edge at the pin
 with the slew that an ``sg13g2_buf_4`` gives there. The earliest and latest
 figures carry the 5% derates. The mean is the arrival that the port budgets
 count from, and it leaves out the macros. With the delay of the
@@ -99,17 +99,17 @@ counts it, the mean of ``core_clk`` is 0.091 ns later at the slow corner.
      - Typical corner, mean and range (ns)
      - Fast corner, mean and range (ns)
    * - ``core_clk``
-     - 2.747, 1.677 to 3.495
-     - 1.782, 1.077 to 2.365
-     - 1.250, 0.754 to 1.724
+     - 2.752, 1.771 to 3.277
+     - 1.787, 1.129 to 2.197
+     - 1.254, 0.782 to 1.591
    * - ``cfg_clk``
-     - 2.769, 2.538 to 3.101
-     - 1.762, 1.614 to 1.966
-     - 1.218, 1.113 to 1.368
+     - 2.772, 2.545 to 3.102
+     - 1.764, 1.620 to 1.967
+     - 1.219, 1.118 to 1.368
 
 The range of ``core_clk`` includes the macros, which are clocked ahead of
 their read data flops. ``cfg_clk`` reaches its registers 0.02 ns after
-``core_clk`` at the slow corner and 0.02 to 0.03 ns before it at the typical
+``core_clk`` at the slow corner and 0.02 to 0.04 ns before it at the typical
 and fast corners. The block times the paths between the two clocks with
 these trees, so the chip
 must only keep its two clock inputs aligned.
@@ -237,12 +237,10 @@ pin. The check fails on any figure more than 0.005 ns away, on an arc that
 only one side has, and on a missing file, an unread line or a failed session.
 Output transitions and pin capacitances are not compared.
 
-The views of run 18 gave this table against sign-off's run of the same
-database (``make check-views``, 8 minutes on 8 threads). Every figure
-passed. Run 18 passes sign-off at 133 MHz, and these are the base's views;
-the project's own clock report still fails on one macro clock at the fast
-corner (*Bragg-disk locator plan*, clock trees), which a new run from the
-tree on will change.
+The views of run 21 gave this table against sign-off's run of the same
+database (``make check-views``, run by ``make signoff``). Every figure
+passed. Run 21 passes sign-off at 133 MHz and every project check, and
+these are the base's views.
 
 .. list-table::
    :header-rows: 1
@@ -264,12 +262,12 @@ tree on will change.
      - 0.0000
    * - Clock to output, late
      - 226
-     - -0.0009
+     - -0.0011
      - -0.0009
      - -0.0009
    * - Clock to output, early
      - 226
-     - -0.0008
+     - -0.0010
      - -0.0008
      - -0.0008
    * - Earliest clock tree arrival
@@ -283,8 +281,9 @@ tree on will change.
      - 0.0000
      - 0.0000
 
-The largest clock-to-output differences, on ``disk_data[26]`` at all three
-corners, come from reading the table between its load points. Setup,
+The largest clock-to-output differences, on ``disk_data[60]`` at the slow
+corner and ``disk_data[55]`` at the others, come from reading the table
+between its load points. Setup,
 hold and the output tables are measured by ``flow/views.tcl`` in the same
 way as the check measures them, so for these the check guards against views
 of another database, corner or extraction and against a changed file more
@@ -321,6 +320,6 @@ chip.
 The specification allows 2% of the supply on each rail for the block and the
 chip together. The block takes 1.5% of it, which its sign-off configuration
 sets as a goal on the measured drop, and leaves 0.5% for the chip's TopMetal2
-grid down to the crossings. Run 08 measured 0.64% on ``VDD`` and 0.33% on
+grid down to the crossings. Run 21 measured 0.35% on ``VDD`` and 0.29% on
 ``VSS``. The drop of the ECO revision is not measured yet. ``make
 eco-signoff`` gives it, against the same goal and feed points.

@@ -288,7 +288,12 @@ four places, in this order:
   bank 7 moved to a net south of the center pair (0.313 ns ahead on the
   estimates), and a trial global route of that database read every bank's
   macro clock at least 0.255 ns ahead of its first read data flop at the
-  slow corner.
+  slow corner. Extracted in run 21, every macro clock is ahead at both
+  corners; bank 7 has the thinnest lead, 0.161 ns at the slow corner and
+  0.037 ns at the fast corner, since its tap stands 515 um away and the
+  extraction still reads that branch 0.15 ns later than the estimates.
+  Judging the leads on the global route, or with the fast corner's share of
+  the wire, would leave more.
 - The flops behind clock gates arrived about 0.25 ns ahead of the
   free-running ones. Each gate whose flops are early by more than 80 ps gets
   one ``sg13g2_buf_2`` ahead of its clock pin for every 80 ps.

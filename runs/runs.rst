@@ -196,3 +196,12 @@ One row for each run that decided something. Slack is at the slow corner
      - 
      - not run
      - 42 cells changed, 238 um2 added
+   * - 21 macro taps clear of the macros, no pin swaps in the repair
+     - ``ac45100`` (``make signoff`` at ``400a19e``)
+     - Full sign-off run, ``--record``
+     - +0.292
+     - 0.000
+     - +0.037
+     - 0
+     - pass (density not checked)
+     - 1,698,520 um2 of cells, 140.06 mW
