@@ -114,11 +114,11 @@ and fast corners. The block times the paths between the two clocks with
 these trees, so the chip
 must only keep its two clock inputs aligned.
 
-The ECO rounds keep the clock trees of the base, so the insertion delays of
-the ECO revision are expected to stay close to these. They are not measured
-yet. ``make check-views-eco138``, run after
-``make eco-signoff``, prints each mean, and the minimum and maximum clock tree
-arcs of its Liberty views give the range.
+The ECO round keeps the clock trees of the base. For the ECO revision of
+run 23, ``make check-views-eco138`` read the same means within 0.3 ps, and
+its Liberty views' clock tree arcs give the same ranges within 3 ps (the
+largest difference: ``cfg_clk`` from 2.547 ns at the slow corner, where the
+base's starts at 2.545 ns).
 
 Port budgets
 ------------
@@ -292,10 +292,11 @@ than it measures them independently. The clock tree arcs come from
 ``px_valid`` in a copy of the slow view by 0.1 ns and passes only if the
 check then fails on that arc.
 
-For the ECO revision, run ``make check-views-eco138`` after ``make
-views-eco138`` and ``make eco-signoff``. It compares against the sign-off run
-in ``build/signoff/eco138``. Neither has been run yet, so no figure of the
-ECO views is given here.
+For the ECO revision, ``make check-views-eco138`` compares its views with
+the sign-off run in ``build/signoff/eco138``. On run 23 every figure passed,
+with the same largest differences as the base's to 0.1 ps: setup, hold and
+the clock tree arcs within 0.05 ps, clock to output -0.0011 ns late and
+-0.0010 ns early at the slow corner, -0.0009 and -0.0008 ns at the others.
 
 Power
 -----
@@ -321,5 +322,5 @@ The specification allows 2% of the supply on each rail for the block and the
 chip together. The block takes 1.5% of it, which its sign-off configuration
 sets as a goal on the measured drop, and leaves 0.5% for the chip's TopMetal2
 grid down to the crossings. Run 21 measured 0.35% on ``VDD`` and 0.29% on
-``VSS``. The drop of the ECO revision is not measured yet. ``make
-eco-signoff`` gives it, against the same goal and feed points.
+``VSS``; the ECO revision of run 23, at 138 MHz, 0.36% and 0.30%, against
+the same goal and feed points.

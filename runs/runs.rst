@@ -205,3 +205,12 @@ One row for each run that decided something. Slack is at the slow corner
      - 0
      - pass (density not checked)
      - 1,698,520 um2 of cells, 140.06 mW
+   * - 23 one ECO round at 138 MHz, on run 21
+     - ``400a19e`` (``make signoff``)
+     - Full sign-off run of the revision, ``--record``
+     - +0.094 (at 7.246 ns)
+     - 0.000
+     - +0.050
+     - 
+     - pass (density not checked)
+     - 38 cells changed, 145 um2 added; 145.36 mW

@@ -11,66 +11,71 @@ routed database.
 
 ![Routed design](doc/images/layout.png)
 
-The routed design of run 18 (`runs/18-tree-leaves.rst`, flow of commit
-`adcae6a`), drawn from the GDS by `flow/layout_picture.py`: Metal2 blue,
-Metal3 green, Metal4 orange, Metal5 red, TopMetal1 grey. The north and
-south macro rows hold the line buffers (west ends) and banks 0 to 3, and the
-center pair in the east holds banks 4 to 7, its two rows one cell row
-apart.
+The routed design of run 21 (`runs/21-macro-taps.rst`), drawn from the GDS
+by `flow/layout_picture.py`: Metal2 blue, Metal3 green, Metal4 orange,
+Metal5 red, TopMetal1 grey. The north and south macro rows hold the line
+buffers (west ends) and banks 0 to 3, and the center pair in the east holds
+banks 4 to 7, its two rows one cell row apart.
 
-**Status: the 133 MHz base passes sign-off; the 138 MHz revision does not
-yet; not released.** Run 18 is the whole flow of commit `adcae6a` (`make
-final`, the stages from the clock tree on run again) with a full sign-off
-run at commit `e05af2f`, whose figures `runs/signoff.csv` holds. It ended
-**SIGNOFF PASS** (30 checks pass, 4 not applicable): setup +0.189 ns at
-133 MHz at the slow corner, hold +0.047 ns at the fast corner, in every
-mode, no slew, capacitance or clock slew pin over, DRC and LVS clean. One
-of the project's own checks fails on it: `make clock-report` finds bank 7's
-macro clock 40 ps after its first read data flop at the fast corner (the
-plan's clock budget; sign-off's timing is met on those paths), so the base
-is not closed. The 138 MHz revision has two ECO rounds on run 18 (run 20):
-setup misses at 7.246 ns by 0.059 ns on 7 endpoints after them, where run
-18 starts at -0.084 ns, with 13 cells changed and 103 um2 added. Release
-1.0 waits for both. The figures below come from run 18 unless a row names
-another run.
+**Status: both revisions pass sign-off; release 1.0 is not yet made.**
+Run 21 is `make signoff SIGNOFF_FLAGS=--record` at commit `400a19e`, which
+found every flow stage current (built by `make final` from the same stage
+inputs, those of commit `ac45100`), ran both revisions' full sign-off runs
+and every project check of both, and wrote both revisions' figures to
+`runs/signoff.csv`. The 133 MHz base ended **SIGNOFF PASS**: setup +0.292
+ns at the slow corner, hold +0.037 ns at the fast corner, in every mode,
+DRC and LVS clean, and `make clock-report` now passes at both corners. The
+138 MHz revision `bragg_locator-eco138` (run 23, the revision's part of the
+same `make signoff`) is one ECO round on that database, 38 cells changed
+and 145 um2 added, and ended **SIGNOFF PASS** at 7.246 ns: setup +0.094
+ns, hold +0.050 ns, DRC and LVS clean, every frozen item unchanged, and its
+own checks passing. Release 1.0 still needs `make release` (`signoff run
+--release` on both configurations against this record), which has not been
+run. The base's column below comes from run 21 and the revision's from
+run 23.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+| Target | Specification | 133 MHz base (`bragg_locator`) | 138 MHz revision (`bragg_locator-eco138`) |
 |---|---|---|---|
-| Throughput, acceptance workload | at most 4,500 cycles a frame | 4,096 | bench `workload`, run 18 |
-| Throughput, disk-ring frames | at most 4,500 cycles a frame | 4,178 | bench `disk_ring`, run 18 |
-| Vote lanes | 8 to 16 | 8 | run 01 |
-| Logic cells | about 70,000 (the planned 32,000 as corrected by run 01), ceiling 96,000 | 72,116 cells after synthesis with the macros | run 18 |
-| Starting utilization | 48% (47% to 49%) | 48.31% | run 18, `make check-floorplan` |
-| Outline | 1.6:1, long edges north and south, frozen | die 2,738.40 x 1,723.68 um, core 2,718.24 x 1,701.00 um | run 18 |
-| Setup at 133 MHz, slow corner, extracted | met | +0.189 ns | run 18 |
-| Setup margin for the 138 MHz ECO | about 0.3 ns | +0.189 ns; at 7.246 ns the base starts at -0.084 ns (TNS -0.273 ns) | run 18 |
-| Hold, all modes and corners | met | +0.047 ns (fast corner) | run 18 |
-| Slew, capacitance, fanout | Liberty limits | none over | run 18 |
-| Clock slew | 150 ps | 60 ps at the typical corner, the worst register clock pin | run 18 |
-| Port budgets and port register skew | the specification's | met | run 18 |
-| Antenna | no violation | none | run 18 |
-| Static IR drop | at most 2% a rail, 1.5% for the block | 0.35% on VDD, 0.29% on VSS, fed at the assumed TopMetal2 crossings | run 18 |
-| DRC | clean | pass, 862 KLayout rules in 8,064 s (density not checked, the macros as the kit's black boxes) | run 18 |
-| LVS | clean | clean (305,893 instances, 107,109 nets; the macros as the kit's black boxes) | run 18 |
-| Coverage | 90% of lines and branches | 99.8% and 99.3% | run 18 |
-| Scan shift, 8 chains | every chain shifts | pass, 8 chains and 11,755 flops | run 18, `make scan-shift` |
-| Macro clock not after its read data flops | the plan's budget | **fails**: bank 7's macro clock 40 ps after its first read data flop at the fast corner (62 ps ahead at the slow corner); the other nine pass at both | run 18, `make clock-report` |
-| TopMetal2 | nothing drawn | pass | run 18 |
-| Liberty views against sign-off's timing | within 5 ps | pass, largest difference 0.9 ps | run 18, `make check-views` |
-| ECO, 138 MHz | met at 7.246 ns, at most 5% of instances, 2% added area | not met: -0.059 ns on 7 endpoints (TNS -0.142 ns) after two rounds on run 18, where run 18 starts at -0.084 ns; 13 cells changed (0.012%), 103 um2 added (0.006%); hold +0.051 ns | run 20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, 4 not applicable) | SIGNOFF PASS (31 checks, 3 not applicable) |
+| Setup, slow corner, extracted | met | +0.292 ns at 7.519 ns | +0.094 ns at 7.246 ns |
+| Setup margin for the 138 MHz ECO | about 0.3 ns | +0.292 ns; at 7.246 ns the base itself starts at +0.019 ns | |
+| Hold, all modes and corners | met | +0.037 ns (fast corner) | +0.050 ns (fast corner) |
+| Slew, capacitance, fanout | Liberty limits | none over | none over |
+| Clock slew | 150 ps | 60 ps at the typical corner, the worst register clock pin | 60 ps |
+| Port budgets and port register skew | the specification's | met | met |
+| Antenna | no violation | none | none |
+| Static IR drop | at most 2% a rail, 1.5% for the block | 0.35% on VDD, 0.29% on VSS, fed at the assumed TopMetal2 crossings | 0.36% on VDD, 0.30% on VSS, the same feed points |
+| DRC | clean | pass, 862 KLayout rules in 9,356 s (density not checked, the macros as the kit's black boxes) | pass, 862 KLayout rules in 9,172 s |
+| LVS | clean | clean (306,180 instances, 106,921 nets; the macros as the kit's black boxes) | clean (306,181 instances, 106,923 nets) |
+| Power, workload test, typical corner | | 140.06 mW | 145.36 mW |
+| ECO budget | at most 5% of instances changed, 2% added area | | one round: 24 resized, 2 added, 12 moved, 38 cells (0.035% of 107,234); 145 um2 added (0.009% of 1,698,520 um2) |
+| Frozen from the base | ports, logic, clock tree, pins, outline, TopMetal1 and up; macros and grid by own check | | frozen 10 of 10 unchanged; `make eco-check-frozen` pass (10 macros, 82,645 supply shapes) |
+| Throughput, acceptance workload | at most 4,500 cycles a frame | 4,096 (bench `workload`) | the same RTL |
+| Throughput, disk-ring frames | at most 4,500 cycles a frame | 4,178 (bench `disk_ring`) | the same RTL |
+| Vote lanes | 8 to 16 | 8 (run 01) | the same |
+| Logic cells | about 70,000 (the planned 32,000 as corrected by run 01), ceiling 96,000 | 72,116 cells after synthesis with the macros | the same netlist, resized |
+| Starting utilization | 48% (47% to 49%) | 48.31% (`make check-floorplan`) | the same |
+| Outline | 1.6:1, long edges north and south, frozen | die 2,738.40 x 1,723.68 um, core 2,718.24 x 1,701.00 um | the same (frozen) |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | 99.8% of lines, 99.3% of branches |
+| Scan shift, 8 chains | every chain shifts | pass, 8 chains and 11,755 flops (`make scan-shift`) | pass, 8 chains and 11,755 flops (`make eco-scan-shift`) |
+| Macro clock not after its read data flops | the plan's budget | pass at both corners; thinnest lead bank 7, 0.161 ns slow and 0.037 ns fast (`make clock-report`) | the base's tree, frozen |
+| TopMetal2 | nothing drawn | pass (`make check-topmetal2`) | frozen (TopVia2 and TopMetal2 unchanged) |
+| Liberty views against sign-off's timing | within 5 ps | pass, largest difference 1.1 ps (`make check-views`) | pass, largest difference 1.1 ps (`make check-views-eco138`) |
 
 ## Release 1.0
 
 Not released. Release 1.0 needs both revisions to pass sign-off from one
-`make signoff` on a clean checkout, the project's checks of both, and
-`make release` (`signoff run --release` on both configurations). `make
-signoff` now goes on from the base's checks to the 138 MHz revision: its ECO
-rounds, views, sign-off run and view check. It has not yet run end to end:
-run 18's stages ran with `make final`, its sign-off run and own checks by
-their commands and make targets on the same database, and run 20's rounds
-with `make eco`.
+`make signoff`, the project's checks of both, and `make release`
+(`signoff run --release` on both configurations). Run 21's `make signoff`
+at commit `400a19e` gave SIGNOFF PASS on both and ran every project check
+of both; its record is committed in `runs/signoff.csv`. Not yet done:
+`make release`, which compares a release run of each revision with that
+record (two full sign-off runs of about two and a half hours each), and a
+`make signoff` from an empty build folder: run 21's found every stage
+current, since `make final` had built them from the same stage inputs
+(those of commit `ac45100`), and has not been repeated from synthesis on.
 
 ## RTL and netlist
 
@@ -86,9 +91,13 @@ Synthesis keeps each accumulator bank hierarchical until its logic is
 mapped, so that no bank register serves other banks (run 08). The netlist
 has 72,126 cells with 11,755 flops. The planned size of 32,000 logic cells
 was corrected by the first synthesis (run 01) to about 70,000, with the
-breakdown by unit in `doc/plan.rst`. No netlist freeze for the ECO is
-declared yet: the ECO rounds of run 20 start from run 18's database, whose
-clock budget still fails.
+breakdown by unit in `doc/plan.rst`.
+
+Netlist freeze for the ECO: the base's routed database of run 21, made by
+`make signoff` at commit `400a19e` (the flow stages' inputs of commit
+`ac45100`). The 138 MHz revision's round starts from it, and `rtl/`, the
+base flow scripts and the base constraints stay as they are, so that `make`
+rebuilds it exactly.
 
 ## What is closed and what is open
 
@@ -106,56 +115,46 @@ Closed:
 - Every flow stage to GDS, with the post-route stages (`make extract`, `make
   repair`): repair of slew, setup and hold at placement, after the tree, on
   the global routes and on sign-off's extraction, and antenna repair after
-  each detailed route. Run 18: no antenna violation, 0 router violations.
-- Setup at 133 MHz and hold in every mode and corner, once extracted (run
-  18: +0.189 ns and +0.047 ns; run 14: +0.137 ns and +0.045 ns).
-- Slew, capacitance and fanout in every mode and corner (run 18). Run 14's
-  three macro slew pins went with the round's second slew repair (commit
-  `27d1f34`, runs 15 and 18).
-- Clock slew: the tree step moves register clock pins off the tree's inner
-  nets and gives the far ones leaf buffers (commit `aa43ae8`); run 18's
-  worst register clock pin reads 60 ps at the typical corner, where run 14
-  had one at 170 ps.
-- The balance of the two trees and the port register skew (run 18:
-  `cfg_clk` 0.06 ns ahead of `core_clk` on the mean at the slow corner).
-- Sign-off's checks of run 18, SIGNOFF PASS: bench, coverage, mutants, gate-level simulation, equivalence, crossings, structure, macros, grid, routing, antenna, power 140.12 mW, drop, DRC, LVS, constraints, clocks, electrical, slack, faults and goals.
-- A `[[fault]]` entry for each own check in the sign-off configuration; the full sign-off run on run 18 caught all five planted faults.
-- The hand-off views of the base (`make views`), written from the final
-  database one corner and one mode a session, and compared with sign-off's
-  timing (`make check-views`; run 18, every figure within 0.9 ps).
-- The ECO round script: run 17's RSZ-0074 is gone (commit `adcae6a`), and
-  two rounds met setup at 7.246 ns on run 14's routing (run 19, a trial).
-- The 138 MHz revision's own design file (`design-eco138.json`, generated by
-  `flow/eco_design.py`).
+  each detailed route. Run 21: no antenna violation, 0 router violations.
+- The 133 MHz base, run 21: SIGNOFF PASS (30 checks, 4 not applicable), with setup +0.292 ns and
+  hold +0.037 ns in every mode and corner, no slew, capacitance or clock
+  slew pin over, DRC and LVS clean, and every project check passing:
+  `make check-floorplan`, `make clock-report`, `make check-topmetal2`,
+  `make scan-shift`, `make xcheck`, `make check-views` and `make
+  power-sources-current`.
+- The macro clock budget: the tree step now hangs each macro on a tap
+  whose box clears the macros and reads the leads again (commit
+  `2906b07`); bank 7, 40 ps late at the fast corner in run 18, is 37 ps
+  ahead in run 21, and the other banks 102 ps or more.
+- The setup margin for the 138 MHz ECO: +0.292 ns at 133 MHz, and the base
+  meets 7.246 ns by +0.019 ns before any round.
+- Clock slew, the balance of the two trees and the port register skew.
+- A `[[fault]]` entry for each own check in the sign-off configuration.
+- The hand-off views of both revisions (`make views`, `make
+  views-eco138`), written one corner and one mode a session, and compared
+  with sign-off's timing (`make check-views`, `make check-views-eco138`).
+- The 138 MHz revision's ECO round: it sizes on sign-off's parasitics,
+  leaves pin swaps out, and buffers slow drivers on failing paths (run 22,
+  a trial on run 18, met 7.246 ns by +0.103 ns where two earlier rounds
+  missed by 0.059 ns).
+- The 138 MHz revision, run 23 (`runs/23-eco138-run21.rst`): SIGNOFF PASS
+  with setup +0.094 ns and hold +0.050 ns at 7.246 ns after one round on
+  run 21 (38 cells changed, 145 um2 added), DRC and LVS clean, frozen 10 of
+  10, and `make eco-check-frozen`, `make eco-scan-shift` and `make
+  check-views-eco138` passing.
 
 Open:
 
-- The macro clock budget (`make clock-report`, run 18): bank 7's macro clock
-  arrives 40 ps after its first read data flop at the fast corner. The tree
-  step hung its buffer on `clknet_5_28_0_core_clk_regs`, a net of 432 fF
-  (slow corner) that also feeds bank 5's macro buffer, 0.264 ns ahead on the
-  estimates rather than the 0.30 ns asked for; the extraction put it 0.20 ns
-  later, and the wire weighs more at the fast corner. The fix belongs in the
-  tree step (the macro's tap chosen by its wire too, and the estimate checked
-  after the buffer is placed), which means a new run from the tree on. The
-  tree is frozen for the ECO revision.
-- The 0.3 ns setup margin planned for the 138 MHz ECO: run 18 has 0.189 ns.
-  The rounds of run 20 show what it costs at 7.246 ns.
-- The 138 MHz revision `bragg_locator-eco138`: two rounds on run 18 (run 20,
-  `runs/20-eco138-run18.rst`) leave setup at -0.059 ns on 7 endpoints at
-  7.246 ns, in the peak stage. The rounds read +0.052 ns in the resizer only
-  because their pin swaps left the swapped nets without their extracted
-  wire; with swaps left out, sizing on sign-off's parasitics did not mend
-  the worst path (a trial read -0.049 ns). The next round needs a move that
-  sign-off's parasitics can judge, such as a buffer on the path's long nets
-  checked by a new extraction, or swaps judged on one. Frozen (10 of 10),
-  equivalence, the gate-level bench, LVS, drop and `make eco-check-frozen`
-  and `make eco-scan-shift` pass on run 20; its DRC, bench, coverage,
-  mutants, faults and record did not run, and no views of the revision are
-  written. Run 19 met setup at 7.246 ns on run 14 with two rounds of
-  resizing (+0.014 ns).
-- `make signoff` has not run end to end from a clean checkout at one commit,
-  and release 1.0 has not been made.
+- Release 1.0: `make release` has not been run, nor `make signoff` from an
+  empty build folder (above).
+- Bank 7's macro clock lead is thin at the fast corner (37 ps; the other
+  banks 102 ps or more). The tree step judges the leads on placement
+  estimates at the slow corner only, and the extraction reads that branch
+  0.15 ns later than the estimates.
+- The base's setup margin is 8 ps short of the plan's 0.3 ns (+0.292 ns);
+  the 138 MHz revision needed only sizing from it.
+- Hold at the base is +0.037 ns at the fast corner, under the flow's 0.05 ns
+  margin, on a bank macro input from its own read data register.
 
 ## What sign-off does not measure
 
@@ -165,7 +164,7 @@ failing once on a bad input by a `[[fault]]` entry or a make target:
 
 | Target | Script |
 |---|---|
-| Every scan chain shifts | `make scan-shift` (`flow/scan_shift.py`) |
+| Every scan chain shifts | `make scan-shift` (`flow/scan_shift.py`), and `make eco-scan-shift` on the ECO revision |
 | No control output unknown after reset, four-state | `make xcheck` |
 | Nothing drawn on TopMetal2 | `make check-topmetal2` |
 | Port registers near the mean arrival, macro clocks ahead of their read data flops | `make clock-report` |
@@ -178,8 +177,8 @@ failing once on a bad input by a `[[fault]]` entry or a make target:
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with the floorplan check and `signoff run --early` |
-| `make signoff` | Every stage to GDS, the hand-off views, the full sign-off run and the project's own checks of the base, then the 138 MHz revision: its ECO rounds, views, sign-off run and own checks (the base alone takes about six and a half hours on 8 threads: two for the stages to routing, one for the post-route repair, one for the views, two and a half for sign-off, whose DRC alone takes over two; each ECO round about 50 minutes on 4 threads) |
-| `make release` | `signoff run --release` on both configurations, after `make signoff` |
+| `make signoff` | Every stage to GDS, then side by side: the base's full sign-off run, its views and own checks, and the 138 MHz revision's ECO round, its full sign-off run, own checks and views (run 21: from the final database, about three and a half hours on 15 cores, most of it the two DRC runs; the stages to GDS take about three and a half hours more on 8 threads). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make release` | `signoff run --release` on both configurations, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run) |
 | `make views` | GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners, in `build/bragg_locator/views` |
 | `make check-views` | Compares the Liberty views with sign-off's timing of the same database |
 | `make place`, `cts`, `route`, `final` | The flow up to one stage. A stage reruns when the content of its inputs changes |
@@ -193,7 +192,7 @@ failing once on a bad input by a `[[fault]]` entry or a make target:
 | `make power-sources` | Writes the drop analysis feed points from the power grid |
 | `make layout-picture` | Draws `doc/images/layout.png` from the final GDS |
 | `flow/parasitics_compare.py` | Compares estimated and extracted wire capacitance net by net (used in run 10's record) |
-| `make eco`, `eco-signoff` | The ECO rounds of the 138 MHz revision and its sign-off run |
+| `make eco`, `eco-signoff` | The ECO round of the 138 MHz revision (`ECO_ROUNDS`, one while it passes) and its sign-off run, whose ECO goals count from the base's placement figures |
 | `make model` | Both Murphi models (needs the Debian package `rumur`), outside CI |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
