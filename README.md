@@ -177,7 +177,7 @@ failing once on a bad input by a `[[fault]]` entry or a make target:
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with the floorplan check and `signoff run --early` |
-| `make signoff` | Every stage to GDS, then side by side: the base's full sign-off run, its views and own checks, and the 138 MHz revision's ECO round, its full sign-off run, own checks and views (run 21: from the final database, about three and a half hours on 15 cores, most of it the two DRC runs; the stages to GDS take about three and a half hours more on 8 threads). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | Every stage to GDS, then side by side: the base's full sign-off run, its views and own checks, and the 138 MHz revision's ECO round, its full sign-off run, own checks and views (run 21: 3 h 41 min from the final database on 15 cores, most of it the two DRC runs; the stages from the clock tree to GDS took 2 h 17 min more on 8 threads, and synthesis to placement 12 minutes in run 14). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make release` | `signoff run --release` on both configurations, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run) |
 | `make views` | GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners, in `build/bragg_locator/views` |
 | `make check-views` | Compares the Liberty views with sign-off's timing of the same database |
