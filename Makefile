@@ -95,13 +95,17 @@ signoff-eco138:
 # The release bars, under which nothing may stand open, on both revisions, after make signoff
 # A release run compares its figures with runs/signoff.csv, so the record is written first, by make
 # signoff SIGNOFF_FLAGS=--record, and committed; the command refuses --record and --release in one run.
+# The two revisions' release runs go side by side, on SIGNOFF_JOBS and ECO_SIGNOFF_JOBS cores; the
+# revision's output goes to build/release-eco138.log and is printed at the end.
 .PHONY: release
 release:
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release -j $(SIGNOFF_JOBS) || failed=1; \
 	base=$$($(ECO_BASE_FIGURES)) || { echo "release: no placement figures of the base"; exit 1; }; \
 	signoff run $(ECO_CONFIG) $(ECO_VARS) $$base --release --out build/signoff/eco138-release \
-		-j $(ECO_SIGNOFF_JOBS) || failed=1; \
+		-j $(ECO_SIGNOFF_JOBS) > build/release-eco138.log 2>&1 & eco=$$!; \
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release -j $(SIGNOFF_JOBS) || failed=1; \
+	wait $$eco || { failed=1; echo "release: bragg_locator-eco138 did not pass"; }; \
+	cat build/release-eco138.log; \
 	test $$failed -eq 0
 
 # Protocol models, outside CI
