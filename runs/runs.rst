@@ -214,3 +214,12 @@ One row for each run that decided something. Slack is at the slow corner
      - 
      - pass (density not checked)
      - 38 cells changed, 145 um2 added; 145.36 mW
+   * - 24 release 1.0: the release runs of both revisions
+     - ``1d57bbb`` (``make release``)
+     - ``signoff run --release`` on both configurations, on the databases of runs 21 and 23
+     - +0.292 (base); +0.094 (at 7.246 ns)
+     - 0.000
+     - +0.037 (base); +0.050
+     - 
+     - pass, 590 rules (release)
+     - as runs 21 and 23

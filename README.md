@@ -17,7 +17,7 @@ Metal5 red, TopMetal1 grey. The north and south macro rows hold the line
 buffers (west ends) and banks 0 to 3, and the center pair in the east holds
 banks 4 to 7, its two rows one cell row apart.
 
-**Status: both revisions pass sign-off; release 1.0 is not yet made.**
+**Status: both revisions pass sign-off, and both pass the release runs.**
 Run 21 is `make signoff SIGNOFF_FLAGS=--record` at commit `400a19e`, which
 found every flow stage current (built by `make final` from the same stage
 inputs, those of commit `ac45100`), ran both revisions' full sign-off runs
@@ -29,9 +29,10 @@ DRC and LVS clean, and `make clock-report` now passes at both corners. The
 same `make signoff`) is one ECO round on that database, 38 cells changed
 and 145 um2 added, and ended **SIGNOFF PASS** at 7.246 ns: setup +0.094
 ns, hold +0.050 ns, DRC and LVS clean, every frozen item unchanged, and its
-own checks passing. Release 1.0 still needs `make release` (`signoff run
---release` on both configurations against this record), which has not been
-run. The base's column below comes from run 21 and the revision's from
+own checks passing. Run 24 (`runs/24-release-1.0.rst`) is `make release`
+at commit `1d57bbb` on the same databases: `signoff run --release` gave
+**SIGNOFF PASS** on both configurations, every figure within 2% of the
+record. The base's column below comes from run 21 and the revision's from
 run 23.
 
 ## Targets and results
@@ -66,16 +67,20 @@ run 23.
 
 ## Release 1.0
 
-Not released. Release 1.0 needs both revisions to pass sign-off from one
-`make signoff`, the project's checks of both, and `make release`
-(`signoff run --release` on both configurations). Run 21's `make signoff`
-at commit `400a19e` gave SIGNOFF PASS on both and ran every project check
-of both; its record is committed in `runs/signoff.csv`. Not yet done:
-`make release`, which compares a release run of each revision with that
-record (two full sign-off runs of about two and a half hours each), and a
-`make signoff` from an empty build folder: run 21's found every stage
-current, since `make final` had built them from the same stage inputs
-(those of commit `ac45100`), and has not been repeated from synthesis on.
+Release runs: pass. Run 24, `make release` at commit `1d57bbb`, ran
+`signoff run --release` on both configurations side by side on the
+databases of runs 21 and 23: **SIGNOFF PASS** for `bragg_locator` (31
+checks, 3 not applicable) and for `bragg_locator-eco138` (32 checks, 2 not
+applicable), with nothing pending and every main figure within 2% of
+`runs/signoff.csv`. A release run's DRC leaves the kit's extra rules out
+at this size (590 rules); the full runs 21 and 23 ran all 862 on the same
+GDS files and passed.
+
+Not yet done: a `make signoff` from an empty build folder. Run 21's found
+every stage current, since `make final` had built them from the same stage
+inputs (those of commit `ac45100`). A rebuild of every stage in a clone of
+commit `1d57bbb` with an empty build folder is running; its result will be
+added to run 24's record.
 
 ## RTL and netlist
 
@@ -145,8 +150,8 @@ Closed:
 
 Open:
 
-- Release 1.0: `make release` has not been run, nor `make signoff` from an
-  empty build folder (above).
+- Release 1.0: `make signoff` from an empty build folder has not been run
+  to its end (above); the release runs of both revisions pass (run 24).
 - Bank 7's macro clock lead is thin at the fast corner (37 ps; the other
   banks 102 ps or more). The tree step judges the leads on placement
   estimates at the slow corner only, and the extraction reads that branch
@@ -178,7 +183,7 @@ failing once on a bad input by a `[[fault]]` entry or a make target:
 |---|---|
 | `make ci` | The test command: model tests, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with the floorplan check and `signoff run --early` |
 | `make signoff` | Every stage to GDS, then side by side: the base's full sign-off run, its views and own checks, and the 138 MHz revision's ECO round, its full sign-off run, own checks and views (run 21: 3 h 41 min from the final database on 15 cores, most of it the two DRC runs; the stages from the clock tree to GDS took 2 h 17 min more on 8 threads, and synthesis to placement 12 minutes in run 14). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make release` | `signoff run --release` on both configurations, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run) |
+| `make release` | `signoff run --release` on both configurations side by side, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run); about an hour on 15 cores (run 24) |
 | `make views` | GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners, in `build/bragg_locator/views` |
 | `make check-views` | Compares the Liberty views with sign-off's timing of the same database |
 | `make place`, `cts`, `route`, `final` | The flow up to one stage. A stage reruns when the content of its inputs changes |
