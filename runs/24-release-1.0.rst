@@ -106,5 +106,7 @@ Rebuild from an empty build folder
 ----------------------------------
 
 Run 24 itself read databases that ``make final`` had built in earlier
-sessions. Beside it, a clone of commit ``1d57bbb`` with an empty build
-folder rebuilds every stage; its result is in the section that follows.
+sessions. Run 25 (``runs/25-clean-build.rst``) rebuilt both revisions from
+an empty build folder at the same commit, beside it, and ran ``make
+signoff`` with the release bars there: SIGNOFF PASS on both, on databases
+identical to these.

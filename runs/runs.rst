@@ -223,3 +223,12 @@ One row for each run that decided something. Slack is at the slow corner
      - 
      - pass, 590 rules (release)
      - as runs 21 and 23
+   * - 25 both revisions from an empty build folder, with the release bars
+     - ``1d57bbb`` (``make final``, ``make signoff SIGNOFF_FLAGS=--release``, fresh clone)
+     - Every stage, the ECO round, both sign-off runs with ``--release``, every project check
+     - +0.292 (base); +0.094 (at 7.246 ns)
+     - 0.000
+     - +0.037 (base); +0.050
+     - 
+     - pass, 590 rules (release)
+     - databases identical to runs 21 and 23

@@ -11,35 +11,37 @@ routed database.
 
 ![Routed design](doc/images/layout.png)
 
-The routed design of run 21 (`runs/21-macro-taps.rst`), drawn from the GDS
+The routed design of run 21 (`runs/21-macro-taps.rst`; run 25 rebuilt the
+same GDS), drawn from the GDS
 by `flow/layout_picture.py`: Metal2 blue, Metal3 green, Metal4 orange,
 Metal5 red, TopMetal1 grey. The north and south macro rows hold the line
 buffers (west ends) and banks 0 to 3, and the center pair in the east holds
 banks 4 to 7, its two rows one cell row apart.
 
-**Status: both revisions pass sign-off, and both pass the release runs.**
-Run 21 is `make signoff SIGNOFF_FLAGS=--record` at commit `400a19e`, which
-found every flow stage current (built by `make final` from the same stage
-inputs, those of commit `ac45100`), ran both revisions' full sign-off runs
-and every project check of both, and wrote both revisions' figures to
-`runs/signoff.csv`. The 133 MHz base ended **SIGNOFF PASS**: setup +0.292
-ns at the slow corner, hold +0.037 ns at the fast corner, in every mode,
-DRC and LVS clean, and `make clock-report` now passes at both corners. The
-138 MHz revision `bragg_locator-eco138` (run 23, the revision's part of the
-same `make signoff`) is one ECO round on that database, 38 cells changed
-and 145 um2 added, and ended **SIGNOFF PASS** at 7.246 ns: setup +0.094
-ns, hold +0.050 ns, DRC and LVS clean, every frozen item unchanged, and its
-own checks passing. Run 24 (`runs/24-release-1.0.rst`) is `make release`
-at commit `1d57bbb` on the same databases: `signoff run --release` gave
-**SIGNOFF PASS** on both configurations, every figure within 2% of the
-record. The base's column below comes from run 21 and the revision's from
-run 23.
+**Status: release 1.0. Both revisions pass sign-off and the release runs,
+from an empty build folder.** Run 25 (`runs/25-clean-build.rst`) is `make
+final` and then `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of
+commit `1d57bbb` with an empty build folder: it rebuilt every stage of the
+base and the 138 MHz revision's ECO round, ran `signoff run --release` on
+both configurations and every project check of both, and all passed. Its
+databases are byte for byte those of run 21 (`make signoff
+SIGNOFF_FLAGS=--record` at commit `400a19e`, which wrote
+`runs/signoff.csv`) and run 23 (the revision's part of it), and its
+figures equal theirs. The 133 MHz base: **SIGNOFF PASS**, setup +0.292 ns
+at the slow corner, hold +0.037 ns at the fast corner, in every mode, DRC
+and LVS clean. The 138 MHz revision `bragg_locator-eco138`, one ECO round
+on that database (38 cells changed, 145 um2 added): **SIGNOFF PASS** at
+7.246 ns, setup +0.094 ns, hold +0.050 ns, DRC and LVS clean, every frozen
+item unchanged. Run 24 (`runs/24-release-1.0.rst`) is `make release` at
+the same commit on the databases of runs 21 and 23: SIGNOFF PASS on both.
+The table below comes from run 25 at commit `1d57bbb`; the DRC rule count
+and times of the full runs come from runs 21 and 23.
 
 ## Targets and results
 
 | Target | Specification | 133 MHz base (`bragg_locator`) | 138 MHz revision (`bragg_locator-eco138`) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, 4 not applicable) | SIGNOFF PASS (31 checks, 3 not applicable) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (run 25: 30 checks, 4 not applicable) | SIGNOFF PASS with the release bars (run 25: 31 checks, 3 not applicable) |
 | Setup, slow corner, extracted | met | +0.292 ns at 7.519 ns | +0.094 ns at 7.246 ns |
 | Setup margin for the 138 MHz ECO | about 0.3 ns | +0.292 ns; at 7.246 ns the base itself starts at +0.019 ns | |
 | Hold, all modes and corners | met | +0.037 ns (fast corner) | +0.050 ns (fast corner) |
@@ -48,7 +50,7 @@ run 23.
 | Port budgets and port register skew | the specification's | met | met |
 | Antenna | no violation | none | none |
 | Static IR drop | at most 2% a rail, 1.5% for the block | 0.35% on VDD, 0.29% on VSS, fed at the assumed TopMetal2 crossings | 0.36% on VDD, 0.30% on VSS, the same feed points |
-| DRC | clean | pass, 862 KLayout rules in 9,356 s (density not checked, the macros as the kit's black boxes) | pass, 862 KLayout rules in 9,172 s |
+| DRC | clean | pass, 590 KLayout rules (run 25, release); 862 rules in 9,356 s on the same GDS (run 21); density not checked, the macros as the kit's black boxes | pass, 590 rules (run 25); 862 rules in 9,172 s (run 23) |
 | LVS | clean | clean (306,180 instances, 106,921 nets; the macros as the kit's black boxes) | clean (306,181 instances, 106,923 nets) |
 | Power, workload test, typical corner | | 140.06 mW | 145.36 mW |
 | ECO budget | at most 5% of instances changed, 2% added area | | one round: 24 resized, 2 added, 12 moved, 38 cells (0.035% of 107,234); 145 um2 added (0.009% of 1,698,520 um2) |
@@ -56,7 +58,7 @@ run 23.
 | Throughput, acceptance workload | at most 4,500 cycles a frame | 4,096 (bench `workload`) | the same RTL |
 | Throughput, disk-ring frames | at most 4,500 cycles a frame | 4,178 (bench `disk_ring`) | the same RTL |
 | Vote lanes | 8 to 16 | 8 (run 01) | the same |
-| Logic cells | about 70,000 (the planned 32,000 as corrected by run 01), ceiling 96,000 | 72,116 cells after synthesis with the macros | the same netlist, resized |
+| Logic cells | about 70,000 (the planned 32,000 as corrected by run 01), ceiling 96,000 | 72,116 cells after synthesis, sign-off's count (72,126 in Yosys's with the 10 macros) | the same netlist, resized |
 | Starting utilization | 48% (47% to 49%) | 48.31% (`make check-floorplan`) | the same |
 | Outline | 1.6:1, long edges north and south, frozen | die 2,738.40 x 1,723.68 um, core 2,718.24 x 1,701.00 um | the same (frozen) |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | 99.8% of lines, 99.3% of branches |
@@ -67,20 +69,27 @@ run 23.
 
 ## Release 1.0
 
-Release runs: pass. Run 24, `make release` at commit `1d57bbb`, ran
-`signoff run --release` on both configurations side by side on the
-databases of runs 21 and 23: **SIGNOFF PASS** for `bragg_locator` (31
-checks, 3 not applicable) and for `bragg_locator-eco138` (32 checks, 2 not
-applicable), with nothing pending and every main figure within 2% of
-`runs/signoff.csv`. A release run's DRC leaves the kit's extra rules out
-at this size (590 rules); the full runs 21 and 23 ran all 862 on the same
-GDS files and passed.
+Release 1.0 is the commit tagged `release-1.0`. Its RTL, flow,
+constraints and configurations are those of commit `1d57bbb`, where runs
+24 and 25 ran; the commits after it add run records and documents only.
 
-Not yet done: a `make signoff` from an empty build folder. Run 21's found
-every stage current, since `make final` had built them from the same stage
-inputs (those of commit `ac45100`). A rebuild of every stage in a clone of
-commit `1d57bbb` with an empty build folder is running; its result will be
-added to run 24's record.
+- Run 25, `make final` and `make signoff SIGNOFF_FLAGS=--release` from an
+  empty build folder in a fresh clone: **SIGNOFF PASS** for
+  `bragg_locator` (30 checks, 4 not applicable) and for
+  `bragg_locator-eco138` (31 checks, 3 not applicable), and every project
+  check of both passing. The clone lay outside the project's folder, so the
+  `lock` check had nothing to compare there, as in CI; it passed in run 24.
+- Run 24, `make release` in the project's checkout: **SIGNOFF PASS** for
+  `bragg_locator` (31 checks, 3 not applicable) and `bragg_locator-eco138`
+  (32 checks, 2 not applicable), nothing pending, every main figure within
+  2% of `runs/signoff.csv`.
+- Every stage's output of run 25 equals that of runs 21 and 23, byte for
+  byte (the GDS files layer by layer, since their headers carry a date): the
+  flow repeats exactly at its pinned thread counts.
+- A release run's DRC leaves the kit's extra rules out at this size (590
+  rules); the full runs 21 and 23 ran all 862 on the same GDS files and
+  passed. Density is not checked, and the SRAM macros are the kit's black
+  boxes in DRC and LVS.
 
 ## RTL and netlist
 
@@ -94,7 +103,7 @@ holds the core, and the locked limits hold the die area as a goal.
 
 Synthesis keeps each accumulator bank hierarchical until its logic is
 mapped, so that no bank register serves other banks (run 08). The netlist
-has 72,126 cells with 11,755 flops. The planned size of 32,000 logic cells
+has 72,126 cells (the 10 macros among them) with 11,755 flops. The planned size of 32,000 logic cells
 was corrected by the first synthesis (run 01) to about 70,000, with the
 breakdown by unit in `doc/plan.rst`.
 
@@ -142,16 +151,17 @@ Closed:
   leaves pin swaps out, and buffers slow drivers on failing paths (run 22,
   a trial on run 18, met 7.246 ns by +0.103 ns where two earlier rounds
   missed by 0.059 ns).
+- Release 1.0: the release runs of both revisions (run 24), and both
+  revisions rebuilt from an empty build folder, signed off with the
+  release bars and every project check (run 25).
 - The 138 MHz revision, run 23 (`runs/23-eco138-run21.rst`): SIGNOFF PASS
   with setup +0.094 ns and hold +0.050 ns at 7.246 ns after one round on
   run 21 (38 cells changed, 145 um2 added), DRC and LVS clean, frozen 10 of
   10, and `make eco-check-frozen`, `make eco-scan-shift` and `make
   check-views-eco138` passing.
 
-Open:
+Open (none of these fails a check):
 
-- Release 1.0: `make signoff` from an empty build folder has not been run
-  to its end (above); the release runs of both revisions pass (run 24).
 - Bank 7's macro clock lead is thin at the fast corner (37 ps; the other
   banks 102 ps or more). The tree step judges the leads on placement
   estimates at the slow corner only, and the extraction reads that branch
@@ -160,6 +170,11 @@ Open:
   the 138 MHz revision needed only sizing from it.
 - Hold at the base is +0.037 ns at the fast corner, under the flow's 0.05 ns
   margin, on a bank macro input from its own read data register.
+- The repair stage's input stamp hashes the extracted SPEF, whose `*DATE`
+  line changes at each extraction, so a rerun extraction reruns the repair
+  round (about 45 minutes) even when the parasitics are the same (run 25).
+- The release runs' DRC leaves the kit's extra rules out (590 of 862
+  rules); all 862 passed in the full runs 21 and 23 on the same GDS files.
 
 ## What sign-off does not measure
 
@@ -182,7 +197,7 @@ failing once on a bad input by a `[[fault]]` entry or a make target:
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with the floorplan check and `signoff run --early` |
-| `make signoff` | Every stage to GDS, then side by side: the base's full sign-off run, its views and own checks, and the 138 MHz revision's ECO round, its full sign-off run, own checks and views (run 21: 3 h 41 min from the final database on 15 cores, most of it the two DRC runs; the stages from the clock tree to GDS took 2 h 17 min more on 8 threads, and synthesis to placement 12 minutes in run 14). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | Every stage to GDS, then side by side: the base's full sign-off run, its views and own checks, and the 138 MHz revision's ECO round, its full sign-off run, own checks and views. From an empty build folder the stages take about 3 hours on 8 threads (run 25: 2 h 58 min, sharing the machine); the sign-off part took 3 h 41 min in run 21, most of it the two full DRC runs, and 1 h 42 min with `SIGNOFF_FLAGS=--release` in run 25, whose DRC leaves the kit's extra rules out. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make release` | `signoff run --release` on both configurations side by side, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run); about an hour on 15 cores (run 24) |
 | `make views` | GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners, in `build/bragg_locator/views` |
 | `make check-views` | Compares the Liberty views with sign-off's timing of the same database |
