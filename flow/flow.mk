@@ -23,11 +23,18 @@ final: $(FLOW_BUILD)/final/final.gds
 reports: $(FLOW_BUILD)/reports/place.png
 
 # Rewrite a stage's stamp only when the content of its inputs changes, so that a stage is
-# redone on new content and never on a new date alone. The new stamp is written under a name of its
-# own first, so that two makes can weigh one stamp at once.
+# redone on new content and never on a new date alone. A SPEF file is weighed without its *DATE
+# line, which each extraction writes anew, so that the same parasitics extracted again redo nothing.
+# Every other file's line is what sha256sum prints for it. The new stamp is written under a name of
+# its own first, so that two makes can weigh one stamp at once.
 define flow_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$; \
+	@(for f in $(filter-out FORCE,$^); do \
+		case $$f in \
+		*.spef) test -r $$f && printf '%s  %s\n' "$$(sed '/^\*DATE /d' $$f | sha256sum | cut -d' ' -f1)" "$$f" ;; \
+		*) sha256sum $$f ;; \
+		esac || exit 1; \
+	done) > $@.new.$$$$ || { rm -f $@.new.$$$$; echo "Cannot weigh the inputs of $(@D)"; exit 1; }; \
 	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv $@.new.$$$$ $@; echo "Inputs of $(@D) changed"; fi
 endef
 
