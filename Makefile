@@ -59,7 +59,7 @@ OWN_CHECKS := check-floorplan clock-report check-topmetal2 scan-shift xcheck che
 signoff: final power-sources-current
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-eco138 > build/signoff-eco138.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory views VIEW_THREADS=$(SIGNOFF_VIEW_THREADS) > build/signoff-views.log 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory views-base VIEW_THREADS=$(SIGNOFF_VIEW_THREADS) > build/signoff-views.log 2>&1 & views=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	wait $$views || { failed=1; echo "signoff: views failed"; }; \
 	cat build/signoff-views.log; \

@@ -33,8 +33,8 @@ and what it can expect at the block's edges. The port behaviour is in
      - ``make views-eco138``, in ``build/bragg_locator-eco138/views``
 
 Both revisions use ``constraints/shift.sdc`` and ``constraints/capture.sdc``
-for the scan modes, at 25 MHz. The views of the ECO revision take its own
-scan constraints once ``constraints/eco138/`` holds them.
+for the scan modes, at 25 MHz. ``make views`` writes the views of both
+revisions, and ``make views-base`` those of the base alone.
 
 Outline and pins
 ----------------
@@ -170,8 +170,10 @@ both revisions, and the hold uncertainty 0.05 ns.
 Timing views
 ------------
 
-``make views`` writes the views of the base revision, and ``make
-views-eco138`` those of the ECO revision, from its database and constraints.
+``make views`` writes the views of both revisions, ``make views-base`` those
+of the base revision, and ``make views-eco138`` those of the ECO revision,
+from its database and constraints. The Liberty views are written with the
+functional constraints.
 Each corner and mode is written in an OpenROAD session of its own, with one
 corner loaded, because several loaded corners mix their clock-to-output
 figures. The Liberty views have the library names ``bragg_locator_CORNER``
@@ -196,9 +198,11 @@ The parasitics are extracted as sign-off extracts them: the kit's rules, the
 via resistances of the technology LEF, and 1.12 and 0.88 times the nominal
 capacitance at the slow and fast corners. The SDC views differ between
 corners only in the register that each port delay counts from, which is the
-one nearest the mean arrival at that corner. For run 07 the SPEF views equaled
-sign-off's parasitics apart from the date line, and the SDC views equal the
-constraints that sign-off's timing read back apart from the load unit.
+one nearest the mean arrival at that corner. The SPEF views of runs 21 and
+23 equal sign-off's parasitics of the same databases at all three corners,
+apart from the date line (compared in run 26). The SDC views were compared
+with the constraints that sign-off's timing read back for run 07 only, and
+equaled them apart from the load unit.
 
 The Liberty views are made by ``write_timing_model`` and corrected in three
 ways, and you should time them as follows:

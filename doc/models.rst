@@ -28,13 +28,14 @@ or prints no result fails the target.
    * - ``ring_ownership.m``
      - 9,928,424
      - 30,228,788
-     - 176 s, of which about 90 s prove the liveness property
+     - 162 s, of which about 90 s prove the liveness property
    * - ``bank_pipeline.m``
      - 2,569,674
      - 32,611,866
-     - 56 s
+     - 59 s
 
-The whole target takes about four minutes.
+The figures are those of run 26, at the models of commit ``9fa4e71``
+(unchanged since). The whole target takes about four minutes.
 
 ``make -C model faults`` builds variants that each break one rule of the
 specification and must stop with a given error. The target fails if a variant

@@ -233,8 +233,9 @@ accepted and answered.
 Results
 -------
 
-Results on the RTL at 133 MHz. The sign-off bench check took 29 s with the
-build, on a loaded machine.
+These are the results on the RTL at 133 MHz in the bench check of run 21's
+sign-off run, which took 39.5 s with the build on a loaded machine. The
+release runs of run 24 gave the same cycles and the same mutant counts.
 
 .. list-table::
    :header-rows: 1

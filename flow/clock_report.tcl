@@ -14,6 +14,9 @@ foreach lib $corner_libs($corner) {
 read_db $design_input
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+if {[info exists ::env(CLOCK_SDC)] && $::env(CLOCK_SDC) ne ""} {
+    set flow_sdc $::env(CLOCK_SDC)
+}
 read_sdc $flow_sdc
 source $platform_dir/setRC.tcl
 

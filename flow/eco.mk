@@ -33,7 +33,7 @@ ECO_DRIVER_SLEW ?= 0.4
 ECO_LIMITS = $(foreach name,ECO_THREADS ECO_MAX_PASSES ECO_ANTENNA_ROUNDS ECO_SETUP_MARGIN ECO_DRIVER_SLEW,\
 	$(if $($(name)),$(name)=$($(name))))
 
-.PHONY: eco eco-signoff eco-check-frozen eco-scan-shift $(foreach round,$(ECO_ROUNDS),eco-round$(round))
+.PHONY: eco eco-signoff eco-check-frozen eco-scan-shift eco-clock-report $(foreach round,$(ECO_ROUNDS),eco-round$(round))
 
 eco: $(ECO_BUILD)/final/final.gds
 
@@ -100,8 +100,13 @@ eco-check-frozen: $(ECO_BUILD)/final/final.gds flow/check_frozen.tcl
 eco-scan-shift: $(ECO_BUILD)/final/final.gds
 	$(PYTHON) flow/scan_shift.py $(ECO_BUILD)/final/final.v $(ECO_BASE)/place/scan_chains.txt
 
+# Clock tree of the revision at its own constraints
+eco-clock-report: $(ECO_BUILD)/final/final.gds
+	@$(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO_BUILD)/final/final.odb \
+		CLOCK_SDC=constraints/eco138/func.sdc CLOCK_REPORTS=$(ECO_BUILD)/reports
+
 # The revision's sign-off run and the own checks on its database
-ECO_OWN_CHECKS := eco-check-frozen eco-scan-shift
+ECO_OWN_CHECKS := eco-check-frozen eco-scan-shift eco-clock-report
 
 eco-signoff: $(ECO_BUILD)/final/final.gds $(ECO_BASE_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 	@failed=0; \

@@ -8,7 +8,7 @@ FLOW_SESSION := flow/settings.tcl flow/open.tcl flow/lookup.tcl constraints/func
 	constraints/boundary.sdc /opt/signoff/sdc.tcl
 
 .PHONY: repair extract synth floorplan pdn global_place place cts route final reports check-floorplan \
-	clock-report check-topmetal2 early ci-flow flow-clean views power-sources power-sources-current layout-picture FORCE
+	clock-report check-topmetal2 early ci-flow flow-clean views views-base power-sources power-sources-current layout-picture FORCE
 
 synth: $(FLOW_BUILD)/synth/synth.v
 floorplan: $(FLOW_BUILD)/floorplan/floorplan.odb
@@ -149,17 +149,20 @@ $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/final/final.odb
 		|| { tail -20 $(FLOW_BUILD)/final/gds.log; exit 1; }
 
 # Clock tree at both corners, on the final database unless CLOCK_DB names another
+# CLOCK_SDC and CLOCK_REPORTS select another revision's constraints and report folder.
 CLOCK_DB ?= $(FLOW_BUILD)/final/final.odb
+CLOCK_SDC ?=
+CLOCK_REPORTS ?= $(FLOW_BUILD)/reports
 
 clock-report: $(CLOCK_DB) flow/clock_report.tcl flow/extract.tcl
-	@mkdir -p $(FLOW_BUILD)/reports
+	@mkdir -p $(CLOCK_REPORTS)
 	@failed=0; \
 	for corner in slow fast; do \
 		echo "Running flow/clock_report.tcl on $(CLOCK_DB) at the $$corner corner"; \
-		CORNER=$$corner DESIGN_INPUT=$(CLOCK_DB) REPORT_FILE=$(FLOW_BUILD)/reports/clock_$$corner.rpt \
-			$(FLOW_OPENROAD) flow/clock_report.tcl > $(FLOW_BUILD)/reports/clock_$$corner.log 2>&1 \
-			|| { tail -3 $(FLOW_BUILD)/reports/clock_$$corner.log; failed=1; }; \
-		grep -v "^#" $(FLOW_BUILD)/reports/clock_$$corner.rpt 2>/dev/null | grep -v -E "^(px|disk)_\*: .* arrives"; \
+		CORNER=$$corner DESIGN_INPUT=$(CLOCK_DB) REPORT_FILE=$(CLOCK_REPORTS)/clock_$$corner.rpt CLOCK_SDC=$(CLOCK_SDC) \
+			$(FLOW_OPENROAD) flow/clock_report.tcl > $(CLOCK_REPORTS)/clock_$$corner.log 2>&1 \
+			|| { tail -3 $(CLOCK_REPORTS)/clock_$$corner.log; failed=1; }; \
+		grep -v "^#" $(CLOCK_REPORTS)/clock_$$corner.rpt 2>/dev/null | grep -v -E "^(px|disk)_\*: .* arrives"; \
 	done; \
 	test $$failed -eq 0
 
@@ -179,9 +182,11 @@ VIEW_CORNERS ?= slow typ fast
 VIEW_THREADS ?=
 VIEW_SIGNOFF ?= build/signoff/full
 
-.PHONY: views-eco138 check-views check-views-eco138 check-views-fault
+.PHONY: views-base views-eco138 check-views check-views-eco138 check-views-fault
 
-views: $(VIEW_DIR)/$(FLOW_TOP).gds
+views: views-base views-eco138
+
+views-base: $(VIEW_DIR)/$(FLOW_TOP).gds
 
 $(VIEW_DIR)/$(FLOW_TOP).gds: $(VIEW_GDS) $(VIEW_DB) $(VIEW_SDC) constraints/boundary.sdc flow/views.tcl flow/extract.tcl \
 	flow/settings.tcl
@@ -221,18 +226,17 @@ check-views-fault:
 	fi
 
 # The ECO revision, from the database and sign-off run that flow/eco.mk writes
-# Its functional constraints are its own. The scan modes take its own constraints where they exist,
-# and the base revision's otherwise, as its sign-off configuration does.
+# Its functional constraints are its own, and the scan modes keep the base's 25 MHz constraints, as its
+# sign-off configuration does.
 VIEW_ECO_DB ?= build/bragg_locator-eco138/final/final.odb
 VIEW_ECO_SIGNOFF ?= build/signoff/eco138
 VIEW_ECO_DIR ?= build/bragg_locator-eco138/views
-VIEW_ECO_SDC := constraints/eco138/func.sdc \
-	$(foreach mode,shift capture,$(firstword $(wildcard constraints/eco138/$(mode).sdc) constraints/$(mode).sdc))
+VIEW_ECO_SDC := constraints/eco138/func.sdc constraints/shift.sdc constraints/capture.sdc
 VIEW_ECO = VIEW_DB=$(VIEW_ECO_DB) VIEW_DIR=$(VIEW_ECO_DIR) VIEW_LIBRARY=$(FLOW_TOP)_eco138 \
 	VIEW_SDC="$(VIEW_ECO_SDC)" VIEW_SIGNOFF=$(VIEW_ECO_SIGNOFF)
 
 views-eco138:
-	@$(MAKE) --no-print-directory views $(VIEW_ECO)
+	@$(MAKE) --no-print-directory views-base $(VIEW_ECO)
 
 check-views-eco138:
 	@$(MAKE) --no-print-directory check-views $(VIEW_ECO)

@@ -2,7 +2,9 @@ Run 21: macro taps clear of the macros
 ======================================
 
 Run 21 is the flow of commit ``2906b07`` on the frozen RTL (commit
-``16f983d``), at 8 threads, with ``make final``, and ``make signoff
+``16f983d``), at 8 threads (for the base, its stage inputs are those of
+commit ``ac45100``, whose only change to them is a round setting that the
+base leaves at its default), with ``make final``, and ``make signoff
 SIGNOFF_FLAGS=--record`` on its final database at commit ``400a19e``.
 Synthesis, the floorplan and placement are run 14's, whose inputs did not
 change; the tree step and everything after it ran again, with two changes

@@ -101,7 +101,7 @@ Base: sign-off and own checks
    SIGNOFF PASS bragg_locator: 30 passed; not applicable: lock, frozen, rebuilt, levels
 
 The ``lock`` check had nothing to compare in a clone outside the project's
-folder ("there is no ../shared/lock, so nothing was compared"), as in CI;
+folder (the tool found no locked limits beside the clone and compared nothing), as in CI;
 it passed in run 24, in the project's checkout. The figures are run 21's:
 setup +0.292 ns, hold +0.037 ns, 140.06 mW, every figure within 2% of the
 record (``record`` passed). DRC ran the release run's 590 rules and passed.
