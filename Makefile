@@ -113,7 +113,7 @@ model:
 	$(MAKE) -C model model
 
 # Continuous integration
-CI_STEPS := test-model cases-current lock lock-eco bench ci-flow
+CI_STEPS := test-model test-acc-bank test-acc-bank-fault cases-current lock lock-eco bench ci-flow
 
 ci:
 	@passed=0; failed=0; \
@@ -147,6 +147,15 @@ long-nets: $(FLOW_BUILD)/place/place.odb flow/long_nets.tcl
 	@mkdir -p $(FLOW_BUILD)/reports
 	DESIGN_INPUT=$< REPORT_FILE=$(FLOW_BUILD)/reports/long_nets_place.txt \
 		UNIT_MAP=$(wildcard $(FLOW_BUILD)/reports/flop_units_synth.txt) $(FLOW_OPENROAD) flow/long_nets.tcl
+
+# Accumulator bank unit test in Icarus, and the same test on copies with a broken forward
+.PHONY: test-acc-bank test-acc-bank-fault
+
+test-acc-bank:
+	tests/unit/run.sh
+
+test-acc-bank-fault:
+	$(PYTHON) tests/faults/acc_bank_forward.py
 
 # Four-state reset check in Icarus
 .PHONY: xcheck

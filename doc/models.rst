@@ -235,7 +235,7 @@ The expected records come from the reference model.
      - No count of row 32 in the records of row 0, and the records of row 32
        complete
    * - Forward from the third update
-     - Unit test of ``acc_bank``: a vote to word W in cycle t, none to W in
+     - Unit test of ``acc_bank`` (``make test-acc-bank``): a vote to word W in cycle t, none to W in
        t+1 and t+2, a vote to W in t+3; then a read-and-clear of W in cycle u
        and a read of W in u+3; repeat with the second operation in t+1 and t+2
      - Counts after the sequence and the read data equal the sum of the votes

@@ -285,6 +285,36 @@ show:
   previous frame is unfinished, and then no pass of this frame has started,
   so it always reaches the banks long before the last pass ends.
 
+Accumulator bank unit test
+--------------------------
+
+``make test-acc-bank`` (``tests/unit/run.sh``) runs ``acc_bank`` alone in
+Icarus Verilog 13 with the kit's SRAM model, and compares every read data
+word and the macro's memory with a model of the counts. It is the
+counterexample *Forward from the third update* of *Protocol models* as a
+test. A second vote reaches the same word 1, 2, 3 or 4 cycles after the
+first, and a read-and-clear and a read follow 1 to 4 cycles apart, on
+several words, with increments of 1 and 7 and mixed lanes, with idle cycles,
+neighbouring votes or reads in between. Further phases try every window of
+five operations on one word, saturation at every spacing, and 20,000 random
+cycles that fill the queue. The test runs twice, once with the kit's model
+as it is and once with a read of a word written in the same cycle made
+unknown. The kit's model returns the old word there, but the protocol
+models take that read as undefined. Each run prints ``acc_bank: PASS (N
+checks)``, about 195,600 checks in 18 s, and the test runs in CI.
+
+``make test-acc-bank-fault`` (``tests/faults/acc_bank_forward.py``, also in
+CI) runs the test on three copies of ``acc_bank`` with a broken forward and
+fails unless the test fails on each. With no forward from the third update,
+9,796 of 195,571 checks fail in the kit run (run 26). With the oldest update
+preferred, 12,907 fail, and with no forward from stage 4, 19,831 fail.
+
+The unit test does not cover peak operations during the reset sweep (the
+bank does not block them and relies on the peak stage never issuing then), a
+push on the second lane alone, a queue overflow, a reset amid operations or a
+queue depth other than 8. It reads the SRAM model's memory by its internal
+name, so a rename in the kit fails the compile.
+
 Generated cases
 ---------------
 
