@@ -51,7 +51,8 @@ Findings
      - Two-flop synchronizers whose outputs reset every register
        synchronously. Minimum lengths in cycles of the own clock.
      - Bench runs ``reset_core``, ``reset_cfg`` and ``reset_both``, and
-       sign-off timing in all three modes (run 06). No register has an
+       sign-off timing in all three modes (first in run 06, passing for the
+       base in run 21 and for the 138 MHz revision in run 23). No register has an
        asynchronous reset, so the reset paths are timed as setup and hold
        paths from the synchronizers, and no recovery or removal check
        exists.
@@ -90,8 +91,9 @@ Findings
      - ``px_`` and ``disk_`` port registers are clocked near the mean
        arrival and keep the ECO's margin.
      - Sign-off's clocks and slack items after routing, and the clock tree
-       report (``make clock-report``) of each port register's arrival
-       against the mean at the slow and fast corners (run 06)
+       report of each port register's arrival against the mean at the slow
+       and fast corners, ``make clock-report`` for the base (run 21) and
+       ``make eco-clock-report`` for the 138 MHz revision (run 26)
    * - R9
      - The outline was sized without the scan flops.
      - Medium
@@ -102,7 +104,8 @@ Findings
        cells.
      - Medium
      - The size is counted as ``logic_cells``, with the others beside it.
-     - The first synthesis record in *Runs*
+     - The first synthesis record in *Runs*, and the tie, hold and clock
+       cells of the final databases in run 26
 
 Second review
 -------------

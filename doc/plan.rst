@@ -215,8 +215,8 @@ arc that static timing does not trace by default. The cost is that every
 flop of the kit has a reset pin, which is tied inactive.
 
 Tie repair at the floorplan puts one tie cell beside each tied pin, which
-gives about 13,800 tie cells of 7.26 um2 each (about 0.10 mm2, 2.2% of the
-core), nearly all on the flops' reset pins. Sharing a tie cell among up to 8
+gives 14,745 tie cells of 7.26 um2 each in run 21's final database
+(0.107 mm2, 2.3% of the core), nearly all on the flops' reset pins. Sharing a tie cell among up to 8
 pins, the kit's fanout limit, would save about 0.09 mm2, but every shared tie
 net would then be routed through its flops' rows on Metal2, the most crowded
 layer. A tie cell beside its pin needs only a connection of a few
@@ -434,6 +434,36 @@ Floorplan
    * - North and south bands
      - Bank pipelines at their macros' pins, queues beside them, peak
        stage at the east end with records out on the east edge
+
+The die is 2,738.40 x 1,723.68 um and the core 2,718.24 x 1,701.00 um, from
+(10.08, 11.34) um. With 48% of the core for the netlist with its scan flops,
+the core area followed from the measured cell area (48.31% in
+``make check-floorplan``), and its width from the 1.6:1 ratio. The north and
+south rows are flush with the core's west, north, south and east edges, so
+the two gaps in each row are equal, 304.87 um, for the bands' wiring to
+pass between the macros. The center pair's two rows stand one cell row
+(3.78 um) apart, back to back, with 120.00 um between their columns for the
+wires from the north banks to the peak stage and 160.00 um of core east of
+them for the peak stage and the record port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - x (um)
+     - y (um)
+   * - ``u_line[0]``, ``u_bank[0]``, ``u_bank[1]``
+     - 10.08, 1,017.78, 2,025.49
+     - 1,575.37 to 1,712.34
+   * - ``u_bank[4]``, ``u_bank[5]``
+     - 1,042.66, 1,865.49
+     - 861.84 to 998.81
+   * - ``u_bank[6]``, ``u_bank[7]``
+     - 1,042.66, 1,865.49
+     - 721.09 to 858.06
+   * - ``u_line[1]``, ``u_bank[2]``, ``u_bank[3]``
+     - 10.08, 1,017.78, 2,025.49
+     - 11.34 to 148.31
 
 The macros cannot be turned, because their pins lie on one long edge
 (Metal2) and their supply pins run upright on Metal4. Signals cannot cross a

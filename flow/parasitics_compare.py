@@ -1,17 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the wire capacitance of each net in two SPEF files.
-
-Used to measure how far the flow's estimates (estimate_parasitics -spef_file, at placement or on the
-global routes) fall from the extraction of the routed database (flow/extract_routed.tcl). Each file's
-*D_NET totals are scaled by its *C_UNIT to pF, and the extraction may be divided by a corner factor
-(--reference-scale 1.12 for the slow corner), so that both stand at the same RC model.
-
-Usage: parasitics_compare.py ESTIMATE.spef REFERENCE.spef [--reference-scale S]
-
-Prints the number of nets in both files, the ratio of the sums, and the median and quartile ratios
-of reference to estimate for nets by the reference's capacitance. Fails when a file has no *D_NET, no
-*C_UNIT, or no net in common.
-"""
+"""Wire capacitance of two SPEF files, net by net"""
 import argparse
 import re
 import statistics

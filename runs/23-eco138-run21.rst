@@ -65,23 +65,24 @@ The run shared the machine with run 21's sign-off run and views.
      - none over
      - none over (electrical 28 of 28)
    * - Cells resized, added, moved in the round and in all rounds
-     - 
-     - 24, 2, 12: 38 cells, 0.035% of 107,234 (budget 5%)
+     - 0 (the start)
+     - 24, 2, 12: 38 cells, 0.035% of 107,234 (budget 5%); round 1 is the
+       only round, so the round and the total are the same
    * - Added cell area
-     - 
+     - 0 (the start)
      - 145 um2, 0.009% of 1,698,520 um2 (budget 2%)
    * - Antenna, DRC
-     - 
+     - 0 antenna nets; DRC pass, 862 rules (run 21)
      - 0 antenna nets; DRC pass, 862 KLayout rules in 9,172 s (density
        not checked, the macros as the kit's black boxes)
    * - LVS
-     - 
+     - clean (306,180 instances, run 21)
      - clean (306,181 instances, 106,923 nets, 232 ports)
    * - Drop, power
-     - 
+     - 0.35% on ``VDD``, 0.29% on ``VSS``; 140.06 mW at 133 MHz (run 21)
      - 0.36% on ``VDD``, 0.30% on ``VSS``; 145.36 mW at 138 MHz
    * - Frozen
-     - 
+     - the reference
      - 10 of 10 unchanged: ports, logic, clock tree, pins, pin order,
        outline, TopVia1 to TopMetal2
 

@@ -5,9 +5,10 @@ Run 24 is ``make release`` at commit ``1d57bbb``: ``signoff run --release``
 on ``signoff/bragg_locator.toml`` (8 cores) and on
 ``signoff/bragg_locator-eco138.toml`` (6 cores), side by side, on the
 databases that run 21 (the 133 MHz base) and run 23 (the 138 MHz revision,
-one ECO round) signed off. Commit ``1d57bbb`` changes only the Makefile's
-``release`` target against ``400a19e``, where those runs were made, so every
-flow stage and round was current. A release run holds every check to its
+one ECO round) signed off. Against ``400a19e``, where those runs were made, commit ``1d57bbb``
+changes no flow input. Its only change to the build is the Makefile's
+``release`` target, and the rest are records, documents, the layout picture
+and the record file, so every flow stage and round was current. A release run holds every check to its
 release bar, takes nothing from ``signoff/pending`` (which is empty), and
 compares its main figures with ``runs/signoff.csv``, which runs 21 and 23
 wrote.
@@ -97,7 +98,8 @@ What the release runs left out, as they say:
 - Power takes its activity from a run without cell delays, so glitch power
   is left out.
 - The mutants check set aside 3 (all) and 112 (control) mutants by its own
-  rule and drew others; one mutant survives in each set, as run 21 lists.
+  rule and drew others. One mutant survives in each set, the two that
+  *Bragg-disk locator verification* lists in its section Results.
 
 The project's own checks of both revisions are not part of a release run;
 run 21's ``make signoff`` ran them all and they passed (runs 21 and 23).

@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at the slow corner
-(setup) and the fast corner (hold), in ns.
+(setup) and the fast corner (hold), in ns. No run was given the number 11, so it
+has neither a row nor a record.
 
 .. list-table::
    :header-rows: 1

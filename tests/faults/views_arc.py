@@ -1,5 +1,7 @@
-# Deliberate test bug: a Liberty view with the rising setup of px_valid 0.1 ns easier
-# flow/check_views.py must fail on it. Usage: views_arc.py VIEW.lib OUTPUT.lib (the same path edits in place)
+# Liberty view with one setup arc moved
+
+# Move the rising setup of px_valid 0.1 ns, which flow/check_views.py must catch.
+# Usage: views_arc.py VIEW.lib OUTPUT.lib
 
 import re
 import sys
