@@ -58,7 +58,8 @@
       "+test=regs",
       "+test=reset_core +seed=3",
       "+test=reset_cfg +seed=4",
-      "+test=reset_both +seed=5"
+      "+test=reset_both +seed=5",
+      "+test=release_before_write"
     ]
   },
   "spec": "doc/interface.rst",

@@ -233,7 +233,9 @@ The expected records come from the reference model.
        whose votes reach grid rows 32 to 34 (dy = +24) from the earliest center
        rows that may vote there, with ``disk_ready`` high
      - No count of row 32 in the records of row 0, and the records of row 32
-       complete
+       complete. The bench run ``release_before_write`` adds a second frame
+       whose small disks in grid rows 0 to 4 hold back the peak stage, since
+       the first alone never makes a vote wait in this RTL
    * - Forward from the third update
      - Unit test of ``acc_bank`` (``make test-acc-bank``): a vote to word W in cycle t, none to W in
        t+1 and t+2, a vote to W in t+3; then a read-and-clear of W in cycle u

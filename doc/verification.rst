@@ -74,6 +74,11 @@ Runs
      - Every record of the worst packing case with ``px_valid`` and
        ``disk_ready`` high. Prints ``FIGURE disk_ring_worst_frame_cycles``
        (disk_ring only). Then the ring_margin case, described below.
+   * - ``+test=release_before_write``
+     - release_before_write
+     - Every record of two frames whose votes reach grid rows 32 to 34 from
+       the earliest center rows that may vote there (40, 42 and 44), with
+       ``disk_ready`` high, described below.
    * - ``+test=regs``
      - smoke
      - Reset values, the access type of every register, ``WSTRB``, clamping
@@ -154,6 +159,22 @@ ring_margin sets ``dy`` to +24 in every offset entry, and its first frame has
 vertical stripes that give edge pixels in every center row, so the votes run
 12 grid rows ahead of the row being read. A normal frame follows. Both frames
 must end and every record must match.
+
+release_before_write repeats the counterexample *Release before the
+write* of *Protocol models*. Its first frame is the stimulus that the
+models give, a disk with votes in grid rows 0 to 2 and edge pixels in center
+rows 40 to 45 whose radius 3 offsets all have dy = +24. In this RTL that
+frame never makes a vote wait for its ring row, because ring row 0 is handed
+back about 290 cycles before the first vote to row 32 arrives. The second
+frame keeps the same lower edge pixels and puts rows of small disks at the
+top, whose 98 records in grid rows 0 to 4 keep the centroid divider busy and
+hold back the peak stage. There the votes to rows 32, 33 and 34 wait 181, 55
+and 103 cycles for their rows. These waits were measured once, with probes
+in a scratch simulation, and the run does not check that they still occur.
+The fault ``release_early`` of the sign-off configuration hands a ring row
+back once its first column group is cleared instead of its last, and the
+run then fails on a record of the second frame (grid row 1). The ``stalls``
+runs fail on it too.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
@@ -270,6 +291,10 @@ release runs of run 24 gave the same cycles and the same mutant counts.
    * - reset_both
      - pass
      - 37,325
+   * - release_before_write
+     - pass (210 records and 2 frame-end records); added after run 21, from
+       a bench-only run on the same RTL
+     - 13,069
 
 The mutant check catches 29 of the 30 mutants drawn over all modules and 19
 of the 20 drawn in control logic. Neither survivor changes what the ports can

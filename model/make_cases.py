@@ -497,8 +497,49 @@ def marker_pack():
     return Case('marker_pack', settings, stream(frames), disks, check=check)
 
 
+def release_before_write():
+    # Radius 3 votes 24 pixel rows down, so dots in pixel rows 41 to 44 give
+    # grid rows 32 to 34 their earliest votes (center rows 40, 42 and 44),
+    # while the circles of the other radii keep the top of the frame in grid
+    # rows 0 to 2. Frame 0 has one disk there, and with disk_ready high the
+    # ring margin lets its votes through without a wait. Frame 1 has two rows
+    # of small dots there instead, whose records in grid rows 0 to 4 hold the
+    # peak stage on the centroid divider, so its votes to grid rows 32 to 34
+    # must wait for the clears of grid rows 0 to 2.
+    rng = np.random.default_rng(1515)
+    settings = model.Settings.circles((3, 4, 5, 6), threshold=100, min_votes=4)
+    settings.offsets[3 * model.SECTORS:, 0] = model.circle_offsets(1)[:, 0]
+    settings.offsets[3 * model.SECTORS:, 1] = model.OFFSET_LIMIT
+
+    def lower_dots(image):
+        for row, shift in ((41, 0), (43, 3)):
+            for x in range(4 + shift, model.WIDTH - 4, 6):
+                image[row:row + 2, x:x + 2] += 190
+        return image
+
+    first = lower_dots(background(8, 10, 64, 64) + disk(64.5, 2.5, 4, 200, 1.0))
+    second = lower_dots(background(8, 10, 64, 64))
+    crowd = [(row, x) for row, shift in ((1, 0), (5, 2)) for x in range(2 + shift, model.WIDTH - 2, 5)]
+    for row, x in crowd:
+        second[row:row + 2, x:x + 2] += 190
+    frames = [expose(image, rng.standard_normal(image.shape), 0.5, 0.0) for image in (first, second)]
+
+    def check(result):
+        for number, frame in enumerate(result.frames):
+            rows = set(frame.edges.y.tolist())
+            require(rows - set(range(1, 9)) == set(range(40, 46)), f'release_before_write: frame {number} edge rows {sorted(rows)}')
+            votes = frame.votes
+            for row, center in ((32, 40), (33, 42), (34, 44)):
+                first_center = votes.source_y[votes.row == row].min()
+                require(first_center == center, f'release_before_write: frame {number} votes grid row {row} from center row {first_center}')
+            disk_rows = [record.row for record in frame.disks]
+            require(min(disk_rows) <= 2 and 32 in disk_rows, f'release_before_write: frame {number} record rows {sorted(set(disk_rows))}')
+        top = sum(record.row <= 1 for record in result.frames[1].disks)
+        require(top >= 40, f'release_before_write: {top} records of frame 1 in grid rows 0 and 1')
+    return Case('release_before_write', settings, stream(frames), [1, len(crowd)], check=check)
+
 CASES = [smoke, workload, disk_ring, bottom_rows, row63_stale, short_frame, long_frame, missing_eor, saturate, many_disks,
-         frame_two_ahead, ring_margin, next_owner, bank_counts, marker_pack]
+         frame_two_ahead, ring_margin, next_owner, bank_counts, marker_pack, release_before_write]
 
 
 # Output

@@ -134,3 +134,10 @@ name = "unreset_disk_valid"
 patch = "tests/faults/unreset_disk_valid.patch"
 command = "make xcheck"
 says = "xcheck: ERROR disk_valid = x"
+
+# Hand a ring row back once the clear of its first column group is written, not its last, so that votes to
+# the row 32 higher enter columns that the pass has not cleared yet.
+[[fault]]
+name = "release_early"
+patch = "tests/faults/release_early.patch"
+fails = "bench:run/test=release_before_write"
