@@ -198,11 +198,12 @@ The parasitics are extracted as sign-off extracts them: the kit's rules, the
 via resistances of the technology LEF, and 1.12 and 0.88 times the nominal
 capacitance at the slow and fast corners. The SDC views differ between
 corners only in the register that each port delay counts from, which is the
-one nearest the mean arrival at that corner. The SPEF views of runs 21 and
-23 equal sign-off's parasitics of the same databases at all three corners,
-apart from the date line (compared in run 26). The SDC views were compared
-with the constraints that sign-off's timing read back for run 07 only, and
-equaled them apart from the load unit.
+one nearest the mean arrival at that corner. Run 26 compared the views
+of runs 21 and 23 with sign-off's own files. The SPEF views equal sign-off's
+parasitics of the same databases at all three corners, apart from the date
+line. The SDC views of every mode and corner equal the constraints that
+sign-off's timing holds (its ``effective.sdc``), apart from the unit of the
+port loads (0.02 pF against 20 fF).
 
 The Liberty views are made by ``write_timing_model`` and corrected in three
 ways, and you should time them as follows:
@@ -321,6 +322,10 @@ die's lower left corner. Each net is thus fed every 200 um along each of its str
 these straps above the block, at these heights or denser. A denser chip grid
 only lowers the drop. The rest of TopMetal2 above the block is free for the
 chip.
+
+The block's rows are filled with the kit's filler and decoupling cells, but
+the block holds no metal fill, and sign-off's DRC did not check density. You
+should run the chip's metal fill and its density check over the block.
 
 The specification allows 2% of the supply on each rail for the block and the
 chip together. The block takes 1.5% of it, which its sign-off configuration

@@ -127,4 +127,4 @@ views-eco138`` wrote the revision's views beside the sign-off run, and
 ``make check-views-eco138`` found every figure of its Liberty views within
 1.1 ps of the revision's sign-off timing (largest on ``disk_data[60]``'s
 clock to output at the slow corner). Its insertion delays stay within
-3 ps of the base's (``doc/integration.rst``).
+3 ps of the base's (*Bragg-disk locator integration notes*).

@@ -108,7 +108,7 @@ Rebuild from an empty build folder
 ----------------------------------
 
 Run 24 itself read databases that ``make final`` had built in earlier
-sessions. Run 25 (``runs/25-clean-build.rst``) rebuilt both revisions from
+sessions. Run 25 rebuilt both revisions from
 an empty build folder at the same commit, beside it, and ran ``make
 signoff`` with the release bars there: SIGNOFF PASS on both, on databases
 identical to these.
