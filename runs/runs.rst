@@ -233,3 +233,21 @@ has neither a row nor a record.
      - 
      - pass, 590 rules (release)
      - databases identical to runs 21 and 23
+   * - 26 measurements on the released databases
+     - ``c6816de`` to ``de66f3e``
+     - Long nets, cell counts, own checks and their faults on the databases of runs 21 and 23; the repair and ECO rounds rerun under the new stamps
+     - as runs 21 and 23
+     - 
+     - 
+     - 
+     - not run
+     - databases identical to runs 21 and 23
+   * - 27 the release runs at the current commit
+     - ``de66f3e`` (``make release``; the revision's run again alone)
+     - ``signoff run --release`` on both configurations, with the bench run ``release_before_write`` and the fault ``release_early``
+     - +0.292 (base); +0.094 (at 7.246 ns)
+     - 0.000
+     - +0.037 (base); +0.050
+     - 
+     - pass, 590 rules (release)
+     - as runs 21 and 23

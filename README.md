@@ -11,31 +11,31 @@ routed database.
 
 ![Routed design](doc/images/layout.png)
 
-The routed design of run 21 (`runs/21-macro-taps.rst`; run 25 rebuilt the
-same GDS), drawn from the GDS
-by `flow/layout_picture.py`: Metal2 blue, Metal3 green, Metal4 orange,
-Metal5 red, TopMetal1 grey. The north and south macro rows hold the line
-buffers (west ends) and banks 0 to 3, and the center pair in the east holds
-banks 4 to 7, its two rows one cell row apart.
+The routed base of run 21, drawn from its GDS by `flow/layout_picture.py`
+(run 26 drew the same picture, byte for byte, from the GDS that run 25
+rebuilt): Metal2 blue, Metal3 green, Metal4 orange, Metal5 red, TopMetal1
+grey. The north and south macro rows hold the line buffers (west ends) and
+banks 0 to 3, and the center pair in the east holds banks 4 to 7, its two
+rows one cell row apart.
 
 **Status: release 1.0. Both revisions pass sign-off and the release runs,
-from an empty build folder.** Run 25 (`runs/25-clean-build.rst`) is `make
-final` and then `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of
-commit `1d57bbb` with an empty build folder: it rebuilt every stage of the
-base and the 138 MHz revision's ECO round, ran `signoff run --release` on
-both configurations and every project check of both, and all passed. Its
-databases are byte for byte those of run 21 (`make signoff
-SIGNOFF_FLAGS=--record` at commit `400a19e`, which wrote
-`runs/signoff.csv`) and run 23 (the revision's part of it), and its
-figures equal theirs. The 133 MHz base: **SIGNOFF PASS**, setup +0.292 ns
-at the slow corner, hold +0.037 ns at the fast corner, in every mode, DRC
-and LVS clean. The 138 MHz revision `bragg_locator-eco138`, one ECO round
-on that database (38 cells changed, 145 um2 added): **SIGNOFF PASS** at
-7.246 ns, setup +0.094 ns, hold +0.050 ns, DRC and LVS clean, every frozen
-item unchanged. Run 24 (`runs/24-release-1.0.rst`) is `make release` at
-the same commit on the databases of runs 21 and 23: SIGNOFF PASS on both.
-The table below comes from run 25 at commit `1d57bbb`; the DRC rule count
-and times of the full runs come from runs 21 and 23.
+from an empty build folder.** The 133 MHz base gives **SIGNOFF PASS** with
+setup +0.292 ns and hold +0.037 ns in every mode, DRC and LVS clean. The
+138 MHz revision `bragg_locator-eco138`, one ECO round on the base's routed
+database (38 cells changed, 145 um2 added), gives **SIGNOFF PASS** at
+7.246 ns with setup +0.094 ns and hold +0.050 ns, every frozen item
+unchanged.
+
+The table below comes from run 25 at commit `1d57bbb`. In a fresh clone
+with an empty build folder, `make final` built every stage, and `make
+signoff SIGNOFF_FLAGS=--release` then built the ECO round, ran `signoff run
+--release` on both configurations and ran every project check of both. Its
+databases equal those of run 21 (`make signoff SIGNOFF_FLAGS=--record` at
+commit `400a19e`) and run 23 (the revision's part of that make run) byte for
+byte, so `runs/signoff.csv`, which runs 21 and 23 wrote, and the layout
+picture describe the same layouts. The DRC rule counts and times of the full
+runs come from runs 21 and 23, and the cell counts and the revision's clock
+report from run 26.
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ and times of the full runs come from runs 21 and 23.
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (run 25: 30 checks, 4 not applicable) | SIGNOFF PASS with the release bars (run 25: 31 checks, 3 not applicable) |
 | Setup, slow corner, extracted | met | +0.292 ns at 7.519 ns | +0.094 ns at 7.246 ns |
 | Setup margin for the 138 MHz ECO | about 0.3 ns | +0.292 ns; at 7.246 ns the base itself starts at +0.019 ns | |
-| Hold, all modes and corners | met | +0.037 ns (fast corner) | +0.050 ns (fast corner) |
+| Hold, all modes and corners | met | +0.037 ns (fast corner), with 618 hold cells of 10,083 um2 | +0.050 ns (fast corner), with 619 hold cells of 10,099 um2 |
 | Slew, capacitance, fanout | Liberty limits | none over | none over |
 | Clock slew | 150 ps | 60 ps at the typical corner, the worst register clock pin | 60 ps |
 | Port budgets and port register skew | the specification's | met | met |
@@ -59,11 +59,12 @@ and times of the full runs come from runs 21 and 23.
 | Throughput, disk-ring frames | at most 4,500 cycles a frame | 4,178 (bench `disk_ring`) | the same RTL |
 | Vote lanes | 8 to 16 | 8 (run 01) | the same |
 | Logic cells | about 70,000 (the planned 32,000 as corrected by run 01), ceiling 96,000 | 72,116 cells after synthesis, sign-off's count (72,126 in Yosys's with the 10 macros) | the same netlist, resized |
+| Cells beside the logic, final database | reported | 14,745 tie, 618 hold and 4,210 clock tree cells (run 26) | 14,745 tie, 619 hold and 4,210 clock tree cells (run 26) |
 | Starting utilization | 48% (47% to 49%) | 48.31% (`make check-floorplan`) | the same |
 | Outline | 1.6:1, long edges north and south, frozen | die 2,738.40 x 1,723.68 um, core 2,718.24 x 1,701.00 um | the same (frozen) |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | 99.8% of lines, 99.3% of branches |
 | Scan shift, 8 chains | every chain shifts | pass, 8 chains and 11,755 flops (`make scan-shift`) | pass, 8 chains and 11,755 flops (`make eco-scan-shift`) |
-| Macro clock not after its read data flops | the plan's budget | pass at both corners; thinnest lead bank 7, 0.161 ns slow and 0.037 ns fast (`make clock-report`) | the base's tree, frozen |
+| Macro clock not after its read data flops | the plan's budget | pass at both corners; thinnest lead bank 7, 0.161 ns slow and 0.037 ns fast (`make clock-report`) | the base's tree, frozen; pass at both corners at 7.246 ns, bank 7 0.162 ns slow and 0.037 ns fast (`make eco-clock-report`, run 26) |
 | TopMetal2 | nothing drawn | pass (`make check-topmetal2`) | frozen (TopVia2 and TopMetal2 unchanged) |
 | Liberty views against sign-off's timing | within 5 ps | pass, largest difference 1.1 ps (`make check-views`) | pass, largest difference 1.1 ps (`make check-views-eco138`) |
 
@@ -71,7 +72,8 @@ and times of the full runs come from runs 21 and 23.
 
 Release 1.0 is the commit tagged `release-1.0`. Its RTL, flow,
 constraints and configurations are those of commit `1d57bbb`, where runs
-24 and 25 ran; the commits after it add run records and documents only.
+24 and 25 ran, and the commits up to the tag add run records and documents
+only.
 
 - Run 25, `make final` and `make signoff SIGNOFF_FLAGS=--release` from an
   empty build folder in a fresh clone: **SIGNOFF PASS** for
@@ -88,8 +90,36 @@ constraints and configurations are those of commit `1d57bbb`, where runs
   flow repeats exactly at its pinned thread counts.
 - A release run's DRC leaves the kit's extra rules out at this size (590
   rules); the full runs 21 and 23 ran all 862 on the same GDS files and
-  passed. Density is not checked, and the SRAM macros are the kit's black
-  boxes in DRC and LVS.
+  passed. Density is not checked: sign-off's DRC notes "density was not
+  checked", and the block holds no metal fill, which is left to the chip's
+  fill step together with its density check. The SRAM macros are the kit's
+  black boxes in DRC and LVS.
+
+## Since release 1.0
+
+The commits after the tag change no RTL, no flow script that makes a
+database, and no constraint. Synthesis, rerun on the new `design.json`,
+gives the same netlist byte for byte (run 26), so the released databases
+stay current.
+
+- A bench run, `release_before_write`, and a fault, `release_early`, that
+  it catches (the protocol models' counterexample *Release before the
+  write*).
+- A unit test of the accumulator bank's forwards (`make test-acc-bank`),
+  with a fault run on three broken copies, both in CI.
+- The clock report of the 138 MHz revision at its own constraints (`make
+  eco-clock-report`) among the revision's own checks.
+- Stage stamps that weigh a SPEF file without its `*DATE` line. In a build
+  folder made before it, the first make reruns the repair round and the
+  ECO round once, and both give the same databases byte for byte (run 26).
+- `make views` writes the views of both revisions.
+
+Run 27 ran the release runs again at commit `de66f3e`, with the new bench
+run and fault: **SIGNOFF PASS** for `bragg_locator` (31 checks, 3 not
+applicable, faults 6 of 6) and `bragg_locator-eco138` (32 checks, 2 not
+applicable), nothing pending, every recorded figure within 2% of
+`runs/signoff.csv`. The revision's run was killed once for lack of memory
+beside another job and then passed alone.
 
 ## RTL and netlist
 
@@ -105,27 +135,35 @@ Synthesis keeps each accumulator bank hierarchical until its logic is
 mapped, so that no bank register serves other banks (run 08). The netlist
 has 72,126 cells (the 10 macros among them) with 11,755 flops. The planned size of 32,000 logic cells
 was corrected by the first synthesis (run 01) to about 70,000, with the
-breakdown by unit in `doc/plan.rst`.
+breakdown by unit in *Bragg-disk locator plan*, section Area and outline.
 
 Netlist freeze for the ECO: the base's routed database of run 21, made by
 `make signoff` at commit `400a19e` (the flow stages' inputs of commit
 `ac45100`). The 138 MHz revision's round starts from it, and `rtl/`, the
 base flow scripts and the base constraints stay as they are, so that `make`
-rebuilds it exactly.
+rebuilds it exactly. The base's repair stage runs the ECO round's script
+(`eco/round.tcl`) at the base's constraints, so that script is frozen with
+the base flow: a change to it reruns the base's repair stage and moves the
+freeze.
 
 ## What is closed and what is open
 
 Closed:
 
-- The interface specification (`doc/interface.rst`), the plan with its clock
-  trees and size (`doc/plan.rst`), and the review table
-  (`doc/design_review.rst`).
+- The interface specification (*Bragg-disk locator interface*), the plan
+  with its clock trees and size (*Bragg-disk locator plan*), and the review
+  table (*Design review*).
 - The Murphi models of ring ownership and of a bank pipeline
-  (`doc/models.rst`), run by `make model`.
+  (*Protocol models*), run by `make model`.
 - The bit-exact reference model and the generated test cases.
-- The full-size RTL, frozen, and the testbench: all ten runs pass on the RTL
-  and on both netlists, the mutation check passes, and coverage is checked
-  in CI.
+- The full-size RTL, frozen, and the testbench: all ten runs of run 21 pass
+  on the RTL and on both netlists, the mutation check passes, and coverage
+  is checked in CI. The eleventh run, `release_before_write`, was added
+  after release 1.0 (run 27).
+- Every counterexample of the protocol models is a test: four are the
+  bench cases frame_two_ahead, release_before_write, many_disks (credit
+  with groups in flight) and ring_margin, and *Forward from the third
+  update* is the accumulator bank's unit test (`make test-acc-bank`).
 - Every flow stage to GDS, with the post-route stages (`make extract`, `make
   repair`): repair of slew, setup and hold at placement, after the tree, on
   the global routes and on sign-off's extraction, and antenna repair after
@@ -143,7 +181,19 @@ Closed:
 - The setup margin for the 138 MHz ECO: +0.292 ns at 133 MHz, and the base
   meets 7.246 ns by +0.019 ns before any round.
 - Clock slew, the balance of the two trees and the port register skew.
-- A `[[fault]]` entry for each own check in the sign-off configuration.
+- Every own check seen failing on a bad input: scan shift, clock report,
+  TopMetal2, four-state reset and floorplan by `[[fault]]` entries of the
+  base's configuration (5 of 5 in run 21), the frozen macros and grid by two
+  planted faults (run 23), and the view check and the feed-point check in
+  run 26.
+- The stage stamps weigh a SPEF file without its `*DATE` line (commit
+  `c6816de`), so an extraction run again on the same routing no longer
+  reruns the repair round (run 26).
+- Long nets after the bank hierarchy: 16 signal nets over 1 mm in run 21's
+  final database (run 07: 122), each listed with its driver and loads, and
+  the nets across the center pair by unit (run 26).
+- The clock report of the 138 MHz revision at its own constraints (`make
+  eco-clock-report`, one of its own checks): pass at both corners (run 26).
 - The hand-off views of both revisions (`make views`, `make
   views-eco138`), written one corner and one mode a session, and compared
   with sign-off's timing (`make check-views`, `make check-views-eco138`).
@@ -154,7 +204,7 @@ Closed:
 - Release 1.0: the release runs of both revisions (run 24), and both
   revisions rebuilt from an empty build folder, signed off with the
   release bars and every project check (run 25).
-- The 138 MHz revision, run 23 (`runs/23-eco138-run21.rst`): SIGNOFF PASS
+- The 138 MHz revision, run 23: SIGNOFF PASS
   with setup +0.094 ns and hold +0.050 ns at 7.246 ns after one round on
   run 21 (38 cells changed, 145 um2 added), DRC and LVS clean, frozen 10 of
   10, and `make eco-check-frozen`, `make eco-scan-shift` and `make
@@ -170,17 +220,30 @@ Open (none of these fails a check):
   the 138 MHz revision needed only sizing from it.
 - Hold at the base is +0.037 ns at the fast corner, under the flow's 0.05 ns
   margin, on a bank macro input from its own read data register.
-- The repair stage's input stamp hashes the extracted SPEF, whose `*DATE`
-  line changes at each extraction, so a rerun extraction reruns the repair
-  round (about 45 minutes) even when the parasitics are the same (run 25).
+- A single `make signoff SIGNOFF_FLAGS=--record` from an empty build folder
+  (about 6 h 40 min) has not been run. Run 25 ran `make final` and then
+  `make signoff SIGNOFF_FLAGS=--release` in one fresh clone, and
+  `runs/signoff.csv` and the layout picture come from run 21, whose
+  databases run 25 rebuilt byte for byte.
+- Comments in `flow/cts.tcl` and `eco/round.tcl` carry the history of the
+  runs that shaped them. Both are stage inputs, so editing them reruns the
+  flow from the tree step or the repair round, and they are left as they are.
 - The release runs' DRC leaves the kit's extra rules out (590 of 862
   rules); all 862 passed in the full runs 21 and 23 on the same GDS files.
+- The models' own stimulus for *Release before the write* never makes a
+  vote wait in this RTL. The bench run's second frame does, by waits that
+  were measured once with probes and that the run does not check, and the
+  `stalls` runs also catch the fault `release_early`.
+- The accumulator bank's unit test leaves out peak operations during the
+  reset sweep, a push on the second lane alone, a queue overflow, a reset
+  amid operations and other queue depths.
 
 ## What sign-off does not measure
 
 The `signoff` command is the project's sign-off. These targets lie outside
-it and have scripts of their own, each run by `make signoff` and each shown
-failing once on a bad input by a `[[fault]]` entry or a make target:
+it and have scripts of their own, each run by `make signoff` (the bank's
+unit test by CI) and each shown failing once on a bad input, by a
+`[[fault]]` entry, a make target or a run record (the feed points, run 26):
 
 | Target | Script |
 |---|---|
@@ -191,24 +254,28 @@ failing once on a bad input by a `[[fault]]` entry or a make target:
 | Floorplan and scan targets of the placed design | `make check-floorplan`, also in CI |
 | Liberty views against sign-off's timing | `make check-views` (fault: `make check-views-fault`) |
 | Macro placement and power grid frozen by the ECO | `make eco-check-frozen` |
+| The 138 MHz revision's clock tree at its own constraints | `make eco-clock-report` (the clock report's fault covers its script) |
+| Feed points of the drop analysis match the power grid | `make power-sources-current` |
+| The accumulator bank's forwards, from the protocol models' counterexample | `make test-acc-bank` (fault: `make test-acc-bank-fault`), both in CI |
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with the floorplan check and `signoff run --early` |
+| `make ci` | The test command: model tests, the accumulator bank unit test and its fault, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with the floorplan check and `signoff run --early` |
 | `make signoff` | Every stage to GDS, then side by side: the base's full sign-off run, its views and own checks, and the 138 MHz revision's ECO round, its full sign-off run, own checks and views. From an empty build folder the stages take about 3 hours on 8 threads (run 25: 2 h 58 min, sharing the machine); the sign-off part took 3 h 41 min in run 21, most of it the two full DRC runs, and 1 h 42 min with `SIGNOFF_FLAGS=--release` in run 25, whose DRC leaves the kit's extra rules out. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make release` | `signoff run --release` on both configurations side by side, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run); about an hour on 15 cores (run 24) |
-| `make views` | GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners, in `build/bragg_locator/views` |
-| `make check-views` | Compares the Liberty views with sign-off's timing of the same database |
+| `make release` | `signoff run --release` on both configurations side by side, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run); about an hour on 15 cores (run 24). Run it with no other large job on a 47 GB machine, since beside an ECO round the revision's run ran out of memory (run 27) |
+| `make views` | GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners, for both revisions (`make views-base` and `make views-eco138` for one), in `build/bragg_locator/views` and `build/bragg_locator-eco138/views` |
+| `make check-views`, `check-views-eco138` | Compares the Liberty views with sign-off's timing of the same database; `make check-views-fault` shows it failing on a moved arc |
 | `make place`, `cts`, `route`, `final` | The flow up to one stage. A stage reruns when the content of its inputs changes |
 | `make extract`, `repair` | The post-route stages: the routed database extracted as sign-off extracts it, and a repair round (`eco/round.tcl`) at the base's constraints with the 0.3 ns margin, whose output `final` fills and streams |
-| `make clock-report` | Insertion delay and skew of both trees, port registers against the mean, and each macro clock against its read data flops, at the slow and fast corners |
+| `make clock-report`, `eco-clock-report` | Insertion delay and skew of both trees, port registers against the mean, and each macro clock against its read data flops, at the slow and fast corners, for the base or the 138 MHz revision |
 | `make register-report` | Register bits of each unit, bank and lane in the netlist against the RTL, and merged registers |
 | `make long-nets` | Nets over 1 mm and nets across the center pair in the placed design |
 | `make scan-shift` | Shifts a random sequence through all eight scan chains of the final netlist in Verilator |
 | `make check-topmetal2` | Fails on any TopMetal2 shape in the GDS |
 | `make xcheck` | Four-state reset check of the RTL in Icarus |
+| `make test-acc-bank` | Unit test of the accumulator bank's forwards in Icarus; `make test-acc-bank-fault` shows it failing on broken copies |
 | `make power-sources` | Writes the drop analysis feed points from the power grid |
 | `make layout-picture` | Draws `doc/images/layout.png` from the final GDS |
 | `flow/parasitics_compare.py` | Compares estimated and extracted wire capacitance net by net (used in run 10's record) |
