@@ -24,7 +24,8 @@ setup +0.292 ns and hold +0.037 ns in every mode, DRC and LVS clean. The
 138 MHz revision `bragg_locator-eco138`, one ECO round on the base's routed
 database (38 cells changed, 145 um2 added), gives **SIGNOFF PASS** at
 7.246 ns with setup +0.094 ns and hold +0.050 ns, every frozen item
-unchanged.
+unchanged. Both pass the release runs again at commit `de66f3e` (run 27),
+with the checks added since release 1.0.
 
 The table below comes from run 25 at commit `1d57bbb`. In a fresh clone
 with an empty build folder, `make final` built every stage, and `make
