@@ -235,6 +235,10 @@ Open (none of these fails a check):
   vote wait in this RTL. The bench run's second frame does, by waits that
   were measured once with probes and that the run does not check, and the
   `stalls` runs also catch the fault `release_early`.
+- How much of the clock's insertion delay and skew the worst path pays in
+  OCV was worked out for run 08's tree only. Run 21's tree reaches the flops
+  at 2.778 to 3.372 ns at the slow corner, and its worst path was not broken
+  down the same way.
 - The accumulator bank's unit test leaves out peak operations during the
   reset sweep, a push on the second lane alone, a queue overflow, a reset
   amid operations and other queue depths.
