@@ -44,68 +44,82 @@ eco-design-current:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# Every stage to GDS, the full sign-off run and the project's own checks, for both revisions
-# The base comes first. Its views are written beside its sign-off run, and the 138 MHz revision's
-# rounds, which start from its final database, run beside both; their output goes to
-# build/signoff-views.log and build/signoff-eco138.log and is printed at the end. The base's sign-off
-# run takes SIGNOFF_JOBS cores, the revision's ECO_SIGNOFF_JOBS, and each view session
-# SIGNOFF_VIEW_THREADS threads. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Every stage to GDS, the full sign-off runs and the project's own checks, for both revisions
+# A full sign-off run of this block peaks at about 22 GiB, and two side by side ran the 47 GiB machine
+# out of memory (run 28), so the two revisions' runs go one after the other. Beside the base's run go its
+# views and the 138 MHz revision's ECO round, which starts from the base's final database. Beside the
+# revision's run go its views and the base's own checks. flow/memory_watch.py measures each large job
+# and appends its peak to build/signoff-memory.log. The sign-off runs take SIGNOFF_JOBS cores, each
+# view session SIGNOFF_VIEW_THREADS threads. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
-ECO_SIGNOFF_JOBS ?= 6
 SIGNOFF_VIEW_THREADS ?= 4
 OWN_CHECKS := check-floorplan clock-report check-topmetal2 scan-shift xcheck check-views
+MEMORY_LOG := build/signoff-memory.log
+MEASURE = $(PYTHON) flow/memory_watch.py --log $(MEMORY_LOG) --label
 
 signoff: final power-sources-current
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-eco138 > build/signoff-eco138.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory views-base VIEW_THREADS=$(SIGNOFF_VIEW_THREADS) > build/signoff-views.log 2>&1 & views=$$!; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	mkdir -p build; rm -f $(MEMORY_LOG); \
+	echo "signoff: the base's sign-off run, its views and the 138 MHz revision's ECO round"; \
+	$(MEASURE) eco-round $(MAKE) --no-print-directory eco > build/signoff-eco-round.log 2>&1 & round=$$!; \
+	$(MEASURE) views-base $(MAKE) --no-print-directory views-base VIEW_THREADS=$(SIGNOFF_VIEW_THREADS) \
+		> build/signoff-views.log 2>&1 & views=$$!; \
+	$(MEASURE) signoff-base signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) \
+		$(SIGNOFF_FLAGS) || failed=1; \
 	wait $$views || { failed=1; echo "signoff: views failed"; }; \
 	cat build/signoff-views.log; \
+	eco=; \
+	if wait $$round; then \
+		cat build/signoff-eco-round.log; \
+		echo "signoff: the 138 MHz revision's sign-off run and views, and the base's own checks"; \
+		$(MAKE) --no-print-directory signoff-eco138 > build/signoff-eco138.log 2>&1 & eco=$$!; \
+	else \
+		failed=1; cat build/signoff-eco-round.log; echo "signoff: eco failed"; \
+	fi; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || { failed=1; echo "signoff: $$check failed"; }; \
 	done; \
-	wait $$eco || failed=1; \
-	cat build/signoff-eco138.log; \
+	if test -n "$$eco"; then \
+		wait $$eco || failed=1; \
+		cat build/signoff-eco138.log; \
+	fi; \
+	echo "signoff: peak memory of the large jobs"; \
+	cat $(MEMORY_LOG); \
 	test $$failed -eq 0
 
-# The 138 MHz revision: its rounds, then its sign-off run and own checks beside its views, then the
-# views against its sign-off timing
+# The 138 MHz revision: its sign-off run and own checks beside its views, then the views against its
+# sign-off timing
 .PHONY: signoff-eco138
-signoff-eco138:
+signoff-eco138: eco
 	@failed=0; \
-	echo "signoff: eco"; \
-	if $(MAKE) --no-print-directory eco; then \
-		$(MAKE) --no-print-directory views-eco138 VIEW_THREADS=$(SIGNOFF_VIEW_THREADS) \
-			> build/signoff-views-eco138.log 2>&1 & views=$$!; \
-		echo "signoff: eco-signoff"; \
-		$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_FLAGS="-j $(ECO_SIGNOFF_JOBS)" || \
-			{ failed=1; echo "signoff: eco-signoff failed"; }; \
-		wait $$views || { failed=1; echo "signoff: views-eco138 failed"; }; \
-		cat build/signoff-views-eco138.log; \
-		echo "signoff: check-views-eco138"; \
-		$(MAKE) --no-print-directory check-views-eco138 || { failed=1; echo "signoff: check-views-eco138 failed"; }; \
-	else \
-		failed=1; echo "signoff: eco failed"; \
-	fi; \
+	$(MEASURE) views-eco138 $(MAKE) --no-print-directory views-eco138 VIEW_THREADS=$(SIGNOFF_VIEW_THREADS) \
+		> build/signoff-views-eco138.log 2>&1 & views=$$!; \
+	echo "signoff: eco-signoff"; \
+	$(MEASURE) signoff-eco138 $(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_FLAGS="-j $(SIGNOFF_JOBS)" || \
+		{ failed=1; echo "signoff: eco-signoff failed"; }; \
+	wait $$views || { failed=1; echo "signoff: views-eco138 failed"; }; \
+	cat build/signoff-views-eco138.log; \
+	echo "signoff: check-views-eco138"; \
+	$(MAKE) --no-print-directory check-views-eco138 || { failed=1; echo "signoff: check-views-eco138 failed"; }; \
 	test $$failed -eq 0
 
 # The release bars, under which nothing may stand open, on both revisions, after make signoff
 # A release run compares its figures with runs/signoff.csv, so the record is written first, by make
 # signoff SIGNOFF_FLAGS=--record, and committed; the command refuses --record and --release in one run.
-# The two revisions' release runs go side by side, on SIGNOFF_JOBS and ECO_SIGNOFF_JOBS cores; the
-# revision's output goes to build/release-eco138.log and is printed at the end.
+# The two release runs go one after the other for the memory reason above, each on SIGNOFF_JOBS cores.
 .PHONY: release
 release:
 	@failed=0; \
 	base=$$($(ECO_BASE_FIGURES)) || { echo "release: no placement figures of the base"; exit 1; }; \
-	signoff run $(ECO_CONFIG) $(ECO_VARS) $$base --release --out build/signoff/eco138-release \
-		-j $(ECO_SIGNOFF_JOBS) > build/release-eco138.log 2>&1 & eco=$$!; \
-	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release -j $(SIGNOFF_JOBS) || failed=1; \
-	wait $$eco || { failed=1; echo "release: bragg_locator-eco138 did not pass"; }; \
-	cat build/release-eco138.log; \
+	rm -f build/release-memory.log; \
+	$(PYTHON) flow/memory_watch.py --log build/release-memory.log --label release-base \
+		signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release -j $(SIGNOFF_JOBS) || failed=1; \
+	$(PYTHON) flow/memory_watch.py --log build/release-memory.log --label release-eco138 \
+		signoff run $(ECO_CONFIG) $(ECO_VARS) $$base --release --out build/signoff/eco138-release \
+		-j $(SIGNOFF_JOBS) || { failed=1; echo "release: bragg_locator-eco138 did not pass"; }; \
+	cat build/release-memory.log; \
 	test $$failed -eq 0
 
 # Protocol models, outside CI
