@@ -251,3 +251,12 @@ has neither a row nor a record.
      - 
      - pass, 590 rules (release)
      - as runs 21 and 23
+   * - 28 peak memory of the jobs that make signoff starts
+     - ``d27b655`` (the released databases)
+     - Both full sign-off runs side by side (the revision's killed for lack of memory), the parasitics-only run, a view session and the ECO round, each measured
+     - as runs 21 and 23
+     - 
+     - 
+     - 
+     - the base's run: see the record
+     - the ECO round's database identical to run 23's

@@ -18,14 +18,23 @@ grey. The north and south macro rows hold the line buffers (west ends) and
 banks 0 to 3, and the center pair in the east holds banks 4 to 7, its two
 rows one cell row apart.
 
-**Status: release 1.0. Both revisions pass sign-off and the release runs,
-from an empty build folder.** The 133 MHz base gives **SIGNOFF PASS** with
-setup +0.292 ns and hold +0.037 ns in every mode, DRC and LVS clean. The
-138 MHz revision `bragg_locator-eco138`, one ECO round on the base's routed
-database (38 cells changed, 145 um2 added), gives **SIGNOFF PASS** at
-7.246 ns with setup +0.094 ns and hold +0.050 ns, every frozen item
-unchanged. Both pass the release runs again at commit `de66f3e` (run 27),
-with the checks added since release 1.0.
+**Status: release 1.0 is signed off on both revisions, by runs that
+rebuilt and judged them in parts. One `make signoff` from an empty build
+folder has not yet passed on both.** The 133 MHz base gives **SIGNOFF
+PASS** with setup +0.292 ns and hold +0.037 ns in every mode, DRC and LVS
+clean. The 138 MHz revision `bragg_locator-eco138`, one ECO round on the
+base's routed database (38 cells changed, 145 um2 added), gives **SIGNOFF
+PASS** at 7.246 ns with setup +0.094 ns and hold +0.050 ns, every frozen
+item unchanged. Both pass the release runs at commit `de66f3e` (run 27).
+A whole `make signoff` from an empty build folder at commit `d27b655`
+passed the base but lost the revision's sign-off run to the kernel's
+out-of-memory killer, and run 28 showed why: two full sign-off runs side by
+side need more than the machine's 47 GiB. `make signoff` and `make release`
+now run the two revisions' sign-off runs one after the other (see *Using
+the repository*), and that schedule has not yet been run whole.
+
+Release 1.1 (clock gating throughout, and the power that it saves) is
+being made on top of release 1.0; see *Release 1.1* below.
 
 The table below comes from run 25 at commit `1d57bbb`. In a fresh clone
 with an empty build folder, `make final` built every stage, and `make
@@ -71,13 +80,28 @@ report from run 26.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`. Its RTL, flow,
-constraints and configurations are those of commit `1d57bbb`, where runs
-24 and 25 ran, and the commits up to the tag add run records and documents
-only.
+Release 1.0 is commit `de66f3e`. Its RTL, flow scripts, constraints and
+stage inputs are those of commit `1d57bbb`, where runs 24 and 25 ran, and
+it adds the bench run `release_before_write` with its fault, which run 27
+passed on both revisions. The commits after it up to `d27b655` change only
+records and documents. To rebuild release 1.0 and sign it off, from an
+empty build folder:
+
+```
+git checkout de66f3e
+make signoff SIGNOFF_FLAGS=--record
+make release
+```
+
+At `de66f3e` the first command runs both revisions' sign-off runs side by
+side, which needs more than 47 GiB (run 28). The same design inputs with the
+sequential schedule are at commit `eafc1d6`, the commit to rebuild release
+1.0 from on a machine of 47 GiB; its stage scripts, RTL, constraints and
+configurations equal those of `de66f3e`, and only the Makefile's schedule
+and the memory log differ.
 
 - Run 25, `make final` and `make signoff SIGNOFF_FLAGS=--release` from an
-  empty build folder in a fresh clone: **SIGNOFF PASS** for
+  empty build folder in a fresh clone of `1d57bbb`: **SIGNOFF PASS** for
   `bragg_locator` (30 checks, 4 not applicable) and for
   `bragg_locator-eco138` (31 checks, 3 not applicable), and every project
   check of both passing. The clone lay outside the project's folder, so the
@@ -86,6 +110,11 @@ only.
   `bragg_locator` (31 checks, 3 not applicable) and `bragg_locator-eco138`
   (32 checks, 2 not applicable), nothing pending, every main figure within
   2% of `runs/signoff.csv`.
+- Run 27, the release runs at `de66f3e` with the new bench run and fault:
+  **SIGNOFF PASS** for `bragg_locator` (31 checks, 3 not applicable, faults
+  6 of 6) and `bragg_locator-eco138` (32 checks, 2 not applicable). The
+  revision's run was killed once for lack of memory beside another job and
+  then passed alone.
 - Every stage's output of run 25 equals that of runs 21 and 23, byte for
   byte (the GDS files layer by layer, since their headers carry a date): the
   flow repeats exactly at its pinned thread counts.
@@ -96,31 +125,27 @@ only.
   fill step together with its density check. The SRAM macros are the kit's
   black boxes in DRC and LVS.
 
-## Since release 1.0
+Open in release 1.0:
 
-The commits after the tag change no RTL, no flow script that makes a
-database, and no constraint. Synthesis, rerun on the new `design.json`,
-gives the same netlist byte for byte (run 26), so the released databases
-stay current.
+- Clock gating is not applied throughout, as the requirements ask. Release
+  1.0 gates the register slave, the ingest, the edge filter and the vote
+  generator. The peak stage (3,222 flops), the eight banks (427 to 433
+  flops each) and the crossbar (670 flops) are clocked every cycle, so 7,470
+  of the 10,119 `core_clk` flops run free and 36.1% of all 11,755 flops sit
+  behind one of the 325 gates (`make gated-flops` on run 21's synthesized
+  netlist). Release 1.1 closes this.
+- One `make signoff SIGNOFF_FLAGS=--record` from an empty build folder,
+  followed by `make release`, has not passed on both revisions at one
+  commit (run 28 and the paragraph above).
 
-- A bench run, `release_before_write`, and a fault, `release_early`, that
-  it catches (the protocol models' counterexample *Release before the
-  write*).
-- A unit test of the accumulator bank's forwards (`make test-acc-bank`),
-  with a fault run on three broken copies, both in CI.
-- The clock report of the 138 MHz revision at its own constraints (`make
-  eco-clock-report`) among the revision's own checks.
-- Stage stamps that weigh a SPEF file without its `*DATE` line. In a build
-  folder made before it, the first make reruns the repair round and the
-  ECO round once, and both give the same databases byte for byte (run 26).
-- `make views` writes the views of both revisions.
+## Release 1.1
 
-Run 27 ran the release runs again at commit `de66f3e`, with the new bench
-run and fault: **SIGNOFF PASS** for `bragg_locator` (31 checks, 3 not
-applicable, faults 6 of 6) and `bragg_locator-eco138` (32 checks, 2 not
-applicable), nothing pending, every recorded figure within 2% of
-`runs/signoff.csv`. The revision's run was killed once for lack of memory
-beside another job and then passed alone.
+Release 1.1 puts every register with a load enable behind a clock gate, in
+every unit, and takes out the power that the free-running flops and the
+clock tree cost, as a drop-in release of the same block: the outline, the
+pins and their order, the macro places and the supply grid of release 1.0
+stay, and the function does not change. It is not yet made; its status is
+given below as it stands.
 
 ## RTL and netlist
 
@@ -268,8 +293,8 @@ unit test by CI) and each shown failing once on a bad input, by a
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, the accumulator bank unit test and its fault, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with the floorplan check and `signoff run --early` |
-| `make signoff` | Every stage to GDS, then side by side: the base's full sign-off run, its views and own checks, and the 138 MHz revision's ECO round, its full sign-off run, own checks and views. From an empty build folder the stages take about 3 hours on 8 threads (run 25: 2 h 58 min, sharing the machine); the sign-off part took 3 h 41 min in run 21, most of it the two full DRC runs, and 1 h 42 min with `SIGNOFF_FLAGS=--release` in run 25, whose DRC leaves the kit's extra rules out. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make release` | `signoff run --release` on both configurations side by side, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run); about an hour on 15 cores (run 24). Run it with no other large job on a 47 GB machine, since beside an ECO round the revision's run ran out of memory (run 27) |
+| `make signoff` | Every stage to GDS, then the base's full sign-off run with its views and the 138 MHz revision's ECO round beside it, then the revision's full sign-off run with its views and the base's own checks beside it, then the revision's own checks. The two sign-off runs never run together, because each peaks at about 22 GiB and two ran the 47 GiB machine out of memory (run 28). Each large job's peak memory goes to `build/signoff-memory.log`, which is printed at the end. It needs 8 cores, with 15 used at times, and about 36 GiB. From an empty build folder it takes about 6 hours, estimated from its parts (run 28): about 2 to 3 hours of stages on 8 threads and about 1 h 45 min for each sign-off run. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make release` | `signoff run --release` on the base, then on the revision, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run). About 50 minutes each (run 27) on 8 cores and up to 22 GiB |
 | `make views` | GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners, for both revisions (`make views-base` and `make views-eco138` for one), in `build/bragg_locator/views` and `build/bragg_locator-eco138/views` |
 | `make check-views`, `check-views-eco138` | Compares the Liberty views with sign-off's timing of the same database; `make check-views-fault` shows it failing on a moved arc |
 | `make place`, `cts`, `route`, `final` | The flow up to one stage. A stage reruns when the content of its inputs changes |
