@@ -127,7 +127,8 @@ model:
 	$(MAKE) -C model model
 
 # Continuous integration
-CI_STEPS := test-model test-acc-bank test-acc-bank-fault cases-current lock lock-eco bench ci-flow
+CI_STEPS := test-model test-acc-bank test-acc-bank-fault cases-current lock lock-eco bench ci-flow gated-flops \
+	gated-flops-fault
 
 ci:
 	@passed=0; failed=0; \

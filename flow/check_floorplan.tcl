@@ -31,8 +31,14 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [$master getWidth] / $dbu * [$master getHeight] / $dbu}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-check utilization [expr {$utilization >= 47.0 && $utilization <= 49.0}] \
-    [format "%.2f%% of %.0f um2, 47%% to 49%% allowed" $utilization $core_area]
+
+# Report the utilization on release 1.0's core
+# The outline was sized at 48% for the release 1.0 netlist and is the chip's slot for the block. Release 1.1
+# takes logic out, so its utilization falls below that band on the same core, and the area freed is left to
+# routing. It may not rise above the band that the outline was sized for.
+check utilization [expr {$utilization <= 49.0}] \
+    [format "%.2f%% of %.0f um2 on the release 1.0 core, at most 49%%" $utilization $core_area]
+
 # Outline of the placed design
 read_db $::env(DESIGN_INPUT)
 set block [ord::get_db_block]
@@ -46,6 +52,21 @@ set aspect [expr {($core_ux - $core_lx) / ($core_uy - $core_ly)}]
 check outline [expr {abs($aspect - 1.6) < 0.01}] \
     [format "core %.2f x %.2f um, %.3f:1 with the long edges north and south" \
         [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $aspect]
+
+# Hold the outline to release 1.0's
+set frozen_die {0.0 0.0 2738.40 1723.68}
+set frozen_core {10.08 11.34 2728.32 1712.34}
+set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / $dbu}}]
+set core_box [list $core_lx $core_ly $core_ux $core_uy]
+set same_outline 1
+foreach value [concat $die_box $core_box] frozen [concat $frozen_die $frozen_core] {
+    if {abs($value - $frozen) > 0.005} {
+        set same_outline 0
+    }
+}
+check "release 1.0 outline" $same_outline \
+    [format "die %s um and core %s um against die %s and core %s" [lmap value $die_box {format %.2f $value}] \
+        [lmap value $core_box {format %.2f $value}] $frozen_die $frozen_core]
 
 # Macro slots, orientations and positions
 set boxes [dict create]

@@ -280,3 +280,32 @@ flow-clean:
 		$(FLOW_BUILD)/reports
 
 
+
+# Flops behind clock gates and free-running flops, by unit and clock
+# GATED_NETLIST selects another netlist, such as a signed-off release's.
+GATED_NETLIST ?= $(FLOW_BUILD)/synth/synth.v
+GATED_TABLE ?= flow/free_running.tsv
+
+.PHONY: gated-flops gated-flops-fault
+
+gated-flops: $(GATED_NETLIST) $(GATED_TABLE) flow/gated_flops.py flow/register_count.py flow/rtl_registers.tcl
+	$(PYTHON) flow/gated_flops.py --netlist $(GATED_NETLIST) --table $(GATED_TABLE) \
+		--report $(FLOW_BUILD)/reports/gated_flops.txt
+
+# Show the count failing on a netlist copy with one gated flop moved onto core_clk
+GATED_FAULT_DIR := $(FLOW_BUILD)/reports/gated_flops_fault
+GATED_FAULT_EXPECTED := FAIL free-running u_sobel.sum_window[0] (u_sobel, 1 flop on core_clk) matches no row
+
+gated-flops-fault: $(GATED_NETLIST) $(GATED_TABLE) flow/gated_flops.py tests/faults/gated_flops_bad.py
+	@mkdir -p $(GATED_FAULT_DIR)
+	$(PYTHON) tests/faults/gated_flops_bad.py $(GATED_NETLIST) $(GATED_FAULT_DIR)/synth.v 'u_sobel.sum_window[0][0]'
+	@$(PYTHON) flow/gated_flops.py --netlist $(GATED_FAULT_DIR)/synth.v --table $(GATED_TABLE) \
+		--report $(GATED_FAULT_DIR)/gated_flops.txt > $(GATED_FAULT_DIR)/run.log 2>&1; status=$$?; \
+	cat $(GATED_FAULT_DIR)/run.log; \
+	failures=$$(grep -c "^FAIL " $(GATED_FAULT_DIR)/run.log); \
+	if [ $$status -eq 1 ] && [ $$failures -eq 1 ] && grep -qF "$(GATED_FAULT_EXPECTED)" $(GATED_FAULT_DIR)/run.log; then \
+		echo "gated-flops-fault: the count failed on the moved flop alone, as it must"; \
+	else \
+		echo "gated-flops-fault: expected exit 1 and the one line '$(GATED_FAULT_EXPECTED)'," \
+			"got exit $$status and $$failures FAIL lines"; exit 1; \
+	fi

@@ -101,6 +101,15 @@ needs = ["$flow_build/floorplan/floorplan.odb", "$flow_build/place/global.odb"]
 command = "QT_QPA_PLATFORM=offscreen FLOORPLAN_DB=$flow_build/floorplan/floorplan.odb DESIGN_INPUT=$flow_build/place/global.odb openroad -no_init -exit flow/check_floorplan.tcl"
 says = "FAIL orientation u_bank[4]: R0"
 
+# Move the east edge of the die out by 10 um in the placed database, which the floorplan check holds to
+# release 1.0's outline.
+[[fault]]
+name = "widened_die"
+build = "QT_QPA_PLATFORM=offscreen DESIGN_INPUT=$flow_build/place/global.odb openroad -no_init -exit tests/faults/widen_die.tcl"
+needs = ["$flow_build/floorplan/floorplan.odb", "$flow_build/place/global.odb"]
+command = "QT_QPA_PLATFORM=offscreen FLOORPLAN_DB=$flow_build/floorplan/floorplan.odb DESIGN_INPUT=$flow_build/place/global.odb openroad -no_init -exit flow/check_floorplan.tcl"
+says = "FAIL release 1.0 outline"
+
 # Move the clock pin of the disk_valid register from its leaf net to the core_clk pin net in the final database.
 # The report runs at the slow corner alone, and taskset holds it to four cores because the script asks for
 # the flow's eight threads.
