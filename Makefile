@@ -127,14 +127,14 @@ model:
 	$(MAKE) -C model model
 
 # Continuous integration
-CI_STEPS := test-model test-acc-bank test-acc-bank-fault cases-current lock lock-eco bench ci-flow gated-flops \
+CI_STEPS := test-model test-acc-bank test-acc-bank-fault test-peak test-peak-fault cases-current lock lock-eco bench ci-flow gated-flops \
 	gated-flops-fault
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		echo "ci: $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		if $(MAKE) --no-print-directory $$step PEAK_FRAMES=3; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -171,6 +171,30 @@ test-acc-bank:
 
 test-acc-bank-fault:
 	$(PYTHON) tests/faults/acc_bank_forward.py
+
+# Peak stage unit test in Icarus, with disk_ready held low while column groups are in flight, and the
+# same test on a copy whose credit count leaves out the records staged for the FIFO
+# CI runs both with PEAK_FRAMES=3 to save time; the fault shows within the first frame.
+PEAK_FRAMES ?= 8
+PEAK_FAULT_DIR := build/unit/peak-fault
+
+.PHONY: test-peak test-peak-fault
+
+test-peak:
+	PEAK_FRAMES=$(PEAK_FRAMES) tests/unit/run_peak.sh
+
+test-peak-fault:
+	@rm -rf $(PEAK_FAULT_DIR) && mkdir -p $(PEAK_FAULT_DIR)/rtl && cp rtl/peak.sv $(PEAK_FAULT_DIR)/rtl/
+	@cd $(PEAK_FAULT_DIR) && patch -s -p1 --batch --forward -i $(CURDIR)/tests/faults/staged_uncounted.patch \
+		|| { echo "test-peak-fault: the patch does not apply"; exit 1; }
+	@PEAK_FRAMES=$(PEAK_FRAMES) PEAK_RTL=$(PEAK_FAULT_DIR)/rtl/peak.sv PEAK_BUILD=$(PEAK_FAULT_DIR)/unit \
+		tests/unit/run_peak.sh > $(PEAK_FAULT_DIR)/run.log 2>&1; status=$$?; \
+	cat $(PEAK_FAULT_DIR)/run.log; \
+	if [ $$status -ne 0 ] && grep -q "^peak: 0 passed" $(PEAK_FAULT_DIR)/run.log; then \
+		echo "test-peak-fault: every seed failed on the uncounted staged records, as it must"; \
+	else \
+		echo "test-peak-fault: the test did not fail on every seed (status $$status)"; exit 1; \
+	fi
 
 # Four-state reset check in Icarus
 .PHONY: xcheck

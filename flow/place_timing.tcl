@@ -31,7 +31,19 @@ puts $report "constraints $flow_sdc, core_clk period $period ns"
 puts $report "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
 puts $report "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
 puts $report "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+
+# Report the enable paths into the clock gates apart, since after the tree each gate's clock pin leads its
+# flops
+set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "lib_pin_name == GATE"]
+puts $report "clock_gates [llength $gate_pins]"
+if {[llength $gate_pins] > 0} {
+    set worst_gate [lindex [find_timing_paths -to $gate_pins -path_delay max -group_path_count 1] 0]
+    puts $report "gate_enable_wns_ns [format %.3f [get_property $worst_gate slack]]"
+}
 close $report
+if {[llength $gate_pins] > 0} {
+    report_checks -to $gate_pins -path_delay max -group_path_count 10 -format end >> $report_file
+}
 report_checks -path_delay max -corner slow -group_path_count 20 -format end >> $report_file
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 >> $report_file
 puts "Wrote $report_file"

@@ -44,7 +44,6 @@ module ingest (
     logic                 skid_write;
     logic                 skid_read;
     logic                 skid_push;
-    logic                 skid_pop;
     logic [1:0]           skid_count_next;
 
     logic [BEAT_BITS-1:0] head_beat;
@@ -143,9 +142,16 @@ module ingest (
     assign head_eor   = head_beat[33];
     assign head_run   = head_beat[34];
 
+    // Clock the read side of the skid buffer, the frame counters and stage 1 on every pop
+    clock_gate u_stage1_gate (
+        .clk         (clk),
+        .enable      (pop | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (stage1_clk)
+    );
+
     // Park the captured beat unless it leaves at once
     assign skid_push       = capture_valid & ~((skid_count == 2'd0) & pop);
-    assign skid_pop        = (skid_count != 2'd0) & pop;
     assign skid_count_next = skid_count + 2'(capture_valid) - 2'(pop);
 
     for (genvar e = 0; e < 2; e++) begin : g_skid
@@ -171,18 +177,23 @@ module ingest (
         assign skid_beat[e] = stored;
     end
 
+    // Step the read side on a pop from the buffer
+    always_ff @(posedge stage1_clk) begin
+        if (!rst_n) begin
+            skid_read <= 1'b0;
+        end else if (skid_count != 2'd0) begin
+            skid_read <= ~skid_read;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             skid_count <= 2'd0;
             skid_write <= 1'b0;
-            skid_read  <= 1'b0;
         end else begin
             skid_count <= skid_count_next;
             if (skid_push) begin
                 skid_write <= ~skid_write;
-            end
-            if (skid_pop) begin
-                skid_read <= ~skid_read;
             end
         end
     end
@@ -212,37 +223,41 @@ module ingest (
     assign frame_status[0] = cut_frame;
 
     // Count rows by beats
+    always_ff @(posedge stage1_clk) begin
+        if (!rst_n) begin
+            in_frame  <= 1'b0;
+            processed <= 1'b0;
+            row       <= 7'd0;
+            beat      <= 5'd0;
+            eor_error <= 1'b0;
+        end else if (head_sof) begin
+            in_frame  <= 1'b1;
+            processed <= head_run;
+            row       <= 7'd0;
+            beat      <= 5'd1;
+            eor_error <= head_run & head_eor;
+        end else if (in_frame) begin
+            beat <= beat + 5'd1;
+            if (last_beat) begin
+                row <= row + 7'd1;
+            end
+            if (last_beat & last_row) begin
+                in_frame <= 1'b0;
+            end
+            if (processed & beat_error) begin
+                eor_error <= 1'b1;
+            end
+        end
+    end
+
+    // Note a register reset during the frame, which can come without a beat
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            in_frame      <= 1'b0;
-            processed     <= 1'b0;
-            row           <= 7'd0;
-            beat          <= 5'd0;
-            eor_error     <= 1'b0;
             settings_seen <= 1'b0;
         end else if (pop & head_sof) begin
-            in_frame      <= 1'b1;
-            processed     <= head_run;
-            row           <= 7'd0;
-            beat          <= 5'd1;
-            eor_error     <= head_run & head_eor;
             settings_seen <= head_run & settings_reset;
-        end else begin
-            if (pop & in_frame) begin
-                beat <= beat + 5'd1;
-                if (last_beat) begin
-                    row <= row + 7'd1;
-                end
-                if (last_beat & last_row) begin
-                    in_frame <= 1'b0;
-                end
-                if (processed & beat_error) begin
-                    eor_error <= 1'b1;
-                end
-            end
-            if (in_frame & processed & settings_reset) begin
-                settings_seen <= 1'b1;
-            end
+        end else if (in_frame & processed & settings_reset) begin
+            settings_seen <= 1'b1;
         end
     end
 
@@ -275,13 +290,6 @@ module ingest (
             stage1_discard   <= pop & cut_frame;
         end
     end
-
-    clock_gate u_stage1_gate (
-        .clk         (clk),
-        .enable      (pop | ~rst_n),
-        .test_enable (test_enable),
-        .gated_clk   (stage1_clk)
-    );
 
     // Row y-2 shares the macro of row y one row pair lower, row y-1 sits in the other macro
     always_ff @(posedge stage1_clk) begin

@@ -40,6 +40,7 @@ module peak #(
 
     localparam int POINTER_BITS = $clog2(RECORD_DEPTH);
     localparam int TAG_STAGES   = 5;
+    localparam int TAG_BITS     = 14;
 
     // record entry fields; an end entry keeps its status in the count field
     // and its number of disk records in the y field
@@ -72,7 +73,10 @@ module peak #(
     logic                  issue_clear;
     logic                  close_frame;
 
-    // read return tags, aligned with the bank pipeline
+    // read return tags, aligned with the bank pipeline; a tag word is
+    // {slot, zero, clear, group, pass}
+    logic [TAG_BITS-1:0]   issued_tag;
+    logic [TAG_BITS-1:0]   tag_word  [TAG_STAGES];
     logic                  tag_valid [TAG_STAGES];
     logic [1:0]            tag_slot  [TAG_STAGES];
     logic                  tag_zero  [TAG_STAGES];
@@ -85,6 +89,8 @@ module peak #(
     logic [5:0]            arrive_pass;
     logic [5:0]            arrive_row;
     logic [31:0]           arrive_word [8];
+    logic                  arrive_first;
+    logic                  arrive_second;
 
     // local copies of the reset for the wide data registers
     logic                  window_reset_n;
@@ -95,12 +101,25 @@ module peak #(
     // the two columns shifted out last, which the peak pick still reads
     logic [31:0]           first_row [8];
     logic [31:0]           second_row [8];
+    logic                  first_row_clk;
+    logic                  second_row_clk;
     logic [31:0]           window [3][12];
+    logic [31:0]           window_shifted [3][2];
+    logic [31:0]           window_left [3][2];
+    logic [31:0]           window_middle [3][6];
+    logic [31:0]           window_right [3][2];
+    logic [31:0]           incoming [3][8];
+    logic                  shifted_clk;
+    logic                  left_clk;
+    logic                  middle_clk;
+    logic                  right_clk;
     logic                  eval_active;
     logic [1:0]            eval_step;
     logic [3:0]            eval_group;
     logic [5:0]            eval_pass;
+    logic                  eval_clk;
     logic                  load_window;
+    logic                  load_first_group;
 
     logic [7:0]            found;
     logic [7:0]            point_sat;
@@ -110,6 +129,7 @@ module peak #(
     logic [1:0]            found_step;
     logic [3:0]            found_group;
     logic [5:0]            found_pass;
+    logic                  found_clk;
     logic [2:0]            pick_index [2];
     logic [1:0]            pick_valid;
 
@@ -120,20 +140,34 @@ module peak #(
     logic [5:0]            held_row [2];
     logic [7:0]            held_count [2][3][3];
     logic [57:0]           held_entry [2];
-    logic                  write_first;
-    logic                  write_second;
-    logic [57:0]           first_entry;
+    logic                  held_clk;
+    logic                  held_count_clk;
 
     // record FIFO with in-place division
-    logic [57:0]           fifo [RECORD_DEPTH];
-    logic [POINTER_BITS:0] write_pointer;
-    logic [POINTER_BITS:0] divide_pointer;
-    logic [POINTER_BITS:0] read_pointer;
+    logic [57:0]             fifo [RECORD_DEPTH];
+    logic [57:0]             write_data [2];
+    logic                    write_first;
+    logic                    write_second;
+    logic [POINTER_BITS:0]   write_pointer;
+    logic [POINTER_BITS:0]   write_next;
+    logic [POINTER_BITS-1:0] second_next;
+    logic [POINTER_BITS:0]   read_next;
+    logic [RECORD_DEPTH-1:0] select_next;
+    logic [RECORD_DEPTH-1:0] write_select;
+    logic [RECORD_DEPTH-1:0] back_x_next;
+    logic [RECORD_DEPTH-1:0] back_x_select;
+    logic [RECORD_DEPTH-1:0] back_y_next;
+    logic [RECORD_DEPTH-1:0] back_y_select;
+    logic [POINTER_BITS:0]   divide_pointer;
+    logic [POINTER_BITS:0]   divide_next;
+    logic [POINTER_BITS:0]   read_pointer;
     logic [RECORD_DEPTH-1:0] read_select;
-    logic [POINTER_BITS:0] second_pointer;
-    logic [POINTER_BITS:0] fifo_used;
+    logic [POINTER_BITS:0]   fifo_used;
+    logic                    frame_disks_clk;
 
     logic [57:0]           divide_entry;
+    logic                  undivided;
+    logic                  divide_advance;
     logic                  divide_busy;
     logic                  divide_axis;
     logic [2:0]            divide_step;
@@ -147,8 +181,8 @@ module peak #(
     logic [10:0]           magnitude_x;
     logic [10:0]           magnitude_y;
     logic [11:0]           coordinate;
-    logic                  write_back_x;
-    logic                  write_back_y;
+    logic                  divide_clk;
+    logic                  divisor_clk;
 
     // output stage
     logic [57:0]           head_entry;
@@ -161,8 +195,13 @@ module peak #(
     logic                  end_taken;
     logic                  spare_valid;
     logic [63:0]           spare_data;
+    logic                  read_clk;
+    logic                  frame_number_clk;
+    logic                  spare_clk;
+    logic                  disk_clk;
     logic                  accepted_end;
     logic [7:0]            frames_in_flight;
+    logic                  count_clk;
     logic                  clear_seen;
     logic [4:0]            status_clear;
     logic [4:0]            status_set;
@@ -286,33 +325,54 @@ module peak #(
         end
     end
 
-    // carry each slot's tag until its data leaves the bank pipeline
+    // carry each slot's tag until its data leaves the bank pipeline; the
+    // first stage loads in every cycle, because issuing waits on the credit
+    // sum and the row markers
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             for (int t = 0; t < TAG_STAGES; t++) begin
                 tag_valid[t] <= 1'b0;
-                tag_slot[t]  <= '0;
-                tag_zero[t]  <= 1'b0;
-                tag_clear[t] <= 1'b0;
-                tag_group[t] <= '0;
-                tag_pass[t]  <= '0;
             end
+            issued_tag <= '0;
         end else begin
             tag_valid[0] <= issuing;
-            tag_slot[0]  <= issue_count;
-            tag_zero[0]  <= !issue_exists;
-            tag_clear[0] <= issue_clear;
-            tag_group[0] <= cursor_group;
-            tag_pass[0]  <= cursor_pass;
             for (int t = 1; t < TAG_STAGES; t++) begin
                 tag_valid[t] <= tag_valid[t-1];
-                tag_slot[t]  <= tag_slot[t-1];
-                tag_zero[t]  <= tag_zero[t-1];
-                tag_clear[t] <= tag_clear[t-1];
-                tag_group[t] <= tag_group[t-1];
-                tag_pass[t]  <= tag_pass[t-1];
+            end
+            issued_tag <= {issue_count, !issue_exists, issue_clear, cursor_group, cursor_pass};
+        end
+    end
+
+    assign tag_word[0] = issued_tag;
+
+    for (genvar t = 1; t < TAG_STAGES; t++) begin : g_tag
+        logic                stage_clk;
+        logic [TAG_BITS-1:0] stored;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (tag_valid[t-1] | ~rst_n),
+            .test_enable (test_enable),
+            .gated_clk   (stage_clk)
+        );
+
+        always_ff @(posedge stage_clk) begin
+            if (!rst_n) begin
+                stored <= '0;
+            end else begin
+                stored <= tag_word[t-1];
             end
         end
+
+        assign tag_word[t] = stored;
+    end
+
+    for (genvar t = 0; t < TAG_STAGES; t++) begin : g_tag_fields
+        assign tag_slot[t]  = tag_word[t][13:12];
+        assign tag_zero[t]  = tag_word[t][11];
+        assign tag_clear[t] = tag_word[t][10];
+        assign tag_group[t] = tag_word[t][9:6];
+        assign tag_pass[t]  = tag_word[t][5:0];
     end
 
     // take the read data while the last tag stage lines up with the
@@ -322,7 +382,23 @@ module peak #(
     assign arrive_group = tag_group[TAG_STAGES-1];
     assign arrive_pass  = tag_pass[TAG_STAGES-1];
     assign arrive_row   = arrive_pass - 6'd1 + {4'd0, arrive_slot};
-    assign load_window  = arrive_valid && arrive_slot == 2'd2;
+
+    // decode the arriving slot a stage early, so that the row and window
+    // gates take their enables straight from flops
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            arrive_first     <= 1'b0;
+            arrive_second    <= 1'b0;
+            load_window      <= 1'b0;
+            load_first_group <= 1'b0;
+        end else begin
+            arrive_first     <= tag_valid[TAG_STAGES-2] && tag_slot[TAG_STAGES-2] == 2'd0;
+            arrive_second    <= tag_valid[TAG_STAGES-2] && tag_slot[TAG_STAGES-2] == 2'd1;
+            load_window      <= tag_valid[TAG_STAGES-2] && tag_slot[TAG_STAGES-2] == 2'd2;
+            load_first_group <= tag_valid[TAG_STAGES-2] && tag_slot[TAG_STAGES-2] == 2'd2
+                             && tag_group[TAG_STAGES-2] == 4'd0;
+        end
+    end
 
     // put the eight bank words of a row back in column order
     always_comb begin
@@ -345,53 +421,155 @@ module peak #(
     end
 
     // collect the first two rows of a group
-    always_ff @(posedge clk) begin
+    clock_gate u_first_row_gate (
+        .clk         (clk),
+        .enable      (arrive_first | ~row_reset_n),
+        .test_enable (test_enable),
+        .gated_clk   (first_row_clk)
+    );
+
+    always_ff @(posedge first_row_clk) begin
         if (!row_reset_n) begin
             for (int i = 0; i < 8; i++) begin
-                first_row[i]  <= '0;
-                second_row[i] <= '0;
+                first_row[i] <= '0;
             end
         end else begin
-            if (arrive_valid && arrive_slot == 2'd0) begin
-                first_row <= arrive_word;
-            end
-            if (arrive_valid && arrive_slot == 2'd1) begin
-                second_row <= arrive_word;
+            for (int i = 0; i < 8; i++) begin
+                first_row[i] <= arrive_word[i];
             end
         end
     end
 
-    // shift the window two columns a step and load a group
-    always_ff @(posedge clk) begin
+    clock_gate u_second_row_gate (
+        .clk         (clk),
+        .enable      (arrive_second | ~row_reset_n),
+        .test_enable (test_enable),
+        .gated_clk   (second_row_clk)
+    );
+
+    always_ff @(posedge second_row_clk) begin
+        if (!row_reset_n) begin
+            for (int i = 0; i < 8; i++) begin
+                second_row[i] <= '0;
+            end
+        end else begin
+            for (int i = 0; i < 8; i++) begin
+                second_row[i] <= arrive_word[i];
+            end
+        end
+    end
+
+    // shift the window two columns a step and load a group; the columns
+    // fall into four gates by the steps that move them
+    always_comb begin
+        for (int r = 0; r < 3; r++) begin
+            for (int c = 0; c < 2; c++) begin
+                window[r][c]      = window_shifted[r][c];
+                window[r][c + 2]  = window_left[r][c];
+                window[r][c + 10] = window_right[r][c];
+            end
+            for (int c = 0; c < 6; c++) begin
+                window[r][c + 4] = window_middle[r][c];
+            end
+        end
+        for (int c = 0; c < 8; c++) begin
+            incoming[0][c] = first_row[c];
+            incoming[1][c] = second_row[c];
+            incoming[2][c] = arrive_word[c];
+        end
+    end
+
+    // columns 0 and 1 only shift
+    clock_gate u_shifted_gate (
+        .clk         (clk),
+        .enable      (eval_active | ~window_reset_n),
+        .test_enable (test_enable),
+        .gated_clk   (shifted_clk)
+    );
+
+    always_ff @(posedge shifted_clk) begin
         if (!window_reset_n) begin
             for (int r = 0; r < 3; r++) begin
-                for (int c = 0; c < 12; c++) begin
-                    window[r][c] <= '0;
+                for (int c = 0; c < 2; c++) begin
+                    window_shifted[r][c] <= '0;
                 end
             end
         end else begin
-            if (eval_active) begin
-                for (int r = 0; r < 3; r++) begin
-                    for (int c = 0; c < 10; c++) begin
-                        window[r][c] <= window[r][c+2];
-                    end
+            for (int r = 0; r < 3; r++) begin
+                for (int c = 0; c < 2; c++) begin
+                    window_shifted[r][c] <= window_left[r][c];
                 end
             end
+        end
+    end
 
-            if (load_window) begin
-                for (int r = 0; r < 3; r++) begin
-                    for (int c = 2; c < 4; c++) begin
-                        if (arrive_group == 4'd0) begin
-                            window[r][c] <= '0;
-                        end else if (eval_active) begin
-                            window[r][c] <= window[r][c+2];
-                        end
-                    end
+    // columns 2 and 3 shift, and clear when a pass loads its first group
+    clock_gate u_left_gate (
+        .clk         (clk),
+        .enable      (eval_active | load_first_group | ~window_reset_n),
+        .test_enable (test_enable),
+        .gated_clk   (left_clk)
+    );
+
+    always_ff @(posedge left_clk) begin
+        if (!window_reset_n) begin
+            for (int r = 0; r < 3; r++) begin
+                for (int c = 0; c < 2; c++) begin
+                    window_left[r][c] <= '0;
                 end
-                for (int c = 0; c < 8; c++) begin
-                    window[0][c+4] <= first_row[c];
-                    window[1][c+4] <= second_row[c];
-                    window[2][c+4] <= arrive_word[c];
+            end
+        end else begin
+            for (int r = 0; r < 3; r++) begin
+                for (int c = 0; c < 2; c++) begin
+                    window_left[r][c] <= load_first_group ? 32'd0 : window_middle[r][c];
+                end
+            end
+        end
+    end
+
+    // columns 4 to 9 shift or load
+    clock_gate u_middle_gate (
+        .clk         (clk),
+        .enable      (eval_active | load_window | ~window_reset_n),
+        .test_enable (test_enable),
+        .gated_clk   (middle_clk)
+    );
+
+    always_ff @(posedge middle_clk) begin
+        if (!window_reset_n) begin
+            for (int r = 0; r < 3; r++) begin
+                for (int c = 0; c < 6; c++) begin
+                    window_middle[r][c] <= '0;
+                end
+            end
+        end else begin
+            for (int r = 0; r < 3; r++) begin
+                for (int c = 0; c < 6; c++) begin
+                    window_middle[r][c] <= load_window ? incoming[r][c] : window[r][c + 6];
+                end
+            end
+        end
+    end
+
+    // columns 10 and 11 only load
+    clock_gate u_right_gate (
+        .clk         (clk),
+        .enable      (load_window | ~window_reset_n),
+        .test_enable (test_enable),
+        .gated_clk   (right_clk)
+    );
+
+    always_ff @(posedge right_clk) begin
+        if (!window_reset_n) begin
+            for (int r = 0; r < 3; r++) begin
+                for (int c = 0; c < 2; c++) begin
+                    window_right[r][c] <= '0;
+                end
+            end
+        end else begin
+            for (int r = 0; r < 3; r++) begin
+                for (int c = 0; c < 2; c++) begin
+                    window_right[r][c] <= incoming[r][c + 6];
                 end
             end
         end
@@ -402,8 +580,6 @@ module peak #(
         if (!rst_n) begin
             eval_active <= 1'b0;
             eval_step   <= '0;
-            eval_group  <= '0;
-            eval_pass   <= '0;
         end else begin
             if (eval_active) begin
                 eval_step   <= eval_step + 1'b1;
@@ -413,9 +589,25 @@ module peak #(
             if (load_window) begin
                 eval_active <= 1'b1;
                 eval_step   <= '0;
-                eval_group  <= arrive_group;
-                eval_pass   <= arrive_pass;
             end
+        end
+    end
+
+    // take the group and pass of a loaded group
+    clock_gate u_eval_gate (
+        .clk         (clk),
+        .enable      (load_window | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (eval_clk)
+    );
+
+    always_ff @(posedge eval_clk) begin
+        if (!rst_n) begin
+            eval_group <= '0;
+            eval_pass  <= '0;
+        end else begin
+            eval_group <= arrive_group;
+            eval_pass  <= arrive_pass;
         end
     end
 
@@ -457,22 +649,37 @@ module peak #(
     end
 
     // register the peak tests; the window has shifted by one step when
-    // the counts are picked, so they come from two columns further left
+    // the counts are picked, so they come from two columns further left.
+    // The gate stays open for one cycle after the evaluations, which
+    // clears the peaks.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             found_active <= 1'b0;
-            found_peak   <= '0;
-            found_sat    <= '0;
-            found_step   <= '0;
-            found_group  <= '0;
-            found_pass   <= '0;
         end else begin
             found_active <= eval_active;
-            found_peak   <= eval_active ? found : 8'd0;
-            found_sat    <= point_sat;
-            found_step   <= eval_step;
-            found_group  <= eval_group;
-            found_pass   <= eval_pass;
+        end
+    end
+
+    clock_gate u_found_gate (
+        .clk         (clk),
+        .enable      (eval_active | found_active | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (found_clk)
+    );
+
+    always_ff @(posedge found_clk) begin
+        if (!rst_n) begin
+            found_peak  <= '0;
+            found_sat   <= '0;
+            found_step  <= '0;
+            found_group <= '0;
+            found_pass  <= '0;
+        end else begin
+            found_peak  <= eval_active ? found : 8'd0;
+            found_sat   <= point_sat;
+            found_step  <= eval_step;
+            found_group <= eval_group;
+            found_pass  <= eval_pass;
         end
     end
 
@@ -495,10 +702,30 @@ module peak #(
         end
     end
 
+    // load the held peaks in every step of a group; only the valid ones
+    // are written into the FIFO
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             for (int j = 0; j < 2; j++) begin
-                held_valid[j]  <= 1'b0;
+                held_valid[j] <= 1'b0;
+            end
+        end else begin
+            for (int j = 0; j < 2; j++) begin
+                held_valid[j] <= pick_valid[j];
+            end
+        end
+    end
+
+    clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (found_active | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+        if (!rst_n) begin
+            for (int j = 0; j < 2; j++) begin
                 held_sat[j]    <= 1'b0;
                 held_radius[j] <= '0;
                 held_column[j] <= '0;
@@ -506,7 +733,6 @@ module peak #(
             end
         end else begin
             for (int j = 0; j < 2; j++) begin
-                held_valid[j]  <= pick_valid[j];
                 held_sat[j]    <= found_sat[pick_index[j]];
                 held_radius[j] <= pick_index[j][1:0];
                 held_column[j] <= {found_group[2:0], 3'd0} + {3'd0, found_step, 1'b0}
@@ -516,7 +742,14 @@ module peak #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_held_count_gate (
+        .clk         (clk),
+        .enable      (found_active | ~row_reset_n),
+        .test_enable (test_enable),
+        .gated_clk   (held_count_clk)
+    );
+
+    always_ff @(posedge held_count_clk) begin
         if (!row_reset_n) begin
             for (int j = 0; j < 2; j++) begin
                 for (int r = 0; r < 3; r++) begin
@@ -566,17 +799,148 @@ module peak #(
         end_entry[F_Y +: 16]    = frame_disks;
     end
 
+    // write the held records and the frame-end record; the two held
+    // records land in neighboring entries, so each parity of entry takes
+    // one of them
+    assign write_first  = held_valid[0] || close_frame;
+    assign write_second = held_valid[1];
+    assign write_next   = write_pointer + write_first + write_second;
+    assign second_next  = write_next[POINTER_BITS-1:0] + 1'b1;
+    assign read_next    = read_pointer + take;
+
+    always_comb begin
+        for (int p = 0; p < 2; p++) begin
+            write_data[p] = held_valid[0] ? held_entry[1'(p) ^ write_pointer[0]] : end_entry;
+        end
+    end
+
+    // Select the entries a cycle ahead, beside the held stage, so that each
+    // gate opens in the cycle its held record is valid. A close cannot be
+    // foreseen, so once the last group has issued, the entry at the write
+    // pointer takes the end record in every cycle without a held record, and
+    // only the close moves the pointer past it. That entry is free, because
+    // the last group started with at most RECORD_DEPTH - 8 records held or
+    // still to come, and it adds at most two, from column 63. The divider
+    // writes back in step 6, so its selects are formed in step 5.
+    always_comb begin
+        for (int e = 0; e < RECORD_DEPTH; e++) begin
+            select_next[e] = ((pick_valid[0] || cursor_done) && write_next[POINTER_BITS-1:0] == POINTER_BITS'(e))
+                          || (pick_valid[1] && second_next == POINTER_BITS'(e));
+            back_x_next[e] = divide_busy && divide_step == 3'd5 && !divide_axis
+                          && divide_pointer[POINTER_BITS-1:0] == POINTER_BITS'(e);
+            back_y_next[e] = divide_busy && divide_step == 3'd5 && divide_axis
+                          && divide_pointer[POINTER_BITS-1:0] == POINTER_BITS'(e);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= '0;
+            write_select  <= '0;
+            back_x_select <= '0;
+            back_y_select <= '0;
+        end else begin
+            write_pointer <= write_next;
+            write_select  <= select_next;
+            back_x_select <= back_x_next;
+            back_y_select <= back_y_next;
+        end
+    end
+
+    // count the records of the frame
+    clock_gate u_frame_disks_gate (
+        .clk         (clk),
+        .enable      (held_valid[0] | cursor_done | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (frame_disks_clk)
+    );
+
+    always_ff @(posedge frame_disks_clk) begin
+        if (!rst_n) begin
+            frame_disks <= '0;
+        end else if (close_frame) begin
+            frame_disks <= '0;
+        end else begin
+            frame_disks <= frame_disks + {15'd0, held_valid[0]} + {15'd0, held_valid[1]};
+        end
+    end
+
+    // gate each entry in three parts: the fields that only a record write
+    // loads, and each coordinate, which the divider also writes
+    for (genvar e = 0; e < RECORD_DEPTH; e++) begin : g_entry
+        logic        record_clk;
+        logic        x_clk;
+        logic        y_clk;
+        logic [29:0] upper;
+        logic [5:0]  row;
+        logic [10:0] x;
+        logic [10:0] y;
+
+        clock_gate u_record_gate (
+            .clk         (clk),
+            .enable      (write_select[e] | ~record_reset_n),
+            .test_enable (test_enable),
+            .gated_clk   (record_clk)
+        );
+
+        clock_gate u_x_gate (
+            .clk         (clk),
+            .enable      (write_select[e] | back_x_select[e] | ~record_reset_n),
+            .test_enable (test_enable),
+            .gated_clk   (x_clk)
+        );
+
+        clock_gate u_y_gate (
+            .clk         (clk),
+            .enable      (write_select[e] | back_y_select[e] | ~record_reset_n),
+            .test_enable (test_enable),
+            .gated_clk   (y_clk)
+        );
+
+        always_ff @(posedge record_clk) begin
+            if (!record_reset_n) begin
+                upper <= '0;
+                row   <= '0;
+            end else begin
+                upper <= write_data[e % 2][57:F_COL];
+                row   <= write_data[e % 2][F_ROW +: 6];
+            end
+        end
+
+        always_ff @(posedge x_clk) begin
+            if (!record_reset_n) begin
+                x <= '0;
+            end else if (back_x_select[e]) begin
+                x <= coordinate[10:0];
+            end else begin
+                x <= write_data[e % 2][F_X +: 11];
+            end
+        end
+
+        always_ff @(posedge y_clk) begin
+            if (!record_reset_n) begin
+                y <= '0;
+            end else if (back_y_select[e]) begin
+                y <= coordinate[10:0];
+            end else begin
+                y <= write_data[e % 2][F_Y +: 11];
+            end
+        end
+
+        assign fifo[e] = {upper, x, row, y};
+    end
+
     // divide the centroid sums of the oldest undivided entry, x then y;
     // the window sum is copied at the start to keep the FIFO read out of
     // the subtract loop
-    assign divide_entry    = fifo[divide_pointer[POINTER_BITS-1:0]];
-    assign numerator_x     = $signed(divide_entry[F_X +: 11]);
-    assign numerator_y     = $signed(divide_entry[F_Y +: 11]);
-    assign magnitude_x     = numerator_x < 0 ? 11'(-numerator_x) : 11'(numerator_x);
-    assign magnitude_y     = numerator_y < 0 ? 11'(-numerator_y) : 11'(numerator_y);
-    assign trial           = {1'b0, remainder} - {2'b00, divisor};
-    assign write_back_x    = divide_busy && divide_step == 3'd6 && !divide_axis;
-    assign write_back_y    = divide_busy && divide_step == 3'd6 && divide_axis;
+    assign divide_entry   = fifo[divide_pointer[POINTER_BITS-1:0]];
+    assign numerator_x    = $signed(divide_entry[F_X +: 11]);
+    assign numerator_y    = $signed(divide_entry[F_Y +: 11]);
+    assign magnitude_x    = numerator_x < 0 ? 11'(-numerator_x) : 11'(numerator_x);
+    assign magnitude_y    = numerator_y < 0 ? 11'(-numerator_y) : 11'(numerator_y);
+    assign trial          = {1'b0, remainder} - {2'b00, divisor};
+    assign divide_advance = divide_busy ? divide_step == 3'd6 && divide_axis : undivided && divide_entry[F_END];
+    assign divide_next    = divide_pointer + divide_advance;
 
     always_comb begin
         logic [11:0] base;
@@ -588,85 +952,72 @@ module peak #(
         end
     end
 
+    // step the divider; undivided is the pointer compare formed a cycle
+    // ahead, which keeps the compare off the divider's gate enables
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             divide_busy     <= 1'b0;
             divide_axis     <= 1'b0;
-            divide_step     <= '0;
-            remainder       <= '0;
-            quotient        <= '0;
             divide_negative <= 1'b0;
-            divisor         <= '0;
             divide_pointer  <= '0;
-        end else if (!divide_busy) begin
-            if (divide_pointer != write_pointer) begin
-                if (divide_entry[F_END]) begin
-                    divide_pointer <= divide_pointer + 1'b1;
-                end else begin
+            undivided       <= 1'b0;
+        end else begin
+            if (!divide_busy) begin
+                if (undivided && !divide_entry[F_END]) begin
                     divide_busy     <= 1'b1;
                     divide_axis     <= 1'b0;
-                    divide_step     <= '0;
-                    remainder       <= {2'b00, magnitude_x};
-                    quotient        <= '0;
                     divide_negative <= numerator_x < 0;
-                    divisor         <= divide_entry[F_SUM +: 12];
+                end
+            end else if (divide_step == 3'd6) begin
+                if (!divide_axis) begin
+                    divide_axis     <= 1'b1;
+                    divide_negative <= numerator_y < 0;
+                end else begin
+                    divide_busy <= 1'b0;
                 end
             end
-        end else if (divide_step != 3'd6) begin
+            divide_pointer <= divide_next;
+            undivided      <= divide_next != write_next;
+        end
+    end
+
+    // load the start values whenever the divider is idle
+    clock_gate u_divide_gate (
+        .clk         (clk),
+        .enable      (divide_busy | undivided | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (divide_clk)
+    );
+
+    always_ff @(posedge divide_clk) begin
+        if (!rst_n) begin
+            divide_step <= '0;
+            remainder   <= '0;
+            quotient    <= '0;
+        end else if (!divide_busy || divide_step == 3'd6) begin
+            divide_step <= '0;
+            remainder   <= {2'b00, divide_busy ? magnitude_y : magnitude_x};
+            quotient    <= '0;
+        end else begin
             remainder   <= (trial[13] ? remainder : trial[12:0]) << 1;
             quotient    <= {quotient[4:0], !trial[13]};
             divide_step <= divide_step + 1'b1;
-        end else if (!divide_axis) begin
-            divide_axis     <= 1'b1;
-            divide_step     <= '0;
-            remainder       <= {2'b00, magnitude_y};
-            quotient        <= '0;
-            divide_negative <= numerator_y < 0;
-        end else begin
-            divide_busy    <= 1'b0;
-            divide_pointer <= divide_pointer + 1'b1;
         end
     end
 
-    // write the held records, the frame-end record and the divided
-    // coordinates
-    assign second_pointer = write_pointer + 1'b1;
-    assign write_first    = held_valid[0] || close_frame;
-    assign write_second   = held_valid[1];
-    assign first_entry    = held_valid[0] ? held_entry[0] : end_entry;
+    // copy the window sum at the start
+    clock_gate u_divisor_gate (
+        .clk         (clk),
+        .enable      ((undivided & ~divide_busy) | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (divisor_clk)
+    );
 
-    always_ff @(posedge clk) begin
-        if (!record_reset_n) begin
-            for (int e = 0; e < RECORD_DEPTH; e++) begin
-                fifo[e] <= '0;
-            end
-        end else begin
-            if (write_first) begin
-                fifo[write_pointer[POINTER_BITS-1:0]] <= first_entry;
-            end
-            if (write_second) begin
-                fifo[second_pointer[POINTER_BITS-1:0]] <= held_entry[1];
-            end
-            if (write_back_x) begin
-                fifo[divide_pointer[POINTER_BITS-1:0]][F_X +: 11] <= coordinate[10:0];
-            end
-            if (write_back_y) begin
-                fifo[divide_pointer[POINTER_BITS-1:0]][F_Y +: 11] <= coordinate[10:0];
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
+    always_ff @(posedge divisor_clk) begin
         if (!rst_n) begin
-            write_pointer <= '0;
-            frame_disks   <= '0;
+            divisor <= '0;
         end else begin
-            write_pointer <= write_pointer + write_first + write_second;
-            if (close_frame) begin
-                frame_disks <= '0;
-            end else begin
-                frame_disks <= frame_disks + {15'd0, held_valid[0]} + {15'd0, held_valid[1]};
-            end
+            divisor <= divide_entry[F_SUM +: 12];
         end
     end
 
@@ -682,7 +1033,6 @@ module peak #(
     // format the head record with its frame number and radius value; the
     // frame number steps in the cycle after an end record leaves, and no
     // record is taken in that cycle
-    assign head_ready  = read_pointer != divide_pointer;
     assign take        = head_ready && !spare_valid && !end_taken;
     assign head_radius = head_entry[F_K +: 2];
 
@@ -696,23 +1046,52 @@ module peak #(
         end
     end
 
-    // drive the record port from registers; disk_ready only selects
-    // between the held and the next value
-    always_ff @(posedge clk) begin
+    // step the read pointer on a take
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (take | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         if (!rst_n) begin
             read_pointer <= '0;
             read_select  <= RECORD_DEPTH'(1);
+        end else begin
+            read_pointer <= read_pointer + 1'b1;
+            read_select  <= {read_select[RECORD_DEPTH-2:0], read_select[RECORD_DEPTH-1]};
+        end
+    end
+
+    // step the frame number after an end record
+    clock_gate u_frame_number_gate (
+        .clk         (clk),
+        .enable      (end_taken | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (frame_number_clk)
+    );
+
+    always_ff @(posedge frame_number_clk) begin
+        if (!rst_n) begin
             record_frame <= '0;
+        end else begin
+            record_frame <= record_frame + 1'b1;
+        end
+    end
+
+    // drive the record port from registers; disk_ready only selects
+    // between the held and the next value. head_ready is the pointer
+    // compare a cycle ahead, so that the take gates open from flops.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            head_ready   <= 1'b0;
             end_taken    <= 1'b0;
             disk_valid   <= 1'b0;
             spare_valid  <= 1'b0;
         end else begin
-            if (take) begin
-                read_pointer <= read_pointer + 1'b1;
-                read_select  <= {read_select[RECORD_DEPTH-2:0], read_select[RECORD_DEPTH-1]};
-            end
+            head_ready   <= read_next != divide_next;
             end_taken    <= take && head_entry[F_END];
-            record_frame <= record_frame + {31'd0, end_taken};
             if (disk_ready) begin
                 disk_valid  <= spare_valid || take;
                 spare_valid <= 1'b0;
@@ -723,19 +1102,38 @@ module peak #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // park a taken record
+    clock_gate u_spare_gate (
+        .clk         (clk),
+        .enable      (take | ~record_reset_n),
+        .test_enable (test_enable),
+        .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
         if (!record_reset_n) begin
-            disk_data  <= '0;
             spare_data <= '0;
         end else begin
-            if (take) begin
-                spare_data <= fresh;
-            end
-            if (disk_ready) begin
-                disk_data <= spare_valid ? spare_data : fresh;
-            end else begin
-                disk_data <= disk_valid ? disk_data : fresh;
-            end
+            spare_data <= fresh;
+        end
+    end
+
+    // open disk_data in every cycle that can fill it, from the head or the
+    // spare; a waiting record still holds through the disk_ready select
+    clock_gate u_disk_gate (
+        .clk         (clk),
+        .enable      (head_ready | spare_valid | ~record_reset_n),
+        .test_enable (test_enable),
+        .gated_clk   (disk_clk)
+    );
+
+    always_ff @(posedge disk_clk) begin
+        if (!record_reset_n) begin
+            disk_data <= '0;
+        end else if (disk_ready) begin
+            disk_data <= spare_valid ? spare_data : fresh;
+        end else begin
+            disk_data <= disk_valid ? disk_data : fresh;
         end
     end
 
@@ -743,16 +1141,30 @@ module peak #(
     // two halves to keep its carry chain short
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            accepted_end       <= 1'b0;
-            frame_count        <= '0;
-            frames_in_flight   <= '0;
-            core_idle          <= 1'b0;
+            accepted_end <= 1'b0;
+            core_idle    <= 1'b0;
         end else begin
-            accepted_end       <= disk_valid && disk_ready && disk_data[63];
+            accepted_end <= disk_valid && disk_ready && disk_data[63];
+            core_idle    <= !sweep && frames_in_flight == 8'd0 && !frame_start;
+        end
+    end
+
+    // step the counts on a frame start or an accepted end record
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (accepted_end | frame_start | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+        if (!rst_n) begin
+            frame_count      <= '0;
+            frames_in_flight <= '0;
+        end else begin
             frame_count[15:0]  <= frame_count[15:0] + {15'd0, accepted_end};
             frame_count[31:16] <= frame_count[31:16] + {15'd0, accepted_end && &frame_count[15:0]};
             frames_in_flight   <= frames_in_flight + {7'd0, frame_start} - {7'd0, accepted_end};
-            core_idle          <= !sweep && frames_in_flight == 8'd0 && !frame_start;
         end
     end
 

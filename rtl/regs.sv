@@ -53,6 +53,7 @@ module regs (
     logic        write_known;
     logic        write_allowed;
     logic [4:0]  clear_bits;
+    logic        write_clk;
 
     logic        idle;
     logic [5:0]  clamped_dx;
@@ -112,21 +113,36 @@ module regs (
     assign write_known     = write_ctrl | write_status | write_count | write_setting;
     assign write_allowed   = write_fire & write_known & (~write_setting | idle);
 
+    // Clock the write registers in the cycle of AWREADY only. Their decode stays in the D logic,
+    // because it starts at the address and data pins and is too deep for a gate enable.
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_accept | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (write_clk)
+    );
+
     // Answer the write
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             s_axi_bvalid <= 1'b0;
-            s_axi_bresp  <= OKAY;
         end else if (write_fire) begin
             s_axi_bvalid <= 1'b1;
-            s_axi_bresp  <= (write_known & (~write_setting | idle)) ? OKAY : SLVERR;
         end else if (s_axi_bready) begin
             s_axi_bvalid <= 1'b0;
         end
     end
 
+    always_ff @(posedge write_clk) begin
+        if (!rst_n) begin
+            s_axi_bresp <= OKAY;
+        end else if (write_fire) begin
+            s_axi_bresp <= (write_known & (~write_setting | idle)) ? OKAY : SLVERR;
+        end
+    end
+
     // Write the control bit and the radii
-    always_ff @(posedge clk) begin
+    always_ff @(posedge write_clk) begin
         if (!rst_n) begin
             run   <= 1'b0;
             radii <= '0;
@@ -159,7 +175,7 @@ module regs (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge write_clk) begin
         if (!rst_n) begin
             threshold_high <= 3'h7;
         end else if (write_allowed & write_threshold & s_axi_wstrb[1]) begin
@@ -187,7 +203,7 @@ module regs (
     // Hand the W1C bits to the core by a toggle; the mask resets with it so a reset toggle clears nothing
     assign clear_bits = s_axi_wdata[5:1];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge write_clk) begin
         if (!rst_n) begin
             status_clear_toggle <= 1'b0;
             status_clear_mask   <= '0;
@@ -294,10 +310,8 @@ module regs (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             s_axi_rvalid <= 1'b0;
-            s_axi_rresp  <= OKAY;
         end else if (read_fire) begin
             s_axi_rvalid <= 1'b1;
-            s_axi_rresp  <= read_known ? OKAY : SLVERR;
         end else if (s_axi_rready) begin
             s_axi_rvalid <= 1'b0;
         end
@@ -313,8 +327,10 @@ module regs (
     always_ff @(posedge read_clk) begin
         if (!rst_n) begin
             s_axi_rdata <= '0;
+            s_axi_rresp <= OKAY;
         end else begin
             s_axi_rdata <= read_value;
+            s_axi_rresp <= read_known ? OKAY : SLVERR;
         end
     end
 

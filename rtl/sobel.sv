@@ -100,11 +100,9 @@ module sobel (
     // Stage 1 keeps the last two columns of the previous beat, so the four centers lag one pixel
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            stage1_valid  <= 1'b0;
-            stage1_center <= 1'b0;
+            stage1_valid <= 1'b0;
         end else begin
-            stage1_valid  <= line_valid;
-            stage1_center <= line_center;
+            stage1_valid <= line_valid;
         end
     end
 
@@ -140,13 +138,16 @@ module sobel (
         .gated_clk   (stage1_clk)
     );
 
+    // Load the center flag on valid beats only, because nothing reads it between them
     always_ff @(posedge stage1_clk) begin
         if (!rst_n) begin
-            stage1_beat  <= '0;
-            stage1_flags <= '0;
+            stage1_center <= 1'b0;
+            stage1_beat   <= '0;
+            stage1_flags  <= '0;
         end else begin
-            stage1_beat  <= line_beat;
-            stage1_flags <= {line_status, line_discard, line_frame_end, line_row_end};
+            stage1_center <= line_center;
+            stage1_beat   <= line_beat;
+            stage1_flags  <= {line_status, line_discard, line_frame_end, line_row_end};
         end
     end
 
@@ -154,12 +155,8 @@ module sobel (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             stage2_valid <= 1'b0;
-            stage2_mask  <= '0;
         end else begin
             stage2_valid <= stage1_valid;
-            for (int i = 0; i < 4; i++) begin
-                stage2_mask[i] <= stage1_center & ((stage1_beat != 5'd0) | (i >= 2));
-            end
         end
     end
 
@@ -170,8 +167,10 @@ module sobel (
         .gated_clk   (stage2_clk)
     );
 
+    // Load the mask with the gradients, because stage 3 reads it only with stage2_valid
     always_ff @(posedge stage2_clk) begin
         if (!rst_n) begin
+            stage2_mask  <= '0;
             stage2_beat  <= '0;
             stage2_flags <= '0;
             for (int i = 0; i < 4; i++) begin
@@ -182,6 +181,7 @@ module sobel (
             stage2_beat  <= stage1_beat;
             stage2_flags <= stage1_flags;
             for (int i = 0; i < 4; i++) begin
+                stage2_mask[i] <= stage1_center & ((stage1_beat != 5'd0) | (i >= 2));
                 gradient_x[i] <= signed'({1'b0, sum_window[i + 2]}) - signed'({1'b0, sum_window[i]});
                 gradient_y[i] <= 11'(difference_window[i]) + (11'(difference_window[i + 1]) <<< 1) + 11'(difference_window[i + 2]);
             end

@@ -183,15 +183,11 @@ module vote_gen #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            read_select <= DEPTH'(1);
-            head_valid  <= 1'b0;
-        end else begin
-            if (load) begin
-                read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-                head_valid  <= 1'b1;
-            end else if (release_entry) begin
-                head_valid <= 1'b0;
-            end
+            head_valid <= 1'b0;
+        end else if (load) begin
+            head_valid <= 1'b1;
+        end else if (release_entry) begin
+            head_valid <= 1'b0;
         end
     end
 
@@ -204,9 +200,11 @@ module vote_gen #(
 
     always_ff @(posedge head_clk) begin
         if (!rst_n) begin
-            head <= '0;
+            head        <= '0;
+            read_select <= DEPTH'(1);
         end else begin
-            head <= next_head;
+            head        <= next_head;
+            read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
         end
     end
 
@@ -252,13 +250,23 @@ module vote_gen #(
         release_entry = release_entry & advance & head_valid;
     end
 
-    always_ff @(posedge clk) begin
+    // Step through the head entry on every transfer into stage 1
+    assign advance = ~stage1_valid | stage2_ready;
+
+    clock_gate u_stage1_gate (
+        .clk         (clk),
+        .enable      ((advance & head_valid) | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (stage1_clk)
+    );
+
+    always_ff @(posedge stage1_clk) begin
         if (!rst_n) begin
             taken        <= 4'd0;
             row_sent     <= 1'b0;
             read_row     <= 7'd1;
             frame_parity <= 1'b0;
-        end else if (advance & head_valid) begin
+        end else begin
             if (release_entry) begin
                 taken    <= 4'd0;
                 row_sent <= 1'b0;
@@ -277,29 +285,18 @@ module vote_gen #(
     end
 
     // Stage 1 holds one transfer: pixels of one center row, or one marker
-    assign advance = ~stage1_valid | stage2_ready;
-
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            stage1_valid      <= 1'b0;
-            stage1_slot_valid <= '0;
+            stage1_valid <= 1'b0;
         end else if (advance) begin
             stage1_valid <= head_valid;
-            for (int s = 0; s < SLOTS; s++) begin
-                stage1_slot_valid[s] <= head_valid & pixel_step & slot_pick_valid[s];
-            end
         end
     end
 
-    clock_gate u_stage1_gate (
-        .clk         (clk),
-        .enable      ((advance & head_valid) | ~rst_n),
-        .test_enable (test_enable),
-        .gated_clk   (stage1_clk)
-    );
-
+    // Load the slot valids only with a transfer, because stage 2 reads them only with stage1_valid
     always_ff @(posedge stage1_clk) begin
         if (!rst_n) begin
+            stage1_slot_valid <= '0;
             stage1_marker     <= 1'b0;
             stage1_marker_end <= 1'b0;
             stage1_row        <= '0;
@@ -310,6 +307,9 @@ module vote_gen #(
                 stage1_slot_sector[s] <= '0;
             end
         end else begin
+            for (int s = 0; s < SLOTS; s++) begin
+                stage1_slot_valid[s] <= pixel_step & slot_pick_valid[s];
+            end
             stage1_marker     <= ~pixel_step;
             stage1_marker_end <= end_step;
             stage1_row        <= read_row;

@@ -38,6 +38,7 @@ module vote_xbar #(
     logic                   spare_valid;
     logic                   accept;
     logic [WIDTH-1:0]       next_transfer;
+    logic                   spare_clk;
 
     // next transfer, decoded
     logic [LANES-1:0]       next_valid;
@@ -71,6 +72,7 @@ module vote_xbar #(
     logic                   pushed_owned;
 
     logic [1:0]             owner [32];
+    logic                   owner_clk;
     logic [31:0]            owned_lower_next;
     logic [31:0]            owned_upper_next;
     logic [31:0]            owned_lower_head;
@@ -82,6 +84,7 @@ module vote_xbar #(
     logic [7:0]             credit_two;
 
     logic [LANES-1:0]       sent;
+    logic                   sent_clk;
     logic [LANES-1:0]       remaining;
     logic [LANES-1:0]       first_pick [8];
     logic [LANES-1:0]       second_pick [8];
@@ -101,7 +104,6 @@ module vote_xbar #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            spare       <= '0;
             spare_valid <= 1'b0;
             vote_ready  <= 1'b0;
         end else begin
@@ -109,12 +111,27 @@ module vote_xbar #(
                 spare_valid <= 1'b0;
                 vote_ready  <= 1'b1;
             end else begin
-                if (accept) begin
-                    spare <= incoming;
-                end
                 spare_valid <= spare_valid || accept;
                 vote_ready  <= !(spare_valid || accept);
             end
+        end
+    end
+
+    // Load the spare on every accept while the head is valid, also when the
+    // head takes the transfer at once, because head_load is too late for a
+    // gate enable. Such a spare is not valid and is never read.
+    clock_gate u_spare_gate (
+        .clk         (clk),
+        .enable      ((accept & head_valid) | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+        if (!rst_n) begin
+            spare <= '0;
+        end else begin
+            spare <= incoming;
         end
     end
 
@@ -193,7 +210,9 @@ module vote_xbar #(
     // load the decoded head and register its ownership. An owned result of
     // the cycle before still holds, because an owner steps only when its
     // row is cleared, and that needs the vote's own row marker, which is
-    // behind the vote. A stale not-owned result costs one cycle.
+    // behind the vote. A stale not-owned result costs one cycle. The head
+    // stays on the free clock, because head_load comes out of the picks and
+    // is too late for a gate enable.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             head_valid         <= 1'b0;
@@ -288,49 +307,121 @@ module vote_xbar #(
         end
     end
 
-    // register the queue ports and track the credit of every queue, with
-    // registered flags for one and two free entries
+    // track the credit of every queue, with registered flags for one and two
+    // free entries
     always_comb begin
         for (int b = 0; b < 8; b++) begin
             credit_next[b] = credit[b] - push_next[2*b] - push_next[2*b+1] + queue_pop[b];
         end
     end
 
+    // Gate the queue ports bank by bank, since the banks sit in two bands.
+    // Only a valid head pushes, and a slot loads once more after a push to
+    // fall back to zero, so the ports match an ungated register in every
+    // cycle. The credit shares the first slot's gate, which also opens on a
+    // pop.
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+        logic                   first_clk;
+        logic                   second_clk;
+        logic                   first_push;
+        logic                   second_push;
+        logic [20:0]            first_entry;
+        logic [20:0]            second_entry;
+        logic [CREDIT_BITS-1:0] bank_credit;
+        logic                   bank_credit_one;
+        logic                   bank_credit_two;
+
+        clock_gate u_first_gate (
+            .clk         (clk),
+            .enable      (head_valid | first_push | queue_pop[b] | ~rst_n),
+            .test_enable (test_enable),
+            .gated_clk   (first_clk)
+        );
+
+        always_ff @(posedge first_clk) begin
+            if (!rst_n) begin
+                first_push      <= 1'b0;
+                first_entry     <= '0;
+                bank_credit     <= CREDIT_BITS'(QUEUE_DEPTH);
+                bank_credit_one <= 1'b1;
+                bank_credit_two <= 1'b1;
+            end else begin
+                first_push      <= push_next[2*b];
+                first_entry     <= entry_next[42*b +: 21];
+                bank_credit     <= credit_next[b];
+                bank_credit_one <= credit_next[b] != '0;
+                bank_credit_two <= credit_next[b] >= CREDIT_BITS'(2);
+            end
+        end
+
+        clock_gate u_second_gate (
+            .clk         (clk),
+            .enable      (head_valid | second_push | ~rst_n),
+            .test_enable (test_enable),
+            .gated_clk   (second_clk)
+        );
+
+        always_ff @(posedge second_clk) begin
+            if (!rst_n) begin
+                second_push  <= 1'b0;
+                second_entry <= '0;
+            end else begin
+                second_push  <= push_next[2*b+1];
+                second_entry <= entry_next[42*b+21 +: 21];
+            end
+        end
+
+        assign queue_push[2*b]            = first_push;
+        assign queue_push[2*b+1]          = second_push;
+        assign queue_entry[42*b +: 21]    = first_entry;
+        assign queue_entry[42*b+21 +: 21] = second_entry;
+        assign credit[b]                  = bank_credit;
+        assign credit_one[b]              = bank_credit_one;
+        assign credit_two[b]              = bank_credit_two;
+    end
+
+    // clear the sent lanes with the head. An empty head has none sent and
+    // sends none, so the lanes only change while the head is valid.
+    clock_gate u_sent_gate (
+        .clk         (clk),
+        .enable      (head_valid | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (sent_clk)
+    );
+
+    always_ff @(posedge sent_clk) begin
+        if (!rst_n) begin
+            sent <= '0;
+        end else begin
+            sent <= head_done ? '0 : sent | picked;
+        end
+    end
+
+    // hold an end marker until the previous frame is done
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            queue_push  <= '0;
-            queue_entry <= '0;
-            sent        <= '0;
             end_pending <= 1'b0;
-            credit_one  <= '1;
-            credit_two  <= '1;
-            for (int b = 0; b < 8; b++) begin
-                credit[b] <= CREDIT_BITS'(QUEUE_DEPTH);
-            end
-        end else begin
-            queue_push  <= push_next;
-            queue_entry <= entry_next;
-            sent        <= head_done ? '0 : sent | picked;
-            if (marker_go && head_marker_end) begin
-                end_pending <= 1'b1;
-            end else if (frame_done) begin
-                end_pending <= 1'b0;
-            end
-            for (int b = 0; b < 8; b++) begin
-                credit[b]     <= credit_next[b];
-                credit_one[b] <= credit_next[b] != '0;
-                credit_two[b] <= credit_next[b] >= CREDIT_BITS'(2);
-            end
+        end else if (marker_go && head_marker_end) begin
+            end_pending <= 1'b1;
+        end else if (frame_done) begin
+            end_pending <= 1'b0;
         end
     end
 
     // step the owner of a ring row once its clear is written
-    always_ff @(posedge clk) begin
+    clock_gate u_owner_gate (
+        .clk         (clk),
+        .enable      (release_valid | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (owner_clk)
+    );
+
+    always_ff @(posedge owner_clk) begin
         if (!rst_n) begin
             for (int r = 0; r < 32; r++) begin
                 owner[r] <= 2'd0;
             end
-        end else if (release_valid) begin
+        end else begin
             owner[release_row] <= owner[release_row] + 1'b1;
         end
     end

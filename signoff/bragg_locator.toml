@@ -81,6 +81,12 @@ load_ff = 20
 figure = "ir_drop_pct"
 max = 1.5
 
+# Release 1.1: power at 133 MHz on the acceptance workload at the typical corner, 25% below release
+# 1.0's 140.06 mW
+[[goal]]
+figure = "power_mw"
+max = 105
+
 # AXI4-Lite bits that the register map never uses
 [[allow]]
 what = "unread_input"

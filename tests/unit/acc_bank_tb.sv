@@ -361,6 +361,27 @@ module acc_bank_tb;
         end
     endtask
 
+    // Count the cycles in which each clock gate of the bank is open
+    localparam int GATES = 9;
+    string       gate_name [GATES] = '{"queue", "stage 1", "stage 2", "stage 3", "stage 4", "sweep", "h1", "h2",
+                                       "done"};
+    logic [GATES-1:0] gate_open;
+    int          gate_cycles;
+    int          open_cycles [GATES];
+
+    assign gate_open = {dut.u_done_gate.enable, dut.u_h2_gate.enable, dut.u_h1_gate.enable,
+                        dut.u_sweep_gate.enable, dut.u_stage4_gate.enable, dut.u_stage3_gate.enable,
+                        dut.u_stage2_gate.enable, dut.u_stage1_gate.enable, dut.u_queue_gate.enable};
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            gate_cycles++;
+            for (int g = 0; g < GATES; g++) begin
+                open_cycles[g] += gate_open[g];
+            end
+        end
+    end
+
     // Make a colliding read unknown, as the macro does not define it; the
     // kit's model returns the old word instead, which can hide a missing forward
     bit forced;
@@ -533,6 +554,8 @@ module acc_bank_tb;
         end
         control_checks++;
         check("sweep cycles", '0, SWEEP_CYCLES, sweep_cycles);
+        control_checks++;
+        check("done outputs after reset", '0, 32'd0, 32'({done_row, done_frame, done_status, done_saturated}));
         foreach (model_word[a]) model_word[a] = 32'd0;
         model_done = '0;
         cycle = 0;
@@ -600,6 +623,9 @@ module acc_bank_tb;
         $display("acc_bank: %0d two-entry pushes, %0d cycles with the queue full, %0d held by a peak operation",
                  double_pushes, full_queue, held_behind_peak);
         $display("acc_bank: %0d unknown colliding reads", collisions);
+        for (int g = 0; g < GATES; g++) begin
+            $display("acc_bank: %s gate open in %0d of %0d cycles", gate_name[g], open_cycles[g], gate_cycles);
+        end
         // require every expectation checked, and colliding reads where asked for
         leftover = 0;
         for (int i = 0; i < 8; i++) begin
@@ -608,6 +634,11 @@ module acc_bank_tb;
         check("expectations left unchecked", '0, 32'd0, leftover);
         if (collide) begin
             check("colliding reads made unknown", '0, 32'd1, 32'(collisions != 0));
+        end
+        // require every gate both to open and to stay closed at times
+        for (int g = 0; g < GATES; g++) begin
+            check({gate_name[g], " gate open and closed"}, '0, 32'd1,
+                  32'(open_cycles[g] > 0 && open_cycles[g] < gate_cycles));
         end
         if (checks == 0 || failures != 0) begin
             $display("acc_bank: FAIL (%0d of %0d checks)", failures, checks);

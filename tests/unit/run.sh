@@ -26,12 +26,15 @@ echo "acc_bank: $version"
 [ -n "$major" ] && [ "$major" -ge 13 ] || fail "Icarus Verilog 13 or later needed"
 
 MODELS=(
+    "$LIBS/sg13g2_stdcell/verilog/sg13g2_udp.v"
+    "$LIBS/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
     "$LIBS/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
     "$LIBS/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
 SOURCES=(
     "${MODELS[@]}"
     "$ROOT/rtl/sram_2p_256x32.sv"
+    "$ROOT/rtl/clock_gate.sv"
     "$RTL"
     "$ROOT/tests/unit/acc_bank_tb.sv"
 )
