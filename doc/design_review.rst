@@ -98,7 +98,8 @@ Findings
      - The outline was sized without the scan flops.
      - Medium
      - Utilization is measured on the netlist with its scan flops.
-     - The floorplan check in CI, 47% to 49%
+     - The floorplan check in CI, 47% to 49% in release 1.0; from
+       release 1.1 it holds release 1.0's outline instead (R11)
    * - R10
      - The cell count for the lane width left out tie, hold and clock
        cells.
@@ -157,3 +158,60 @@ A second reading of the plan gave four more cases.
        frame-end record has left, and setting writes are refused with
        ``SLVERR`` unless idle.
      - Bench run ``regs`` and the settings change between two cases
+
+Review of release 1.1
+---------------------
+
+The plan of release 1.1 (clock gating throughout, and the power that it
+saves) was read against the requirements, the whole plan and the release 1.0
+design and records, looking for failures in operation, at limits and mode
+changes, and against the budgets. Three faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - Taking the enable multiplexers and some datapath resets out of the
+       release 1.0 netlist on the frozen outline moves the starting
+       utilization from 48.31% to about 46.5%, below the 47% to 49% that
+       the floorplan check allows, so CI fails.
+     - High
+     - Release 1.1 keeps release 1.0's outline, the chip's slot for the
+       block, and leaves the freed area to routing. The floorplan check
+       holds the outline to release 1.0's, reports the utilization and
+       fails only above 49%. Datapath resets are removed only where the
+       saving is shown.
+     - Run 29 (47.43% on the unchanged core), and the fault
+       ``widened_die`` of the base's configuration, which the floorplan
+       check must fail
+   * - R12
+     - A registered write decode in the record FIFO opens an entry's gate
+       a cycle late and stores the next window's counts. A write stage
+       whose staged record is counted neither as held nor as used lets the
+       scheduler issue a group into a full FIFO while ``disk_ready`` is
+       low, and a record is overwritten.
+     - High
+     - The held records are the write stage: the one-hot entry select is
+       registered beside them from the next write pointer, so that each
+       entry's gate opens in the cycle its record is valid. A held record
+       stays counted in ``used`` until it lands, the write pointer moves
+       only when it lands, and the divider reads only landed entries.
+     - The peak stage's unit test (``make test-peak``), which holds
+       ``disk_ready`` low while groups are in flight and follows every
+       record from the held stage to the port, and its fault
+       ``staged_uncounted`` (``make test-peak-fault``), both in CI; the
+       bench runs ``stalls`` and ``many_disks`` cases unchanged
+   * - R13
+     - Spare cells serve no function, no ECO of the requirements can use
+       them, and a spare flop with a tied clock pin is an unclocked
+       register that stops the flow's constraint check and leaves full
+       scan.
+     - High
+     - No spare cells.
+     - The cells by kind in run 29, which holds none

@@ -15,6 +15,9 @@ Every input and output is synchronous to the clock given in the table. The
 pixel and record ports follow the usual valid/ready rule: a transfer happens
 at a rising ``core_clk`` edge where both valid and ready are high, and a
 source that raises valid holds it and its data until the transfer.
+While ``disk_valid`` is low, ``disk_data`` carries no record and must be
+ignored. In release 1.1 it holds the last record there, and in release 1.0
+it followed the head of the record FIFO.
 
 .. list-table::
    :header-rows: 1

@@ -475,3 +475,136 @@ The grid has Metal1 rails, Metal5 stripes across the whole core and over the
 macros, which join the macros' Metal4 supply pins, and TopMetal1 stripes,
 which are the block's supply pins. TopMetal2 belongs to the chip, and the
 block draws nothing on it. Signals use Metal1 to Metal5.
+
+Release 1.1: clock gating
+-------------------------
+
+Release 1.0 gates the clocks of the register slave, the ingest, the edge
+filter and the vote generator, and 36.1% of its 11,755 flops sit behind a
+gate. Release 1.1 puts every register with a load enable behind a
+``clock_gate``, in every unit, and its feedback multiplexer goes: behind the
+gate the register loads its next value in every clock that reaches it. It is
+a drop-in release of the same block. The outline, the pins and their order,
+the macro places and the supply grid stay as in release 1.0, and every port
+behaves as in release 1.0 in every cycle in which its valid is high.
+
+Gates and enables
+~~~~~~~~~~~~~~~~~
+
+A gate's enable is checked at the gate's clock pin, which leads its flops by
+the gate's own delay and its leaf buffers, so an enable path has less time
+than a data path. Every enable is a register, or one gate of registers,
+ORed with the inverse of the reset that its registers test. The reset thus
+still holds every gate open, and the registers still reset through their D
+logic. Where the natural load condition is deeper (a pointer compare, a
+decode), it is computed a cycle early into a register that is exact in the
+cycle it is used. A gate serves one unit instance, and no gate serves flops
+of both bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates added
+     - Registers behind them
+   * - Accumulator bank (each)
+     - 9
+     - The queue (on ``push_valid``, with its entry multiplexer kept, since
+       a per-entry decode would be two levels deep), stages 1 to 4, the two
+       forward holds, the sweep counter and the row marker outputs.
+       ``queue_empty``, ``s4_writes`` and a new ``s4_retires`` are
+       registered a stage early to keep the enables shallow.
+   * - Merging crossbar
+     - 19
+     - Each bank's two queue slots with their push bits and credits (one
+       gate per bank and slot), the spare, the ring owners and ``sent``.
+   * - Peak stage
+     - 70
+     - Tag stages 1 to 4, the first two rows of a group, the window in four
+       column groups, the peak tests, the held peaks and their counts, the
+       record FIFO (three gates an entry), the divider, the read pointer,
+       the spare and the record port data, and the frame counters.
+   * - Register slave
+     - 1
+     - The write-side registers (``run``, ``radii``, the upper threshold
+       bits, the status clear and ``s_axi_bresp``) on ``write_accept``.
+   * - Ingest, edge filter, vote generator
+     - none
+     - 82 flops join gates that release 1.0 already has, where they share
+       the gate's load condition (16 in the ingest, 3 in the edge filter,
+       63 in the vote generator).
+
+Record FIFO
+~~~~~~~~~~~
+
+The held peaks (``held_*``) are the FIFO's write stage. In the cycle in
+which they load, a one-hot entry select is computed from the next write
+pointer and registered beside them, so each entry's gate opens in exactly
+the cycle in which its held record is valid, and the two held records of a
+step land in neighbouring entries. A record is counted in ``reserved`` from
+the issue of its group, then in ``held_valid`` while it is staged, and in
+the FIFO's used entries from the edge at which it lands. The write pointer
+moves only when a record lands, and the divider starts on an entry only when
+a registered copy of ``divide_pointer != write_pointer`` says that it has
+landed, so the credit count that the scheduler compares with the FIFO's 16
+entries is exact in every cycle. The frame-end record cannot be predicted a
+cycle ahead, so from the last issue of a frame the entry at the write
+pointer loads the end record on every clock, a held record wins that
+entry's data, and only ``close_frame`` moves the pointer past it. The
+divider writes its x and y results back through gates of their own, one
+pair an entry.
+
+Free-running flops
+~~~~~~~~~~~~~~~~~~
+
+A flop stays free-running only where it loads on most cycles of the
+acceptance workload (valid and pulse bits, which must clear), where its
+group is too small for a gate to pay (under about 8 flops with no gate to
+share), or where its enable cannot meet timing. ``flow/free_running.tsv``
+lists every free-running register with its reason, and ``make gated-flops``
+fails where the synthesized netlist and the table disagree. In run 29, 513 of
+11,849 flops run free (95.7% are gated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reason
+     - Flops
+     - Where
+   * - Enable cannot meet timing
+     - 230
+     - The crossbar's head registers (161), loaded from the pick logic
+       about 5 ns after the clock; the peak stage's scheduler, credit and
+       read address (45), loaded on ``start_group`` or ``close_frame``; the
+       vote generator's edge FIFO pointers (24)
+   * - Loads on most cycles
+     - 139
+     - Valid and pulse bits of every unit
+   * - Group too small for a gate
+     - 81
+     - Pointers, flags and small counters with no gate to share
+   * - One-cycle select pulses
+     - 48
+     - The record FIFO's entry and write-back selects, which must clear
+       after each write
+   * - Reset copies and synchronizers
+     - 15
+     - The local reset copies of the banks and the peak stage, and the two
+       reset synchronizers
+
+Resets and spare cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every synchronous reset of release 1.0 is kept. A datapath register that is
+always written before it is read could lose its reset gate, but no saving
+has yet been shown for one on the trial netlist, so none is removed. There
+are no spare cells.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline was sized at 48% for the release 1.0 netlist and is the chip's
+slot for the block, so release 1.1 keeps it. With fewer cells its starting
+utilization falls to 47.43% (run 29, against 48.31%), and the area freed is
+left as routing room. The floorplan check holds the outline to release
+1.0's and fails only above 49%.

@@ -340,6 +340,32 @@ push on the second lane alone, a queue overflow, a reset amid operations or a
 queue depth other than 8. It reads the SRAM model's memory by its internal
 name, so a rename in the kit fails the compile.
 
+Since release 1.1 the test compiles the clock gate's kit cell with the
+bank, counts the cycles in which each of the bank's nine gates is open, and
+fails where a gate never opens or never closes. It also checks that the
+row marker outputs read zero after reset.
+
+Peak stage unit test
+--------------------
+
+``make test-peak`` (``tests/unit/run_peak.sh``, ``tests/unit/peak_tb.sv``)
+runs ``peak`` alone in Icarus Verilog 13 with the kit's clock gate cell. The
+testbench plays the eight banks: it answers the stage's reads after the bank
+pipeline's latency with counts that form many peaks in each column group,
+and moves the banks' row markers on. It holds ``disk_ready`` low for long
+stretches while column groups are in flight, so that the record FIFO fills
+and the scheduler waits for credit, and it follows every record from the
+held stage, where it is formed, to the record port. A record lost,
+overwritten, repeated or out of order fails. Two seeds run side by side, 8
+random frames each (3 in CI), and each prints ``peak: PASS (N checks)``
+with the cycles in which a group waited for credit.
+
+``make test-peak-fault`` runs the test on a copy of ``peak.sv`` patched by
+``tests/faults/staged_uncounted.patch``, which leaves the staged records out
+of the credit count, and fails unless every seed fails. It is the failure of
+the design review's finding R12, and both seeds fail within the first frame
+(6 and 9 failed checks, first at cycle 5,590).
+
 Generated cases
 ---------------
 

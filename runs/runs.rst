@@ -260,3 +260,12 @@ has neither a row nor a record.
      - 
      - the base's run: see the record
      - the ECO round's database identical to run 23's
+   * - 29 trial netlist of release 1.1 (clock gating throughout)
+     - ``2e26fdf``
+     - Placement on release 1.0's floorplan
+     - -0.295 (-0.568 at 7.246 ns)
+     - -2.407
+     - -0.363 (before the tree)
+     - 0
+     - not run
+     - 93,021 instances at placement, 2,395,841 um2; 66,417 cells after synthesis

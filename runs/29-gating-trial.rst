@@ -1,0 +1,205 @@
+Run 29: trial netlist of release 1.1, placed on the frozen floorplan
+====================================================================
+
+Run 29 synthesizes the release 1.1 RTL, in which every register with a load
+enable sits behind a clock gate, and places it on release 1.0's floorplan
+with the unchanged flow, to read its cells, utilization, gated share and
+placed timing before the RTL is frozen. The build folder is
+``build/r11/bragg_locator`` (``make FLOW_BUILD=build/r11/bragg_locator
+place``), beside release 1.0's. Release 1.0's figures are those of its
+released databases (run 21, rebuilt byte for byte in run 25), read with the
+same scripts.
+
+Before placement, the RTL passed the locked bench's eleven runs with
+figures equal to release 1.0's (worst frame 4,096 cycles, workload 25,457,
+bench 27,629, disk-ring frames 4,178), the four-state reset check, the
+accumulator bank's unit test and its fault, and the new unit test of the
+peak stage and its fault.
+
+Cells by kind
+-------------
+
+From ``flow/cell_kinds.tcl`` on the placed databases (after tie, slew and
+capacitance repair, before the tree). The mapper leaves no enable
+multiplexer or reset gate as a cell of its own, so their removal shows in
+the logic cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.0 cells
+     - Release 1.0 um2
+     - Run 29 cells
+     - Run 29 um2
+   * - Logic
+     - 51,851
+     - 469,795
+     - 45,782
+     - 418,232
+   * - Inverters
+     - 8,179
+     - 45,676
+     - 8,283
+     - 45,799
+   * - Flops
+     - 11,755
+     - 746,620
+     - 11,849
+     - 752,599
+   * - Clock gates
+     - 325
+     - 10,025
+     - 487
+     - 15,021
+   * - Tie cells
+     - 14,745
+     - 107,013
+     - 14,839
+     - 107,696
+   * - Repair buffers
+     - 13,537
+     - 110,261
+     - 11,771
+     - 93,828
+   * - Macros
+     - 10
+     - 962,666
+     - 10
+     - 962,666
+   * - Spare cells
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Total
+     - 100,402
+     - 2,452,056
+     - 93,021
+     - 2,395,841
+
+Synthesis gives 66,417 cells (release 1.0: 72,126). The logic loses 6,069
+cells and 51,563 um2, about the 50,500 um2 of enable multiplexers that the
+plan expected. The flops gain 94: registered enables (``queue_empty``,
+``s4_retires``, the peak stage's slot decodes and pointer compares, the
+FIFO's entry selects), and four slot marker bits of the crossbar that
+release 1.0's synthesis had merged across all eight banks and that now sit
+behind each bank's own gate. No reset was removed.
+
+Utilization and congestion
+--------------------------
+
+.. code-block:: text
+
+   PASS utilization: 47.43% of 4623726 um2 on the release 1.0 core, at most 49%
+   PASS release 1.0 outline: die 0.00 0.00 2738.40 1723.68 um and core 10.08 11.34 2728.32 1712.34 um ...
+   32 passed, 0 failed
+
+The starting utilization falls from 48.31% to 47.43% on the unchanged core.
+The global route of the placement report (``make reports``) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Release 1.0 usage
+     - Run 29 usage
+   * - Metal2
+     - 60.87%
+     - 56.00%
+   * - Metal3
+     - 57.55%
+     - 51.57%
+   * - Metal4
+     - 19.68%
+     - 16.98%
+   * - Metal5
+     - 14.66%
+     - 12.59%
+   * - Overflow, wirelength
+     - 0, 7.88 m
+     - 0, 7.08 m
+
+The tie cells stay one a pin in this trial, as in release 1.0.
+
+Gated flops
+-----------
+
+``make gated-flops`` on the synthesized netlist, against the release 1.1
+table of free-running registers:
+
+.. code-block:: text
+
+   Unit               Clock       Gated  Free-running  Gated share
+   u_ingest           core_clk      317            26        92.4%
+   u_sobel            core_clk      400            17        95.9%
+   u_vote_gen         core_clk     2014            29        98.6%
+   u_xbar             core_clk      533           165        76.4%
+   u_bank[0].u_acc    core_clk      420            15        96.6%
+   u_bank[1..7].u_acc core_clk      414            15        96.5%   (each)
+   u_peak             core_clk     3124           148        95.5%
+   u_regs             cfg_clk      1630             4        99.8%
+   u_core_reset       core_clk        0             2         0.0%
+   u_cfg_reset        cfg_clk         0             2         0.0%
+   total                          11336           513        95.7%
+   487 clock gates (226 on core_clk, 261 on cfg_clk) drive 11336 flops
+
+Release 1.0 gated 4,243 of 11,755 flops (36.1%) with 325 gates. The
+crossbar keeps its 161 head registers free-running, since their load comes
+from the pick logic, the slowest logic of the block.
+
+Placed timing
+-------------
+
+``flow/place_timing.tcl`` on the placed databases, with placement
+parasitics and ideal clocks, setup at the slow corner and hold at the fast
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Run 29
+   * - WNS at 7.519 ns
+     - -0.527 ns
+     - -0.295 ns
+   * - TNS at 7.519 ns
+     - -24.252 ns
+     - -2.407 ns
+   * - WNS at 7.246 ns
+     - -0.800 ns
+     - -0.568 ns
+   * - TNS at 7.246 ns
+     - -198.901 ns
+     - -25.258 ns
+   * - Hold WNS (before the tree and hold repair)
+     - -0.367 ns
+     - -0.363 ns
+   * - Worst enable path into a clock gate, 7.519 ns
+     - +1.569 ns
+     - +1.903 ns
+
+The worst paths of run 29 end at the crossbar's head registers, as in
+release 1.0. With ideal clocks an enable is timed to the same edge as its
+flops, so the lead of a gate's clock pin over its flops after the tree
+(release 1.0's gated flops arrived about 0.25 ns early) still has to come
+out of the enable slack of +1.903 ns, which leaves room. No enable was
+moved in the RTL after this run.
+
+The placement (``make reports``), flops colored by unit: vote generator
+yellow, peak stage purple, banks blue, crossbar green, ingest red, edge
+filter orange, register slave cyan.
+
+.. image:: 29-trial-placement.png
+   :width: 100%
+
+Not run
+-------
+
+Clock tree, routing, power and sign-off were not run on this netlist, so no
+power figure exists for release 1.1 yet, and the insertion delay and skew
+through the new gates are not known. Gate-level simulation, equivalence and
+the mutation check of sign-off were not run on this netlist; the mutation
+check ran on the RTL of each unit alone beside release 1.0's other units,
+with the same two survivors as release 1.0.

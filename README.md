@@ -144,8 +144,48 @@ Release 1.1 puts every register with a load enable behind a clock gate, in
 every unit, and takes out the power that the free-running flops and the
 clock tree cost, as a drop-in release of the same block: the outline, the
 pins and their order, the macro places and the supply grid of release 1.0
-stay, and the function does not change. It is not yet made; its status is
-given below as it stands.
+stay, and the function does not change. It is not yet made or signed off.
+
+The RTL of release 1.1 is frozen at commit `2e26fdf` (*Bragg-disk locator
+plan*, section Release 1.1: clock gating). Its trial netlist (run 29) was
+synthesized and placed on release 1.0's floorplan:
+
+| Figure | Release 1.0 | Release 1.1 trial (run 29) |
+|---|---|---|
+| Flops behind a clock gate | 4,243 of 11,755 (36.1%), 325 gates | 11,336 of 11,849 (95.7%), 487 gates |
+| Cells after synthesis | 72,126 | 66,417 |
+| Logic cells and area at placement | 51,851, 469,795 um2 | 45,782, 418,232 um2 |
+| Starting utilization on the same core | 48.31% | 47.43% |
+| Placed setup WNS, TNS at 7.519 ns | -0.527 ns, -24.25 ns | -0.295 ns, -2.41 ns |
+| Placed setup WNS, TNS at 7.246 ns | -0.800 ns, -198.90 ns | -0.568 ns, -25.26 ns |
+| Worst enable path into a clock gate | +1.569 ns | +1.903 ns |
+| Metal2 and Metal3 usage at placement | 60.9%, 57.6% | 56.0%, 51.6% |
+| Spare cells | none | none |
+
+The locked testbench passes on the new RTL with release 1.0's figures in
+all eleven runs, as do the four-state reset check and the unit tests of the
+accumulator bank and the peak stage with their faults.
+
+Release 1.1's targets, in the project's configurations as goals of its own,
+are power of at most 105 mW at 133 MHz and 109 mW at 138 MHz (25% below
+release 1.0's 140.06 and 145.36 mW), cell area reported against release
+1.0's 1,698,520 um2, and every target of release 1.0 at both speeds. None is
+measured yet.
+
+Open in release 1.1:
+
+- The clock tree through the gates, routing, both revisions' sign-off runs
+  and the power figures. The tree step of release 1.0 delays early gated
+  flops with buffers, which must be reviewed once most flops are gated, and
+  its buffer sizes by level and load are still those of release 1.0 (nearly
+  all `sg13g2_buf_16`).
+- The power goals as `[[goal]]` entries on `power_mw` in both
+  configurations, once a routed database gives a figure.
+- Tie cells stay one a pin; sharing them is not yet judged against the
+  Metal2 congestion of a routed release 1.1 database.
+- No datapath reset has been removed, since no saving has yet been shown.
+- Sign-off's gate-level runs, equivalence and power have not run on the
+  release 1.1 netlist.
 
 ## RTL and netlist
 
