@@ -45,7 +45,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Every stage to GDS, the full sign-off runs and the project's own checks, for both revisions
-# A full sign-off run of this block peaks at about 22 GiB, and two side by side ran the 47 GiB machine
+# A full sign-off run of this block peaks at 22 to 26 GiB, and two side by side ran the 47 GiB machine
 # out of memory (run 28), so the two revisions' runs go one after the other. Beside the base's run go its
 # views and the 138 MHz revision's ECO round, which starts from the base's final database. Beside the
 # revision's run go its views and the base's own checks. flow/memory_watch.py measures each large job

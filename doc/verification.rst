@@ -310,6 +310,18 @@ show:
   previous frame is unfinished, and then no pass of this frame has started,
   so it always reaches the banks long before the last pass ends.
 
+On the release 1.1 RTL (commit ``2e26fdf``, the CI run of ``make ci``) the
+check catches 28 of the 30 drawn over all modules and passes. The first
+survivor is the crossbar's head address above. The second is new: the reset
+value of bank 4's ``done_row`` with bit 1 set. The peak stage's first pass
+waits until every bank's ``done_row`` reaches row 27, so a reset value of 2
+holds it exactly as 0 does until the bank's first row marker loads
+``done_row``, and no port shows the difference. The
+accumulator bank's unit test checks the row marker outputs after reset and
+fails on this mutant (1 failed check in each run, tried by hand on a copy of
+``acc_bank.sv``), but the unit test does not count in sign-off's mutant
+check.
+
 Accumulator bank unit test
 --------------------------
 

@@ -4,8 +4,16 @@ read_db $::env(DESIGN_INPUT)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# Sort each instance by its master's name
-set kinds {macro flop clock_gate tie buffer inverter delay tap_fill logic}
+# Sort each instance by its master's name, and a buffer or inverter on a clock net as a tree cell
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+set kinds {macro flop clock_gate clock_tree tie buffer inverter delay tap_fill logic}
 foreach kind $kinds {
     set count($kind) 0
     set area($kind) 0.0
@@ -19,6 +27,8 @@ foreach inst [$block getInsts] {
         set kind flop
     } elseif {[regexp {^sg13g2_s?lgcp} $name]} {
         set kind clock_gate
+    } elseif {[regexp {^sg13g2_(buf|inv)} $name] && [drives_clock $inst]} {
+        set kind clock_tree
     } elseif {[regexp {^sg13g2_tie} $name]} {
         set kind tie
     } elseif {[regexp {^sg13g2_buf} $name]} {

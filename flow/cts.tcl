@@ -475,7 +475,11 @@ proc gate_sinks {gate} {
                 if {![$load isInputSignal]} continue
                 set inst [$load getInst]
                 if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                    lappend next [[$inst findITerm X] getNet]
+                    # Skip the tree builder's dummy loads, whose outputs are unconnected
+                    set output [[$inst findITerm X] getNet]
+                    if {$output ne "NULL"} {
+                        lappend next $output
+                    }
                 } elseif {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
                     lappend sinks $load
                 }

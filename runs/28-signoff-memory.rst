@@ -38,11 +38,25 @@ runs had started. The kernel then killed the revision's main process:
    eco138-signoff-j6  status -9  1999 s  tree peak 22.1 GiB at 1884 s
                       largest process python3 11.2 GiB  machine peak 47.2 of 47.2 GiB
 
+The base's run went on alone and gave SIGNOFF PASS (31 passed; not
+applicable: frozen, rebuilt, levels), with these figures:
+
+.. code-block:: text
+
+   base-signoff-j8  status 0  11227 s  tree peak 25.6 GiB at 2105 s
+                    largest process python3 9.2 GiB  machine peak 47.2 of 47.2 GiB
+   PASS  drc          3 of 3 items passed, 10824 s
+
+Its DRC took 3 hours, against 1 h 39 min in the whole run at ``d27b655``,
+because the machine was shared with other work for most of it. The working
+tree changed while it ran, so it is a measurement and not a record of
+release 1.0.
+
 In each run the command's own process holds 8 to 11 GiB for the whole run,
 and beside it come up to eight OpenROAD timing sessions of about 1.8 GiB
 each, the routing check's tiles (up to 4.9 GiB), and the DRC decks in
 KLayout (4.1, 2.5, 2.5, 1.7 and 1.3 GiB at once). A full run thus peaks at
-about 22 GiB, and two of them need more than the machine has. Views or an
+22 to 26 GiB, and two of them need more than the machine has. Views or an
 ECO round beside them only add to that.
 
 The jobs beside a sign-off run
@@ -83,10 +97,10 @@ sign-off runs at once:
    and beside it the revision's views and then the base's own checks.
 #. ``make release``: the base's release run, then the revision's.
 
-The largest sum is then one full sign-off run (about 22 GiB) with the
+The largest sum is then one full sign-off run (up to 26 GiB) with the
 parasitics-only run (12.9 GiB, in the first minutes of the base's run, while
-that run holds little) or with the round, and a view session: about 30 to
-36 GiB, against 47.2 GiB. Every large job's peak is appended to
+that run holds little) or with the round (7.8 GiB), and a view session
+(1.5 GiB): about 30 to 36 GiB, against 47.2 GiB. Every large job's peak is appended to
 ``build/signoff-memory.log`` by the same script, and ``make signoff`` prints
 that log at its end, so the next whole run records its own figures.
 
@@ -94,7 +108,9 @@ Not run
 -------
 
 The new schedule has not yet been run whole from an empty build folder, so
-its time is estimated from the parts: about 2 h 5 min to 3 h for the stages
-(run 25 and the trial at ``d27b655``), about 1 h 45 min for each full
-sign-off run alone, and about 50 min for each release run (run 27), so
-``make signoff`` takes about 6 hours and ``make release`` about 1 h 40 min.
+its time is estimated from the parts on a machine that runs nothing else:
+about 2 h 5 min to 3 h for the stages (run 25 and the trial at
+``d27b655``), about 1 h 45 min for each full sign-off run, most of it DRC
+(5,915 s in the trial at ``d27b655``), and about 50 min for each release run
+(run 27). ``make signoff`` then takes about 6 hours and ``make release``
+about 1 h 40 min. On a shared machine the DRC alone took 3 hours here.

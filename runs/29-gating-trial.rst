@@ -194,12 +194,81 @@ filter orange, register slave cyan.
 .. image:: 29-trial-placement.png
    :width: 100%
 
+Clock tree
+----------
+
+The tree step (``make FLOW_BUILD=build/r11/bragg_locator cts``) first
+stopped in its pass that delays early gated branches:
+
+.. code-block:: text
+
+   Error: cts.tcl, 547 invalid command name "NULL"
+
+The pass walks down from each gate through the tree's buffers to its flops,
+and with most flops gated the tree builder now puts dummy loads below the
+gates. A dummy load is a buffer with no output net, so the walk asked an
+empty net for its pins. The walk now skips buffers whose output is
+unconnected, and the step ran through in 403 s. A trial of the step with
+``-sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load`` (a copy of the
+script under ``build/``, not committed) ran beside it. Figures on placement
+estimates at the slow corner, from ``flow/clock_report.tcl``, and the tree
+cells from ``flow/cell_kinds.tcl`` (buffers that drive a clock net, dummy
+loads counted apart):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Run 29
+     - Run 29, buf_4 leaves, no dummy loads
+   * - ``core_clk`` insertion delay
+     - 2.972 to 3.371 ns
+     - 3.472 to 3.986 ns
+     - 3.554 to 4.265 ns
+   * - ``core_clk`` skew at the flops
+     - 0.399 ns
+     - 0.514 ns
+     - 0.711 ns
+   * - ``cfg_clk`` insertion delay, skew
+     - 2.887 to 3.127 ns, 0.240 ns
+     - 3.553 to 3.790 ns, 0.237 ns
+     - 3.598 to 3.834 ns, 0.237 ns
+   * - Tree buffers (``sg13g2_buf_16``)
+     - 3,885 (3,847), 175,004 um2
+     - 4,695 (4,669), 212,254 um2
+     - 4,719 (4,287, and 395 ``sg13g2_buf_4``), 200,760 um2
+   * - Dummy loads
+     - 993
+     - 859
+     - 0
+   * - Gates delayed by the balance pass
+     - 
+     - 10 of 226 on ``core_clk``
+     - 16 of 226
+   * - Setup, hold after the step's repair
+     - -0.002 ns, +0.046 ns
+     - +0.225 ns, +0.016 ns
+     - +0.184 ns, +0.025 ns
+   * - Worst ``disk_*`` port register from the mean
+     - +0.109 ns
+     - +0.146 ns
+     - +0.044 ns
+
+Every macro clock stays ahead of its read data flops (by 0.64 to 1.06 ns in
+run 29, since the read data register now sits behind its stage's gate).
+With the gates as branch points the tree is 0.5 to 0.6 ns deeper and has 810
+more buffers, nearly all ``sg13g2_buf_16``, which the release 1.0 tree step
+picks for every level. Leaf buffers of ``sg13g2_buf_4`` replaced only 395 of
+them and, with no dummy loads, raised the skew by 0.2 ns. The tree's buffers
+by level and load are therefore the next step, judged with the power of a
+routed database.
+
 Not run
 -------
 
-Clock tree, routing, power and sign-off were not run on this netlist, so no
-power figure exists for release 1.1 yet, and the insertion delay and skew
-through the new gates are not known. Gate-level simulation, equivalence and
+Routing, power and sign-off were not run on this netlist, so no power
+figure exists for release 1.1 yet. Gate-level simulation, equivalence and
 the mutation check of sign-off were not run on this netlist; the mutation
 check ran on the RTL of each unit alone beside release 1.0's other units,
 with the same two survivors as release 1.0.

@@ -84,21 +84,20 @@ Release 1.0 is commit `de66f3e`. Its RTL, flow scripts, constraints and
 stage inputs are those of commit `1d57bbb`, where runs 24 and 25 ran, and
 it adds the bench run `release_before_write` with its fault, which run 27
 passed on both revisions. The commits after it up to `d27b655` change only
-records and documents. To rebuild release 1.0 and sign it off, from an
-empty build folder:
+records and documents. Commit `eafc1d6` has the same RTL, stage scripts,
+constraints and configurations, and a Makefile that runs the two revisions'
+sign-off runs one after the other. At `de66f3e` `make signoff` runs them side
+by side, which needs more than 47 GiB (run 28), so release 1.0 is rebuilt
+and signed off from `eafc1d6`, from an empty build folder:
 
 ```
-git checkout de66f3e
+git checkout eafc1d6
 make signoff SIGNOFF_FLAGS=--record
 make release
 ```
 
-At `de66f3e` the first command runs both revisions' sign-off runs side by
-side, which needs more than 47 GiB (run 28). The same design inputs with the
-sequential schedule are at commit `eafc1d6`, the commit to rebuild release
-1.0 from on a machine of 47 GiB; its stage scripts, RTL, constraints and
-configurations equal those of `de66f3e`, and only the Makefile's schedule
-and the memory log differ.
+The commits after `eafc1d6` carry the work of release 1.1, and from
+`2e26fdf` on the RTL is release 1.1's.
 
 - Run 25, `make final` and `make signoff SIGNOFF_FLAGS=--release` from an
   empty build folder in a fresh clone of `1d57bbb`: **SIGNOFF PASS** for
@@ -148,7 +147,7 @@ stay, and the function does not change. It is not yet made or signed off.
 
 The RTL of release 1.1 is frozen at commit `2e26fdf` (*Bragg-disk locator
 plan*, section Release 1.1: clock gating). Its trial netlist (run 29) was
-synthesized and placed on release 1.0's floorplan:
+synthesized, placed on release 1.0's floorplan and given its clock tree:
 
 | Figure | Release 1.0 | Release 1.1 trial (run 29) |
 |---|---|---|
@@ -161,6 +160,8 @@ synthesized and placed on release 1.0's floorplan:
 | Worst enable path into a clock gate | +1.569 ns | +1.903 ns |
 | Metal2 and Metal3 usage at placement | 60.9%, 57.6% | 56.0%, 51.6% |
 | Spare cells | none | none |
+| `core_clk` tree after the tree step, placement estimates, slow corner | 2.972 to 3.371 ns, skew 0.399 ns, 3,885 buffers of 175,004 um2 | 3.472 to 3.986 ns, skew 0.514 ns, 4,695 buffers of 212,254 um2 |
+| Setup and hold after the tree step's repair | -0.002 ns, +0.046 ns | +0.225 ns, +0.016 ns |
 
 The locked testbench passes on the new RTL with release 1.0's figures in
 all eleven runs, as do the four-state reset check and the unit tests of the
@@ -333,8 +334,8 @@ unit test by CI) and each shown failing once on a bad input, by a
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, the accumulator bank unit test and its fault, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with the floorplan check and `signoff run --early` |
-| `make signoff` | Every stage to GDS, then the base's full sign-off run with its views and the 138 MHz revision's ECO round beside it, then the revision's full sign-off run with its views and the base's own checks beside it, then the revision's own checks. The two sign-off runs never run together, because each peaks at about 22 GiB and two ran the 47 GiB machine out of memory (run 28). Each large job's peak memory goes to `build/signoff-memory.log`, which is printed at the end. It needs 8 cores, with 15 used at times, and about 36 GiB. From an empty build folder it takes about 6 hours, estimated from its parts (run 28): about 2 to 3 hours of stages on 8 threads and about 1 h 45 min for each sign-off run. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make release` | `signoff run --release` on the base, then on the revision, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run). About 50 minutes each (run 27) on 8 cores and up to 22 GiB |
+| `make signoff` | Every stage to GDS, then the base's full sign-off run with its views and the 138 MHz revision's ECO round beside it, then the revision's full sign-off run with its views and the base's own checks beside it, then the revision's own checks. The two sign-off runs never run together, because each peaks at 22 to 26 GiB and two ran the 47 GiB machine out of memory (run 28). Each large job's peak memory goes to `build/signoff-memory.log`, which is printed at the end. It needs 8 cores, with 15 used at times, and about 36 GiB. From an empty build folder it takes about 6 hours on a machine that runs nothing else, estimated from its parts (run 28): about 2 to 3 hours of stages on 8 threads and about 1 h 45 min for each sign-off run, most of it DRC. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make release` | `signoff run --release` on the base, then on the revision, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run). About 50 minutes each (run 27) on 8 cores and up to 26 GiB |
 | `make views` | GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners, for both revisions (`make views-base` and `make views-eco138` for one), in `build/bragg_locator/views` and `build/bragg_locator-eco138/views` |
 | `make check-views`, `check-views-eco138` | Compares the Liberty views with sign-off's timing of the same database; `make check-views-fault` shows it failing on a moved arc |
 | `make place`, `cts`, `route`, `final` | The flow up to one stage. A stage reruns when the content of its inputs changes |
