@@ -333,3 +333,24 @@ sets as a goal on the measured drop, and leaves 0.5% for the chip's TopMetal2
 grid down to the crossings. Run 21 measured 0.35% on ``VDD`` and 0.29% on
 ``VSS``; the ECO revision of run 23, at 138 MHz, 0.36% and 0.30%, against
 the same goal and feed points.
+
+Release 1.1
+-----------
+
+Release 1.1, which gates the clocks of nearly every register, is a drop-in
+release of the same block: the outline, the pins and their order, the macro
+places and the supply grid are those of release 1.0, and the views of this
+page keep their names. It is not yet routed or signed off, so its views do
+not exist yet. What you will see differ:
+
+- ``disk_data`` holds its last record while ``disk_valid`` is low, where
+  release 1.0 showed the head of its record FIFO. Both carry no record
+  there.
+- The clock trees run through the clock gates and are deeper. On the
+  placement estimates of run 29, ``core_clk`` reaches its flops 3.47 to
+  3.99 ns after its pin, against 2.97 to 3.37 ns for release 1.0 at the same
+  step, so expect the insertion delays of the table above to grow by about
+  0.5 ns.
+- The power at 133 MHz is estimated at 88.9 mW before routing (run 29),
+  against release 1.0's 140.06 mW. The drop analysis will be repeated at
+  the new power with the same feed points.

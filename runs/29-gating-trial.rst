@@ -264,11 +264,64 @@ them and, with no dummy loads, raised the skew by 0.2 ns. The tree's buffers
 by level and load are therefore the next step, judged with the power of a
 routed database.
 
+Power estimate
+--------------
+
+Sign-off's power check needs extracted wires, and a run of it on the tree
+step's database stopped at its extraction (``extraction found no routed
+net``) after its gate-level run of the acceptance workload had written the
+activity of every pin. ``flow/power_estimate.tcl`` reads that activity into
+OpenSTA with the typical corner and the placement's wire estimates, and
+reports power by group. On release 1.0's tree step database, with the
+activity of its own netlist, it reads within 1% of sign-off's figures on
+run 21's routed database, so the estimate is taken as a guide to release
+1.1's power, not as its measurement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Release 1.0, sign-off, run 21
+     - Release 1.0, estimate at the tree
+     - Run 29, estimate at the tree
+     - Run 29 with buf_4 leaves, no dummy loads
+   * - Clock
+     - 65.39
+     - 66.1
+     - 42.0
+     - 37.2
+   * - Sequential
+     - 49.82
+     - 49.9
+     - 23.3
+     - 23.2
+   * - Combinational
+     - 8.82
+     - 8.9
+     - 7.6
+     - 7.7
+   * - Macro
+     - 16.03
+     - 16.0
+     - 16.0
+     - 16.0
+   * - Total
+     - 140.06
+     - 141.0
+     - 88.9
+     - 84.0
+
+The flops' internal power halves, because most of them are clocked only
+when they load, and the tree below a closed gate stops. On these estimates
+release 1.1 lies about 37% below release 1.0 at 133 MHz, under the goal of
+105 mW, before the tree's buffers are chosen by level and load. The figure
+at 138 MHz is not estimated.
+
 Not run
 -------
 
-Routing, power and sign-off were not run on this netlist, so no power
-figure exists for release 1.1 yet. Gate-level simulation, equivalence and
+Routing and sign-off were not run on this netlist, so release 1.1 has no
+measured power figure yet. Gate-level simulation, equivalence and
 the mutation check of sign-off were not run on this netlist; the mutation
 check ran on the RTL of each unit alone beside release 1.0's other units,
 with the same two survivors as release 1.0.

@@ -162,6 +162,7 @@ synthesized, placed on release 1.0's floorplan and given its clock tree:
 | Spare cells | none | none |
 | `core_clk` tree after the tree step, placement estimates, slow corner | 2.972 to 3.371 ns, skew 0.399 ns, 3,885 buffers of 175,004 um2 | 3.472 to 3.986 ns, skew 0.514 ns, 4,695 buffers of 212,254 um2 |
 | Setup and hold after the tree step's repair | -0.002 ns, +0.046 ns | +0.225 ns, +0.016 ns |
+| Power at 133 MHz, acceptance workload, typical corner | 140.06 mW (sign-off, run 21); 141.0 mW estimated at the tree | 88.9 mW estimated at the tree (`flow/power_estimate.tcl`), not measured |
 
 The locked testbench passes on the new RTL with release 1.0's figures in
 all eleven runs, as do the four-state reset check and the unit tests of the
@@ -171,7 +172,8 @@ Release 1.1's targets, in the project's configurations as goals of its own,
 are power of at most 105 mW at 133 MHz and 109 mW at 138 MHz (25% below
 release 1.0's 140.06 and 145.36 mW), cell area reported against release
 1.0's 1,698,520 um2, and every target of release 1.0 at both speeds. None is
-measured yet.
+measured yet. The estimate at the tree step, which reads release 1.0 within
+1% of its sign-off figure, puts release 1.1 at 88.9 mW (run 29).
 
 Open in release 1.1:
 
@@ -180,8 +182,9 @@ Open in release 1.1:
   flops with buffers, which must be reviewed once most flops are gated, and
   its buffer sizes by level and load are still those of release 1.0 (nearly
   all `sg13g2_buf_16`).
-- The power goals as `[[goal]]` entries on `power_mw` in both
-  configurations, once a routed database gives a figure.
+- The power goals stand as `[[goal]]` entries on `power_mw` in both
+  configurations, and as rows of `signoff/pending` until sign-off measures a
+  routed release 1.1 database.
 - Tie cells stay one a pin; sharing them is not yet judged against the
   Metal2 congestion of a routed release 1.1 database.
 - No datapath reset has been removed, since no saving has yet been shown.
