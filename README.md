@@ -36,7 +36,8 @@ the repository*), and that schedule has not yet been run whole.
 Release 1.1 (clock gating throughout, and the power that it saves) is
 being made on top of release 1.0; see *Release 1.1* below.
 
-The table below comes from run 25 at commit `1d57bbb`. In a fresh clone
+The table below gives release 1.0. It comes from run 25 at commit
+`1d57bbb`. In a fresh clone
 with an empty build folder, `make final` built every stage, and `make
 signoff SIGNOFF_FLAGS=--release` then built the ECO round, ran `signoff run
 --release` on both configurations and ran every project check of both. Its
@@ -193,21 +194,26 @@ Open in release 1.1:
 
 ## RTL and netlist
 
-The RTL is frozen at commit `16f983d` (the files under `rtl/` have not
-changed since). Later RTL changes need a reason from a report, a review or a
-failing test, and then go through the design review again.
+Release 1.0's RTL was frozen at commit `16f983d`, and the files under
+`rtl/` did not change until release 1.1. The freeze was lifted for release
+1.1's clock gating alone (*Bragg-disk locator plan*, section Release 1.1:
+clock gating, and the review rows R11 to R13 of *Design review*), and
+release 1.1's RTL is frozen at commit `2e26fdf`. Later RTL changes need a
+reason from a report, a review or a failing test, and then go through the
+design review again.
 
 The outline was fixed at RTL freeze (core 2,718.24 x 1,701.00 um at (10.08,
 11.34) um, die 2,738.40 x 1,723.68 um, 4,720,147 um2). `flow/settings.tcl`
 holds the core, and the locked limits hold the die area as a goal.
 
 Synthesis keeps each accumulator bank hierarchical until its logic is
-mapped, so that no bank register serves other banks (run 08). The netlist
-has 72,126 cells (the 10 macros among them) with 11,755 flops. The planned size of 32,000 logic cells
+mapped, so that no bank register serves other banks (run 08). Release 1.0's
+netlist has 72,126 cells (the 10 macros among them) with 11,755 flops, and
+release 1.1's 66,417 cells with 11,849 flops (run 29). The planned size of 32,000 logic cells
 was corrected by the first synthesis (run 01) to about 70,000, with the
 breakdown by unit in *Bragg-disk locator plan*, section Area and outline.
 
-Netlist freeze for the ECO: the base's routed database of run 21, made by
+Netlist freeze for release 1.0's ECO: the base's routed database of run 21, made by
 `make signoff` at commit `400a19e` (the flow stages' inputs of commit
 `ac45100`). The 138 MHz revision's round starts from it, and `rtl/`, the
 base flow scripts and the base constraints stay as they are, so that `make`
@@ -226,10 +232,17 @@ Closed:
 - The Murphi models of ring ownership and of a bank pipeline
   (*Protocol models*), run by `make model`.
 - The bit-exact reference model and the generated test cases.
-- The full-size RTL, frozen, and the testbench: all ten runs of run 21 pass
-  on the RTL and on both netlists, the mutation check passes, and coverage
-  is checked in CI. The eleventh run, `release_before_write`, was added
-  after release 1.0 (run 27).
+- The full-size RTL of release 1.0, frozen, and the testbench: all ten runs
+  of run 21 pass on the RTL and on both netlists, the mutation check
+  passes, and coverage is checked in CI. The eleventh run,
+  `release_before_write`, was added with run 27. The testbench and its
+  cases are locked from release 1.1 on, and all eleven runs pass on release
+  1.1's RTL with release 1.0's figures.
+- Release 1.1's RTL: every register with a load enable behind a clock gate
+  or listed as free-running with its reason (95.7% gated, `make
+  gated-flops`, in CI), the record FIFO's write stage counted in the credit
+  until it lands (the peak stage's unit test and its fault, in CI), and no
+  spare cells (run 29).
 - Every counterexample of the protocol models is a test: four are the
   bench cases frame_two_ahead, release_before_write, many_disks (credit
   with groups in flight) and ring_margin, and *Forward from the third
@@ -254,8 +267,11 @@ Closed:
 - Every own check seen failing on a bad input: scan shift, clock report,
   TopMetal2, four-state reset and floorplan by `[[fault]]` entries of the
   base's configuration (5 of 5 in run 21), the frozen macros and grid by two
-  planted faults (run 23), and the view check and the feed-point check in
-  run 26.
+  planted faults (run 23), the view check and the feed-point check in
+  run 26, and the gated-flop count and the peak stage's unit test by their
+  fault targets in CI. The floorplan check's new outline test fails on the
+  fault `widened_die`, tried by hand (`FAIL release 1.0 outline`); sign-off's
+  faults check has not yet run that entry.
 - The stage stamps weigh a SPEF file without its `*DATE` line (commit
   `c6816de`), so an extraction run again on the same routing no longer
   reruns the repair round (run 26).
@@ -291,10 +307,20 @@ Open (none of these fails a check):
 - Hold at the base is +0.037 ns at the fast corner, under the flow's 0.05 ns
   margin, on a bank macro input from its own read data register.
 - A single `make signoff SIGNOFF_FLAGS=--record` from an empty build folder
-  (about 6 h 40 min) has not been run. Run 25 ran `make final` and then
-  `make signoff SIGNOFF_FLAGS=--release` in one fresh clone, and
+  followed by `make release` has not passed on both revisions of release
+  1.0. The run at `d27b655` lost the revision to the out-of-memory killer;
+  the sequential schedule of `eafc1d6` (run 28) is expected to take about 6
+  hours and 1 h 40 min and has not been run. Run 25 ran `make final` and
+  then `make signoff SIGNOFF_FLAGS=--release` in one fresh clone, and
   `runs/signoff.csv` and the layout picture come from run 21, whose
   databases run 25 rebuilt byte for byte.
+- Release 1.1 is open as its section above says: its tree, routing,
+  sign-off and power, the 138 MHz revision's rounds on the new base, and
+  its views.
+- The mutant check on release 1.1's RTL leaves survivor 31, the reset value
+  of bank 4's `done_row`, which no port shows; the accumulator bank's unit
+  test catches it, and that test does not count in sign-off's check
+  (*Bragg-disk locator verification*).
 - Comments in `flow/cts.tcl` and `eco/round.tcl` carry the history of the
   runs that shaped them. Both are stage inputs, so editing them reruns the
   flow from the tree step or the repair round, and they are left as they are.
@@ -331,12 +357,14 @@ unit test by CI) and each shown failing once on a bad input, by a
 | The 138 MHz revision's clock tree at its own constraints | `make eco-clock-report` (the clock report's fault covers its script) |
 | Feed points of the drop analysis match the power grid | `make power-sources-current` |
 | The accumulator bank's forwards, from the protocol models' counterexample | `make test-acc-bank` (fault: `make test-acc-bank-fault`), both in CI |
+| No record lost or overwritten when `disk_ready` holds the gated record FIFO full | `make test-peak` (fault: `make test-peak-fault`), both in CI |
+| Every register with a load enable behind a clock gate or listed with its reason | `make gated-flops` (fault: `make gated-flops-fault`), both in CI |
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, the accumulator bank unit test and its fault, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with the floorplan check and `signoff run --early` |
+| `make ci` | The test command: model tests, the unit tests of the accumulator bank and the peak stage with their faults, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and `signoff run --early`, and the gated-flop count with its fault (28 minutes in a trial of `.ci/run` at `2e26fdf`) |
 | `make signoff` | Every stage to GDS, then the base's full sign-off run with its views and the 138 MHz revision's ECO round beside it, then the revision's full sign-off run with its views and the base's own checks beside it, then the revision's own checks. The two sign-off runs never run together, because each peaks at 22 to 26 GiB and two ran the 47 GiB machine out of memory (run 28). Each large job's peak memory goes to `build/signoff-memory.log`, which is printed at the end. It needs 8 cores, with 15 used at times, and about 36 GiB. From an empty build folder it takes about 6 hours on a machine that runs nothing else, estimated from its parts (run 28): about 2 to 3 hours of stages on 8 threads and about 1 h 45 min for each sign-off run, most of it DRC. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make release` | `signoff run --release` on the base, then on the revision, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run). About 50 minutes each (run 27) on 8 cores and up to 26 GiB |
 | `make views` | GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners, for both revisions (`make views-base` and `make views-eco138` for one), in `build/bragg_locator/views` and `build/bragg_locator-eco138/views` |
@@ -350,6 +378,8 @@ unit test by CI) and each shown failing once on a bad input, by a
 | `make check-topmetal2` | Fails on any TopMetal2 shape in the GDS |
 | `make xcheck` | Four-state reset check of the RTL in Icarus |
 | `make test-acc-bank` | Unit test of the accumulator bank's forwards in Icarus; `make test-acc-bank-fault` shows it failing on broken copies |
+| `make test-peak` | Unit test of the peak stage in Icarus with `disk_ready` held low while column groups are in flight; `make test-peak-fault` shows it failing when the staged records leave the credit count |
+| `make gated-flops` | Flops behind a clock gate and free-running flops by unit and clock in the synthesized netlist, against `flow/free_running.tsv`; `make gated-flops-fault` shows it failing on a flop moved off its gate |
 | `make power-sources` | Writes the drop analysis feed points from the power grid |
 | `make layout-picture` | Draws `doc/images/layout.png` from the final GDS |
 | `flow/parasitics_compare.py` | Compares estimated and extracted wire capacitance net by net (used in run 10's record) |
