@@ -182,7 +182,9 @@ Open in release 1.1:
   and the power figures. The tree step of release 1.0 delays early gated
   flops with buffers, which must be reviewed once most flops are gated, and
   its buffer sizes by level and load are still those of release 1.0 (nearly
-  all `sg13g2_buf_16`).
+  all `sg13g2_buf_16`). In run 29, leaf buffers of `sg13g2_buf_4` cut the
+  estimated clock power from 42.0 to 30.3 mW but raised the skew from 0.514
+  to 0.752 ns, so the buffers are to be chosen with a skew bound.
 - The power goals stand as `[[goal]]` entries on `power_mw` in both
   configurations, and as rows of `signoff/pending` until sign-off measures a
   routed release 1.1 database.
