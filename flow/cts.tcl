@@ -25,6 +25,34 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] 
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets
 
+# Size the leaf buffers down
+# The tree builder takes sg13g2_buf_16 for nearly every buffer. A leaf buffer drives at most 8 clock pins
+# within the cluster diameter, and behind the clock gates the leaves are most of the tree. On run 29's
+# placement, leaves of sg13g2_buf_8 took the estimated clock power from 42.0 to 34.2 mW for 34 ps more
+# skew, where sg13g2_buf_4 took it to 30.3 mW for 0.24 ns more. A dummy load, whose output is left open,
+# counts as a clock pin here.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set resized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set leaf 1
+    foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isInputSignal] && [string match sg13g2_buf_* [[$load_inst getMaster] getName]] &&
+            [[$load_inst findITerm X] getNet] ne "NULL"} {
+            set leaf 0
+            break
+        }
+    }
+    if {$leaf} {
+        $inst swapMaster $leaf_master
+        incr resized
+    }
+}
+puts "Resized $resized leaf buffers to [$leaf_master getName]"
+
 # Find the read data flops of a macro
 # Read data can pass a gate or two first, such as the line buffers' reset gating.
 proc read_data_flops {macro} {

@@ -213,7 +213,7 @@ beside it, each a copy of the script under ``build/`` (not committed): A
 with ``-sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load``, and B
 with every leaf buffer (one that drives no other tree buffer) swapped from
 ``sg13g2_buf_16`` to ``sg13g2_buf_4`` right after the tree is built, on 4
-threads. Figures on placement
+threads. Trial C is B with leaves of ``sg13g2_buf_8``. Figures on placement
 estimates at the slow corner, from ``flow/clock_report.tcl``, and the tree
 cells from ``flow/cell_kinds.tcl`` (buffers that drive a clock net, dummy
 loads counted apart):
@@ -226,46 +226,55 @@ loads counted apart):
      - Run 29
      - Trial A
      - Trial B
+     - Trial C
    * - ``core_clk`` insertion delay
      - 2.972 to 3.371 ns
      - 3.472 to 3.986 ns
      - 3.554 to 4.265 ns
      - 3.461 to 4.213 ns
+     - 3.464 to 4.012 ns
    * - ``core_clk`` skew at the flops
      - 0.399 ns
      - 0.514 ns
      - 0.711 ns
      - 0.752 ns
+     - 0.548 ns
    * - ``cfg_clk`` insertion delay, skew
      - 2.887 to 3.127 ns, 0.240 ns
      - 3.553 to 3.790 ns, 0.237 ns
      - 3.598 to 3.834 ns, 0.237 ns
      - 3.630 to 3.868 ns, 0.238 ns
+     - 3.552 to 3.775 ns, 0.224 ns
    * - Tree buffers (``sg13g2_buf_16``)
      - 3,885 (3,847), 175,004 um2
      - 4,695 (4,669), 212,254 um2
      - 4,719 (4,287, and 395 ``sg13g2_buf_4``), 200,760 um2
      - 4,730 (1,864, and 2,805 ``sg13g2_buf_4``), 126,052 um2
+     - 4,694 (1,864, and 2,821 ``sg13g2_buf_8``), 151,172 um2
    * - Dummy loads
      - 993
      - 859
      - 0
      - 859
+     - 859
    * - Gates delayed by the balance pass
-     - 
-     - 10 of 226 on ``core_clk``
+     - 2 of 65 on ``core_clk``
+     - 10 of 226
      - 16 of 226
      - 13 of 226
+     - 8 of 226
    * - Setup, hold after the step's repair
      - -0.002 ns, +0.046 ns
      - +0.225 ns, +0.016 ns
      - +0.184 ns, +0.025 ns
      - +0.114 ns, +0.007 ns
+     - +0.191 ns, +0.015 ns
    * - Worst ``disk_*`` port register from the mean
      - +0.109 ns
      - +0.146 ns
      - +0.044 ns
      - -0.071 ns
+     - -0.089 ns
 
 Every macro clock stays ahead of its read data flops (by 0.64 to 1.06 ns in
 run 29, since the read data register now sits behind its stage's gate).
@@ -275,9 +284,12 @@ picks for every level. Trial A's clustering buffer replaced only 395 of
 them and, with no dummy loads, raised the skew by 0.2 ns. Trial B's 2,736
 leaf buffers of ``sg13g2_buf_4`` take 86,000 um2 out of the tree and raise
 the skew by 0.24 ns, which the step's repair answered with 0.11 ns less
-setup slack. The leaves' clock slew was not read. Choosing the tree's
-buffers by level and load, with a skew bound, is therefore the next step,
-judged with the power of a routed database.
+setup slack. Trial C's leaves of ``sg13g2_buf_8`` take 61,000 um2 out of
+the tree for 34 ps more skew and 34 ps less setup slack after the repair,
+and keep most of B's saving. The leaves' clock slew was not read in any
+trial. The tree step now sizes every leaf buffer to ``sg13g2_buf_8`` after
+the tree is built (commit after this run), and its tree is routed in the
+next run.
 
 Power estimate
 --------------
@@ -301,26 +313,31 @@ run 21's routed database, so the estimate is taken as a guide to release
      - Run 29, estimate at the tree
      - Trial A
      - Trial B
+     - Trial C
    * - Clock
      - 65.39
      - 66.1
      - 42.0
      - 37.2
      - 30.3
+     - 34.2
    * - Sequential
      - 49.82
      - 49.9
      - 23.3
      - 23.2
      - 23.1
+     - 23.2
    * - Combinational
      - 8.82
      - 8.9
      - 7.6
      - 7.7
      - 7.6
+     - 7.6
    * - Macro
      - 16.03
+     - 16.0
      - 16.0
      - 16.0
      - 16.0
@@ -331,6 +348,7 @@ run 21's routed database, so the estimate is taken as a guide to release
      - 88.9
      - 84.0
      - 77.0
+     - 81.1
 
 The flops' internal power halves, because most of them are clocked only
 when they load, and the tree below a closed gate stops. On these estimates

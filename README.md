@@ -163,7 +163,7 @@ synthesized, placed on release 1.0's floorplan and given its clock tree:
 | Spare cells | none | none |
 | `core_clk` tree after the tree step, placement estimates, slow corner | 2.972 to 3.371 ns, skew 0.399 ns, 3,885 buffers of 175,004 um2 | 3.472 to 3.986 ns, skew 0.514 ns, 4,695 buffers of 212,254 um2 |
 | Setup and hold after the tree step's repair | -0.002 ns, +0.046 ns | +0.225 ns, +0.016 ns |
-| Power at 133 MHz, acceptance workload, typical corner | 140.06 mW (sign-off, run 21); 141.0 mW estimated at the tree | 88.9 mW estimated at the tree (`flow/power_estimate.tcl`), not measured |
+| Power at 133 MHz, acceptance workload, typical corner | 140.06 mW (sign-off, run 21); 141.0 mW estimated at the tree | 88.9 mW estimated at the tree (`flow/power_estimate.tcl`), 81.1 mW with leaf buffers of `sg13g2_buf_8` (trial C); not measured |
 
 The locked testbench passes on the new RTL with release 1.0's figures in
 all eleven runs, as do the four-state reset check and the unit tests of the
@@ -184,7 +184,9 @@ Open in release 1.1:
   its buffer sizes by level and load are still those of release 1.0 (nearly
   all `sg13g2_buf_16`). In run 29, leaf buffers of `sg13g2_buf_4` cut the
   estimated clock power from 42.0 to 30.3 mW but raised the skew from 0.514
-  to 0.752 ns, so the buffers are to be chosen with a skew bound.
+  to 0.752 ns, and leaves of `sg13g2_buf_8` cut it to 34.2 mW for 0.548 ns.
+  The tree step now sizes every leaf to `sg13g2_buf_8`; that tree has not
+  yet been routed, and the leaves' clock slew has not been read.
 - The power goals stand as `[[goal]]` entries on `power_mw` in both
   configurations, and as rows of `signoff/pending` until sign-off measures a
   routed release 1.1 database.
