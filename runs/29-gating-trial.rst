@@ -356,11 +356,46 @@ release 1.1 lies about 37% below release 1.0 at 133 MHz, under the goal of
 105 mW, before the tree's buffers are chosen by level and load. The figure
 at 138 MHz is not estimated.
 
+Global route
+------------
+
+Run 29's database with its first tree (leaves of ``sg13g2_buf_16``, before
+the leaf sizing was committed) went on to the route stage (``make
+FLOW_BUILD=build/r11/bragg_locator route``). Its global route, against
+release 1.0's route stage of run 21:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Run 29
+   * - Metal2, Metal3 usage
+     - 61.29%, 60.62%
+     - 56.48%, 55.44%
+   * - Metal4, Metal5 usage
+     - 22.33%, 17.87%
+     - 19.99%, 15.83%
+   * - Overflow
+     - 0
+     - 0
+   * - Setup, hold on the global routes before repair
+     - -1.447 ns, -0.305 ns
+     - -0.371 ns, -0.086 ns
+   * - Setup, hold after the repair on the global routes
+     - +0.215 ns, +0.051 ns
+     - +0.292 ns, +0.050 ns
+   * - Router violations after iterations 0 and 1
+     - 27,691, 5,655
+     - 28,135, 5,131
+
 Not run
 -------
 
-Routing and sign-off were not run on this netlist, so release 1.1 has no
-measured power figure yet. Gate-level simulation, equivalence and
+The detailed route was still running when this record was written, and
+extraction, the repair round, sign-off and the 138 MHz rounds were not run
+on release 1.1, so it has no measured power or sign-off figure yet. The
+committed tree step (leaves of ``sg13g2_buf_8``) has not been routed. Gate-level simulation, equivalence and
 the mutation check of sign-off were not run on this netlist; the mutation
 check ran on the RTL of each unit alone beside release 1.0's other units,
 with the same two survivors as release 1.0.
