@@ -252,8 +252,15 @@ Clock trees
 
 OpenROAD builds one tree for each clock, with at most 8 sinks a buffer
 because of the kit's fanout limit. ``flow/cts.tcl`` then changes the tree in
-four places, in this order:
+five places, in this order:
 
+- Every leaf buffer, one that drives clock pins and no other tree buffer,
+  is sized from ``sg13g2_buf_16``, which the tree builder takes for nearly
+  every level, down to ``sg13g2_buf_8``. It drives at most 8 pins within the
+  cluster diameter, and behind the clock gates of release 1.1 the leaves are
+  most of the tree. On run 29's placement this took the estimated clock
+  power from 42.0 to 34.2 mW for 34 ps more skew, where ``sg13g2_buf_4``
+  saved 4 mW more for 0.24 ns more skew.
 - Register clock pins that the tree builder hangs on the nets between its
   levels move to the nearest leaf net of their tree with room, when its
   buffer stands nearer than their own driver. Those still more than 200 um
