@@ -34,7 +34,10 @@ now run the two revisions' sign-off runs one after the other (see *Using
 the repository*), and that schedule has not yet been run whole.
 
 Release 1.1 (clock gating throughout, and the power that it saves) is
-being made on top of release 1.0; see *Release 1.1* below.
+being made on top of release 1.0; see *Release 1.1* below. From commit
+`2e26fdf` on, `make signoff` builds release 1.1, which is not signed off
+(its power goals stand in `signoff/pending` until measured), and release
+1.0 is rebuilt from commit `eafc1d6`.
 
 The table below gives release 1.0. It comes from run 25 at commit
 `1d57bbb`. In a fresh clone
