@@ -286,8 +286,12 @@ leaf buffers of ``sg13g2_buf_4`` take 86,000 um2 out of the tree and raise
 the skew by 0.24 ns, which the step's repair answered with 0.11 ns less
 setup slack. Trial C's leaves of ``sg13g2_buf_8`` take 61,000 um2 out of
 the tree for 34 ps more skew and 34 ps less setup slack after the repair,
-and keep most of B's saving. The leaves' clock slew was not read in any
-trial. The tree step now sizes every leaf buffer to ``sg13g2_buf_8`` after
+and keep most of B's saving. The register clock pins' slew at the typical
+corner, on placement estimates, is 63.5 ps at worst in release 1.0's tree,
+but one pin of run 29's tree, ``u_bank[1].u_acc.s1_kind[1]``, reads
+169.1 ps, and 194.7 ps with trial C's leaves, against sign-off's 150 ps. It
+hangs on a leaf of 7 pins with a long wire, and it is the only pin over the
+limit in trial C. The tree step now sizes every leaf buffer to ``sg13g2_buf_8`` after
 the tree is built (commit after this run), and its tree is routed in the
 next run.
 

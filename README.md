@@ -189,7 +189,9 @@ Open in release 1.1:
   estimated clock power from 42.0 to 30.3 mW but raised the skew from 0.514
   to 0.752 ns, and leaves of `sg13g2_buf_8` cut it to 34.2 mW for 0.548 ns.
   The tree step now sizes every leaf to `sg13g2_buf_8`; that tree has not
-  yet been routed, and the leaves' clock slew has not been read.
+  yet been routed. On placement estimates one register clock pin reads
+  194.7 ps of slew at the typical corner with it (169.1 ps with the tree
+  builder's leaves), over sign-off's 150 ps, on a long leaf wire (run 29).
 - The power goals stand as `[[goal]]` entries on `power_mw` in both
   configurations, and as rows of `signoff/pending` until sign-off measures a
   routed release 1.1 database.
