@@ -289,9 +289,14 @@ the tree for 34 ps more skew and 34 ps less setup slack after the repair,
 and keep most of B's saving. The register clock pins' slew at the typical
 corner, on placement estimates, is 63.5 ps at worst in release 1.0's tree,
 but one pin of run 29's tree, ``u_bank[1].u_acc.s1_kind[1]``, reads
-169.1 ps, and 194.7 ps with trial C's leaves, against sign-off's 150 ps. It
-hangs on a leaf of 7 pins with a long wire, and it is the only pin over the
-limit in trial C. The tree step now sizes every leaf buffer to ``sg13g2_buf_8`` after
+169.1 ps, and 194.7 ps with trial C's leaves, against sign-off's 150 ps. Its
+leaf buffer, below bank 1's stage 1 gate, drives 6 flops spread over a box
+of 1,008 um half-perimeter. The next leaves by slew are of the same kind:
+174 ps on a leaf of the crossbar's first slot gate of bank 0 (683 um) and
+138 ps on bank 1's stage 1 gate again (770 um). The flops of one gate are
+thus spread far apart by the placer, and the tree below the gate does not
+follow them, so the gates' flops must be held together, or the gates split
+by place, before the tree step, as the plan asks for gates in both bands. The tree step now sizes every leaf buffer to ``sg13g2_buf_8`` after
 the tree is built (commit after this run), and its tree is routed in the
 next run.
 

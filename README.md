@@ -191,7 +191,9 @@ Open in release 1.1:
   The tree step now sizes every leaf to `sg13g2_buf_8`; that tree has not
   yet been routed. On placement estimates one register clock pin reads
   194.7 ps of slew at the typical corner with it (169.1 ps with the tree
-  builder's leaves), over sign-off's 150 ps, on a long leaf wire (run 29).
+  builder's leaves), over sign-off's 150 ps: the placer spreads some gates'
+  flops over up to 1 mm, and the tree below the gate does not follow them,
+  so gates are to be split by place or their flops held together (run 29).
 - The power goals stand as `[[goal]]` entries on `power_mw` in both
   configurations, and as rows of `signoff/pending` until sign-off measures a
   routed release 1.1 database.
