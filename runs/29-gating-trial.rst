@@ -365,13 +365,13 @@ release 1.1 lies about 37% below release 1.0 at 133 MHz, under the goal of
 105 mW, before the tree's buffers are chosen by level and load. The figure
 at 138 MHz is not estimated.
 
-Global route
-------------
+Route
+-----
 
 Run 29's database with its first tree (leaves of ``sg13g2_buf_16``, before
 the leaf sizing was committed) went on to the route stage (``make
-FLOW_BUILD=build/r11/bragg_locator route``). Its global route, against
-release 1.0's route stage of run 21:
+FLOW_BUILD=build/r11/bragg_locator route``), which took 5,091 s (release
+1.0: 5,178 s). Against release 1.0's route stage of run 21:
 
 .. list-table::
    :header-rows: 1
@@ -397,12 +397,14 @@ release 1.0's route stage of run 21:
    * - Router violations after iterations 0 and 1
      - 27,691, 5,655
      - 28,135, 5,131
+   * - Router violations and antenna nets at the end of the stage
+     - 0, 0
+     - 0, 0 (12 antenna nets after the first detailed route, repaired)
 
 Not run
 -------
 
-The detailed route was still running when this record was written, and
-extraction, the repair round, sign-off and the 138 MHz rounds were not run
+Extraction, the repair round, sign-off and the 138 MHz rounds were not run
 on release 1.1, so it has no measured power or sign-off figure yet. The
 committed tree step (leaves of ``sg13g2_buf_8``) has not been routed. Gate-level simulation, equivalence and
 the mutation check of sign-off were not run on this netlist; the mutation

@@ -262,7 +262,7 @@ has neither a row nor a record.
      - the ECO round's database identical to run 23's
    * - 29 trial netlist of release 1.1 (clock gating throughout)
      - ``2e26fdf``
-     - Clock tree on release 1.0's floorplan (placed figures; +0.225 and +0.016 after the tree's repair)
+     - Detailed route of the first tree, 0 router violations and 0 antenna nets (placed figures; +0.292 and +0.050 after the global route's repair)
      - -0.295 (-0.568 at 7.246 ns)
      - -2.407
      - -0.363 (before the tree)

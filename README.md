@@ -151,7 +151,8 @@ stay, and the function does not change. It is not yet made or signed off.
 
 The RTL of release 1.1 is frozen at commit `2e26fdf` (*Bragg-disk locator
 plan*, section Release 1.1: clock gating). Its trial netlist (run 29) was
-synthesized, placed on release 1.0's floorplan and given its clock tree:
+synthesized, placed on release 1.0's floorplan, given its clock tree and
+routed:
 
 | Figure | Release 1.0 | Release 1.1 trial (run 29) |
 |---|---|---|
@@ -166,6 +167,7 @@ synthesized, placed on release 1.0's floorplan and given its clock tree:
 | Spare cells | none | none |
 | `core_clk` tree after the tree step, placement estimates, slow corner | 2.972 to 3.371 ns, skew 0.399 ns, 3,885 buffers of 175,004 um2 | 3.472 to 3.986 ns, skew 0.514 ns, 4,695 buffers of 212,254 um2 |
 | Setup and hold after the tree step's repair | -0.002 ns, +0.046 ns | +0.225 ns, +0.016 ns |
+| Route stage: Metal2 and Metal3 usage, setup and hold after the global route's repair, router violations | 61.3%, 60.6%, +0.215 ns, +0.051 ns, 0 | 56.5%, 55.4%, +0.292 ns, +0.050 ns, 0 (first tree, leaves of `sg13g2_buf_16`) |
 | Power at 133 MHz, acceptance workload, typical corner | 140.06 mW (sign-off, run 21); 141.0 mW estimated at the tree | 88.9 mW estimated at the tree (`flow/power_estimate.tcl`), 81.1 mW with leaf buffers of `sg13g2_buf_8` (trial C); not measured |
 
 The locked testbench passes on the new RTL with release 1.0's figures in
