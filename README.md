@@ -183,11 +183,11 @@ measured yet. The estimate at the tree step, which reads release 1.0 within
 
 Open in release 1.1:
 
-- The clock tree through the gates, routing, both revisions' sign-off runs
-  and the power figures. The tree step of release 1.0 delays early gated
+- The clock tree through the gates, the routing of the committed tree step,
+  extraction and repair, both revisions' sign-off runs and the power
+  figures. The tree step of release 1.0 delays early gated
   flops with buffers, which must be reviewed once most flops are gated, and
-  its buffer sizes by level and load are still those of release 1.0 (nearly
-  all `sg13g2_buf_16`). In run 29, leaf buffers of `sg13g2_buf_4` cut the
+  the tree builder takes `sg13g2_buf_16` for nearly every buffer. In run 29, leaf buffers of `sg13g2_buf_4` cut the
   estimated clock power from 42.0 to 30.3 mW but raised the skew from 0.514
   to 0.752 ns, and leaves of `sg13g2_buf_8` cut it to 34.2 mW for 0.548 ns.
   The tree step now sizes every leaf to `sg13g2_buf_8`; that tree has not
