@@ -45,15 +45,19 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Every stage to GDS, the full sign-off runs and the project's own checks, for both revisions
-# A full sign-off run of this block peaks at 22 to 26 GiB, and two side by side ran the 47 GiB machine
-# out of memory (run 28), so the two revisions' runs go one after the other. Beside the base's run go its
-# views and the 138 MHz revision's ECO round, which starts from the base's final database. Beside the
-# revision's run go its views and the base's own checks. flow/memory_watch.py measures each large job
-# and appends its peak to build/signoff-memory.log. The sign-off runs take SIGNOFF_JOBS cores, each
-# view session SIGNOFF_VIEW_THREADS threads. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# A full sign-off run of this block peaks at 22 to 26 GiB in its timing sessions and first DRC decks,
+# and two side by side ran the 47 GiB machine out of memory (run 28). Its last DRC deck then runs alone
+# for up to an hour, while the run holds about 12 GiB. Beside the base's run go its views and the 138 MHz
+# revision's ECO round, which starts from the base's final database. The revision's sign-off run, with its
+# views, starts once the round has ended and flow/wait_memory.py has seen SIGNOFF_START_GIB available for
+# five minutes in a row, which the base's run gives only once it has passed its peak. The base's own checks
+# run once its sign-off run has ended. flow/memory_watch.py measures each large job and appends its peak
+# to build/signoff-memory.log. The sign-off runs take SIGNOFF_JOBS cores, each view session
+# SIGNOFF_VIEW_THREADS threads. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_VIEW_THREADS ?= 4
+SIGNOFF_START_GIB ?= 30
 OWN_CHECKS := check-floorplan clock-report check-topmetal2 scan-shift xcheck check-views
 MEMORY_LOG := build/signoff-memory.log
 MEASURE = $(PYTHON) flow/memory_watch.py --log $(MEMORY_LOG) --label
@@ -66,17 +70,19 @@ signoff: final power-sources-current
 	$(MEASURE) views-base $(MAKE) --no-print-directory views-base VIEW_THREADS=$(SIGNOFF_VIEW_THREADS) \
 		> build/signoff-views.log 2>&1 & views=$$!; \
 	$(MEASURE) signoff-base signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) \
-		$(SIGNOFF_FLAGS) || failed=1; \
-	wait $$views || { failed=1; echo "signoff: views failed"; }; \
-	cat build/signoff-views.log; \
+		$(SIGNOFF_FLAGS) > build/signoff-base.log 2>&1 & base=$$!; \
 	eco=; \
 	if wait $$round; then \
 		cat build/signoff-eco-round.log; \
-		echo "signoff: the 138 MHz revision's sign-off run and views, and the base's own checks"; \
-		$(MAKE) --no-print-directory signoff-eco138 > build/signoff-eco138.log 2>&1 & eco=$$!; \
+		{ $(PYTHON) flow/wait_memory.py --need $(SIGNOFF_START_GIB) --label signoff-eco138 && \
+			$(MAKE) --no-print-directory signoff-eco138; } > build/signoff-eco138.log 2>&1 & eco=$$!; \
 	else \
 		failed=1; cat build/signoff-eco-round.log; echo "signoff: eco failed"; \
 	fi; \
+	wait $$base || failed=1; \
+	cat build/signoff-base.log; \
+	wait $$views || { failed=1; echo "signoff: views failed"; }; \
+	cat build/signoff-views.log; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || { failed=1; echo "signoff: $$check failed"; }; \

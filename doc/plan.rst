@@ -250,9 +250,25 @@ on their test pin. In ``test_mode`` the reset synchronizers are bypassed.
 Clock trees
 ~~~~~~~~~~~
 
-OpenROAD builds one tree for each clock, with at most 8 sinks a buffer
+Before the tree is built, ``flow/cts.tcl`` splits the clock gates by place.
+The placer puts a gate beside its enable logic and spreads its flops with
+their data: on run 29's placement the 487 gates' flops spanned up to
+2,300 um (half-perimeter), the tree below a gate did not follow them, and
+one leaf buffer below bank 1's stage 1 gate drove 6 flops over 1,008 um,
+whose clock pins read 195 ps of slew at the typical corner on the
+estimates, against sign-off's 150 ps. Each gate's flops are cut in two at
+the median of their box's longer side, again and again, until each group's
+box spans at most 300 um. The first group keeps the gate, each other group
+gets a copy of it on the same enable, test enable and clock, and every gate
+stands at the centre of its group's flops. A gate thus never serves flops
+of both bands or on both sides of the center pair. In run 30, 487 gates
+became 1,191 (704 copies), and the worst register clock pin read 79 ps at
+the typical corner on the estimates. 250 um would have given 1,441 gates
+and 400 um 900.
+
+OpenROAD then builds one tree for each clock, with at most 8 sinks a buffer
 because of the kit's fanout limit. ``flow/cts.tcl`` then changes the tree in
-five places, in this order:
+six places, in this order:
 
 - Every leaf buffer, one that drives clock pins and no other tree buffer,
   is sized from ``sg13g2_buf_16``, which the tree builder takes for nearly
@@ -263,12 +279,17 @@ five places, in this order:
   saved 4 mW more for 0.24 ns more skew.
 - Register clock pins that the tree builder hangs on the nets between its
   levels move to the nearest leaf net of their tree with room, when its
-  buffer stands nearer than their own driver. Those still more than 200 um
-  from their buffer get leaf buffers of their own, of the driver's size.
-  Run 14, without this step, had 2,125 such pins, up to 560 um from their
-  buffer and one over the clock slew limit at the typical corner (170 ps).
-  In run 18 the step moved 24 pins and gave 143 pins 107 buffers, and the
-  worst register clock pin read 60 ps at the typical corner at sign-off.
+  buffer stands nearer than their own driver. Run 14, without this step,
+  had 2,125 such pins, up to 560 um from their buffer and one over the clock
+  slew limit at the typical corner (170 ps). In run 18 the step moved 24
+  pins and gave the 143 pins more than 200 um from their buffer 107 buffers
+  of the driver's size, and the worst register clock pin read 60 ps at the
+  typical corner at sign-off. The pins within 200 um stayed on the inner
+  nets, a buffer level ahead of the leaves, and in run 30's first tree one
+  of them, ``px_ready``, arrived 0.29 ns ahead of the mean of all flops at
+  the slow corner, near sign-off's port register skew of 0.3 ns. Since run
+  30 every such pin gets a leaf buffer of ``sg13g2_buf_8``, shared by up to
+  8 pins within 200 um (320 pins, 95 buffers).
 - The bank and line buffer macros are taken off the tree before it is built,
   because the tree builder gives them a branch of their own. Each macro then
   gets a buffer on the tree net that ends, on placement estimates, at least
@@ -304,6 +325,13 @@ five places, in this order:
 - The flops behind clock gates arrived about 0.25 ns ahead of the
   free-running ones. Each gate whose flops are early by more than 80 ps gets
   one ``sg13g2_buf_2`` ahead of its clock pin for every 80 ps.
+- With every gate at the centre of its flops, the gated flops arrived
+  later than the free-running ones (0.35 ns on the mean at the slow corner
+  in run 30's first tree, with the platform's wire figures). Each leaf of
+  the free-running tree whose flops are early on the mean of all flops of
+  its clock by more than 80 ps gets one ``sg13g2_buf_2`` ahead of its leaf
+  buffer for every 80 ps, unless the leaf also clocks a macro or a gate
+  (50 leaves in run 30).
 - The register slave's tree is much smaller than the core's, so ``cfg_clk``
   reached its flops about 1.1 ns ahead of ``core_clk``. Buffers at the root
   of ``cfg_clk`` bring its median arrival to the core's. They are sized on

@@ -18,6 +18,105 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Split the clock gates by place
+# The placer puts a clock gate beside its enable logic and spreads its flops with their data: on run 29's
+# placement the 487 gates' flops spanned up to 2,300 um (half-perimeter), and the tree below a gate did
+# not follow them, so that one leaf buffer below bank 1's stage 1 gate drove 6 flops over 1,008 um and
+# its register clock pins read 195 ps of slew at the typical corner on estimates, against sign-off's
+# 150 ps. Each gate's flops are therefore cut in two at the median of the box's longer side, again and
+# again, until each group's box spans at most gate_split_reach (half-perimeter). The first group keeps
+# the gate, each other group gets a copy of it on the same enable, test enable and clock, and each gate
+# stands at the centre of its group's flops. On run 29's placement, 300 um gave 1,187 gates with 7 of a
+# single flop, 250 um 1,441 and 400 um 900. A gate's copies load its enable and clock one gate each.
+set gate_split_reach 300.0
+proc split_flop_group {items reach} {
+    set x_min {}
+    foreach item $items {
+        lassign $item iterm x y
+        if {$x_min eq ""} {
+            lassign [list $x $x $y $y] x_min x_max y_min y_max
+        }
+        set x_min [expr {min($x_min, $x)}]
+        set x_max [expr {max($x_max, $x)}]
+        set y_min [expr {min($y_min, $y)}]
+        set y_max [expr {max($y_max, $y)}]
+    }
+    if {[llength $items] < 2 || ($x_max - $x_min) + ($y_max - $y_min) <= $reach} {
+        return [list $items]
+    }
+    set axis [expr {$x_max - $x_min >= $y_max - $y_min ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    set middle [expr {[llength $sorted] / 2}]
+    return [concat [split_flop_group [lrange $sorted 0 [expr {$middle - 1}]] $reach] \
+        [split_flop_group [lrange $sorted $middle end] $reach]]
+}
+proc split_gates_by_place {} {
+    global block gate_split_reach
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {$gate_split_reach * $dbu}]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            lappend gates $inst
+        }
+    }
+    set copies 0
+    set moved 0
+    foreach gate $gates {
+        set net [[$gate findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set items {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {![$master isSequential] || [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+                utl::error FLW 60 "[$gate getName] drives [[$iterm getInst] getName], which is no flop."
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            lappend items [list $iterm $x $y]
+        }
+        if {[llength $items] == 0} continue
+        set index 0
+        foreach group [split_flop_group $items $reach] {
+            if {$index == 0} {
+                set target $gate
+            } else {
+                set target [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_place$index"]
+                foreach iterm [$gate getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                        [$target findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                    }
+                }
+                set group_net [odb::dbNet_create $block "[$net getName]_place$index"]
+                $group_net setSigType CLOCK
+                [$target findITerm GCLK] connect $group_net
+                foreach item $group {
+                    set iterm [lindex $item 0]
+                    $iterm disconnect
+                    $iterm connect $group_net
+                }
+                incr copies
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach item $group {
+                set sum_x [expr {$sum_x + [lindex $item 1]}]
+                set sum_y [expr {$sum_y + [lindex $item 2]}]
+            }
+            $target setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $target setPlacementStatus PLACED
+            incr moved
+            incr index
+        }
+    }
+    puts [format "Clock gates: %d split by place into %d (%d copies), each at the centre of its flops,\
+        within %.0f um" [llength $gates] $moved $copies $gate_split_reach]
+}
+split_gates_by_place
+global_connect
+detailed_placement
+check_placement -verbose
+
 # Build the tree
 # The kit's fanout limit of 8 holds on the tree too, so clusters take 8 sinks at most.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
@@ -138,16 +237,17 @@ proc free_running_nets {root} {
 # had 2,125 of them (counted in a trial of this step on its placement), up to 560 um from the buffer that
 # drives them and a buffer ahead of the leaves, and one, u_bank[7].u_acc.stored_word[27], 320 um from its
 # buffer, read 170 ps of clock slew at the typical corner against sign-off's 150 ps. Each such pin moves to the nearest leaf net of its own tree that has room
-# under the fanout limit, when that leaf's buffer stands nearer than the pin's own driver. A pin that stays
-# more than cts_sink_reach from its driver gets a leaf buffer of the tree's kind, shared by up to
-# cts_cluster_size such pins of the same net within cts_sink_reach of the first. The wire's share of the
-# slew grows about with the square of its length, so at 200 um the pin that read 170 ps at 320 um would
-# read well under the limit. On run 14's placement, 24 pins moved to a leaf and 143 got 107 buffers at
-# 200 um, where 100 um gave 542 buffers for 898 pins.
-# Clock gates stay where the tree builder put them.
+# under the fanout limit, when that leaf's buffer stands nearer than the pin's own driver. Every other pin
+# gets a leaf buffer of sg13g2_buf_8, shared by up to cts_cluster_size such pins of the same net within
+# cts_sink_reach of the first, so that it arrives with the leaves. The wire's share of the slew grows
+# about with the square of its length, so at 200 um the pin that read 170 ps at 320 um would read well
+# under the limit. On run 14's placement, 24 pins moved to a leaf and 143 pins over 200 um from their
+# driver got 107 buffers. Up to run 30's first tree the pins within 200 um stayed on the inner nets, a
+# buffer level ahead of the leaves: px_ready, one of them, arrived 0.29 ns ahead of the mean of all
+# flops at the slow corner on the placement estimates, near sign-off's port register skew of 0.3 ns.
 set cts_sink_reach 200.0
 proc rehang_inner_sinks {} {
-    global block cts_cluster_size cts_sink_reach
+    global block cts_cluster_size cts_sink_reach leaf_master
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {$cts_sink_reach * $dbu}]
     set leaves {}
@@ -167,7 +267,6 @@ proc rehang_inner_sinks {} {
         set ::leaf_sinks([$net getName]) $sinks
     }
     set moved 0
-    set kept 0
     set buffered 0
     set buffers 0
     foreach net [$block getNets] {
@@ -199,10 +298,8 @@ proc rehang_inner_sinks {} {
                 $iterm connect $best
                 incr ::leaf_sinks([$best getName])
                 incr moved
-            } elseif {$own > $reach} {
-                lappend far [list $iterm $x $y]
             } else {
-                incr kept
+                lappend far [list $iterm $x $y]
             }
         }
         # Give the far pins leaf buffers of their own, the kind that drives this net
@@ -227,7 +324,7 @@ proc rehang_inner_sinks {} {
                 set sum_y [expr {$sum_y + [lindex $item 2]}]
             }
             set name clknet_reach_${buffers}_$tree
-            set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_reach_${buffers}_$tree]
+            set buffer [odb::dbInst_create $block $leaf_master clkbuf_reach_${buffers}_$tree]
             set leaf [odb::dbNet_create $block $name]
             $leaf setSigType CLOCK
             $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
@@ -244,7 +341,7 @@ proc rehang_inner_sinks {} {
         }
     }
     puts [format "Register clock pins on inner tree nets: %d moved to a leaf, %d given %d leaf buffers of\
-        their own, %d kept within %.0f um" $moved $buffered $buffers $kept $cts_sink_reach]
+        their own" $moved $buffered $buffers]
 }
 rehang_inner_sinks
 global_connect
@@ -577,6 +674,83 @@ foreach clock {core_clk cfg_clk} {
     puts [format "%s: free-running flops at a median of %.3f ns, %d of %d gates delayed" $clock $target \
         [expr {[llength $plan] / 2}] [llength $gates]]
 }
+global_connect
+
+# Delay early free-running leaves
+# With each gate at the centre of its flops, the gated flops arrived 0.35 ns after the free-running ones
+# on the mean at the slow corner (3.838 against 3.493 ns on run 30's first tree, against 0.13 ns on run
+# 29's), and the free-running port registers px_ready and u_ingest.capture_valid stood 0.48 and 0.33 ns
+# ahead of the mean of all flops, over sign-off's port register skew of 0.3 ns. Each leaf net of the
+# free-running tree whose flops arrive early on the mean of all flops of the clock by more than
+# leaf_balance_step gets buffers ahead of its leaf buffer, one for each step. A leaf that also clocks a
+# macro or a gate keeps its arrival.
+set leaf_balance_step 0.08
+estimate_parasitics -placement
+set leaf_chains 0
+set leaf_buffers 0
+foreach clock {core_clk cfg_clk} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[$inst findITerm GCLK] eq "NULL" && ![[$inst getMaster] isBlock]} {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    set target [expr {$sum / $count}]
+    set root [[$block findBTerm $clock] getNet]
+    set plan {}
+    foreach net [free_running_nets $root] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+        set flops {}
+        set other 0
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL" &&
+                ![[$inst getMaster] isBlock]} {
+                lappend flops $load
+            } elseif {![string match sg13g2_buf_* [[$inst getMaster] getName]] ||
+                    [[$inst findITerm X] getNet] ne "NULL"} {
+                # A dummy load of the tree builder, whose output is open, does not count
+                set other 1
+            }
+        }
+        if {$other || [llength $flops] == 0} continue
+        set sum 0.0
+        foreach load $flops {
+            set sum [expr {$sum + [pin_arrival $load]}]
+        }
+        set steps [expr {int(($target - $sum / [llength $flops]) / $leaf_balance_step)}]
+        if {$steps > 0} {
+            lappend plan $driver $steps
+        }
+    }
+    foreach {driver steps} $plan {
+        lassign [$driver getLocation] x y
+        set input [$driver findITerm A]
+        set net [$input getNet]
+        $input disconnect
+        for {set index 0} {$index < $steps} {incr index} {
+            set name "clkbuf_leaf_delay_${leaf_chains}_$index"
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_master] $name]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            set net [odb::dbNet_create $block "clknet_leaf_delay_${leaf_chains}_$index"]
+            $net setSigType CLOCK
+            [$buffer findITerm X] connect $net
+            incr leaf_buffers
+        }
+        $input connect $net
+        incr leaf_chains
+    }
+    puts [format "%s: all flops at a mean of %.3f ns, %d free-running leaves delayed" $clock $target \
+        [expr {[llength $plan] / 2}]]
+}
+puts "Free-running leaves: $leaf_buffers buffers ahead of $leaf_chains leaves"
 global_connect
 
 # Delay the register clock to the core clock

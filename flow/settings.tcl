@@ -2,7 +2,10 @@
 
 # Design
 set design_top bragg_locator
-set thread_count 8
+# Every stage runs on 12 threads, so that it repeats exactly. Release 1.0 ran its stages on 8 (built from
+# its own commit); release 1.1 takes 12, since make signoff runs the stages with nothing beside them and
+# the detailed route is most of their time.
+set thread_count 12
 
 # Kit views
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
