@@ -631,9 +631,26 @@ Resets and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every synchronous reset of release 1.0 is kept. A datapath register that is
-always written before it is read could lose its reset gate, but no saving
-has yet been shown for one on the trial netlist, so none is removed. There
-are no spare cells.
+always written before it is read could lose its reset, but no saving was
+shown for one on the trial netlist (run 29), and the RTL was frozen with
+every reset in place, so none is removed: each such change would need the
+four-state reset check, the gate-level runs and the equivalence check again
+for a saving that the power goals do not need. There are no spare cells.
+
+Tie cells
+~~~~~~~~~
+
+Each tied pin keeps a tie cell of its own, as in release 1.0: 14,839 tie
+cells of 107,696 um2 in run 30 (nearly all on the reset pins of flops
+without a reset of their own, since every flop of the kit has one). Sharing
+a tie cell among up to 8 neighbouring pins, the kit's fanout limit, would
+save about 0.09 mm2 of cell area and no power, since a tie cell does not
+switch. Every shared tie's wires would run on Metal2 and Metal3, the two
+fullest layers: 57.2% and 55.8% of their capacity after run 30's global
+route (release 1.0: 61.3% and 60.6%), against 21.3% and 16.2% on Metal4 and
+Metal5. No
+target of release 1.1 asks for the area, so the routing room is kept and
+one tie cell a pin stays.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
