@@ -189,7 +189,7 @@ changes, and against the budgets. Three faults were found.
        saving is shown.
      - Run 29 (47.43% on the unchanged core), and the fault
        ``widened_die`` of the base's configuration, which the floorplan
-       check must fail
+       check fails in sign-off's ``faults`` check (run 30, 7 of 7)
    * - R12
      - A registered write decode in the record FIFO opens an entry's gate
        a cycle late and stores the next window's counts. A write stage
@@ -214,4 +214,6 @@ changes, and against the budgets. Three faults were found.
        scan.
      - High
      - No spare cells.
-     - The cells by kind in run 29, which holds none
+     - The cells by kind in runs 29 and 30, which hold none; the copies of
+       the clock gates that the tree step adds by place (run 30) each
+       serve flops

@@ -340,17 +340,26 @@ Release 1.1
 Release 1.1, which gates the clocks of nearly every register, is a drop-in
 release of the same block: the outline, the pins and their order, the macro
 places and the supply grid are those of release 1.0, and the views of this
-page keep their names. It is not yet routed or signed off, so its views do
-not exist yet. What you will see differ:
+page keep their names. It is not yet released. Run 30 routed it and ran the
+base's sign-off run on it; its views were written and compared with that
+run's timing by ``make views-base`` and ``make check-views``, and the 138 MHz
+revision's views have not been written yet. What you will see differ:
 
 - ``disk_data`` holds its last record while ``disk_valid`` is low, where
   release 1.0 showed the head of its record FIFO. Both carry no record
   there.
-- The clock trees run through the clock gates and are deeper. On the
-  placement estimates of run 29, ``core_clk`` reaches its flops 3.47 to
-  3.99 ns after its pin, against 2.97 to 3.37 ns for release 1.0 at the same
-  step, so expect the insertion delays of the table above to grow by about
-  0.5 ns.
-- The power at 133 MHz is estimated at 88.9 mW before routing (run 29),
-  against release 1.0's 140.06 mW. The drop analysis will be repeated at
-  the new power with the same feed points.
+- The clock trees run through 1,191 clock gates and are deeper. From ``make
+  clock-report`` on run 30's final database, with sign-off's extraction and
+  without the derates, ``core_clk`` reaches its flops 3.269 to 3.803 ns
+  after its pin at the slow corner (mean 3.501 ns) and 1.437 to 1.708 ns at
+  the fast corner (mean 1.560 ns), and ``cfg_clk`` 3.525 to 3.779 ns (mean
+  3.586 ns) and 1.545 to 1.648 ns (mean 1.569 ns). The mean arrival of
+  ``core_clk`` that the port budgets count from, as sign-off reads it with
+  the derates and the input driver, is 3.334 ns at the slow corner
+  (release 1.0: 2.843 ns); take the figures from the new Liberty views.
+- Every macro clock comes ahead of its read data flops at both corners. The
+  thinnest lead is bank 0's, 31 ps at the fast corner and 122 ps at the slow
+  corner; bank 7's is 167 ps at the fast corner (release 1.0: 37 ps).
+- The power at 133 MHz on the acceptance workload at the typical corner is
+  87.34 mW by sign-off's measurement in run 30, against release 1.0's
+  140.06 mW, and the static drop is 0.24% on the worse rail with the same feed points.

@@ -4,7 +4,9 @@ Run 30: release 1.1's clock gates split by place, routed and signed off
 Run 30 builds release 1.1 (RTL frozen at ``2e26fdf``) through every stage
 with the tree step of commit ``5738ccc``, in the build folder
 ``build/r11/bragg_locator`` (``make FLOW_BUILD=build/r11/bragg_locator
-route``, then ``final``), and then runs ``make signoff`` on it. The stages
+route``, then ``final``), and then the base's sign-off run, the 138 MHz
+revision's ECO round and a timing and power run of the revision on it
+(section Sign-off). The stages
 now run on 12 threads (``flow/settings.tcl``), so their figures differ from
 run 29's where a step is threaded. Synthesis, the floorplan and the power
 grid gave run 29's netlist and outline, and placement the same worst setup
@@ -214,3 +216,133 @@ release 1.0's final database (run 26):
      -
      - 21,597
      - 155,182
+
+Sign-off
+--------
+
+The build folder was then moved to ``build/bragg_locator`` of a build
+folder of its own, its stage stamps given the new paths, and ``make final``
+found every stage current. On it ran, with ``signoff/pending`` emptied of
+its two power rows: the base's full sign-off run (``-j 8``), its views
+(``make views-base``, 4 threads) and the 138 MHz revision's ECO round
+(``make eco``) side by side, the base's own checks beside them, and once
+the round had ended, a sign-off run of the revision on its timing, power,
+placement, frozen and goal checks only (``--only
+frozen,placement,power,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals``,
+``-j 6``). This is not ``make signoff``: the stages did not start from an
+empty folder, and the revision's run left out its function checks, DRC,
+LVS, routing, antenna and drop.
+
+The base's sign-off run (8,565 s of DRC, its longest check):
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 530 s
+   PASS  clocks       24 of 24 items passed, 850 s
+   PASS  power        4 of 4 items passed, 1508 s
+   PASS  drc          3 of 3 items passed, 8565 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 339 s
+   FAIL  record       14 of 19 items passed, 0 s
+           fail cell_area_um2: 1.6575e+06, recorded as 1.6985e+06 (within 3.4e+04)
+           fail power_mw: 87.34, recorded as 140.06 (within 2.8)
+           fail synth_cells: 66407, recorded as 72116 (within 1.44e+03)
+           fail timed_endpoints: 76568, recorded as 73406 (within 1.47e+03)
+           fail wire_length_um: 5.9626e+06, recorded as 6.4698e+06 (within 1.29e+05)
+   SIGNOFF FAIL bragg_locator (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, levels
+
+Every check passed but ``record``, which compares the run's figures with
+``runs/signoff.csv``; that file holds release 1.0's figures, and release
+1.1 differs from them by design. The run was not made with ``--record``,
+since its stages did not come from an empty build folder, so both
+revisions' ``record`` items stand in ``signoff/pending`` until release
+1.1's ``make signoff SIGNOFF_FLAGS=--record``. ``faults`` ran 7 of 7,
+``widened_die`` among them, so the floorplan check's outline test is now
+seen failing by sign-off itself. The power goal of 105 mW passed in
+``goals``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0, run 21
+     - Run 30
+   * - Power at 133 MHz (mW): clock, sequential, combinational, macro, leakage
+     - 65.39, 49.82, 8.82, 16.03, 0.03
+     - 40.28, 23.15, 7.92, 16.00, 0.02
+   * - Power at 133 MHz in all
+     - 140.06 mW
+     - 87.34 mW (37.6% less)
+   * - Setup at 7.519 ns, hold
+     - +0.292, +0.037 ns
+     - +0.286, +0.043 ns
+   * - Clock slew, clock skew, port register skew
+     - 60 ps, 0.566 ns, 0.251 ns
+     - 72 ps, 0.509 ns, 0.288 ns
+   * - Cells after synthesis, placed cells, cell area
+     - 72,116, 107,234, 1,698,520 um2
+     - 66,407, 102,707, 1,657,514 um2
+   * - Static drop on the worse rail
+     - 0.35%
+     - 0.24%
+   * - Mutants caught, lines, branches
+     - 96.7%, 99.8%, 99.3%
+     - 93.3%, 99.9%, 99.3%
+
+The own checks of the base on run 30's databases: ``make check-floorplan``
+(32 passed), ``make scan-shift`` (8 chains, 11,849 flops), ``make xcheck``,
+``make check-topmetal2``, ``make power-sources-current``, ``make
+clock-report`` and, on the views of ``make views-base``, ``make check-views``
+(every figure within 5 ps of sign-off's timing) passed. ``make clock-report`` at the slow and fast corners,
+extracted: ``core_clk`` 3.269 to 3.803 ns (skew 0.534 ns) and 1.437 to
+1.708 ns (0.271 ns), ``cfg_clk`` 3.525 to 3.779 ns and 1.545 to 1.648 ns;
+every macro clock ahead of its read data flops, thinnest bank 0 with 122 ps
+at the slow corner and 31 ps at the fast corner, bank 7 with 167 ps at the
+fast corner (release 1.0: 37 ps).
+
+The 138 MHz revision's round on run 30's base (6,821 s on 4 threads, most
+of it two detailed routes) started at +0.013 ns of setup at 7.246 ns and
+changed 25 cells:
+
+.. code-block:: text
+
+   resized                    11
+   added                      10
+   moved                      4
+   changed                    25
+   added_area_um2             168.74
+   antenna_nets               0
+
+Its sign-off run:
+
+.. code-block:: text
+
+   figures: die_area_um2=4.7201e+06 core_area_um2=4.6237e+06 cell_area_um2=1.6577e+06 power_mw=90.646
+     period_ns=7.246 setup_slack_ns=0.10453 hold_slack_ns=0.048627 ... eco_changed_cells_pct=0.022394
+     eco_added_area_pct=0.01018
+   SIGNOFF FAIL bragg_locator-eco138 (not signed off): 11 passed; failed: goals; not run: lock, design,
+     bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, macros, grid, routing,
+     antenna, ir, drc, lvs, rebuilt, levels, faults, record
+
+``goals`` fails only on its drop goal, ``ir_drop_pct``, which that run did
+not measure (``error ir_drop_pct: this run measured no figure``); the power
+goal of 109 mW and the ECO's own goals are among its items. ``frozen``,
+``slack``, ``clocks``, ``electrical`` and ``power`` passed, as did ``make
+eco-check-frozen`` (10 macros, 82,645 supply shapes) and ``make
+eco-scan-shift``. Its power by group at 138 MHz: clock 41.80 mW, sequential
+24.02, combinational 8.22, macro 16.60, leakage 0.02, 90.65 mW in all
+(release 1.0's revision: 145.36 mW).
+
+Peak memory, from ``build/signoff-memory.log``:
+
+.. code-block:: text
+
+   views-base	status 0	1847 s	tree peak 1.5 GiB at 514 s	machine peak 29.9 of 47.2 GiB
+   eco-round	status 0	6821 s	tree peak 12.4 GiB at 275 s	machine peak 30.5 of 47.2 GiB
+   signoff-eco138-part	status 1	778 s	tree peak 12.6 GiB at 169 s	machine peak 24.7 of 47.2 GiB
+   signoff-base	status 1	8921 s	tree peak 24.7 GiB at 1414 s	machine peak 30.6 of 47.2 GiB
+
+
+Not run in run 30: the revision's full sign-off run and its views, ``make
+check-views-eco138``, ``make eco-clock-report``, ``make release``, and the
+whole ``make signoff`` from an empty build folder.

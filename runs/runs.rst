@@ -269,3 +269,12 @@ has neither a row nor a record.
      - 0
      - not run
      - 93,021 instances at placement, 2,395,841 um2; 66,417 cells after synthesis
+   * - 30 release 1.1 with the clock gates split by place
+     - ``5738ccc`` (stages), ``b9abceb`` (sign-off)
+     - Final database; the base's full sign-off run, the 138 MHz round and a timing and power run of the revision
+     - +0.286 (+0.105 at 7.246 ns after one round)
+     - 0
+     - +0.043 (+0.049 at 7.246 ns)
+     - 0
+     - pass (base, 8,565 s); not run at 138 MHz
+     - 102,707 instances, 1,657,514 um2 (sign-off's placement check)

@@ -20,7 +20,10 @@ rows one cell row apart.
 
 **Status: release 1.0 is signed off on both revisions, by runs that
 rebuilt and judged them in parts. One `make signoff` from an empty build
-folder has not yet passed on both.** The 133 MHz base gives **SIGNOFF
+folder has not yet passed on both. Release 1.1 is built and judged by run
+30 but not released: its base passes every sign-off check but `record`,
+at 87.34 mW against the goal of 105 mW, and its 138 MHz revision was judged
+only on timing, power and the ECO's goals (90.65 mW against 109 mW).** The 133 MHz base gives **SIGNOFF
 PASS** with setup +0.292 ns and hold +0.037 ns in every mode, DRC and LVS
 clean. The 138 MHz revision `bragg_locator-eco138`, one ECO round on the
 base's routed database (38 cells changed, 145 um2 added), gives **SIGNOFF
@@ -139,7 +142,15 @@ Open in release 1.0:
   netlist). Release 1.1 closes this.
 - One `make signoff SIGNOFF_FLAGS=--record` from an empty build folder,
   followed by `make release`, has not passed on both revisions at one
-  commit (run 28 and the paragraph above).
+  commit (run 28 and the paragraph above). At `eafc1d6` it takes about 6 h
+  30 min on this machine with nothing beside it: 21 minutes to the route
+  (measured in a fresh clone at `eafc1d6` on 2026-12-27, stopped at the
+  route), 1 h 42 min of routing and 48 min of repair (run 25), and two
+  sign-off runs of about 1 h 45 min one after the other, whose DRC decks
+  run up to 2 h 37 min (run 28). Release 1.0's stages stay on 8 threads
+  and its Makefile runs the two sign-off runs in turn, so the run needs
+  the machine for about 6 h 30 min without a break, and it has not been
+  run whole.
 
 ## Release 1.1
 
@@ -147,63 +158,83 @@ Release 1.1 puts every register with a load enable behind a clock gate, in
 every unit, and takes out the power that the free-running flops and the
 clock tree cost, as a drop-in release of the same block: the outline, the
 pins and their order, the macro places and the supply grid of release 1.0
-stay, and the function does not change. It is not yet made or signed off.
+stay, and the function does not change. It is not yet released: no run of
+`make signoff` from an empty build folder has built and signed it off.
 
 The RTL of release 1.1 is frozen at commit `2e26fdf` (*Bragg-disk locator
-plan*, section Release 1.1: clock gating). Its trial netlist (run 29) was
-synthesized, placed on release 1.0's floorplan, given its clock tree and
-routed:
+plan*, section Release 1.1: clock gating). Run 29 placed its trial netlist.
+Run 30 built it through every stage with the tree step of commit `5738ccc`
+(each clock gate split by place, with its copies at the centre of their
+flops), and then ran the base's full sign-off run, the 138 MHz revision's
+ECO round and a sign-off run of the revision without its function, DRC and
+LVS checks, with the configurations and `signoff/pending` of the commit
+that records it. The stages ran in a build folder of their own, not from an
+empty one by one `make signoff`. Figures of run 30 against release 1.0's
+released runs (21 for the base, 23 for the revision):
 
-| Figure | Release 1.0 | Release 1.1 trial (run 29) |
+| Figure | Release 1.0 | Release 1.1, run 30 |
 |---|---|---|
-| Flops behind a clock gate | 4,243 of 11,755 (36.1%), 325 gates | 11,336 of 11,849 (95.7%), 487 gates |
-| Cells after synthesis | 72,126 | 66,417 |
-| Logic cells and area at placement | 51,851, 469,795 um2 | 45,782, 418,232 um2 |
-| Starting utilization on the same core | 48.31% | 47.43% |
-| Placed setup WNS, TNS at 7.519 ns | -0.527 ns, -24.25 ns | -0.295 ns, -2.41 ns |
-| Placed setup WNS, TNS at 7.246 ns | -0.800 ns, -198.90 ns | -0.568 ns, -25.26 ns |
-| Worst enable path into a clock gate | +1.569 ns | +1.903 ns |
-| Metal2 and Metal3 usage at placement | 60.9%, 57.6% | 56.0%, 51.6% |
-| Spare cells | none | none |
-| `core_clk` tree after the tree step, placement estimates, slow corner | 2.972 to 3.371 ns, skew 0.399 ns, 3,885 buffers of 175,004 um2 | 3.472 to 3.986 ns, skew 0.514 ns, 4,695 buffers of 212,254 um2 |
-| Setup and hold after the tree step's repair | -0.002 ns, +0.046 ns | +0.225 ns, +0.016 ns |
-| Route stage: Metal2 and Metal3 usage, setup and hold after the global route's repair, router violations | 61.3%, 60.6%, +0.215 ns, +0.051 ns, 0 | 56.5%, 55.4%, +0.292 ns, +0.050 ns, 0 (first tree, leaves of `sg13g2_buf_16`) |
-| Power at 133 MHz, acceptance workload, typical corner | 140.06 mW (sign-off, run 21); 141.0 mW estimated at the tree | 88.9 mW estimated at the tree (`flow/power_estimate.tcl`), 81.1 mW with leaf buffers of `sg13g2_buf_8` (trial C); not measured |
+| Sign-off, 133 MHz base | SIGNOFF PASS (run 21) | **SIGNOFF FAIL** on `record` alone: 30 checks passed (DRC in 8,565 s, LVS, faults 7 of 7, goals 5 of 5 with the power goal), 3 not applicable; `record` compares with `runs/signoff.csv`, which holds release 1.0's figures (listed in `signoff/pending`) |
+| Sign-off, 138 MHz revision | SIGNOFF PASS (run 23) | one ECO round on run 30's base; its sign-off run left out the function checks, DRC, LVS, routing, antenna and drop, and 11 of the 12 checks that it ran passed; `goals` failed on the drop goal, which that run did not measure (its power goal and ECO goals are among the items) |
+| Setup, slow corner, extracted | +0.292 ns at 7.519 ns; +0.094 ns at 7.246 ns | +0.286 ns at 7.519 ns; +0.105 ns at 7.246 ns |
+| Hold, all modes and corners | +0.037 ns; +0.050 ns | +0.043 ns; +0.049 ns |
+| Power at 133 MHz, workload, typical corner (goal 105 mW) | 140.06 mW: clock 65.39, sequential 49.82, combinational 8.82, macro 16.03, leakage 0.03 | 87.34 mW: clock 40.28, sequential 23.15, combinational 7.92, macro 16.00, leakage 0.02 |
+| Power at 138 MHz (goal 109 mW) | 145.36 mW | 90.65 mW: clock 41.80, sequential 24.02, combinational 8.22, macro 16.60, leakage 0.02 |
+| Flops behind a clock gate | 4,243 of 11,755 (36.1%), 325 gates | 11,336 of 11,849 (95.7%, run 29's netlist), 1,191 gates after the split by place |
+| Clock tree cells in the final database | 4,210 | 5,374 (164,272 um2) and 1,191 gates (36,736 um2) |
+| `core_clk` insertion delay and skew, slow and fast corners (`make clock-report`) | 2.778 to 3.372 ns at the slow corner | 3.269 to 3.803 ns (skew 0.534 ns), 1.437 to 1.708 ns (0.271 ns) |
+| Worst register clock pin slew, typical corner | 60 ps | 72 ps; 72 ps at 138 MHz |
+| Port register skew (limit 0.3 ns) | 0.251 ns | 0.288 ns; 0.287 ns at 138 MHz |
+| Thinnest macro clock lead, fast corner | bank 7, 37 ps | bank 0, 31 ps (bank 7: 167 ps) |
+| Hold cells | 618 | 1,008 (16,460 um2) |
+| Cell area (sign-off) | 1,698,520 um2 | 1,657,514 um2; 1,657,683 um2 at 138 MHz |
+| Starting utilization, same core | 48.31% | 47.43% |
+| Metal2 to Metal5 at global route | 61.3%, 60.6% (Metal2, Metal3) | 57.2%, 55.8%, 21.3%, 16.2% |
+| Static IR drop | 0.35% on VDD | 0.24%; not run at 138 MHz |
+| ECO round at 138 MHz | 38 cells, 145 um2 | 25 cells (11 resized, 10 added, 4 moved; 0.022% of instances), 169 um2 (0.010% of the area); frozen items and `make eco-check-frozen` pass |
+| Route, repair, router violations, antenna | 0, 0 | 4,051 s on 12 threads, 2,929 s of repair; 0 router violations, 0 antenna nets |
 
-The locked testbench passes on the new RTL with release 1.0's figures in
-all eleven runs, as do the four-state reset check and the unit tests of the
-accumulator bank and the peak stage with their faults.
+The locked testbench passes on the new RTL and on both netlists in all
+eleven runs (sign-off's `bench` and `gatesim` in run 30), as do the
+four-state reset check and the unit tests of the accumulator bank and the
+peak stage with their faults.
 
 Release 1.1's targets, in the project's configurations as goals of its own,
 are power of at most 105 mW at 133 MHz and 109 mW at 138 MHz (25% below
 release 1.0's 140.06 and 145.36 mW), cell area reported against release
-1.0's 1,698,520 um2, and every target of release 1.0 at both speeds. None is
-measured yet. The estimate at the tree step, which reads release 1.0 within
-1% of its sign-off figure, puts release 1.1 at 88.9 mW (run 29).
+1.0's 1,698,520 um2, and every target of release 1.0 at both speeds.
 
 Open in release 1.1:
 
-- The clock tree through the gates, the routing of the committed tree step,
-  extraction and repair, both revisions' sign-off runs and the power
-  figures. The tree step of release 1.0 delays early gated
-  flops with buffers, which must be reviewed once most flops are gated, and
-  the tree builder takes `sg13g2_buf_16` for nearly every buffer. In run 29, leaf buffers of `sg13g2_buf_4` cut the
-  estimated clock power from 42.0 to 30.3 mW but raised the skew from 0.514
-  to 0.752 ns, and leaves of `sg13g2_buf_8` cut it to 34.2 mW for 0.548 ns.
-  The tree step now sizes every leaf to `sg13g2_buf_8`; that tree has not
-  yet been routed. On placement estimates one register clock pin reads
-  194.7 ps of slew at the typical corner with it (169.1 ps with the tree
-  builder's leaves), over sign-off's 150 ps: the placer spreads some gates'
-  flops over up to 1 mm, and the tree below the gate does not follow them,
-  so gates are to be split by place or their flops held together (run 29).
-- The power goals stand as `[[goal]]` entries on `power_mw` in both
-  configurations, and as rows of `signoff/pending` until sign-off measures a
-  routed release 1.1 database.
-- Tie cells stay one a pin; sharing them is not yet judged against the
-  Metal2 congestion of a routed release 1.1 database.
-- No datapath reset has been removed, since no saving has yet been shown.
-- Sign-off's gate-level runs, equivalence and power have not run on the
-  release 1.1 netlist.
+- One `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at
+  one commit, then `make release`, on both revisions. With the stages on 12
+  threads and the revision's sign-off run started once the base's run has
+  passed its memory peak (commit `5738ccc`, not yet run whole), it is
+  expected to take about 6 h 45 min: 2 h 20 min of stages (run 30: 19
+  minutes to the route, 68 minutes of routing, 49 minutes of repair), the
+  ECO round of 1 h 54 min beside the base's run, which the revision's run
+  waits for, and the revision's run of about 2 h 30 min, most of it the
+  DRC deck that took 2 h 9 min in the base's run.
+- The 138 MHz revision's full sign-off run on release 1.1: run 30 ran only
+  its timing, power, placement, frozen and goal checks (`goals` stopped on
+  the drop, which that run did not measure), and its views have not been
+  written.
+- The setup margin of the base is +0.286 ns at 7.519 ns, 14 ps short of the
+  plan's 0.3 ns (release 1.0: +0.292 ns), on the crossbar's head registers.
+- The port register skew is 0.288 ns against the limit of 0.3 ns (release
+  1.0: 0.251 ns), and bank 0's macro clock leads its read data flops by
+  only 31 ps at the fast corner, thinner than bank 7's 37 ps in release
+  1.0, which was the figure to beat (`make clock-report`, run 30).
+- The base's views of release 1.1 pass `make check-views` (every figure
+  within 5 ps of sign-off's timing, run 30); the 138 MHz revision's views
+  are not written yet.
+- Three nets read a fanout of 9 against the kit's limit of 8 in sign-off's
+  timing reports (`fanout51314` and `fanout51316` among them), because the
+  antenna diodes that the route stage put on them count as loads there;
+  sign-off's `electrical` check passes them. Each drives 6 logic pins.
+- Tie cells stay one a pin (*Bragg-disk locator plan*, section Tie cells),
+  and no datapath reset has been removed (section Resets and spare cells).
+- The README's targets table above is still release 1.0's.
 
 ## RTL and netlist
 
@@ -256,6 +287,13 @@ Closed:
   gated-flops`, in CI), the record FIFO's write stage counted in the credit
   until it lands (the peak stage's unit test and its fault, in CI), and no
   spare cells (run 29).
+- Release 1.1's clock gates split by place (commit `5738ccc`): the worst
+  register clock pin reads 72 ps at the typical corner at sign-off, where
+  run 29's tree read 195 ps on estimates, and run 30's base passes
+  `clocks`, `slack`, `electrical`, DRC and LVS.
+- Release 1.1's power goals, measured by sign-off in run 30 on a build
+  folder of its own: 87.34 mW at 133 MHz (goal 105 mW, `goals` passed) and
+  90.65 mW at 138 MHz (goal 109 mW); the power rows left `signoff/pending`.
 - Every counterexample of the protocol models is a test: four are the
   bench cases frame_two_ahead, release_before_write, many_disks (credit
   with groups in flight) and ring_margin, and *Forward from the third
@@ -378,7 +416,7 @@ unit test by CI) and each shown failing once on a bad input, by a
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, the unit tests of the accumulator bank and the peak stage with their faults, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and `signoff run --early`, and the gated-flop count with its fault (28 minutes in a trial of `.ci/run` at `2e26fdf`) |
-| `make signoff` | Every stage to GDS, then the base's full sign-off run with its views and the 138 MHz revision's ECO round beside it, then the revision's full sign-off run with its views and the base's own checks beside it, then the revision's own checks. The two sign-off runs never run together, because each peaks at 22 to 26 GiB and two ran the 47 GiB machine out of memory (run 28). Each large job's peak memory goes to `build/signoff-memory.log`, which is printed at the end. It needs 8 cores, with 15 used at times, and about 36 GiB. From an empty build folder it takes about 6 hours on a machine that runs nothing else, estimated from its parts (run 28): about 2 to 3 hours of stages on 8 threads and about 1 h 45 min for each sign-off run, most of it DRC. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | Every stage to GDS on 12 threads, then the base's full sign-off run with its views and the 138 MHz revision's ECO round beside it, and the base's own checks once its run has ended. The revision's full sign-off run, with its views and own checks, starts once the round has ended and `flow/wait_memory.py` has seen 30 GiB free for five minutes, which the base's run gives once only its last DRC deck is left: each full run peaks at 22 to 26 GiB and two at their peaks ran the 47 GiB machine out of memory (run 28). Each large job's peak memory goes to `build/signoff-memory.log`, which is printed at the end; run 30's jobs beside the base's run peaked at 30.6 GiB on the machine. From an empty build folder it is expected to take about 6 h 45 min on a machine that runs nothing else, from run 30's parts: 2 h 20 min of stages, then the ECO round (1 h 54 min on 4 threads, two detailed routes) beside the base's run (2 h 29 min, most of it one DRC deck), then the revision's run of about 2 h 30 min. This schedule has not been run whole. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make release` | `signoff run --release` on the base, then on the revision, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run). About 50 minutes each (run 27) on 8 cores and up to 26 GiB |
 | `make views` | GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners, for both revisions (`make views-base` and `make views-eco138` for one), in `build/bragg_locator/views` and `build/bragg_locator-eco138/views` |
 | `make check-views`, `check-views-eco138` | Compares the Liberty views with sign-off's timing of the same database; `make check-views-fault` shows it failing on a moved arc |
