@@ -39,7 +39,8 @@ the repository*), and that schedule has not yet been run whole.
 Release 1.1 (clock gating throughout, and the power that it saves) is
 being made on top of release 1.0; see *Release 1.1* below. From commit
 `2e26fdf` on, `make signoff` builds release 1.1, which is not signed off
-(its power goals stand in `signoff/pending` until measured), and release
+(run 30 measured its power under both goals; `signoff/pending` lists the
+`record` items until its own record), and release
 1.0 is rebuilt from commit `eafc1d6`.
 
 The table below gives release 1.0. It comes from run 25 at commit
@@ -365,9 +366,9 @@ Open (none of these fails a check):
   then `make signoff SIGNOFF_FLAGS=--release` in one fresh clone, and
   `runs/signoff.csv` and the layout picture come from run 21, whose
   databases run 25 rebuilt byte for byte.
-- Release 1.1 is open as its section above says: its tree, routing,
-  sign-off and power, the 138 MHz revision's rounds on the new base, and
-  its views.
+- Release 1.1 is open as its section above says: its make signoff from an
+  empty build folder with the record and the release runs, the 138 MHz
+  revision's full sign-off run and views, and the figures listed there.
 - The mutant check on release 1.1's RTL leaves survivor 31, the reset value
   of bank 4's `done_row`, which no port shows; the accumulator bank's unit
   test catches it, and that test does not count in sign-off's check
