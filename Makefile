@@ -47,12 +47,14 @@ bench:
 # Every stage to GDS, the full sign-off runs and the project's own checks, for both revisions
 # A full sign-off run of this block peaks at 22 to 26 GiB in its timing sessions and first DRC decks,
 # and two side by side ran the 47 GiB machine out of memory (run 28). Its last DRC deck then runs alone
-# for up to an hour, while the run holds about 12 GiB. Beside the base's run go its views and the 138 MHz
-# revision's ECO round, which starts from the base's final database. The revision's sign-off run, with its
-# views, starts once the round has ended and flow/wait_memory.py has seen SIGNOFF_START_GIB available for
-# five minutes in a row, which the base's run gives only once it has passed its peak. The base's own checks
-# run once its sign-off run has ended. flow/memory_watch.py measures each large job and appends its peak
-# to build/signoff-memory.log. The sign-off runs take SIGNOFF_JOBS cores, each view session
+# for up to two hours, while the run holds about 12 GiB. The revision's sign-off run is the end of the
+# longest chain (stages, round, its run), so beside the base's run goes first the 138 MHz revision's ECO
+# round, which starts from the base's final database, on ECO_THREADS threads (flow/eco.mk); the base's
+# views follow the round. The revision's sign-off run, with its views, starts once the round has ended and
+# flow/wait_memory.py has seen SIGNOFF_START_GIB available for five minutes in a row, which the base's run
+# gives only once it has passed its peak. The base's own checks run once its sign-off run has ended.
+# flow/memory_watch.py measures each large job, appends its peak to build/signoff-memory.log and a sample
+# a minute to build/signoff-memory-trace.log. The sign-off runs take SIGNOFF_JOBS cores, each view session
 # SIGNOFF_VIEW_THREADS threads. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
@@ -60,19 +62,22 @@ SIGNOFF_VIEW_THREADS ?= 4
 SIGNOFF_START_GIB ?= 30
 OWN_CHECKS := check-floorplan clock-report check-topmetal2 scan-shift xcheck check-views
 MEMORY_LOG := build/signoff-memory.log
-MEASURE = $(PYTHON) flow/memory_watch.py --log $(MEMORY_LOG) --label
+MEMORY_TRACE := build/signoff-memory-trace.log
+MEASURE = $(PYTHON) flow/memory_watch.py --log $(MEMORY_LOG) --trace $(MEMORY_TRACE) --label
 
 signoff: final power-sources-current
 	@failed=0; \
-	mkdir -p build; rm -f $(MEMORY_LOG); \
-	echo "signoff: the base's sign-off run, its views and the 138 MHz revision's ECO round"; \
+	mkdir -p build; rm -f $(MEMORY_LOG) $(MEMORY_TRACE); \
+	echo "signoff: the base's sign-off run and the 138 MHz revision's ECO round"; \
 	$(MEASURE) eco-round $(MAKE) --no-print-directory eco > build/signoff-eco-round.log 2>&1 & round=$$!; \
-	$(MEASURE) views-base $(MAKE) --no-print-directory views-base VIEW_THREADS=$(SIGNOFF_VIEW_THREADS) \
-		> build/signoff-views.log 2>&1 & views=$$!; \
 	$(MEASURE) signoff-base signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) \
 		$(SIGNOFF_FLAGS) > build/signoff-base.log 2>&1 & base=$$!; \
 	eco=; \
-	if wait $$round; then \
+	wait $$round; round_status=$$?; \
+	echo "signoff: the base's views"; \
+	$(MEASURE) views-base $(MAKE) --no-print-directory views-base VIEW_THREADS=$(SIGNOFF_VIEW_THREADS) \
+		> build/signoff-views.log 2>&1 & views=$$!; \
+	if test $$round_status -eq 0; then \
 		cat build/signoff-eco-round.log; \
 		{ $(PYTHON) flow/wait_memory.py --need $(SIGNOFF_START_GIB) --label signoff-eco138 && \
 			$(MAKE) --no-print-directory signoff-eco138; } > build/signoff-eco138.log 2>&1 & eco=$$!; \

@@ -18,10 +18,12 @@ ECO_VARS = -D base_build=$(ECO_BASE) -D eco_build=$(ECO_BUILD)
 ECO_SESSION := eco/round.tcl flow/eco.mk constraints/eco138/func.sdc $(FLOW_SESSION)
 ECO_LAST := $(lastword $(ECO_ROUNDS))
 
-# A round runs on 4 threads, so that it repeats exactly and leaves cores to the base's sign-off run
-# beside it. A trial can set ECO_THREADS, ECO_MAX_PASSES and ECO_ANTENNA_ROUNDS for eco/round.tcl.
-# The rounds' inputs include this file, which sets them.
-ECO_THREADS ?= 4
+# A round runs on a pinned thread count, so that it repeats exactly. It is on the longest chain of make
+# signoff (stages, round, the revision's sign-off run), so it takes 8 threads beside the base's sign-off
+# run on 8 cores: on 4, run 30's round took 6,821 s, most of it two detailed routes. A trial can set
+# ECO_THREADS, ECO_MAX_PASSES and ECO_ANTENNA_ROUNDS for eco/round.tcl. The rounds' inputs include this
+# file, which sets them.
+ECO_THREADS ?= 8
 
 # A round repairs setup to ECO_SETUP_MARGIN, and a driver still over ECO_DRIVER_SLEW on a failing path
 # gets a buffer at its own place. On run 18 at 7.246 ns the worst path kept two gates driving long wires

@@ -2,7 +2,9 @@
 # Peak memory of one job
 
 # The resident memory of the whole process tree is summed at each sample, because a sign-off run forks
-# its checks in parallel and GNU time's -v reports only the largest single process.
+# its checks in parallel and GNU time's -v reports only the largest single process. With --trace, a
+# sample of the tree's and the machine's memory is appended every --trace-every seconds, from which the
+# schedule of make signoff is set.
 
 import argparse
 import os
@@ -63,6 +65,8 @@ def main():
     parser.add_argument("--label", required=True)
     parser.add_argument("--log", required=True, help="file to append the summary line to")
     parser.add_argument("--interval", type=float, default=2.0)
+    parser.add_argument("--trace", help="file to append a sample to every --trace-every seconds")
+    parser.add_argument("--trace-every", type=float, default=60.0)
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -82,6 +86,9 @@ def main():
     single_peak_name = "-"
     machine_peak_kb = 0
     total_kb, _ = read_meminfo()
+    gib = 1024.0 * 1024.0
+    trace = open(args.trace, "a") if args.trace else None
+    traced_at = None
     while job.poll() is None:
         parents, resident, names = process_table()
         members = tree_of(job.pid, parents)
@@ -95,12 +102,19 @@ def main():
                 single_peak_name = names[pid]
         total_kb, available_kb = read_meminfo()
         machine_peak_kb = max(machine_peak_kb, total_kb - available_kb)
+        now = time.time()
+        if trace and (traced_at is None or now - traced_at >= args.trace_every):
+            traced_at = now
+            trace.write(f"{args.label}\t{now - start:.0f} s\ttree {tree_kb / gib:.1f} GiB\t"
+                        f"machine {(total_kb - available_kb) / gib:.1f} GiB\n")
+            trace.flush()
         time.sleep(args.interval)
+    if trace:
+        trace.close()
     status = job.returncode
     elapsed = time.time() - start
 
     # append the summary
-    gib = 1024.0 * 1024.0
     line = (f"{args.label}\tstatus {status}\t{elapsed:.0f} s\t"
             f"tree peak {tree_peak_kb / gib:.1f} GiB at {tree_peak_at:.0f} s\t"
             f"largest process {single_peak_name} {single_peak_kb / gib:.1f} GiB\t"
