@@ -45,12 +45,12 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Every stage to GDS, the full sign-off runs and the project's own checks, for both revisions
-# A full sign-off run of this block peaks at 22 to 26 GiB in its timing sessions and first DRC decks,
-# and two side by side ran the 47 GiB machine out of memory (run 28). Its last DRC deck then runs alone
-# for up to two hours, while the run holds about 12 GiB. The revision's sign-off run is the end of the
-# longest chain (stages, round, its run), so beside the base's run goes first the 138 MHz revision's ECO
-# round, which starts from the base's final database, on ECO_THREADS threads (flow/eco.mk); the base's
-# views follow the round. The revision's sign-off run, with its views, starts once the round has ended and
+# A full sign-off run of this block peaks at 22 to 26 GiB in its timing sessions and DRC decks, and two
+# side by side ran the 47 GiB machine out of memory (run 28). Without the kit's extra DRC rules (see the
+# configurations) a run takes about 50 minutes. The revision's sign-off run is the end of the longest
+# chain (stages, round, its run), so beside the base's run goes the 138 MHz revision's ECO round, which
+# starts from the base's final database, on ECO_THREADS threads (flow/eco.mk); the base's views follow
+# the round. The revision's sign-off run, with its views, starts once the round has ended and
 # flow/wait_memory.py has seen SIGNOFF_START_GIB available for five minutes in a row, which the base's run
 # gives only once it has passed its peak. The base's own checks run once its sign-off run has ended.
 # flow/memory_watch.py measures each large job, appends its peak to build/signoff-memory.log and a sample

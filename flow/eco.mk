@@ -107,16 +107,19 @@ eco-clock-report: $(ECO_BUILD)/final/final.gds
 	@$(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO_BUILD)/final/final.odb \
 		CLOCK_SDC=constraints/eco138/func.sdc CLOCK_REPORTS=$(ECO_BUILD)/reports
 
-# The revision's sign-off run and the own checks on its database
+# The revision's sign-off run, and beside it the own checks on its database
 ECO_OWN_CHECKS := eco-check-frozen eco-scan-shift eco-clock-report
 
 eco-signoff: $(ECO_BUILD)/final/final.gds $(ECO_BASE_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 	@failed=0; \
 	base=$$($(ECO_BASE_FIGURES)) || { echo "eco-signoff: no placement figures of the base in $(ECO_BASE_SIGNOFF)"; exit 1; }; \
 	echo "eco-signoff: the base's figures: $$base"; \
-	signoff run $(ECO_CONFIG) $(ECO_VARS) $$base --out $(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS) $(SIGNOFF_FLAGS) || failed=1; \
-	for check in $(ECO_OWN_CHECKS); do \
+	mkdir -p $(ECO_BUILD)/reports; \
+	{ status=0; for check in $(ECO_OWN_CHECKS); do \
 		echo "eco-signoff: $$check"; \
-		$(MAKE) --no-print-directory $$check || { failed=1; echo "eco-signoff: $$check failed"; }; \
-	done; \
+		$(MAKE) --no-print-directory $$check || { status=1; echo "eco-signoff: $$check failed"; }; \
+	done; exit $$status; } > $(ECO_BUILD)/reports/own_checks.log 2>&1 & checks=$$!; \
+	signoff run $(ECO_CONFIG) $(ECO_VARS) $$base --out $(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS) $(SIGNOFF_FLAGS) || failed=1; \
+	wait $$checks || failed=1; \
+	cat $(ECO_BUILD)/reports/own_checks.log; \
 	test $$failed -eq 0

@@ -11,6 +11,14 @@ synth = "$flow_build/synth/synth.v"
 odb = "$flow_build/final/final.odb"
 gds = "$flow_build/final/final.gds"
 
+# DRC without the kit's extra rules
+# The extra rules (862 rules in all, against the 590 of the main and back-end decks) run as one
+# single-threaded deck of about 2 h on this die, which set the length of each full run (run 30: 8,565 s
+# of DRC in an 8,921 s run) and held about 18 GiB beside the other run. A release run of over 10,000
+# cells leaves them out as well. Run 30 ran all 862 rules on the base's GDS and passed.
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"
