@@ -278,3 +278,12 @@ has neither a row nor a record.
      - 0
      - pass (base, 8,565 s); not run at 138 MHz
      - 102,707 instances, 1,657,514 um2 (sign-off's placement check)
+   * - 31 release 1.1 from an empty build folder, recorded
+     - ``10afa01`` (``make signoff SIGNOFF_FLAGS=--record``, fresh clone)
+     - Every stage, both sign-off runs with ``--record`` (the kit's extra DRC rules left out), views and every project check of both
+     - +0.286 (+0.105 ns at 7.246 ns)
+     - 0
+     - +0.043 (+0.049 ns at 7.246 ns)
+     - 0
+     - pass, 590 rules, both revisions
+     - databases identical to run 30's; 87.34 mW and 90.65 mW
