@@ -189,7 +189,7 @@ changes, and against the budgets. Three faults were found.
        saving is shown.
      - Run 29 (47.43% on the unchanged core), and the fault
        ``widened_die`` of the base's configuration, which the floorplan
-       check fails in sign-off's ``faults`` check (run 30, 7 of 7)
+       check fails in sign-off's ``faults`` check (runs 30 and 31, 7 of 7)
    * - R12
      - A registered write decode in the record FIFO opens an entry's gate
        a cycle late and stores the next window's counts. A write stage

@@ -340,16 +340,17 @@ Release 1.1
 Release 1.1, which gates the clocks of nearly every register, is a drop-in
 release of the same block: the outline, the pins and their order, the macro
 places and the supply grid are those of release 1.0, and the views of this
-page keep their names. It is not yet released. Run 30 routed it and ran the
-base's sign-off run on it; its views were written and compared with that
-run's timing by ``make views-base`` and ``make check-views``, and the 138 MHz
-revision's views have not been written yet. What you will see differ:
+page keep their names. Run 31 built both revisions from an empty build
+folder and signed them off, and wrote the views of both, each corner and
+mode in an OpenROAD session of its own, and compared them with that run's
+sign-off timing (``make check-views`` and ``make check-views-eco138``). Its
+release runs have not been run yet. What you will see differ:
 
 - ``disk_data`` holds its last record while ``disk_valid`` is low, where
   release 1.0 showed the head of its record FIFO. Both carry no record
   there.
 - The clock trees run through 1,191 clock gates and are deeper. From ``make
-  clock-report`` on run 30's final database, with sign-off's extraction and
+  clock-report`` on run 31's final database (run 30's, byte for byte), with sign-off's extraction and
   without the derates, ``core_clk`` reaches its flops 3.269 to 3.803 ns
   after its pin at the slow corner (mean 3.501 ns) and 1.437 to 1.708 ns at
   the fast corner (mean 1.560 ns), and ``cfg_clk`` 3.525 to 3.779 ns (mean
@@ -361,5 +362,7 @@ revision's views have not been written yet. What you will see differ:
   thinnest lead is bank 0's, 31 ps at the fast corner and 122 ps at the slow
   corner; bank 7's is 167 ps at the fast corner (release 1.0: 37 ps).
 - The power at 133 MHz on the acceptance workload at the typical corner is
-  87.34 mW by sign-off's measurement in run 30, against release 1.0's
-  140.06 mW, and the static drop is 0.24% on the worse rail with the same feed points.
+  87.34 mW by sign-off's measurement in run 31, against release 1.0's
+  140.06 mW, and 90.65 mW at 138 MHz, against 145.36 mW. The static drop
+  is 0.24% at 133 MHz and 0.25% at 138 MHz on the worse rail, with the
+  same feed points.

@@ -11,51 +11,196 @@ routed database.
 
 ![Routed design](doc/images/layout.png)
 
-The routed base of run 21, drawn from its GDS by `flow/layout_picture.py`
-(run 26 drew the same picture, byte for byte, from the GDS that run 25
-rebuilt): Metal2 blue, Metal3 green, Metal4 orange, Metal5 red, TopMetal1
-grey. The north and south macro rows hold the line buffers (west ends) and
-banks 0 to 3, and the center pair in the east holds banks 4 to 7, its two
-rows one cell row apart.
+The routed base of release 1.1, drawn by `flow/layout_picture.py` from the
+GDS that run 31 built: Metal2 blue, Metal3 green, Metal4 orange, Metal5 red,
+TopMetal1 grey. The north and south macro rows hold the line buffers (west
+ends) and banks 0 to 3, and the center pair in the east holds banks 4 to 7,
+its two rows one cell row apart.
 
-**Status: release 1.0 is signed off on both revisions, by runs that
-rebuilt and judged them in parts. One `make signoff` from an empty build
-folder has not yet passed on both. Release 1.1 is built and judged by run
-30 but not released: its base passes every sign-off check but `record`,
-at 87.34 mW against the goal of 105 mW, and its 138 MHz revision was judged
-only on timing, power and the ECO's goals (90.65 mW against 109 mW).** The 133 MHz base gives **SIGNOFF
-PASS** with setup +0.292 ns and hold +0.037 ns in every mode, DRC and LVS
-clean. The 138 MHz revision `bragg_locator-eco138`, one ECO round on the
-base's routed database (38 cells changed, 145 um2 added), gives **SIGNOFF
-PASS** at 7.246 ns with setup +0.094 ns and hold +0.050 ns, every frozen
-item unchanged. Both pass the release runs at commit `de66f3e` (run 27).
-A whole `make signoff` from an empty build folder at commit `d27b655`
-passed the base but lost the revision's sign-off run to the kernel's
-out-of-memory killer, and run 28 showed why: two full sign-off runs side by
-side need more than the machine's 47 GiB. `make signoff` and `make release`
-now run the two revisions' sign-off runs one after the other (see *Using
-the repository*), and that schedule has not yet been run whole.
+**Status: release 1.1 is signed off on both revisions by one `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder at commit `10afa01`
+(run 31), and its release runs (`make release`) have not been run yet.
+Release 1.0 is signed off on both revisions and released at commit
+`de66f3e`.** Release 1.1 puts 95.7% of the flops behind a clock gate and
+takes the power at 133 MHz from 140.06 to 87.34 mW (goal 105 mW) and at
+138 MHz from 145.36 to 90.65 mW (goal 109 mW), as a drop-in release of the
+same outline, pins, macros and grid. Its sign-off runs leave out the kit's
+extra DRC rules, as a release run does at this size. Those rules passed on
+the base's layout in run 30, and a run of them on the revision's layout
+timed out (see *Release 1.1*).
 
-Release 1.1 (clock gating throughout, and the power that it saves) is
-being made on top of release 1.0; see *Release 1.1* below. From commit
-`2e26fdf` on, `make signoff` builds release 1.1, which is not signed off
-(run 30 measured its power under both goals; `signoff/pending` lists the
-`record` items until its own record), and release
-1.0 is rebuilt from commit `eafc1d6`.
+## Targets and results
 
-The table below gives release 1.0. It comes from run 25 at commit
-`1d57bbb`. In a fresh clone
+Release 1.1, from run 31 (`make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone of commit `10afa01` with an empty build folder; `runs/signoff.csv` is
+that run's record). Release 1.0's figures are in its section below.
+
+| Target | Specification | 133 MHz base (`bragg_locator`) | 138 MHz revision (`bragg_locator-eco138`) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks; not applicable: frozen, rebuilt, levels, and record, which wrote the record) | SIGNOFF PASS (31 checks; not applicable: rebuilt, levels, and record, which wrote the record) |
+| Setup, slow corner, extracted | met | +0.286 ns at 7.519 ns | +0.105 ns at 7.246 ns |
+| Setup margin for the 138 MHz ECO | about 0.3 ns | +0.286 ns, 14 ps short of 0.3 ns; the round met 7.246 ns with 25 cells | |
+| Hold, all modes and corners | met | +0.043 ns (fast corner), 1,008 hold cells | +0.049 ns (fast corner) |
+| Slew, capacitance, fanout | Liberty limits | none over (antenna diodes count as capacitance, not fanout) | none over |
+| Clock slew | 150 ps | 72 ps at the typical corner, the worst register clock pin | 72 ps |
+| Port budgets and port register skew | the specification's | met; 0.177 ns of skew at the `core_clk` port registers (limit 0.5 ns) | met; 0.177 ns of skew at the `core_clk` port registers (limit 0.5 ns) |
+| Antenna | no violation | none | none |
+| Static IR drop | at most 2% a rail, 1.5% for the block | 0.24% on VDD, 0.13% on VSS, fed at the assumed TopMetal2 crossings | 0.25% on VDD, 0.13% on VSS, the same feed points |
+| DRC | clean | pass, 590 KLayout rules, the kit's extra rules left out as at a release; all 862 rules passed on the same GDS in run 30 | pass, 590 rules, the extra rules left out; a separate run of the extra rules on the same layout timed out (see *Release 1.1*) |
+| LVS | clean | clean (297,229 instances, 102,397 nets, 232 ports; the macros as the kit's black boxes) | clean (297,237 instances, 102,405 nets, 232 ports) |
+| Power, workload test, typical corner | at most 105 mW at 133 MHz, 109 mW at 138 MHz (own goals) | 87.34 mW | 90.65 mW |
+| ECO budget | at most 5% of instances changed, 2% added area | | one round: 23 cells by sign-off's count (11 resized, 8 added, 4 moved; 0.022% of 102,707), 25 with the round's two antenna diodes; 169 um2 added (0.010% of 1,657,514 um2) |
+| Frozen from the base | ports, logic, clock tree, pins, outline, TopMetal1 and up; macros and grid by own check | | frozen 10 of 10 unchanged; `make eco-check-frozen` pass (10 macros and the supply wiring) |
+| Throughput, acceptance workload | at most 4,500 cycles a frame | 4,096 (bench `workload`) | the same RTL |
+| Throughput, disk-ring frames | at most 4,500 cycles a frame | 4,178 (bench `disk_ring`) | the same RTL |
+| Vote lanes | 8 to 16 | 8 | the same |
+| Logic cells | about 70,000, ceiling 96,000 | 66,407 cells after synthesis, sign-off's count | the same netlist, resized |
+| Flops behind a clock gate | 90% or more (own target) | 11,336 of 11,849 (95.7%, `make gated-flops`), 1,191 gates | the same |
+| Cell area | reported against release 1.0's 1,698,520 um2 | 1,657,514 um2 | 1,657,683 um2 |
+| Cells beside the logic, final database | reported | 14,839 tie, 1,008 hold and 5,374 clock tree cells (run 30's count on the same database) | the base's, and the round's 10 added cells |
+| Starting utilization | 48% (47% to 49%), release 1.0's outline kept | 47.43% (`make check-floorplan`; *Bragg-disk locator plan*, finding R11) | the same |
+| Outline | 1.6:1, long edges north and south, frozen | die 2,738.40 x 1,723.68 um, core 2,718.24 x 1,701.00 um, release 1.0's | the same (frozen) |
+| Coverage | 90% of lines and branches | 99.86% of lines, 99.33% of branches | the same bench and RTL |
+| Mutants | 85% of all, 70% of control | 93.3% (28 of 30), control 100% | the same |
+| Scan shift, 8 chains | every chain shifts | pass, 8 chains and 11,849 flops (`make scan-shift`) | pass, 8 chains and 11,849 flops (`make eco-scan-shift`) |
+| Macro clock not after its read data flops | the plan's budget; bank 7's 37 ps of release 1.0 to beat | pass at both corners; thinnest lead bank 0, 122 ps slow and 31 ps fast (`make clock-report`); 37 ps not beaten | the base's tree, frozen; pass at both corners at 7.246 ns, bank 0 122 ps slow and 31 ps fast (`make eco-clock-report`) |
+| TopMetal2 | nothing drawn | pass (`make check-topmetal2`) | frozen (TopVia2 and TopMetal2 unchanged) |
+| Liberty views against sign-off's timing | within 5 ps | pass, largest difference 0.9 ps (`make check-views`) | pass, largest difference 0.9 ps (`make check-views-eco138`) |
+
+## Release 1.1
+
+Release 1.1 puts every register with a load enable behind a clock gate, in
+every unit, and takes out the power that the free-running flops and the
+clock tree cost, as a drop-in release of the same block: the outline, the
+pins and their order, the macro places and the supply grid of release 1.0
+stay, and the function does not change.
+
+Release 1.1 is built and signed off from commit `10afa01`, and commit
+`b86113a` adds run 31's record in `runs/signoff.csv`, which `make release`
+compares with. Its RTL is frozen at commit `2e26fdf`
+(*Bragg-disk locator plan*, section Release 1.1: clock gating), and its
+tree step, which splits each clock gate by place, came with commit
+`5738ccc`. You rebuild and sign it off from an empty build folder with:
+
+```
+git checkout 10afa01
+make signoff SIGNOFF_FLAGS=--record
+make release
+```
+
+Run 31 ran the first two lines in a fresh clone with an empty build folder: every stage on 12 threads, the base's sign-off run
+beside the 138 MHz round on 8 threads, then the revision's sign-off run,
+the views of both and every project check. It took 4 h 14 min. Its base
+database equals run 30's and its revision's database equals run 30's round
+byte for byte, so run 30's records describe the same layouts.
+
+Figures of run 31 against release 1.0's released runs (21 for the base, 23
+for the revision):
+
+| Figure | Release 1.0 | Release 1.1, run 31 |
+|---|---|---|
+| Sign-off, 133 MHz base | SIGNOFF PASS (run 21) | SIGNOFF PASS, with `--record` |
+| Sign-off, 138 MHz revision | SIGNOFF PASS (run 23) | SIGNOFF PASS (31 checks; not applicable: rebuilt, levels, and record, which wrote the record), with `--record` |
+| Setup, slow corner, extracted | +0.292 ns at 7.519 ns; +0.094 ns at 7.246 ns | +0.286 ns at 7.519 ns; +0.105 ns at 7.246 ns |
+| Hold, all modes and corners | +0.037 ns; +0.050 ns | +0.043 ns; +0.049 ns |
+| Power at 133 MHz, workload, typical corner (goal 105 mW) | 140.06 mW: clock 65.39, sequential 49.82, combinational 8.82, macro 16.03, leakage 0.03 | 87.34 mW: clock 40.28, sequential 23.15, combinational 7.92, macro 16.00, leakage 0.02 |
+| Power at 138 MHz (goal 109 mW) | 145.36 mW | 90.65 mW: clock 41.80, sequential 24.02, combinational 8.22, macro 16.60, leakage 0.02 |
+| Flops behind a clock gate | 4,243 of 11,755 (36.1%), 325 gates | 11,336 of 11,849 (95.7%), 1,191 gates after the split by place |
+| Clock tree cells in the final database | 4,210 | 5,374 (164,272 um2) and 1,191 gates (36,736 um2) |
+| `core_clk` insertion delay and skew, slow and fast corners (`make clock-report`) | 2.778 to 3.372 ns at the slow corner | 3.269 to 3.803 ns (skew 0.534 ns), 1.437 to 1.708 ns (0.271 ns) |
+| Worst register clock pin slew, typical corner | 60 ps | 72 ps; 72 ps at 138 MHz |
+| Thinnest macro clock lead, fast corner | bank 7, 37 ps | bank 0, 31 ps (bank 7: 167 ps) |
+| Hold cells | 618 | 1,008 (16,460 um2) |
+| Cell area (sign-off) | 1,698,520 um2 | 1,657,514 um2; 1,657,683 um2 at 138 MHz |
+| Starting utilization, same core | 48.31% | 47.43% |
+| Metal2 to Metal5 at global route | 61.3%, 60.6% (Metal2, Metal3) | 57.2%, 55.8%, 21.3%, 16.2% (run 30, the same routing) |
+| Static IR drop, worse rail | 0.35%; 0.36% | 0.24%; 0.25% |
+| ECO round at 138 MHz | 38 cells, 145 um2 | 25 cells (11 resized, 10 added, 4 moved; 0.022% of instances), 169 um2 (0.010% of the area) |
+| DRC, LVS | clean (862 rules in the full runs) | clean; 590 rules in the sign-off runs, and the kit's extra rules separately (below) |
+
+The locked testbench passes on the new RTL and on both netlists in all
+eleven runs (sign-off's `bench` and `gatesim` in run 31), as do the
+four-state reset check and the unit tests of the accumulator bank and the
+peak stage with their faults.
+
+Both sign-off runs leave out the kit's extra DRC rules (`extra_rules =
+false` in the `[decks]` table of each configuration, which sign-off notes
+in every run), as a release run does in a design of over 10,000 cells.
+With them, one single-threaded deck ran for about 2 hours in each full run
+(run 30: 8,565 s of DRC in an 8,921 s run), so `make signoff` took about 6
+h 45 min and could not finish within a working session. Run 30's full run
+of the base, whose database run 31 rebuilt byte for byte, ran all 862 rules
+and passed. On the revision's layout (run 30's round, which run 31 wrote
+again byte for byte), a sign-off run with `--only drc` of the configuration
+of commit `6d658c0`, which differs only in that table, ran on 2 cores at low
+priority beside run 31. Its main decks passed, and its extra deck
+(`sg13g2_maximal.drc` as one deck on 2 cores) had not finished after
+sign-off's time-out of 180 minutes, so the extra rules have not been run to
+the end on the revision.
+
+Open in release 1.1:
+
+- `make release` on both revisions, which needs run 31's record committed
+  and the build folder of run 31 (about 1 h 40 min, the two runs one after
+  the other). It has not been run, so release 1.1 is signed off but not
+  yet released.
+- The kit's extra DRC rules on the revision's layout: the sign-off runs leave
+  them out, and the separate run beside run 31 timed out (above). A run on 8
+  cores alone takes about 2 hours.
+- The setup margin of the base is +0.286 ns at 7.519 ns, 14 ps short of the
+  plan's 0.3 ns (release 1.0: +0.292 ns), on the crossbar's head registers.
+  The 138 MHz round met 7.246 ns from it by +0.105 ns with 25 cells.
+- Bank 0's macro clock leads its read data flops by 31 ps at the fast
+  corner, so bank 7's 37 ps of release 1.0, the figure to beat, is not
+  beaten there (bank 7 now leads by 167 ps). Bank 0's macro clock is the
+  latest of the ten macros at the fast corner (1.480 ns, against 1.217 to
+  1.452 ns for the others), and its read data flops start at 1.511 ns. The
+  tree step judges the leads on placement estimates at the slow corner
+  only, where bank 0 leads by 122 ps.
+- 1,008 hold cells against release 1.0's 618. Where the extra hold cells
+  come from has not been broken down by path.
+- Three nets read a fanout of 9 against the kit's limit of 8 in OpenROAD's
+  timing reports (`fanout51314` and `fanout51316` among them), because the
+  antenna diodes that the route stage put on them count as loads there.
+  Sign-off counts antenna diodes as capacitance and not as fanout, and its
+  `electrical` check passes. Each net drives 6 logic pins.
+- Tie cells stay one a pin (*Bragg-disk locator plan*, section Tie cells),
+  and no datapath reset has been removed (section Resets and spare cells).
+- The mutant check on release 1.1's RTL leaves survivor 31, the reset value
+  of bank 4's `done_row`, which no port shows. The accumulator bank's unit
+  test catches it, and that test does not count in sign-off's check
+  (*Bragg-disk locator verification*).
+
+## Release 1.0
+
+Release 1.0 is commit `de66f3e`. Its RTL, flow scripts, constraints and
+stage inputs are those of commit `1d57bbb`, where runs 24 and 25 ran, and
+it adds the bench run `release_before_write` with its fault, which run 27
+passed on both revisions. The commits after it up to `d27b655` change only
+records and documents. Commit `eafc1d6` has the same RTL, stage scripts,
+constraints and configurations, and a Makefile that runs the two revisions'
+sign-off runs one after the other. At `de66f3e` `make signoff` runs them side
+by side, which needs more than 47 GiB (run 28), so release 1.0 is rebuilt
+and signed off from `eafc1d6`, from an empty build folder:
+
+```
+git checkout eafc1d6
+make signoff SIGNOFF_FLAGS=--record
+make release
+```
+
+The commits after `eafc1d6` carry the work of release 1.1, and from
+`2e26fdf` on the RTL is release 1.1's.
+
+Release 1.0's figures come from run 25 at commit `1d57bbb`. In a fresh clone
 with an empty build folder, `make final` built every stage, and `make
 signoff SIGNOFF_FLAGS=--release` then built the ECO round, ran `signoff run
 --release` on both configurations and ran every project check of both. Its
 databases equal those of run 21 (`make signoff SIGNOFF_FLAGS=--record` at
-commit `400a19e`) and run 23 (the revision's part of that make run) byte for
-byte, so `runs/signoff.csv`, which runs 21 and 23 wrote, and the layout
-picture describe the same layouts. The DRC rule counts and times of the full
-runs come from runs 21 and 23, and the cell counts and the revision's clock
-report from run 26.
-
-## Targets and results
+commit `400a19e`) and run 23 byte for byte. The DRC rule counts and times of
+the full runs come from runs 21 and 23, and the cell counts and the
+revision's clock report from run 26. Release 1.0's record is in the history
+of `runs/signoff.csv` up to commit `33bbf71`.
 
 | Target | Specification | 133 MHz base (`bragg_locator`) | 138 MHz revision (`bragg_locator-eco138`) |
 |---|---|---|---|
@@ -85,27 +230,6 @@ report from run 26.
 | Macro clock not after its read data flops | the plan's budget | pass at both corners; thinnest lead bank 7, 0.161 ns slow and 0.037 ns fast (`make clock-report`) | the base's tree, frozen; pass at both corners at 7.246 ns, bank 7 0.162 ns slow and 0.037 ns fast (`make eco-clock-report`, run 26) |
 | TopMetal2 | nothing drawn | pass (`make check-topmetal2`) | frozen (TopVia2 and TopMetal2 unchanged) |
 | Liberty views against sign-off's timing | within 5 ps | pass, largest difference 1.1 ps (`make check-views`) | pass, largest difference 1.1 ps (`make check-views-eco138`) |
-
-## Release 1.0
-
-Release 1.0 is commit `de66f3e`. Its RTL, flow scripts, constraints and
-stage inputs are those of commit `1d57bbb`, where runs 24 and 25 ran, and
-it adds the bench run `release_before_write` with its fault, which run 27
-passed on both revisions. The commits after it up to `d27b655` change only
-records and documents. Commit `eafc1d6` has the same RTL, stage scripts,
-constraints and configurations, and a Makefile that runs the two revisions'
-sign-off runs one after the other. At `de66f3e` `make signoff` runs them side
-by side, which needs more than 47 GiB (run 28), so release 1.0 is rebuilt
-and signed off from `eafc1d6`, from an empty build folder:
-
-```
-git checkout eafc1d6
-make signoff SIGNOFF_FLAGS=--record
-make release
-```
-
-The commits after `eafc1d6` carry the work of release 1.1, and from
-`2e26fdf` on the RTL is release 1.1's.
 
 - Run 25, `make final` and `make signoff SIGNOFF_FLAGS=--release` from an
   empty build folder in a fresh clone of `1d57bbb`: **SIGNOFF PASS** for
@@ -153,90 +277,6 @@ Open in release 1.0:
   the machine for about 6 h 30 min without a break, and it has not been
   run whole.
 
-## Release 1.1
-
-Release 1.1 puts every register with a load enable behind a clock gate, in
-every unit, and takes out the power that the free-running flops and the
-clock tree cost, as a drop-in release of the same block: the outline, the
-pins and their order, the macro places and the supply grid of release 1.0
-stay, and the function does not change. It is not yet released: no run of
-`make signoff` from an empty build folder has built and signed it off.
-
-The RTL of release 1.1 is frozen at commit `2e26fdf` (*Bragg-disk locator
-plan*, section Release 1.1: clock gating). Run 29 placed its trial netlist.
-Run 30 built it through every stage with the tree step of commit `5738ccc`
-(each clock gate split by place, with its copies at the centre of their
-flops), and then ran the base's full sign-off run, the 138 MHz revision's
-ECO round and a sign-off run of the revision without its function, DRC and
-LVS checks, with the configurations and `signoff/pending` of the commit
-that records it. The stages ran in a build folder of their own, not from an
-empty one by one `make signoff`. Figures of run 30 against release 1.0's
-released runs (21 for the base, 23 for the revision):
-
-| Figure | Release 1.0 | Release 1.1, run 30 |
-|---|---|---|
-| Sign-off, 133 MHz base | SIGNOFF PASS (run 21) | **SIGNOFF FAIL** on `record` alone: 30 checks passed (DRC in 8,565 s, LVS, faults 7 of 7, goals 5 of 5 with the power goal), 3 not applicable; `record` compares with `runs/signoff.csv`, which holds release 1.0's figures (listed in `signoff/pending`) |
-| Sign-off, 138 MHz revision | SIGNOFF PASS (run 23) | one ECO round on run 30's base; its sign-off run left out the function checks, DRC, LVS, routing, antenna and drop, and 11 of the 12 checks that it ran passed; `goals` failed on the drop goal, which that run did not measure (its power goal and ECO goals are among the items) |
-| Setup, slow corner, extracted | +0.292 ns at 7.519 ns; +0.094 ns at 7.246 ns | +0.286 ns at 7.519 ns; +0.105 ns at 7.246 ns |
-| Hold, all modes and corners | +0.037 ns; +0.050 ns | +0.043 ns; +0.049 ns |
-| Power at 133 MHz, workload, typical corner (goal 105 mW) | 140.06 mW: clock 65.39, sequential 49.82, combinational 8.82, macro 16.03, leakage 0.03 | 87.34 mW: clock 40.28, sequential 23.15, combinational 7.92, macro 16.00, leakage 0.02 |
-| Power at 138 MHz (goal 109 mW) | 145.36 mW | 90.65 mW: clock 41.80, sequential 24.02, combinational 8.22, macro 16.60, leakage 0.02 |
-| Flops behind a clock gate | 4,243 of 11,755 (36.1%), 325 gates | 11,336 of 11,849 (95.7%, run 29's netlist), 1,191 gates after the split by place |
-| Clock tree cells in the final database | 4,210 | 5,374 (164,272 um2) and 1,191 gates (36,736 um2) |
-| `core_clk` insertion delay and skew, slow and fast corners (`make clock-report`) | 2.778 to 3.372 ns at the slow corner | 3.269 to 3.803 ns (skew 0.534 ns), 1.437 to 1.708 ns (0.271 ns) |
-| Worst register clock pin slew, typical corner | 60 ps | 72 ps; 72 ps at 138 MHz |
-| Port register skew (limit 0.3 ns) | 0.251 ns | 0.288 ns; 0.287 ns at 138 MHz |
-| Thinnest macro clock lead, fast corner | bank 7, 37 ps | bank 0, 31 ps (bank 7: 167 ps) |
-| Hold cells | 618 | 1,008 (16,460 um2) |
-| Cell area (sign-off) | 1,698,520 um2 | 1,657,514 um2; 1,657,683 um2 at 138 MHz |
-| Starting utilization, same core | 48.31% | 47.43% |
-| Metal2 to Metal5 at global route | 61.3%, 60.6% (Metal2, Metal3) | 57.2%, 55.8%, 21.3%, 16.2% |
-| Static IR drop | 0.35% on VDD | 0.24%; not run at 138 MHz |
-| ECO round at 138 MHz | 38 cells, 145 um2 | 25 cells (11 resized, 10 added, 4 moved; 0.022% of instances), 169 um2 (0.010% of the area); frozen items and `make eco-check-frozen` pass |
-| Route, repair, router violations, antenna | 0, 0 | 4,051 s on 12 threads, 2,929 s of repair; 0 router violations, 0 antenna nets |
-
-The locked testbench passes on the new RTL and on both netlists in all
-eleven runs (sign-off's `bench` and `gatesim` in run 30), as do the
-four-state reset check and the unit tests of the accumulator bank and the
-peak stage with their faults.
-
-Release 1.1's targets, in the project's configurations as goals of its own,
-are power of at most 105 mW at 133 MHz and 109 mW at 138 MHz (25% below
-release 1.0's 140.06 and 145.36 mW), cell area reported against release
-1.0's 1,698,520 um2, and every target of release 1.0 at both speeds.
-
-Open in release 1.1:
-
-- One `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at
-  one commit, then `make release`, on both revisions. With the stages on 12
-  threads and the revision's sign-off run started once the base's run has
-  passed its memory peak (commit `5738ccc`, not yet run whole), it is
-  expected to take about 6 h 45 min: 2 h 20 min of stages (run 30: 19
-  minutes to the route, 68 minutes of routing, 49 minutes of repair), the
-  ECO round of 1 h 54 min beside the base's run, which the revision's run
-  waits for, and the revision's run of about 2 h 30 min, most of it the
-  DRC deck that took 2 h 9 min in the base's run.
-- The 138 MHz revision's full sign-off run on release 1.1: run 30 ran only
-  its timing, power, placement, frozen and goal checks (`goals` stopped on
-  the drop, which that run did not measure), and its views have not been
-  written.
-- The setup margin of the base is +0.286 ns at 7.519 ns, 14 ps short of the
-  plan's 0.3 ns (release 1.0: +0.292 ns), on the crossbar's head registers.
-- The port register skew is 0.288 ns against the limit of 0.3 ns (release
-  1.0: 0.251 ns), and bank 0's macro clock leads its read data flops by
-  only 31 ps at the fast corner, thinner than bank 7's 37 ps in release
-  1.0, which was the figure to beat (`make clock-report`, run 30).
-- The base's views of release 1.1 pass `make check-views` (every figure
-  within 5 ps of sign-off's timing, run 30); the 138 MHz revision's views
-  are not written yet.
-- Three nets read a fanout of 9 against the kit's limit of 8 in sign-off's
-  timing reports (`fanout51314` and `fanout51316` among them), because the
-  antenna diodes that the route stage put on them count as loads there;
-  sign-off's `electrical` check passes them. Each drives 6 logic pins.
-- Tie cells stay one a pin (*Bragg-disk locator plan*, section Tie cells),
-  and no datapath reset has been removed (section Resets and spare cells).
-- The README's targets table above is still release 1.0's.
-
 ## RTL and netlist
 
 Release 1.0's RTL was frozen at commit `16f983d`, and the files under
@@ -257,6 +297,10 @@ netlist has 72,126 cells (the 10 macros among them) with 11,755 flops, and
 release 1.1's 66,417 cells with 11,849 flops (run 29). The planned size of 32,000 logic cells
 was corrected by the first synthesis (run 01) to about 70,000, with the
 breakdown by unit in *Bragg-disk locator plan*, section Area and outline.
+
+Netlist freeze for release 1.1's ECO: the base's routed database that run 31
+built at commit `10afa01` (run 30's, byte for byte). The 138 MHz round
+starts from it, and the same rule holds as for release 1.0 below.
 
 Netlist freeze for release 1.0's ECO: the base's routed database of run 21, made by
 `make signoff` at commit `400a19e` (the flow stages' inputs of commit
@@ -292,9 +336,14 @@ Closed:
   register clock pin reads 72 ps at the typical corner at sign-off, where
   run 29's tree read 195 ps on estimates, and run 30's base passes
   `clocks`, `slack`, `electrical`, DRC and LVS.
-- Release 1.1's power goals, measured by sign-off in run 30 on a build
-  folder of its own: 87.34 mW at 133 MHz (goal 105 mW, `goals` passed) and
-  90.65 mW at 138 MHz (goal 109 mW); the power rows left `signoff/pending`.
+- Release 1.1's power goals, measured by sign-off in run 31: 87.34 mW at
+  133 MHz (goal 105 mW) and 90.65 mW at 138 MHz (goal 109 mW), both in
+  sign-off's `goals` check.
+- Release 1.1 on both revisions, run 31: one `make signoff
+  SIGNOFF_FLAGS=--record` from an empty build folder at commit `10afa01`
+  gave SIGNOFF PASS for `bragg_locator` and SIGNOFF PASS for
+  `bragg_locator-eco138`, with every project check of both passing, and
+  wrote `runs/signoff.csv`. `signoff/pending` is empty.
 - Every counterexample of the protocol models is a test: four are the
   bench cases frame_two_ahead, release_before_write, many_disks (credit
   with groups in flight) and ring_margin, and *Forward from the third
@@ -350,13 +399,13 @@ Closed:
 
 Open (none of these fails a check):
 
-- Bank 7's macro clock lead is thin at the fast corner (37 ps; the other
+- In release 1.0, bank 7's macro clock lead is thin at the fast corner (37 ps; the other
   banks 102 ps or more). The tree step judges the leads on placement
   estimates at the slow corner only, and the extraction reads that branch
   0.15 ns later than the estimates.
-- The base's setup margin is 8 ps short of the plan's 0.3 ns (+0.292 ns);
+- Release 1.0's setup margin is 8 ps short of the plan's 0.3 ns (+0.292 ns);
   the 138 MHz revision needed only sizing from it.
-- Hold at the base is +0.037 ns at the fast corner, under the flow's 0.05 ns
+- Release 1.0's hold is +0.037 ns at the fast corner, under the flow's 0.05 ns
   margin, on a bank macro input from its own read data register.
 - A single `make signoff SIGNOFF_FLAGS=--record` from an empty build folder
   followed by `make release` has not passed on both revisions of release
@@ -366,13 +415,9 @@ Open (none of these fails a check):
   then `make signoff SIGNOFF_FLAGS=--release` in one fresh clone, and
   `runs/signoff.csv` and the layout picture come from run 21, whose
   databases run 25 rebuilt byte for byte.
-- Release 1.1 is open as its section above says: its make signoff from an
-  empty build folder with the record and the release runs, the 138 MHz
-  revision's full sign-off run and views, and the figures listed there.
-- The mutant check on release 1.1's RTL leaves survivor 31, the reset value
-  of bank 4's `done_row`, which no port shows; the accumulator bank's unit
-  test catches it, and that test does not count in sign-off's check
-  (*Bragg-disk locator verification*).
+- Release 1.1 is open as its section above says: its release runs, the
+  setup margin, bank 0's macro clock lead and the other figures listed
+  there.
 - Comments in `flow/cts.tcl` and `eco/round.tcl` carry the history of the
   runs that shaped them. Both are stage inputs, so editing them reruns the
   flow from the tree step or the repair round, and they are left as they are.
@@ -417,7 +462,7 @@ unit test by CI) and each shown failing once on a bad input, by a
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, the unit tests of the accumulator bank and the peak stage with their faults, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and `signoff run --early`, and the gated-flop count with its fault (28 minutes in a trial of `.ci/run` at `2e26fdf`) |
-| `make signoff` | Every stage to GDS on 12 threads, then the base's full sign-off run with its views and the 138 MHz revision's ECO round beside it, and the base's own checks once its run has ended. The revision's full sign-off run, with its views and own checks, starts once the round has ended and `flow/wait_memory.py` has seen 30 GiB free for five minutes, which the base's run gives once only its last DRC deck is left: each full run peaks at 22 to 26 GiB and two at their peaks ran the 47 GiB machine out of memory (run 28). Each large job's peak memory goes to `build/signoff-memory.log`, which is printed at the end; run 30's jobs beside the base's run peaked at 30.6 GiB on the machine. From an empty build folder it is expected to take about 6 h 45 min on a machine that runs nothing else, from run 30's parts: 2 h 20 min of stages, then the ECO round (1 h 54 min on 4 threads, two detailed routes) beside the base's run (2 h 29 min, most of it one DRC deck), then the revision's run of about 2 h 30 min. This schedule has not been run whole. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | Every stage to GDS on 12 threads, then the base's sign-off run beside the 138 MHz revision's ECO round (8 threads), the base's views once the round has ended and the base's own checks once its run has ended. The revision's sign-off run, with its views and beside it its own checks, starts once the round has ended and `flow/wait_memory.py` has seen 30 GiB free for five minutes: each sign-off run peaks at 18 to 26 GiB, and two at their peaks ran the 47 GiB machine out of memory (run 28). Each large job's peak memory goes to `build/signoff-memory.log` and a sample a minute to `build/signoff-memory-trace.log`. From an empty build folder it took 4 h 14 min in run 31. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make release` | `signoff run --release` on the base, then on the revision, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run). About 50 minutes each (run 27) on 8 cores and up to 26 GiB |
 | `make views` | GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners, for both revisions (`make views-base` and `make views-eco138` for one), in `build/bragg_locator/views` and `build/bragg_locator-eco138/views` |
 | `make check-views`, `check-views-eco138` | Compares the Liberty views with sign-off's timing of the same database; `make check-views-fault` shows it failing on a moved arc |
