@@ -118,6 +118,13 @@ clock reports read ``core_clk`` at 3.269 to 3.803 ns at the slow corner and
 31 ps ahead of its read data flops, as in run 30. The layout picture that
 ``make layout-picture`` drew from run 31's GDS equals ``runs/30-layout.png``.
 
+Sign-off's figure ``port_skew_ns`` (0.288 ns on the base, 0.287 ns on the
+revision) is the worst over all modes, and comes from the shift mode, whose
+limit is 1.2 ns. Run 30's README compared it with the clock report's 0.3 ns
+limit for the ``px_*`` and ``disk_*`` registers, which was wrong: in the
+functional mode the ``core_clk`` port registers spread 0.177 ns against 0.5
+ns, and ``make clock-report`` passes its own 0.3 ns limit.
+
 Extra rules
 -----------
 
