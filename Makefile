@@ -163,8 +163,9 @@ SCAN_CHAINS ?= build/bragg_locator/place/scan_chains.txt
 scan-shift:
 	$(PYTHON) flow/scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAINS)
 
-# Register bits by unit against the RTL, and the long nets of the placed design
-.PHONY: register-report long-nets
+# Register bits by unit against the RTL, the long nets of the placed design and the hold cells of the
+# routed design by path
+.PHONY: register-report long-nets hold-report
 
 register-report: $(FLOW_BUILD)/synth/synth.v flow/register_count.py flow/rtl_registers.tcl
 	$(PYTHON) flow/register_count.py --netlist synth=$< --out-dir $(FLOW_BUILD)/reports
@@ -173,6 +174,11 @@ long-nets: $(FLOW_BUILD)/place/place.odb flow/long_nets.tcl
 	@mkdir -p $(FLOW_BUILD)/reports
 	DESIGN_INPUT=$< REPORT_FILE=$(FLOW_BUILD)/reports/long_nets_place.txt \
 		UNIT_MAP=$(wildcard $(FLOW_BUILD)/reports/flop_units_synth.txt) $(FLOW_OPENROAD) flow/long_nets.tcl
+
+# The unit map of the register report names the units of flops that carry a top-level net's name
+hold-report: $(FLOW_BUILD)/final/final.odb flow/hold_cells.tcl flow/units.tcl register-report
+	DESIGN_INPUT=$< REPORT_FILE=$(FLOW_BUILD)/reports/hold_cells.txt \
+		UNIT_MAP=$(FLOW_BUILD)/reports/flop_units_synth.txt $(FLOW_OPENROAD) flow/hold_cells.tcl
 
 # Accumulator bank unit test in Icarus, and the same test on copies with a broken forward
 .PHONY: test-acc-bank test-acc-bank-fault

@@ -471,6 +471,7 @@ unit test by CI) and each shown failing once on a bad input, by a
 | `make clock-report`, `eco-clock-report` | Insertion delay and skew of both trees, port registers against the mean, and each macro clock against its read data flops, at the slow and fast corners, for the base or the 138 MHz revision |
 | `make register-report` | Register bits of each unit, bank and lane in the netlist against the RTL, and merged registers |
 | `make long-nets` | Nets over 1 mm and nets across the center pair in the placed design |
+| `make hold-report` | Hold cells of the routed design by endpoint pin and unit and by launching unit |
 | `make scan-shift` | Shifts a random sequence through all eight scan chains of the final netlist in Verilator |
 | `make check-topmetal2` | Fails on any TopMetal2 shape in the GDS |
 | `make xcheck` | Four-state reset check of the RTL in Icarus |
