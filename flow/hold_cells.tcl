@@ -6,22 +6,14 @@
 # by the pair of units. The script stops on a database without hold cells and on an endpoint pin that
 # it cannot sort, so that a missing or changed input never gives an empty table.
 
-source flow/lookup.tcl
-set design_input $::env(DESIGN_INPUT)
 set report_file $::env(REPORT_FILE)
 # Nets searched forward through logic from one hold cell before the search stops
 set search_limit 400
 
-if {![file exists $design_input]} {
-    utl::error FLW 130 "Database $design_input not found."
-}
-read_db $design_input
-set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-puts "Read $design_input: [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
-
-# Read the units of the flops, and the procedures that name units and follow buffers
+# Read the routed database, the units of the flops, and the procedures that name units and follow
+# buffers
 source flow/units.tcl
+read_design 130
 
 # Sort a cell by its master: flop, clock gate, macro, buffer (buffers, inverters, delay cells) or logic
 proc cell_kind {inst} {

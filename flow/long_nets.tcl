@@ -2,21 +2,13 @@
 
 source flow/lookup.tcl
 set_thread_count 4
-set design_input $::env(DESIGN_INPUT)
 set report_file $::env(REPORT_FILE)
 set span_limit 1000.0
 
-# Read the placed or routed database
-if {![file exists $design_input]} {
-    utl::error FLW 90 "Database $design_input not found."
-}
-read_db $design_input
-set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-puts "Read $design_input: [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
-
-# Read the units of the flops, and the procedures that name units and follow buffers
+# Read the placed or routed database, the units of the flops, and the procedures that name units and
+# follow buffers
 source flow/units.tcl
+read_design 90
 
 # Write unit counts as "unit count, unit count"
 proc count_text {counts} {

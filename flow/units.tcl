@@ -1,6 +1,20 @@
 # Units of instances, shared by the flow's reports
-# The caller has read the database into $block; a map of flop units is read from $::env(UNIT_MAP)
-# when it is set.
+# read_design reads the database of $::env(DESIGN_INPUT); a map of flop units is read from
+# $::env(UNIT_MAP) when it is set.
+
+# Read the database into the globals block and dbu, stopping with the caller's message number if the
+# file is missing
+proc read_design {message} {
+    global design_input block dbu
+    set design_input $::env(DESIGN_INPUT)
+    if {![file exists $design_input]} {
+        utl::error FLW $message "Database $design_input not found."
+    }
+    read_db $design_input
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    puts "Read $design_input: [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
+}
 
 # Read the units of the flops that carry a top-level net's name
 # The register count writes this map from the RTL, because such a flop belongs to the unit whose port
