@@ -180,7 +180,7 @@ hold-report: $(FLOW_BUILD)/final/final.odb flow/hold_cells.tcl flow/units.tcl re
 	DESIGN_INPUT=$< REPORT_FILE=$(FLOW_BUILD)/reports/hold_cells.txt \
 		UNIT_MAP=$(FLOW_BUILD)/reports/flop_units_synth.txt $(FLOW_OPENROAD) flow/hold_cells.tcl
 
-# Accumulator bank unit test in Icarus, and the same test on copies with a broken forward
+# Accumulator bank unit test in Icarus, and the same test on broken copies of the bank
 .PHONY: test-acc-bank test-acc-bank-fault
 
 test-acc-bank:

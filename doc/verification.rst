@@ -318,9 +318,9 @@ waits until every bank's ``done_row`` reaches row 27, so a reset value of 2
 holds it exactly as 0 does until the bank's first row marker loads
 ``done_row``, and no port shows the difference. The
 accumulator bank's unit test checks the row marker outputs after reset and
-fails on this mutant (1 failed check in each run, tried by hand on a copy of
-``acc_bank.sv``), but the unit test does not count in sign-off's mutant
-check.
+fails on this mutant (1 failed check in each run, the fault
+``done_row_reset`` of ``make test-acc-bank-fault``), but the unit test does
+not count in sign-off's mutant check.
 
 Accumulator bank unit test
 --------------------------
@@ -341,10 +341,13 @@ models take that read as undefined. Each run prints ``acc_bank: PASS (N
 checks)``, about 195,600 checks in 18 s, and the test runs in CI.
 
 ``make test-acc-bank-fault`` (``tests/faults/acc_bank_forward.py``, also in
-CI) runs the test on three copies of ``acc_bank`` with a broken forward and
-fails unless the test fails on each. With no forward from the third update,
-9,796 of 195,571 checks fail in the kit run (run 26). With the oldest update
-preferred, 12,907 fail, and with no forward from stage 4, 19,831 fail.
+CI) runs the test on four broken copies of ``acc_bank`` and fails unless the
+test fails on each. Three break the forward: with no forward from the third
+update, 9,796 of 195,571 checks fail in the kit run (run 26), with the
+oldest update preferred 12,907 fail, and with no forward from stage 4
+19,831 fail. The fourth, ``done_row_reset``, is sign-off's mutant survivor
+31 of release 1.1 (``done_row`` resets to 2): 1 check fails in each run,
+the row marker outputs after reset (run 32).
 
 The unit test does not cover peak operations during the reset sweep (the
 bank does not block them and relies on the peak stage never issuing then), a

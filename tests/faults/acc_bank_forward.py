@@ -1,4 +1,5 @@
-# Bank forward faults against the unit test
+# Bank faults against the unit test: broken forwards, and the reset value of the row marker output
+# that sign-off's mutant check leaves as a survivor, since no port of the block shows it
 
 import argparse
 import os
@@ -18,7 +19,12 @@ SELECTS = """\
             s3_from_macro <= s2_valid && !s2_hits_s3 && !s2_hits_s4 && !s2_hits_h1;
 """
 
-# Each variant replaces the stage 2 forward selects
+DONE_RESET = """\
+            done_row       <= '0;
+            done_frame     <= 1'b0;
+"""
+
+# Each variant replaces the stage 2 forward selects, or the text given as its third item
 VARIANTS = {
     "third_removed": (
         "no forward from the third update (the write of the read's own cycle)",
@@ -47,6 +53,14 @@ VARIANTS = {
             s3_from_macro <= s2_valid && !s2_hits_s4 && !s2_hits_h1;
 """,
     ),
+    "done_row_reset": (
+        "the row marker output done_row resets to 2 (sign-off's mutant survivor 31, bit 1 of the reset value)",
+        """\
+            done_row       <= 7'd2;
+            done_frame     <= 1'b0;
+""",
+        DONE_RESET,
+    ),
 }
 
 SUMMARY = re.compile(r"^acc_bank: (PASS \((\d+) checks\)|FAIL \((\d+) of (\d+) checks\))$")
@@ -56,18 +70,18 @@ DETAIL = re.compile(r"^acc_bank: FAIL \S")
 DETAIL_LIMIT = 5
 
 
-def write_copy(name, selects):
+def write_copy(name, replacement, original):
     text = SOURCE.read_text()
-    if selects == SELECTS:
-        print(f"acc-bank-forward: variant {name} leaves the selects as they are", flush=True)
+    if replacement == original:
+        print(f"acc-bank-forward: variant {name} leaves the source as it is", flush=True)
         sys.exit(2)
-    if text.count(SELECTS) != 1:
-        print(f"acc-bank-forward: {SOURCE} does not hold the forward selects exactly once", flush=True)
+    if text.count(original) != 1:
+        print(f"acc-bank-forward: {SOURCE} does not hold the text that {name} replaces exactly once", flush=True)
         sys.exit(2)
     folder = FAULT_ROOT / name
     folder.mkdir(parents=True, exist_ok=True)
     copy = folder / "acc_bank.sv"
-    copy.write_text(text.replace(SELECTS, selects))
+    copy.write_text(text.replace(original, replacement))
     return folder, copy
 
 
@@ -79,7 +93,7 @@ def run_test(folder, copy):
     return result.returncode, result.stdout.splitlines()
 
 
-parser = argparse.ArgumentParser(description="Run the acc_bank unit test on copies with a broken forward.")
+parser = argparse.ArgumentParser(description="Run the acc_bank unit test on broken copies of the bank.")
 parser.add_argument("--variant", choices=sorted(VARIANTS), action="append",
                     help="run only this variant (repeatable)")
 arguments = parser.parse_args()
@@ -87,8 +101,8 @@ arguments = parser.parse_args()
 missed = []
 broken = []
 for name in arguments.variant or list(VARIANTS):
-    description, selects = VARIANTS[name]
-    folder, copy = write_copy(name, selects)
+    description, replacement, *original = VARIANTS[name]
+    folder, copy = write_copy(name, replacement, original[0] if original else SELECTS)
     print(f"acc-bank-forward: {name}, {description}, in {copy}", flush=True)
 
     # Run the unit test on the copy and read its summary lines

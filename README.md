@@ -475,7 +475,7 @@ unit test by CI) and each shown failing once on a bad input, by a
 | `make scan-shift` | Shifts a random sequence through all eight scan chains of the final netlist in Verilator |
 | `make check-topmetal2` | Fails on any TopMetal2 shape in the GDS |
 | `make xcheck` | Four-state reset check of the RTL in Icarus |
-| `make test-acc-bank` | Unit test of the accumulator bank's forwards in Icarus; `make test-acc-bank-fault` shows it failing on broken copies |
+| `make test-acc-bank` | Unit test of the accumulator bank's forwards in Icarus; `make test-acc-bank-fault` shows it failing on broken copies (three broken forwards and mutant survivor 31) |
 | `make test-peak` | Unit test of the peak stage in Icarus with `disk_ready` held low while column groups are in flight; `make test-peak-fault` shows it failing when the staged records leave the credit count |
 | `make gated-flops` | Flops behind a clock gate and free-running flops by unit and clock in the synthesized netlist, against `flow/free_running.tsv`; `make gated-flops-fault` shows it failing on a flop moved off its gate |
 | `make power-sources` | Writes the drop analysis feed points from the power grid |
