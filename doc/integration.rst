@@ -343,8 +343,9 @@ places and the supply grid are those of release 1.0, and the views of this
 page keep their names. Run 31 built both revisions from an empty build
 folder and signed them off, and wrote the views of both, each corner and
 mode in an OpenROAD session of its own, and compared them with that run's
-sign-off timing (``make check-views`` and ``make check-views-eco138``). Its
-release runs have not been run yet. What you will see differ:
+sign-off timing (``make check-views`` and ``make check-views-eco138``). Run
+32 ran its release runs (``make release``) at commit ``a5a7964`` and both
+passed. What you will see differ:
 
 - ``disk_data`` holds its last record while ``disk_valid`` is low, where
   release 1.0 showed the head of its record FIFO. Both carry no record

@@ -287,3 +287,12 @@ has neither a row nor a record.
      - 0
      - pass, 590 rules, both revisions
      - databases identical to run 30's; 87.34 mW and 90.65 mW
+   * - 32 release runs of release 1.1
+     - ``a5a7964`` (``make release`` on run 31's build folder)
+     - Both release runs; the kit's extra DRC rules on the revision; hold cells by path
+     - +0.286 (+0.105 ns at 7.246 ns)
+     - 0
+     - +0.043 (+0.049 ns at 7.246 ns)
+     - 0
+     - pass, 590 rules, both revisions; extra rules on the revision: EXTRA_ROW
+     - run 31's databases; 87.34 mW and 90.65 mW

@@ -1,0 +1,208 @@
+Run 32: release 1.1's release runs, the extra DRC rules on the revision, and the hold cells by path
+==================================================================================================
+
+Run 32 is ``make release`` at commit ``a5a7964`` on run 31's build folder,
+whose record ``runs/signoff.csv`` that commit holds (written by run 31 at
+``10afa01``; the commits between change only records and documents). It
+started at 21:17 UTC. Beside it ran a DRC run of the kit's extra rules on
+the revision's layout (section Extra rules), and the hold cell report of
+both releases (section Hold cells by path).
+
+.. code-block:: text
+
+   signoff run signoff/bragg_locator.toml --release --out build/signoff/release -j 8
+   signoff run signoff/bragg_locator-eco138.toml -D base_build=build/bragg_locator \
+       -D eco_build=build/bragg_locator-eco138 -D base_placed_cells=102707 \
+       -D base_cell_area_um2=1657514.2752 --release --out build/signoff/eco138-release -j 8
+
+Base
+----
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1618 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bragg_locator: 31 passed; not applicable: frozen, rebuilt, levels
+   memory: release-base	status 0	2134 s	tree peak 23.0 GiB at 1376 s	largest process python3 9.0 GiB	machine peak 36.0 of 47.2 GiB
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench, gatesim
+     - pass, 15 and 22 items: the eleven runs of the locked bench on the RTL
+       and on the netlist
+   * - coverage, mutants
+     - 99.86% of lines, 99.33% of branches; 93.3% of all mutants (28 of
+       30) and 100% of the control mutants caught. Survivors 28 (the
+       crossbar's head address, as in release 1.0) and 31 (bank 4's
+       ``done_row`` reset value)
+   * - faults
+     - pass, 7 of 7
+   * - slack, electrical, clocks
+     - setup +0.286 ns at 7.519 ns, hold +0.043 ns, as in run 31
+   * - power, ir
+     - 87.34 mW (clock 40.28, sequential 23.15, combinational 7.92, macro
+       16.00, leakage 0.02); drop 0.24%
+   * - drc, lvs
+     - pass, 590 KLayout rules (the kit's extra rules are not run in a
+       release of over 10,000 cells; density was not checked); LVS pass
+   * - goals
+     - pass, 5 of 5, power 87.34 mW against 105 mW among them
+   * - record
+     - pass, 19 of 19 figures within 2% of ``runs/signoff.csv``
+   * - lock, design, size, structure, crossings, equiv, rtl
+     - pass
+
+The run took 2,134 s (35.6 min). The machine's peak of 36.0 GiB includes
+the DRC run beside it.
+
+138 MHz revision
+----------------
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 587 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bragg_locator-eco138: 32 passed; not applicable: rebuilt, levels
+   memory: release-eco138	status 0	2051 s	tree peak 23.0 GiB at 1162 s	largest process python3 10.9 GiB	machine peak 38.2 of 47.2 GiB
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench, gatesim, coverage, mutants
+     - pass, the same eleven runs; 99.86% of lines, 99.33% of branches;
+       93.3% of all mutants and 100% of the control mutants caught, the
+       same survivors
+   * - frozen
+     - pass, 10 of 10 items unchanged from the base (ports, logic, clock
+       tree, pins, pin order, outline, TopVia1 to TopMetal2)
+   * - goals
+     - pass, 7 of 7: power 90.65 mW against 109 mW, 0.022% of the
+       instances changed (at most 5%), 0.010% of the area added (at most
+       2%), drop 0.25% (at most 1.5%)
+   * - slack, electrical, clocks
+     - setup +0.105 ns at 7.246 ns, hold +0.049 ns, as in run 31
+   * - power, ir
+     - 90.65 mW (clock 41.80, sequential 24.02, combinational 8.22, macro
+       16.60, leakage 0.02); drop 0.25%
+   * - drc, lvs
+     - pass, 590 KLayout rules; LVS pass
+   * - faults, record
+     - pass, 2 of 2; 21 of 21 figures within 2% of ``runs/signoff.csv``
+
+The run started when the base's ended, at 21:53, and took 2,051 s. ``make
+release`` ended with exit status 0 at 22:27 UTC, 1 h 10 min after it
+started. Release 1.1 is released at commit ``a5a7964``.
+
+Extra rules
+-----------
+
+EXTRA
+
+Hold cells by path
+------------------
+
+Release 1.1 has 1,008 hold cells (16,460 um2), release 1.0 618 (10,083
+um2). ``make hold-report`` (``flow/hold_cells.tcl``, new) follows each hold
+cell of the routed base back through buffers to the cell or port that
+launches its path, and forward through buffers and logic to the endpoints
+that it delays, and sorts the cells by endpoint pin and unit, by launching
+unit, and by whether the launching flop and the endpoint are clocked
+behind a clock gate ("gated") or straight from the tree ("free"). It read
+run 31's base database and release 1.0's released base database (run 21,
+rebuilt byte for byte in run 25) with the unit map of each netlist, and
+stops on a database with no hold cell: on run 31's floorplan database it
+ended with ``[ERROR FLW-0135] No hold cell (hold<n>) in ...``, and on a
+missing file with FLW-0130.
+
+.. list-table:: Hold cells by the clocking of both ends
+   :header-rows: 1
+
+   * - Launch, endpoint
+     - Release 1.0
+     - Release 1.1
+   * - free-running flop to gated flop
+     - 1
+     - 420
+   * - gated flop to gated flop
+     - 34
+     - 340
+   * - input port to gated flop
+     - 32
+     - 70
+   * - free-running flop to a clock gate's enable
+     - 0
+     - 53
+   * - gated flop to a macro input
+     - 0
+     - 52
+   * - a logic cell (not followed further) to gated flop
+     - 0
+     - 37
+   * - gated flop to free-running flop
+     - 311
+     - 19
+   * - free-running flop to free-running flop
+     - 174
+     - 5
+   * - free-running flop to a macro input
+     - 39
+     - 4
+   * - others (ports and logic to free-running flops, gates and macros)
+     - 27
+     - 8
+   * - Total
+     - 618
+     - 1,008
+
+.. list-table:: Hold cells by endpoint unit
+   :header-rows: 1
+
+   * - Endpoint unit
+     - Release 1.0
+     - Release 1.1
+   * - ``u_peak``
+     - 56
+     - 222
+   * - eight banks (``u_bank[0]`` to ``u_bank[7]``)
+     - 202
+     - 422
+   * - ``u_ingest``
+     - 47
+     - 104
+   * - ``u_xbar``
+     - 166
+     - 106
+   * - ``u_vote_gen``
+     - 102
+     - 84
+   * - ``u_sobel``
+     - 18
+     - 36
+   * - ``u_regs``
+     - 27
+     - 34
+
+By endpoint pin, release 1.1 has 475 cells on scan inputs (``SCD``; 1.0:
+292), 428 on flop data pins (283), 46 on clock gate enables (3) and 59 on
+macro inputs (40).
+
+In release 1.0 the gated flops were clocked about 0.25 ns ahead of the
+free-running ones (*Bragg-disk locator plan*, section Clock trees), and the
+hold cells sat on paths from gated flops to free-running ones (311 of 618).
+Release 1.1 gates 95.7% of the flops, and its hold cells sit where a path
+ends at a gated flop: 420 from the 513 free-running flops (the peak stage's
+free-running groups launch 170 of them, 113 into scan inputs), 340 between
+flops behind different gates, and 70 from input ports. In run 30's first
+tree the gated flops arrived 0.35 ns after the free-running ones on the
+mean at the slow corner (the same section), before the tree step delayed
+the early free-running leaves by 80 ps steps. The scan chains, stitched by place, link gated and
+free-running flops alike, which gives the scan inputs their share. The
+report reads connectivity only: it does not read the clock arrivals, so
+the skew behind each group is not measured here.

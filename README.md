@@ -17,11 +17,12 @@ TopMetal1 grey. The north and south macro rows hold the line buffers (west
 ends) and banks 0 to 3, and the center pair in the east holds banks 4 to 7,
 its two rows one cell row apart.
 
-**Status: release 1.1 is signed off on both revisions by one `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder at commit `10afa01`
-(run 31), and its release runs (`make release`) have not been run yet.
-Release 1.0 is signed off on both revisions and released at commit
-`de66f3e`.** Release 1.1 puts 95.7% of the flops behind a clock gate and
+**Status: release 1.1 is signed off and released on both revisions at
+commit `a5a7964`: one `make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder at commit `10afa01` (run 31, whose record `a5a7964` holds and
+whose design files it keeps), then `make release`, SIGNOFF PASS on both
+revisions (run 32). Release 1.0 is signed off on both revisions and
+released at commit `de66f3e`.** Release 1.1 puts 95.7% of the flops behind a clock gate and
 takes the power at 133 MHz from 140.06 to 87.34 mW (goal 105 mW) and at
 138 MHz from 145.36 to 90.65 mW (goal 109 mW), as a drop-in release of the
 same outline, pins, macros and grid. Its sign-off runs leave out the kit's
@@ -38,9 +39,10 @@ that run's record). Release 1.0's figures are in its section below.
 | Target | Specification | 133 MHz base (`bragg_locator`) | 138 MHz revision (`bragg_locator-eco138`) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks; not applicable: frozen, rebuilt, levels, and record, which wrote the record) | SIGNOFF PASS (31 checks; not applicable: rebuilt, levels, and record, which wrote the record) |
+| Release runs (`make release`, run 32 at `a5a7964`) | SIGNOFF PASS with `--release` | SIGNOFF PASS (31 checks; not applicable: frozen, rebuilt, levels), record 19 of 19 figures within 2% | SIGNOFF PASS (32 checks; not applicable: rebuilt, levels), record 21 of 21 figures within 2% |
 | Setup, slow corner, extracted | met | +0.286 ns at 7.519 ns | +0.105 ns at 7.246 ns |
 | Setup margin for the 138 MHz ECO | about 0.3 ns | +0.286 ns, 14 ps short of 0.3 ns; the round met 7.246 ns with 25 cells | |
-| Hold, all modes and corners | met | +0.043 ns (fast corner), 1,008 hold cells | +0.049 ns (fast corner) |
+| Hold, all modes and corners | met | +0.043 ns (fast corner), 1,008 hold cells (by path: `make hold-report`, run 32) | +0.049 ns (fast corner) |
 | Slew, capacitance, fanout | Liberty limits | none over (antenna diodes count as capacitance, not fanout) | none over |
 | Clock slew | 150 ps | 72 ps at the typical corner, the worst register clock pin | 72 ps |
 | Port budgets and port register skew | the specification's | met; 0.177 ns of skew at the `core_clk` port registers (limit 0.5 ns) | met; 0.177 ns of skew at the `core_clk` port registers (limit 0.5 ns) |
@@ -75,21 +77,28 @@ clock tree cost, as a drop-in release of the same block: the outline, the
 pins and their order, the macro places and the supply grid of release 1.0
 stay, and the function does not change.
 
-Release 1.1 is built and signed off from commit `10afa01`, and commit
-`b86113a` adds run 31's record in `runs/signoff.csv`, which `make release`
-compares with. Its RTL is frozen at commit `2e26fdf`
+Release 1.1 is commit `a5a7964`. Run 31 built and signed it off from
+commit `10afa01`, commit `b86113a` added run 31's record in
+`runs/signoff.csv`, which `make release` compares with, and the commits up
+to `a5a7964` change only records and documents. Run 32 ran `make release`
+at `a5a7964` on run 31's build folder and passed on both revisions. Its RTL is frozen at commit `2e26fdf`
 (*Bragg-disk locator plan*, section Release 1.1: clock gating), and its
 tree step, which splits each clock gate by place, came with commit
 `5738ccc`. You rebuild and sign it off from an empty build folder with:
 
 ```
-git checkout 10afa01
-make signoff SIGNOFF_FLAGS=--record
+git checkout a5a7964
+make signoff
 make release
 ```
 
-Run 31 ran the first two lines in a fresh clone with an empty build folder: every stage on 12 threads, the base's sign-off run
-beside the 138 MHz round on 8 threads, then the revision's sign-off run,
+`make signoff` there compares its figures with the committed record of
+run 31 (sign-off's `record` check), and with `SIGNOFF_FLAGS=--record` it
+writes that record again. `make signoff` without `--record` has not been
+run at `a5a7964`; run 32's release runs passed the same `record` check on
+run 31's databases. Run 31 ran `make signoff SIGNOFF_FLAGS=--record` at
+`10afa01` in a fresh clone with an empty build folder: every stage on 12
+threads, the base's sign-off run beside the 138 MHz round on 8 threads, then the revision's sign-off run,
 the views of both and every project check. It took 4 h 14 min. Its base
 database equals run 30's and its revision's database equals run 30's round
 byte for byte, so run 30's records describe the same layouts.
@@ -140,13 +149,9 @@ the end on the revision.
 
 Open in release 1.1:
 
-- `make release` on both revisions, which needs run 31's record committed
-  and the build folder of run 31 (about 1 h 40 min, the two runs one after
-  the other). It has not been run, so release 1.1 is signed off but not
-  yet released.
-- The kit's extra DRC rules on the revision's layout: the sign-off runs leave
-  them out, and the separate run beside run 31 timed out (above). A run on 8
-  cores alone takes about 2 hours.
+- The kit's extra DRC rules on the revision's layout: the sign-off and
+  release runs leave them out, and the separate run beside run 31 timed
+  out (above). EXTRA_DRC_OPEN
 - The setup margin of the base is +0.286 ns at 7.519 ns, 14 ps short of the
   plan's 0.3 ns (release 1.0: +0.292 ns), on the crossbar's head registers.
   The 138 MHz round met 7.246 ns from it by +0.105 ns with 25 cells.
@@ -157,8 +162,12 @@ Open in release 1.1:
   1.452 ns for the others), and its read data flops start at 1.511 ns. The
   tree step judges the leads on placement estimates at the slow corner
   only, where bank 0 leads by 122 ps.
-- 1,008 hold cells against release 1.0's 618. Where the extra hold cells
-  come from has not been broken down by path.
+- 1,008 hold cells against release 1.0's 618. By path (`make hold-report`,
+  run 32), 760 end at gated flops: 420 on paths from the 513 free-running
+  flops, 340 between flops behind different gates; in release 1.0, 311 of
+  618 sat on paths from gated flops to free-running ones. The report reads
+  connectivity only, and the clock skew behind each group has not been
+  measured.
 - Three nets read a fanout of 9 against the kit's limit of 8 in OpenROAD's
   timing reports (`fanout51314` and `fanout51316` among them), because the
   antenna diodes that the route stage put on them count as loads there.
@@ -166,10 +175,13 @@ Open in release 1.1:
   `electrical` check passes. Each net drives 6 logic pins.
 - Tie cells stay one a pin (*Bragg-disk locator plan*, section Tie cells),
   and no datapath reset has been removed (section Resets and spare cells).
-- The mutant check on release 1.1's RTL leaves survivor 31, the reset value
-  of bank 4's `done_row`, which no port shows. The accumulator bank's unit
-  test catches it, and that test does not count in sign-off's check
-  (*Bragg-disk locator verification*).
+- The mutant check on release 1.1's RTL leaves survivors 28, the reset
+  value of one lane of the crossbar's head address (as in release 1.0),
+  and 31, the reset value of bank 4's `done_row`; no port shows either
+  (*Bragg-disk locator verification*). The accumulator bank's unit test
+  fails on survivor 31 (the fault `done_row_reset` of `make
+  test-acc-bank-fault`, in CI, run 32), and that test does not count in
+  sign-off's check. Survivor 28 has no test that catches it.
 
 ## Release 1.0
 
@@ -415,9 +427,9 @@ Open (none of these fails a check):
   then `make signoff SIGNOFF_FLAGS=--release` in one fresh clone, and
   `runs/signoff.csv` and the layout picture come from run 21, whose
   databases run 25 rebuilt byte for byte.
-- Release 1.1 is open as its section above says: its release runs, the
-  setup margin, bank 0's macro clock lead and the other figures listed
-  there.
+- Release 1.1's open items are listed in its section above: the extra DRC
+  rules on the revision, the setup margin, bank 0's macro clock lead and
+  the other figures there.
 - Comments in `flow/cts.tcl` and `eco/round.tcl` carry the history of the
   runs that shaped them. Both are stage inputs, so editing them reruns the
   flow from the tree step or the repair round, and they are left as they are.
@@ -463,7 +475,7 @@ unit test by CI) and each shown failing once on a bad input, by a
 |---|---|
 | `make ci` | The test command: model tests, the unit tests of the accumulator bank and the peak stage with their faults, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and `signoff run --early`, and the gated-flop count with its fault (28 minutes in a trial of `.ci/run` at `2e26fdf`) |
 | `make signoff` | Every stage to GDS on 12 threads, then the base's sign-off run beside the 138 MHz revision's ECO round (8 threads), the base's views once the round has ended and the base's own checks once its run has ended. The revision's sign-off run, with its views and beside it its own checks, starts once the round has ended and `flow/wait_memory.py` has seen 30 GiB free for five minutes: each sign-off run peaks at 18 to 26 GiB, and two at their peaks ran the 47 GiB machine out of memory (run 28). Each large job's peak memory goes to `build/signoff-memory.log` and a sample a minute to `build/signoff-memory-trace.log`. From an empty build folder it took 4 h 14 min in run 31. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make release` | `signoff run --release` on the base, then on the revision, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run). About 50 minutes each (run 27) on 8 cores and up to 26 GiB |
+| `make release` | `signoff run --release` on the base, then on the revision, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run). About 35 minutes each on 8 cores and 23 GiB at the peak for release 1.1 (run 32; release 1.0, run 27: about 50 minutes) |
 | `make views` | GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners, for both revisions (`make views-base` and `make views-eco138` for one), in `build/bragg_locator/views` and `build/bragg_locator-eco138/views` |
 | `make check-views`, `check-views-eco138` | Compares the Liberty views with sign-off's timing of the same database; `make check-views-fault` shows it failing on a moved arc |
 | `make place`, `cts`, `route`, `final` | The flow up to one stage. A stage reruns when the content of its inputs changes |
