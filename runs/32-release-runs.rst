@@ -96,14 +96,68 @@ the DRC run beside it.
    * - faults, record
      - pass, 2 of 2; 21 of 21 figures within 2% of ``runs/signoff.csv``
 
-The run started when the base's ended, at 21:53, and took 2,051 s. ``make
+The run started when the base's ended, at 21:52, and took 2,051 s. ``make
 release`` ended with exit status 0 at 22:27 UTC, 1 h 10 min after it
 started. Release 1.1 is released at commit ``a5a7964``.
 
 Extra rules
 -----------
 
-EXTRA
+The sign-off and release runs leave out the kit's extra rules (272 of the
+862). Their run on the revision's layout (run 31's round, ``final.gds`` of
+``bragg_locator-eco138``) is a sign-off run with ``--only drc`` of the
+revision's configuration at commit ``6d658c0``, which differs from the
+released one only in that it does not set ``extra_rules = false``, with
+``patience = 2`` added in a scratch copy, so that each time-out is doubled
+(sign-off's own time-out of 180 minutes had stopped the run beside run
+31). It started at 21:23 UTC on 4 cores at low priority, beside the release
+runs, under a watch that would have stopped it had the machine's free
+memory fallen under 6 GiB (it did not; the release runs' machine peak was
+38.2 GiB):
+
+.. code-block:: text
+
+   signoff run signoff/bragg_locator-eco138.toml --only drc \
+       -D base_build=.../bragg_locator -D eco_build=.../bragg_locator-eco138 \
+       --out .../drc-extra-eco138-2 -j 4
+
+Sign-off split the extra rules into six decks. Each finished deck reports
+0 errors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Rules
+     - Time
+     - Errors
+   * - ``extra1``
+     - 1
+     - 1,002 s
+     - 0
+   * - ``extra2``
+     - 1
+     - 1,922 s
+     - 0
+   * - ``extra3``
+     - 1
+     - 1,823 s
+     - 0
+   * - ``extra4``
+     - 2
+     - 4,716 s
+     - 0
+   * - ``extra5``
+     - 88
+     - 1,153 s
+     - 0
+   * - ``extra0``
+     - 179
+     - not ended at this record's commit (started 21:23)
+     - not known
+
+The main decks of the same run (front, back and wells) also ended with 0
+errors.
 
 Hold cells by path
 ------------------
@@ -206,3 +260,12 @@ the early free-running leaves by 80 ps steps. The scan chains, stitched by place
 free-running flops alike, which gives the scan inputs their share. The
 report reads connectivity only: it does not read the clock arrivals, so
 the skew behind each group is not measured here.
+
+CI trial
+--------
+
+``.ci/run`` in a fresh clone of commit ``2d2ec11`` (this record's draft,
+with ``make hold-report`` and the fourth bank fault) with an empty home
+folder passed 12 steps of 12 in 25 min 31 s, beside the DRC run. The bank
+fault step printed ``acc-bank-forward: done_row_reset: caught`` and
+``acc-bank-forward: PASS, the unit test fails on every broken copy``.
