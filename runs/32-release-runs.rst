@@ -1,5 +1,5 @@
 Run 32: release 1.1's release runs, the extra DRC rules on the revision, and the hold cells by path
-==================================================================================================
+===================================================================================================
 
 Run 32 is ``make release`` at commit ``a5a7964`` on run 31's build folder,
 whose record ``runs/signoff.csv`` that commit holds (written by run 31 at
@@ -168,12 +168,39 @@ cell of the routed base back through buffers to the cell or port that
 launches its path, and forward through buffers and logic to the endpoints
 that it delays, and sorts the cells by endpoint pin and unit, by launching
 unit, and by whether the launching flop and the endpoint are clocked
-behind a clock gate ("gated") or straight from the tree ("free"). It read
+behind a clock gate ("gated") or straight from the tree ("free"). The
+script ran outside make, with ``DESIGN_INPUT`` and ``UNIT_MAP`` set to
 run 31's base database and release 1.0's released base database (run 21,
-rebuilt byte for byte in run 25) with the unit map of each netlist, and
+rebuilt byte for byte in run 25) and the unit map of each netlist. It
 stops on a database with no hold cell: on run 31's floorplan database it
 ended with ``[ERROR FLW-0135] No hold cell (hold<n>) in ...``, and on a
 missing file with FLW-0130.
+
+``make hold-report`` on run 31's build folder then wrote the same report
+for release 1.1 (``build/bragg_locator/reports/hold_cells.txt``):
+
+.. code-block:: text
+
+   Hold cells: 1008, 16460.2 um2 (sg13g2_dlygate4sd3_1 1008)
+   Each cell is counted under the endpoint group with most pins behind it; 306 cells reach
+   endpoints in more than one group. Endpoints are searched through buffers and logic, up to
+   400 nets a cell.
+
+   By clocking of the launching cell and the endpoint (gated: behind a clock gate; free: straight from the tree)
+     Launching cell, clocking     Endpoint, clocking                           Cells
+     flop, free                   flop, gated                                    420
+     flop, gated                  flop, gated                                    340
+     port input, -                flop, gated                                     70
+     flop, free                   clock_gate, free                                53
+     flop, gated                  macro, -                                        52
+     logic, -                     flop, gated                                     37
+     flop, gated                  flop, free                                      19
+     flop, free                   flop, free                                       5
+     flop, free                   macro, -                                         4
+     logic, -                     macro, -                                         3
+     port input, -                clock_gate, free                                 2
+     port input, -                flop, free                                       2
+     logic, -                     flop, free                                       1
 
 .. list-table:: Hold cells by the clocking of both ends
    :header-rows: 1
