@@ -146,9 +146,11 @@ On 2 cores the command ran the extra rules as one deck, where run 30's run
 on 8 cores split them into six, the longest of which took 2 hours alone.
 The extra rules have therefore not been run to the end on the revision's
 layout. A run on 8 cores with nothing beside it would take about 2 hours.
+Run 32 ran them to the end on 4 cores, split into six decks, and passed
+(*Run 32*, section Extra rules).
 
 Not run
 -------
 
 ``make release`` on both revisions, which needs this run's record
-committed. The kit's extra rules in the recorded runs themselves (above).
+committed. (Run 32 ran it and passed.) The kit's extra rules in the recorded runs themselves (above).

@@ -112,8 +112,8 @@ released one only in that it does not set ``extra_rules = false``, with
 (sign-off's own time-out of 180 minutes had stopped the run beside run
 31). It started at 21:23 UTC on 4 cores at low priority, beside the release
 runs, under a watch that would have stopped it had the machine's free
-memory fallen under 6 GiB (it did not; the release runs' machine peak was
-38.2 GiB):
+memory fallen under 6 GiB (it did not: the least free memory that it read
+was 9 GiB):
 
 .. code-block:: text
 
@@ -121,8 +121,19 @@ memory fallen under 6 GiB (it did not; the release runs' machine peak was
        -D base_build=.../bragg_locator -D eco_build=.../bragg_locator-eco138 \
        --out .../drc-extra-eco138-2 -j 4
 
-Sign-off split the extra rules into six decks. Each finished deck reports
-0 errors:
+Sign-off split the extra rules into six decks, and the run passed at
+23:21 UTC with every deck at 0 errors:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7417 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck: ran 862 KLayout rules
+   extra0: Number of DRC errors for maximum rule set: 0
+   extra0: KLayout DRC run for maximum ruleSet completed in 7056.6 seconds
+
+
 
 .. list-table::
    :header-rows: 1
@@ -153,11 +164,15 @@ Sign-off split the extra rules into six decks. Each finished deck reports
      - 0
    * - ``extra0``
      - 179
-     - not ended at this record's commit (started 21:23)
-     - not known
+     - 7,057 s
+     - 0
 
 The main decks of the same run (front, back and wells) also ended with 0
-errors.
+errors. The run read ``final.gds`` of run 31's revision, the layout that
+the release run signed off; the kit's 862 rules have now passed on both
+revisions' layouts (the base's in run 30's full run, on the GDS that run
+31 rebuilt byte for byte). Density was not checked, as in every sign-off
+run of this block.
 
 Hold cells by path
 ------------------

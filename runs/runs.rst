@@ -294,5 +294,5 @@ has neither a row nor a record.
      - 0
      - +0.043 (+0.049 ns at 7.246 ns)
      - 0
-     - pass, 590 rules, both revisions; extra rules on the revision: 93 of 272 pass, 179 not ended
+     - pass, 590 rules, both revisions; all 862 rules on the revision in a ``--only drc`` run (7,417 s)
      - run 31's databases; 87.34 mW and 90.65 mW

@@ -27,8 +27,8 @@ takes the power at 133 MHz from 140.06 to 87.34 mW (goal 105 mW) and at
 138 MHz from 145.36 to 90.65 mW (goal 109 mW), as a drop-in release of the
 same outline, pins, macros and grid. Its sign-off runs leave out the kit's
 extra DRC rules, as a release run does at this size. Those rules passed on
-the base's layout in run 30; on the revision's layout 93 of the 272 have
-passed and 179 have not ended (run 32; see *Release 1.1*).
+the base's layout in run 30's full sign-off run, and on the revision's
+layout in a DRC run of their own (run 32; see *Release 1.1*).
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ that run's record). Release 1.0's figures are in its section below.
 | Port budgets and port register skew | the specification's | met; 0.177 ns of skew at the `core_clk` port registers (limit 0.5 ns) | met; 0.177 ns of skew at the `core_clk` port registers (limit 0.5 ns) |
 | Antenna | no violation | none | none |
 | Static IR drop | at most 2% a rail, 1.5% for the block | 0.24% on VDD, 0.13% on VSS, fed at the assumed TopMetal2 crossings | 0.25% on VDD, 0.13% on VSS, the same feed points |
-| DRC | clean | pass, 590 KLayout rules, the kit's extra rules left out as at a release; all 862 rules passed on the same GDS in run 30 | pass, 590 rules, the extra rules left out; of the extra rules, 93 of 272 passed in a separate run on the same layout and 179 have not ended (see *Release 1.1*) |
+| DRC | clean | pass, 590 KLayout rules, the kit's extra rules left out as at a release; all 862 rules passed on the same GDS in run 30 | pass, 590 rules, the extra rules left out; all 862 rules passed on the same GDS in a `--only drc` run (run 32) |
 | LVS | clean | clean (297,229 instances, 102,397 nets, 232 ports; the macros as the kit's black boxes) | clean (297,237 instances, 102,405 nets, 232 ports) |
 | Power, workload test, typical corner | at most 105 mW at 133 MHz, 109 mW at 138 MHz (own goals) | 87.34 mW | 90.65 mW |
 | ECO budget | at most 5% of instances changed, 2% added area | | one round: 23 cells by sign-off's count (11 resized, 8 added, 4 moved; 0.022% of 102,707), 25 with the round's two antenna diodes; 169 um2 added (0.010% of 1,657,514 um2) |
@@ -144,16 +144,14 @@ again byte for byte), a sign-off run with `--only drc` of the configuration
 of commit `6d658c0`, which differs only in that table, ran on 2 cores at low
 priority beside run 31. Its main decks passed, and its extra deck
 (`sg13g2_maximal.drc` as one deck on 2 cores) had not finished after
-sign-off's time-out of 180 minutes, so the extra rules have not been run to
-the end on the revision.
+sign-off's time-out of 180 minutes. In run 32 the same run on 4 cores,
+with the time-outs doubled (`patience = 2` in a scratch copy of that
+configuration), split the extra rules into six decks and passed: `ran 862
+KLayout rules`, 0 errors, 7,417 s. All 862 rules have thus passed on both
+revisions' layouts.
 
 Open in release 1.1:
 
-- The kit's extra DRC rules on the revision's layout: the sign-off and
-  release runs leave them out, and the separate run beside run 31 timed
-  out (above). In run 32, a run on 4 cores passed 93 of the 272 extra
-  rules (five of sign-off's six extra decks, 0 errors); the sixth deck,
-  179 rules on one thread, had not ended at this commit.
 - The setup margin of the base is +0.286 ns at 7.519 ns, 14 ps short of the
   plan's 0.3 ns (release 1.0: +0.292 ns), on the crossbar's head registers.
   The 138 MHz round met 7.246 ns from it by +0.105 ns with 25 cells.
@@ -429,9 +427,8 @@ Open (none of these fails a check):
   then `make signoff SIGNOFF_FLAGS=--release` in one fresh clone, and
   `runs/signoff.csv` and the layout picture come from run 21, whose
   databases run 25 rebuilt byte for byte.
-- Release 1.1's open items are listed in its section above: the extra DRC
-  rules on the revision, the setup margin, bank 0's macro clock lead and
-  the other figures there.
+- Release 1.1's open items are listed in its section above: the setup
+  margin, bank 0's macro clock lead and the other figures there.
 - Comments in `flow/cts.tcl` and `eco/round.tcl` carry the history of the
   runs that shaped them. Both are stage inputs, so editing them reruns the
   flow from the tree step or the repair round, and they are left as they are.
