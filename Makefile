@@ -176,8 +176,9 @@ long-nets: $(FLOW_BUILD)/place/place.odb flow/long_nets.tcl
 		UNIT_MAP=$(wildcard $(FLOW_BUILD)/reports/flop_units_synth.txt) $(FLOW_OPENROAD) flow/long_nets.tcl
 
 # The unit map of the register report names the units of flops that carry a top-level net's name
-hold-report: $(FLOW_BUILD)/final/final.odb flow/hold_cells.tcl flow/units.tcl register-report
-	DESIGN_INPUT=$< REPORT_FILE=$(FLOW_BUILD)/reports/hold_cells.txt \
+# The skew is read at the fast corner, where hold binds.
+hold-report: $(FLOW_BUILD)/final/final.odb flow/hold_cells.tcl flow/units.tcl flow/extract.tcl register-report
+	DESIGN_INPUT=$< REPORT_FILE=$(FLOW_BUILD)/reports/hold_cells.txt HOLD_CORNER=fast \
 		UNIT_MAP=$(FLOW_BUILD)/reports/flop_units_synth.txt $(FLOW_OPENROAD) flow/hold_cells.tcl
 
 # Accumulator bank unit test in Icarus, and the same test on broken copies of the bank

@@ -3,17 +3,59 @@
 # cells to the cell or port that launches its path, and forward through them, and through logic, to
 # the endpoints that it delays: flop data, scan and reset pins, clock gate enables, macro pins and
 # output ports. The report counts the cells by endpoint pin and unit, by launching kind and unit, and
-# by the pair of units. The script stops on a database without hold cells and on an endpoint pin that
-# it cannot sort, so that a missing or changed input never gives an empty table.
+# by the pair of units. With HOLD_CORNER set, it also extracts the routing at that corner as sign-off
+# extracts it (flow/extract.tcl, as the clock report does) and reports the clock skew between each
+# cell's launching flop and its endpoint's clock pin. The script
+# stops on a database without hold cells and on an endpoint pin that it cannot sort, so that a
+# missing or changed input never gives an empty table.
 
 set report_file $::env(REPORT_FILE)
 # Nets searched forward through logic from one hold cell before the search stops
 set search_limit 400
 
+# Read one corner's libraries ahead of the database when the skew is asked for
+set timed [expr {[info exists ::env(HOLD_CORNER)] && $::env(HOLD_CORNER) ne ""}]
+if {$timed} {
+    source flow/settings.tcl
+    set corner $::env(HOLD_CORNER)
+    if {![info exists corner_libs($corner)]} {
+        utl::error FLW 138 "Unknown corner $corner."
+    }
+    define_corners $corner
+    foreach lib $corner_libs($corner) {
+        read_liberty -corner $corner $lib
+    }
+}
+
 # Read the routed database, the units of the flops, and the procedures that name units and follow
 # buffers
 source flow/units.tcl
 read_design 130
+
+# Time it with the functional constraints and the routing extracted at the corner
+if {$timed} {
+    set ::clock_tree_built 1
+    read_sdc $flow_sdc
+    source $platform_dir/setRC.tcl
+    source flow/extract.tcl
+    set spef_file [file rootname $report_file]_$corner.spef
+    extract_corner $corner $spef_file
+    read_spef $spef_file
+    puts "Parasitics extracted from the routing into $spef_file"
+}
+
+# Latest rising arrival at the clock pin of a flop or clock gate, in ns, as the clock report reads it
+proc clock_arrival {inst} {
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 140 "Clock pin of [$inst getName] not found in the timing graph."
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        utl::error FLW 141 "Clock pin of [$inst getName] has no arrival ($arrival)."
+    }
+    return $arrival
+}
 
 # Sort a cell by its master: flop, clock gate, macro, buffer (buffers, inverters, delay cells) or logic
 proc cell_kind {inst} {
@@ -105,8 +147,10 @@ proc clocking_of {inst} {
 
 # Find the endpoints behind a net, through buffers and logic, as a dictionary of
 # "pin kind|unit" to a count of pins
+# The first instance of each group is kept in end_first.
 proc endpoints_of {net} {
-    global search_limit
+    global search_limit end_first
+    set end_first [dict create]
     set found [dict create]
     set pending [list $net]
     set seen [dict create]
@@ -126,7 +170,11 @@ proc endpoints_of {net} {
                 }
                 continue
             }
-            dict incr found "[endpoint_pin $iterm]|[unit_of [plain_name $inst]]|[clocking_of $inst]"
+            set key "[endpoint_pin $iterm]|[unit_of [plain_name $inst]]|[clocking_of $inst]"
+            dict incr found $key
+            if {![dict exists $end_first $key]} {
+                dict set end_first $key $inst
+            }
         }
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] ne "INPUT"} {
@@ -144,10 +192,10 @@ proc endpoints_of {net} {
 proc launch_of {net} {
     set source [source_of $net]
     if {[string match "port *" $source]} {
-        return [list "port input" port -]
+        return [list "port input" port - NULL]
     }
     if {$source in {(none) (loop)}} {
-        return [list $source - -]
+        return [list $source - - NULL]
     }
     set inst [$::block findInst [string map {[ \\[ ] \\]} $source]]
     if {$inst eq "NULL"} {
@@ -156,7 +204,7 @@ proc launch_of {net} {
     if {$inst eq "NULL"} {
         utl::error FLW 134 "Launching cell $source not found."
     }
-    return [list [cell_kind $inst] [unit_of $source] [clocking_of $inst]]
+    return [list [cell_kind $inst] [unit_of $source] [clocking_of $inst] $inst]
 }
 
 # Collect the hold cells
@@ -179,6 +227,7 @@ set by_end_pin [dict create]
 set by_end_unit [dict create]
 set by_launch [dict create]
 set by_clocking [dict create]
+set skews [dict create]
 set by_pair [dict create]
 set by_master [dict create]
 set shared 0
@@ -192,7 +241,7 @@ foreach inst $holds {
     if {$input eq "NULL" || [$input getNet] eq "NULL" || $output eq "NULL"} {
         utl::error FLW 136 "Hold cell [$inst getName] has an open input or output."
     }
-    lassign [launch_of [$input getNet]] launch_kind launch_unit launch_clocking
+    lassign [launch_of [$input getNet]] launch_kind launch_unit launch_clocking launch_inst
     set ends [endpoints_of [$output getNet]]
     if {[dict size $ends] == 0} {
         utl::error FLW 137 "Hold cell [$inst getName] reaches no endpoint."
@@ -207,7 +256,12 @@ foreach inst $holds {
     dict incr by_end_unit $end_unit
     dict incr by_launch "$launch_kind|$launch_unit"
     dict incr by_pair "$launch_unit|$end_unit|$end_pin"
-    dict incr by_clocking "$launch_kind, $launch_clocking|[lindex $end_pin 0], $end_clocking"
+    set group "$launch_kind, $launch_clocking|[lindex $end_pin 0], $end_clocking"
+    dict incr by_clocking $group
+    if {$timed && $launch_kind eq "flop" && [lindex $end_pin 0] in {flop clock_gate}} {
+        set end_inst [dict get $end_first [lindex $ends 0]]
+        dict lappend skews $group [expr {[clock_arrival $end_inst] - [clock_arrival $launch_inst]}]
+    }
 }
 
 # Write the report
@@ -242,5 +296,23 @@ table "By endpoint pin and unit" {"Endpoint pin" "Endpoint unit" ""} $by_end
 table "By launching cell and unit (through buffers)" {"Launching kind" "Launching unit" ""} $by_launch
 table "By clocking of the launching cell and the endpoint (gated: behind a clock gate; free: straight from the tree)" \
     {"Launching cell, clocking" "Endpoint, clocking" ""} $by_clocking
+if {$timed} {
+    say ""
+    say "Clock skew at the $corner corner, endpoint clock pin minus launching clock pin (latest rising"
+    say "arrivals, ns), for the cells between flops and clock gates; a positive skew eats hold margin"
+    say [format "  %-28s %-24s %6s %8s %8s %8s %9s" "Launching cell, clocking" "Endpoint, clocking" Cells Mean Least Most "Positive"]
+    foreach {group values} $skews {
+        set values [lsort -real $values]
+        set sum 0.0
+        set positive 0
+        foreach value $values {
+            set sum [expr {$sum + $value}]
+            incr positive [expr {$value > 0}]
+        }
+        lassign [split $group |] from to
+        say [format "  %-28s %-24s %6d %8.3f %8.3f %8.3f %9d" $from $to [llength $values] \
+            [expr {$sum / [llength $values]}] [lindex $values 0] [lindex $values end] $positive]
+    }
+}
 table "By launching unit, endpoint unit and pin" {"Launching unit" "Endpoint unit" "Endpoint pin"} $by_pair
 close $report

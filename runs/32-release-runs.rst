@@ -188,8 +188,9 @@ script ran outside make, with ``DESIGN_INPUT`` and ``UNIT_MAP`` set to
 run 31's base database and release 1.0's released base database (run 21,
 rebuilt byte for byte in run 25) and the unit map of each netlist. It
 stops on a database with no hold cell: on run 31's floorplan database it
-ended with ``[ERROR FLW-0135] No hold cell (hold<n>) in ...``, and on a
-missing file with FLW-0130.
+ended with ``[ERROR FLW-0135] No hold cell (hold<n>) in ...``, on a
+missing file with FLW-0130, and on an unknown corner
+(``HOLD_CORNER=bogus``) with FLW-0138.
 
 ``make hold-report`` on run 31's build folder then wrote the same report
 for release 1.1 (``build/bragg_locator/reports/hold_cells.txt``):
@@ -298,10 +299,49 @@ free-running groups launch 170 of them, 113 into scan inputs), 340 between
 flops behind different gates, and 70 from input ports. In run 30's first
 tree the gated flops arrived 0.35 ns after the free-running ones on the
 mean at the slow corner (the same section), before the tree step delayed
-the early free-running leaves by 80 ps steps. The scan chains, stitched by place, link gated and
-free-running flops alike, which gives the scan inputs their share. The
-report reads connectivity only: it does not read the clock arrivals, so
-the skew behind each group is not measured here.
+the early free-running leaves by 80 ps steps. The scan chains, stitched by
+place, link gated and free-running flops alike, which gives the scan
+inputs their share.
+
+With ``HOLD_CORNER=fast`` (the setting of ``make hold-report``) the script
+also extracts the routing at the fast corner as sign-off does
+(``flow/extract.tcl``), and reads, for each hold cell between flops or
+clock gates, the latest rising arrival at the endpoint's clock pin minus
+that at the launching flop's. For release 1.0 it read the fast-corner
+SPEF that the clock report wrote from the same database. Mean skew in ns,
+with the cells whose skew is positive (the endpoint clocked later, which
+eats hold margin):
+
+.. list-table:: Clock skew of the hold cells' paths, fast corner
+   :header-rows: 1
+
+   * - Launch, endpoint
+     - Release 1.0: cells, mean, positive
+     - Release 1.1: cells, mean, positive
+   * - free-running flop to gated flop
+     - 1, +0.074, 1
+     - 420, +0.114, 409
+   * - gated flop to gated flop
+     - 34, +0.067, 34
+     - 340, +0.069, 304
+   * - gated flop to free-running flop
+     - 311, +0.072, 303
+     - 19, +0.007, 10
+   * - free-running flop to free-running flop
+     - 174, +0.034, 127
+     - 5, -0.010, 1
+   * - free-running flop to a clock gate's enable
+     - 0
+     - 53, -0.084, 4
+
+So at the fast corner release 1.1's gated flops are clocked after the
+free-running flops that feed them, by 0.114 ns on the mean of these 420
+paths (-0.039 to +0.229 ns), and release 1.0's free-running flops came
+after the gated ones by 0.072 ns on its 311. The 340 paths between gated
+flops have about the skew of release 1.0's 34 (+0.069 and +0.067 ns), and
+ten times as many of them exist, since nearly every flop is gated. The
+hold cells at clock gate enables sit on paths whose skew is negative (the
+gate clocked earlier) and that hold through the gate's own check.
 
 CI trial
 --------

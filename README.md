@@ -164,10 +164,12 @@ Open in release 1.1:
   only, where bank 0 leads by 122 ps.
 - 1,008 hold cells against release 1.0's 618. By path (`make hold-report`,
   run 32), 760 end at gated flops: 420 on paths from the 513 free-running
-  flops, 340 between flops behind different gates; in release 1.0, 311 of
-  618 sat on paths from gated flops to free-running ones. The report reads
-  connectivity only, and the clock skew behind each group has not been
-  measured.
+  flops, whose gated endpoints are clocked 0.114 ns later on the mean at
+  the fast corner, and 340 between flops behind different gates (+0.069 ns).
+  In release 1.0, 311 of 618 sat on paths from gated flops to free-running
+  ones (+0.072 ns). The tree step's leaf delays, which move the
+  free-running flops toward the gated ones on placement estimates, leave
+  the gated flops late at the fast corner.
 - Three nets read a fanout of 9 against the kit's limit of 8 in OpenROAD's
   timing reports (`fanout51314` and `fanout51316` among them), because the
   antenna diodes that the route stage put on them count as loads there.
@@ -482,7 +484,7 @@ unit test by CI) and each shown failing once on a bad input, by a
 | `make clock-report`, `eco-clock-report` | Insertion delay and skew of both trees, port registers against the mean, and each macro clock against its read data flops, at the slow and fast corners, for the base or the 138 MHz revision |
 | `make register-report` | Register bits of each unit, bank and lane in the netlist against the RTL, and merged registers |
 | `make long-nets` | Nets over 1 mm and nets across the center pair in the placed design |
-| `make hold-report` | Hold cells of the routed design by endpoint pin and unit and by launching unit |
+| `make hold-report` | Hold cells of the routed design by endpoint pin and unit, by launching unit and by the clocking of both ends, with the clock skew of each group at the fast corner |
 | `make scan-shift` | Shifts a random sequence through all eight scan chains of the final netlist in Verilator |
 | `make check-topmetal2` | Fails on any TopMetal2 shape in the GDS |
 | `make xcheck` | Four-state reset check of the RTL in Icarus |
