@@ -351,3 +351,5 @@ with ``make hold-report`` and the fourth bank fault) with an empty home
 folder passed 12 steps of 12 in 25 min 31 s, beside the DRC run. The bank
 fault step printed ``acc-bank-forward: done_row_reset: caught`` and
 ``acc-bank-forward: PASS, the unit test fails on every broken copy``.
+The same run at commit ``dfff8fc`` (the record with the extra rules'
+result) passed 12 of 12 in 24 min 48 s, with nothing else on the machine.
