@@ -47,6 +47,7 @@ module bragg_locator #(
 
     logic          core_rst_sync_n;
     logic          cfg_rst_sync_n;
+    logic          settings_reset;
 
     logic          run;
     logic [10:0]   threshold;
@@ -159,7 +160,8 @@ module bragg_locator #(
         .core_status         (core_status),
         .frame_count         (frame_count),
         .status_clear_toggle (status_clear_toggle),
-        .status_clear_mask   (status_clear_mask)
+        .status_clear_mask   (status_clear_mask),
+        .settings_reset      (settings_reset)
     );
 
     // pixel port and line buffers
@@ -174,7 +176,7 @@ module bragg_locator #(
         .px_eor         (px_eor),
         .run            (run),
         .sweep          (sweep),
-        .settings_reset (~cfg_rst_sync_n),
+        .settings_reset (settings_reset),
         .frame_start    (frame_start),
         .long_frame     (long_frame),
         .fifo_space     (fifo_space),
@@ -322,6 +324,7 @@ module bragg_locator #(
         .frame_done          (frame_done),
         .min_votes           (min_votes),
         .radii               (radii),
+        .settings_reset      (settings_reset),
         .disk_valid          (disk_valid),
         .disk_data           (disk_data),
         .disk_ready          (disk_ready),

@@ -23,6 +23,7 @@ module peak #(
 
     input  logic [7:0]   min_votes,
     input  logic [31:0]  radii,
+    input  logic         settings_reset,
 
     output logic         disk_valid,
     output logic [63:0]  disk_data,
@@ -38,12 +39,14 @@ module peak #(
     output logic [31:0]  frame_count
 );
 
-    localparam int POINTER_BITS = $clog2(RECORD_DEPTH);
-    localparam int TAG_STAGES   = 5;
-    localparam int TAG_BITS     = 14;
+    localparam int POINTER_BITS  = $clog2(RECORD_DEPTH);
+    localparam int TAG_STAGES    = 5;
+    localparam int TAG_BITS      = 14;
+    localparam int DIVIDE_STAGES = 6;
 
     // record entry fields; an end entry keeps its status in the count field
     // and its number of disk records in the y field
+    localparam int F_VALUE = 58;
     localparam int F_END   = 57;
     localparam int F_SAT   = 56;
     localparam int F_K     = 54;
@@ -121,10 +124,15 @@ module peak #(
     logic                  load_window;
     logic                  load_first_group;
 
+    logic [1:0]            step_bound [4];
+    logic [3:0]            bound_total;
+    logic [1:0]            group_bound [4];
+    logic                  bound_clk;
     logic [7:0]            found;
     logic [7:0]            point_sat;
     logic                  found_active;
     logic [7:0]            found_peak;
+    logic [7:0]            found_enabled;
     logic [7:0]            found_sat;
     logic [1:0]            found_step;
     logic [3:0]            found_group;
@@ -136,16 +144,17 @@ module peak #(
     logic                  held_valid [2];
     logic                  held_sat [2];
     logic [1:0]            held_radius [2];
+    logic [4:0]            held_value [2];
     logic [5:0]            held_column [2];
     logic [5:0]            held_row [2];
     logic [7:0]            held_count [2][3][3];
-    logic [57:0]           held_entry [2];
+    logic [62:0]           held_entry [2];
     logic                  held_clk;
     logic                  held_count_clk;
 
     // record FIFO with in-place division
-    logic [57:0]             fifo [RECORD_DEPTH];
-    logic [57:0]             write_data [2];
+    logic [62:0]             fifo [RECORD_DEPTH];
+    logic [62:0]             write_data [2];
     logic                    write_first;
     logic                    write_second;
     logic [POINTER_BITS:0]   write_pointer;
@@ -154,42 +163,43 @@ module peak #(
     logic [POINTER_BITS:0]   read_next;
     logic [RECORD_DEPTH-1:0] select_next;
     logic [RECORD_DEPTH-1:0] write_select;
-    logic [RECORD_DEPTH-1:0] back_x_next;
-    logic [RECORD_DEPTH-1:0] back_x_select;
-    logic [RECORD_DEPTH-1:0] back_y_next;
-    logic [RECORD_DEPTH-1:0] back_y_select;
+    logic [RECORD_DEPTH-1:0] back_next;
+    logic [RECORD_DEPTH-1:0] back_select;
     logic [POINTER_BITS:0]   divide_pointer;
     logic [POINTER_BITS:0]   divide_next;
+    logic [POINTER_BITS:0]   done_pointer;
+    logic [POINTER_BITS:0]   done_next;
     logic [POINTER_BITS:0]   read_pointer;
     logic [RECORD_DEPTH-1:0] read_select;
     logic [POINTER_BITS:0]   fifo_used;
     logic                    frame_disks_clk;
 
-    logic [57:0]           divide_entry;
-    logic                  undivided;
-    logic                  divide_advance;
-    logic                  divide_busy;
-    logic                  divide_axis;
-    logic [2:0]            divide_step;
-    logic [12:0]           remainder;
-    logic [11:0]           divisor;
-    logic [5:0]            quotient;
-    logic                  divide_negative;
-    logic [13:0]           trial;
-    logic signed [10:0]    numerator_x;
-    logic signed [10:0]    numerator_y;
-    logic [10:0]           magnitude_x;
-    logic [10:0]           magnitude_y;
-    logic [11:0]           coordinate;
-    logic                  divide_clk;
-    logic                  divisor_clk;
+    // divider pipeline, one entry a cycle; stage 0 holds the start values
+    // and stage s the first s quotient bits of each axis
+    logic [62:0]             divide_entry;
+    logic                    undivided;
+    logic signed [10:0]      numerator_x;
+    logic signed [10:0]      numerator_y;
+    logic                    stage_valid [DIVIDE_STAGES+1];
+    logic [POINTER_BITS-1:0] stage_index [DIVIDE_STAGES+1];
+    logic                    stage_end [DIVIDE_STAGES+1];
+    logic                    stage_negative_x [DIVIDE_STAGES+1];
+    logic                    stage_negative_y [DIVIDE_STAGES+1];
+    logic [12:0]             stage_remainder_x [DIVIDE_STAGES+1];
+    logic [12:0]             stage_remainder_y [DIVIDE_STAGES+1];
+    logic [11:0]             stage_divisor [DIVIDE_STAGES+1];
+    logic [5:0]              stage_quotient_x [DIVIDE_STAGES+1];
+    logic [5:0]              stage_quotient_y [DIVIDE_STAGES+1];
+    logic [5:0]              back_column;
+    logic [5:0]              back_row;
+    logic [10:0]             coordinate_x;
+    logic [10:0]             coordinate_y;
 
     // output stage
-    logic [57:0]           head_entry;
+    logic [62:0]           head_entry;
     logic                  head_ready;
     logic                  take;
     logic [63:0]           fresh;
-    logic [1:0]            head_radius;
     logic [31:0]           record_frame;
     logic [15:0]           frame_disks;
     logic                  end_taken;
@@ -206,7 +216,18 @@ module peak #(
     logic [4:0]            status_clear;
     logic [4:0]            status_set;
     logic [3:0]            end_status;
-    logic [57:0]           end_entry;
+    logic [62:0]           end_entry;
+
+    // frame-end marks of a register reset
+    logic [7:0]            untaken;
+    logic [7:0]            untaken_next;
+    logic [7:0]            marked;
+    logic                  reset_mark;
+    logic                  spare_mark;
+    logic                  mark_clk;
+    logic                  take_end;
+    logic [63:0]           placed;
+    logic                  placed_new;
 
     // copy the reset for the wide data registers, one flop a group, to
     // split its fanout; keep stops synthesis from merging the copies. None
@@ -317,7 +338,9 @@ module peak #(
             end
             frame_done <= close_frame;
 
-            reserved <= reserved + (start_group ? 8'd8 : 8'd0) - (found_active ? 8'd2 : 8'd0);
+            reserved <= reserved + (start_group ? 8'd8 : 8'd0)
+                      - (eval_active && eval_step == 2'd1 ? 8'd8 - 8'(bound_total) : 8'd0)
+                      - (found_active ? 8'(group_bound[found_step]) : 8'd0);
 
             peak_valid   <= issuing && issue_exists;
             peak_clear   <= issuing && issue_clear;
@@ -593,6 +616,48 @@ module peak #(
         end
     end
 
+    // Bound the records of each step once the group is loaded, and hand
+    // back the rest of the group's credit in the next cycle. A peak needs a
+    // count of at least MIN_VOTES at an enabled radius, and a step keeps at
+    // most two, so most groups give all eight back three cycles early.
+    always_comb begin
+        for (int step = 0; step < 4; step++) begin
+            logic [3:0] candidates;
+            candidates = '0;
+            for (int i = 0; i < 2; i++) begin
+                for (int k = 0; k < 4; k++) begin
+                    logic [7:0] value;
+                    value = window[1][3 + 2*step + i][8*k +: 8];
+                    candidates = candidates + {3'd0, value != 8'd0 && value >= min_votes && radii[8*k + 7]};
+                end
+            end
+            step_bound[step] = candidates >= 4'd2 ? 2'd2 : candidates[1:0];
+        end
+    end
+
+    assign bound_total = {2'd0, group_bound[0]} + {2'd0, group_bound[1]} + {2'd0, group_bound[2]}
+                       + {2'd0, group_bound[3]};
+
+    // keep the step bounds until the steps' peaks are held
+    clock_gate u_bound_gate (
+        .clk         (clk),
+        .enable      ((eval_active & eval_step == 2'd0) | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (bound_clk)
+    );
+
+    always_ff @(posedge bound_clk) begin
+        if (!rst_n) begin
+            for (int step = 0; step < 4; step++) begin
+                group_bound[step] <= '0;
+            end
+        end else begin
+            for (int step = 0; step < 4; step++) begin
+                group_bound[step] <= step_bound[step];
+            end
+        end
+    end
+
     // take the group and pass of a loaded group
     clock_gate u_eval_gate (
         .clk         (clk),
@@ -683,6 +748,11 @@ module peak #(
         end
     end
 
+    // Drop the peaks of a disabled radius. The peak test reads the counts
+    // as stored, and a register reset clears every enable between frames
+    // or in one, so this stops the frame's peaks from the reset on.
+    assign found_enabled = found_peak & {2{radii[31], radii[23], radii[15], radii[7]}};
+
     // keep the first two peaks in column and radius order with their 3 x 3
     // counts; the step cannot hold more, because no two neighbors are both
     // peaks
@@ -691,11 +761,11 @@ module peak #(
         pick_index[0] = '0;
         pick_index[1] = '0;
         for (int p = 0; p < 8; p++) begin
-            if (found_peak[p] && pick_valid[0] && !pick_valid[1]) begin
+            if (found_enabled[p] && pick_valid[0] && !pick_valid[1]) begin
                 pick_index[1] = 3'(p);
                 pick_valid[1] = 1'b1;
             end
-            if (found_peak[p] && !pick_valid[0]) begin
+            if (found_enabled[p] && !pick_valid[0]) begin
                 pick_index[0] = 3'(p);
                 pick_valid[0] = 1'b1;
             end
@@ -728,6 +798,7 @@ module peak #(
             for (int j = 0; j < 2; j++) begin
                 held_sat[j]    <= 1'b0;
                 held_radius[j] <= '0;
+                held_value[j]  <= '0;
                 held_column[j] <= '0;
                 held_row[j]    <= '0;
             end
@@ -735,6 +806,7 @@ module peak #(
             for (int j = 0; j < 2; j++) begin
                 held_sat[j]    <= found_sat[pick_index[j]];
                 held_radius[j] <= pick_index[j][1:0];
+                held_value[j]  <= radii[8*pick_index[j][1:0] +: 5];
                 held_column[j] <= {found_group[2:0], 3'd0} + {3'd0, found_step, 1'b0}
                                 + {5'd0, pick_index[j][2]} - 6'd1;
                 held_row[j]    <= found_pass;
@@ -785,8 +857,8 @@ module peak #(
                 sum_x = sum_x + $signed({3'd0, held_count[j][r][2]}) - $signed({3'd0, held_count[j][r][0]});
                 sum_y = sum_y + $signed({3'd0, held_count[j][2][r]}) - $signed({3'd0, held_count[j][0][r]});
             end
-            held_entry[j] = {1'b0, held_sat[j], held_radius[j], held_count[j][1][1], sum, held_column[j],
-                             sum_x, held_row[j], sum_y};
+            held_entry[j] = {held_value[j], 1'b0, held_sat[j], held_radius[j], held_count[j][1][1], sum,
+                             held_column[j], sum_x, held_row[j], sum_y};
         end
     end
 
@@ -821,15 +893,14 @@ module peak #(
     // only the close moves the pointer past it. That entry is free, because
     // the last group started with at most RECORD_DEPTH - 8 records held or
     // still to come, and it adds at most two, from column 63. The divider
-    // writes back in step 6, so its selects are formed in step 5.
+    // writes back from its last stage, so its selects are formed a stage
+    // earlier.
     always_comb begin
         for (int e = 0; e < RECORD_DEPTH; e++) begin
             select_next[e] = ((pick_valid[0] || cursor_done) && write_next[POINTER_BITS-1:0] == POINTER_BITS'(e))
                           || (pick_valid[1] && second_next == POINTER_BITS'(e));
-            back_x_next[e] = divide_busy && divide_step == 3'd5 && !divide_axis
-                          && divide_pointer[POINTER_BITS-1:0] == POINTER_BITS'(e);
-            back_y_next[e] = divide_busy && divide_step == 3'd5 && divide_axis
-                          && divide_pointer[POINTER_BITS-1:0] == POINTER_BITS'(e);
+            back_next[e]   = stage_valid[DIVIDE_STAGES-1] && !stage_end[DIVIDE_STAGES-1]
+                          && stage_index[DIVIDE_STAGES-1] == POINTER_BITS'(e);
         end
     end
 
@@ -837,13 +908,11 @@ module peak #(
         if (!rst_n) begin
             write_pointer <= '0;
             write_select  <= '0;
-            back_x_select <= '0;
-            back_y_select <= '0;
+            back_select   <= '0;
         end else begin
             write_pointer <= write_next;
             write_select  <= select_next;
-            back_x_select <= back_x_next;
-            back_y_select <= back_y_next;
+            back_select   <= back_next;
         end
     end
 
@@ -865,13 +934,12 @@ module peak #(
         end
     end
 
-    // gate each entry in three parts: the fields that only a record write
-    // loads, and each coordinate, which the divider also writes
+    // gate each entry in two parts: the fields that only a record write
+    // loads, and the coordinates, which the divider also writes
     for (genvar e = 0; e < RECORD_DEPTH; e++) begin : g_entry
         logic        record_clk;
-        logic        x_clk;
-        logic        y_clk;
-        logic [29:0] upper;
+        logic        coordinate_clk;
+        logic [34:0] upper;
         logic [5:0]  row;
         logic [10:0] x;
         logic [10:0] y;
@@ -883,18 +951,11 @@ module peak #(
             .gated_clk   (record_clk)
         );
 
-        clock_gate u_x_gate (
+        clock_gate u_coordinate_gate (
             .clk         (clk),
-            .enable      (write_select[e] | back_x_select[e] | ~record_reset_n),
+            .enable      (write_select[e] | back_select[e] | ~record_reset_n),
             .test_enable (test_enable),
-            .gated_clk   (x_clk)
-        );
-
-        clock_gate u_y_gate (
-            .clk         (clk),
-            .enable      (write_select[e] | back_y_select[e] | ~record_reset_n),
-            .test_enable (test_enable),
-            .gated_clk   (y_clk)
+            .gated_clk   (coordinate_clk)
         );
 
         always_ff @(posedge record_clk) begin
@@ -902,27 +963,20 @@ module peak #(
                 upper <= '0;
                 row   <= '0;
             end else begin
-                upper <= write_data[e % 2][57:F_COL];
+                upper <= write_data[e % 2][62:F_COL];
                 row   <= write_data[e % 2][F_ROW +: 6];
             end
         end
 
-        always_ff @(posedge x_clk) begin
+        always_ff @(posedge coordinate_clk) begin
             if (!record_reset_n) begin
                 x <= '0;
-            end else if (back_x_select[e]) begin
-                x <= coordinate[10:0];
+                y <= '0;
+            end else if (back_select[e]) begin
+                x <= coordinate_x;
+                y <= coordinate_y;
             end else begin
                 x <= write_data[e % 2][F_X +: 11];
-            end
-        end
-
-        always_ff @(posedge y_clk) begin
-            if (!record_reset_n) begin
-                y <= '0;
-            end else if (back_y_select[e]) begin
-                y <= coordinate[10:0];
-            end else begin
                 y <= write_data[e % 2][F_Y +: 11];
             end
         end
@@ -930,94 +984,159 @@ module peak #(
         assign fifo[e] = {upper, x, row, y};
     end
 
-    // divide the centroid sums of the oldest undivided entry, x then y;
-    // the window sum is copied at the start to keep the FIFO read out of
-    // the subtract loop
-    assign divide_entry   = fifo[divide_pointer[POINTER_BITS-1:0]];
-    assign numerator_x    = $signed(divide_entry[F_X +: 11]);
-    assign numerator_y    = $signed(divide_entry[F_Y +: 11]);
-    assign magnitude_x    = numerator_x < 0 ? 11'(-numerator_x) : 11'(numerator_x);
-    assign magnitude_y    = numerator_y < 0 ? 11'(-numerator_y) : 11'(numerator_y);
-    assign trial          = {1'b0, remainder} - {2'b00, divisor};
-    assign divide_advance = divide_busy ? divide_step == 3'd6 && divide_axis : undivided && divide_entry[F_END];
-    assign divide_next    = divide_pointer + divide_advance;
+    // feed the oldest undivided entry into the divider in every cycle;
+    // undivided is the pointer compare formed a cycle ahead, so that the
+    // entry has been written when it is read
+    assign divide_entry = fifo[divide_pointer[POINTER_BITS-1:0]];
+    assign numerator_x  = $signed(divide_entry[F_X +: 11]);
+    assign numerator_y  = $signed(divide_entry[F_Y +: 11]);
+    assign divide_next  = divide_pointer + undivided;
+    assign done_next    = done_pointer + stage_valid[DIVIDE_STAGES];
 
-    always_comb begin
-        logic [11:0] base;
-        base = divide_axis ? {1'b0, divide_entry[F_ROW +: 6], 5'd0} : {1'b0, divide_entry[F_COL +: 6], 5'd0};
-        if (divide_negative) begin
-            coordinate = base + 12'd8 - {6'd0, quotient};
-        end else begin
-            coordinate = base + 12'd8 + {6'd0, quotient};
-        end
-    end
-
-    // step the divider; undivided is the pointer compare formed a cycle
-    // ahead, which keeps the compare off the divider's gate enables
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            divide_busy     <= 1'b0;
-            divide_axis     <= 1'b0;
-            divide_negative <= 1'b0;
-            divide_pointer  <= '0;
-            undivided       <= 1'b0;
-        end else begin
-            if (!divide_busy) begin
-                if (undivided && !divide_entry[F_END]) begin
-                    divide_busy     <= 1'b1;
-                    divide_axis     <= 1'b0;
-                    divide_negative <= numerator_x < 0;
-                end
-            end else if (divide_step == 3'd6) begin
-                if (!divide_axis) begin
-                    divide_axis     <= 1'b1;
-                    divide_negative <= numerator_y < 0;
-                end else begin
-                    divide_busy <= 1'b0;
-                end
+            divide_pointer <= '0;
+            done_pointer   <= '0;
+            undivided      <= 1'b0;
+            for (int s = 0; s <= DIVIDE_STAGES; s++) begin
+                stage_valid[s] <= 1'b0;
             end
+        end else begin
             divide_pointer <= divide_next;
+            done_pointer   <= done_next;
             undivided      <= divide_next != write_next;
+            stage_valid[0] <= undivided;
+            for (int s = 1; s <= DIVIDE_STAGES; s++) begin
+                stage_valid[s] <= stage_valid[s-1];
+            end
         end
     end
 
-    // load the start values whenever the divider is idle
-    clock_gate u_divide_gate (
+    // load the start values: the sign and magnitude of each centroid sum,
+    // and the window sum as the divisor
+    logic                    start_clk;
+    logic [POINTER_BITS-1:0] start_index;
+    logic                    start_end;
+    logic                    start_negative_x;
+    logic                    start_negative_y;
+    logic [12:0]             start_remainder_x;
+    logic [12:0]             start_remainder_y;
+    logic [11:0]             start_divisor;
+
+    clock_gate u_start_gate (
         .clk         (clk),
-        .enable      (divide_busy | undivided | ~rst_n),
+        .enable      (undivided | ~rst_n),
         .test_enable (test_enable),
-        .gated_clk   (divide_clk)
+        .gated_clk   (start_clk)
     );
 
-    always_ff @(posedge divide_clk) begin
+    always_ff @(posedge start_clk) begin
         if (!rst_n) begin
-            divide_step <= '0;
-            remainder   <= '0;
-            quotient    <= '0;
-        end else if (!divide_busy || divide_step == 3'd6) begin
-            divide_step <= '0;
-            remainder   <= {2'b00, divide_busy ? magnitude_y : magnitude_x};
-            quotient    <= '0;
+            start_index       <= '0;
+            start_end         <= 1'b0;
+            start_negative_x  <= 1'b0;
+            start_negative_y  <= 1'b0;
+            start_remainder_x <= '0;
+            start_remainder_y <= '0;
+            start_divisor     <= '0;
         end else begin
-            remainder   <= (trial[13] ? remainder : trial[12:0]) << 1;
-            quotient    <= {quotient[4:0], !trial[13]};
-            divide_step <= divide_step + 1'b1;
+            start_index       <= divide_pointer[POINTER_BITS-1:0];
+            start_end         <= divide_entry[F_END];
+            start_negative_x  <= numerator_x < 0;
+            start_negative_y  <= numerator_y < 0;
+            start_remainder_x <= {2'b00, numerator_x < 0 ? 11'(-numerator_x) : 11'(numerator_x)};
+            start_remainder_y <= {2'b00, numerator_y < 0 ? 11'(-numerator_y) : 11'(numerator_y)};
+            start_divisor     <= divide_entry[F_SUM +: 12];
         end
     end
 
-    // copy the window sum at the start
-    clock_gate u_divisor_gate (
-        .clk         (clk),
-        .enable      ((undivided & ~divide_busy) | ~rst_n),
-        .test_enable (test_enable),
-        .gated_clk   (divisor_clk)
-    );
+    assign stage_index[0]       = start_index;
+    assign stage_end[0]         = start_end;
+    assign stage_negative_x[0]  = start_negative_x;
+    assign stage_negative_y[0]  = start_negative_y;
+    assign stage_remainder_x[0] = start_remainder_x;
+    assign stage_remainder_y[0] = start_remainder_y;
+    assign stage_divisor[0]     = start_divisor;
+    assign stage_quotient_x[0]  = '0;
+    assign stage_quotient_y[0]  = '0;
 
-    always_ff @(posedge divisor_clk) begin
-        if (!rst_n) begin
-            divisor <= '0;
+    // restore-divide one quotient bit of each axis a stage
+    for (genvar s = 1; s <= DIVIDE_STAGES; s++) begin : g_divide
+        logic                    step_clk;
+        logic [13:0]             trial_x;
+        logic [13:0]             trial_y;
+        logic [POINTER_BITS-1:0] index;
+        logic                    is_end;
+        logic                    negative_x;
+        logic                    negative_y;
+        logic [12:0]             remainder_x;
+        logic [12:0]             remainder_y;
+        logic [11:0]             divisor;
+        logic [5:0]              quotient_x;
+        logic [5:0]              quotient_y;
+
+        assign trial_x = {1'b0, stage_remainder_x[s-1]} - {2'b00, stage_divisor[s-1]};
+        assign trial_y = {1'b0, stage_remainder_y[s-1]} - {2'b00, stage_divisor[s-1]};
+
+        clock_gate u_step_gate (
+            .clk         (clk),
+            .enable      (stage_valid[s-1] | ~rst_n),
+            .test_enable (test_enable),
+            .gated_clk   (step_clk)
+        );
+
+        always_ff @(posedge step_clk) begin
+            if (!rst_n) begin
+                index       <= '0;
+                is_end      <= 1'b0;
+                negative_x  <= 1'b0;
+                negative_y  <= 1'b0;
+                remainder_x <= '0;
+                remainder_y <= '0;
+                divisor     <= '0;
+                quotient_x  <= '0;
+                quotient_y  <= '0;
+            end else begin
+                index       <= stage_index[s-1];
+                is_end      <= stage_end[s-1];
+                negative_x  <= stage_negative_x[s-1];
+                negative_y  <= stage_negative_y[s-1];
+                remainder_x <= (trial_x[13] ? stage_remainder_x[s-1] : trial_x[12:0]) << 1;
+                remainder_y <= (trial_y[13] ? stage_remainder_y[s-1] : trial_y[12:0]) << 1;
+                divisor     <= stage_divisor[s-1];
+                quotient_x  <= {stage_quotient_x[s-1][4:0], !trial_x[13]};
+                quotient_y  <= {stage_quotient_y[s-1][4:0], !trial_y[13]};
+            end
+        end
+
+        assign stage_index[s]       = index;
+        assign stage_end[s]         = is_end;
+        assign stage_negative_x[s]  = negative_x;
+        assign stage_negative_y[s]  = negative_y;
+        assign stage_remainder_x[s] = remainder_x;
+        assign stage_remainder_y[s] = remainder_y;
+        assign stage_divisor[s]     = divisor;
+        assign stage_quotient_x[s]  = quotient_x;
+        assign stage_quotient_y[s]  = quotient_y;
+    end
+
+    // form the coordinates from the grid point of the selected entry
+    always_comb begin
+        back_column = '0;
+        back_row    = '0;
+        for (int e = 0; e < RECORD_DEPTH; e++) begin
+            back_column = back_column | ({6{back_select[e]}} & fifo[e][F_COL +: 6]);
+            back_row    = back_row | ({6{back_select[e]}} & fifo[e][F_ROW +: 6]);
+        end
+        if (stage_negative_x[DIVIDE_STAGES]) begin
+            coordinate_x = {back_column, 5'd8} - {5'd0, stage_quotient_x[DIVIDE_STAGES]};
         end else begin
-            divisor <= divide_entry[F_SUM +: 12];
+            coordinate_x = {back_column, 5'd8} + {5'd0, stage_quotient_x[DIVIDE_STAGES]};
+        end
+        if (stage_negative_y[DIVIDE_STAGES]) begin
+            coordinate_y = {back_row, 5'd8} - {5'd0, stage_quotient_y[DIVIDE_STAGES]};
+        end else begin
+            coordinate_y = {back_row, 5'd8} + {5'd0, stage_quotient_y[DIVIDE_STAGES]};
         end
     end
 
@@ -1026,24 +1145,68 @@ module peak #(
     always_comb begin
         head_entry = '0;
         for (int e = 0; e < RECORD_DEPTH; e++) begin
-            head_entry = head_entry | ({58{read_select[e]}} & fifo[e]);
+            head_entry = head_entry | ({63{read_select[e]}} & fifo[e]);
         end
     end
 
-    // format the head record with its frame number and radius value; the
-    // frame number steps in the cycle after an end record leaves, and no
-    // record is taken in that cycle
-    assign take        = head_ready && !spare_valid && !end_taken;
-    assign head_radius = head_entry[F_K +: 2];
+    // format the head record with its frame number; the frame number steps
+    // in the cycle after an end record leaves, and no record is taken in
+    // that cycle
+    assign take = head_ready && !spare_valid && !end_taken;
 
     always_comb begin
         if (head_entry[F_END]) begin
-            fresh = {2'b10, 6'd0, head_entry[F_COUNT +: 4], 4'd0, head_entry[F_Y +: 16], record_frame};
+            fresh = {2'b10, 6'd0, head_entry[F_COUNT + 3] | reset_mark, head_entry[F_COUNT +: 3], 4'd0,
+                     head_entry[F_Y +: 16], record_frame};
         end else begin
-            fresh = {2'b01, head_entry[F_SAT], head_radius, radii[8*head_radius +: 5],
+            fresh = {2'b01, head_entry[F_SAT], head_entry[F_K +: 2], head_entry[F_VALUE +: 5],
                      head_entry[F_X +: 11], head_entry[F_Y +: 11], head_entry[F_COUNT +: 8],
                      head_entry[F_SUM +: 12], record_frame[11:0]};
         end
+    end
+
+    // Mark the end records of the frames that a register reset meets, up to
+    // the edge that places them on the port. While the reset acts, marked
+    // takes the number of processed frames whose end record is still in the
+    // FIFO, and each end record taken while marked is non-zero carries
+    // SETTINGS_RESET. An end record parked in the spare takes a reset that
+    // comes while it waits.
+    assign take_end     = take && head_entry[F_END];
+    assign untaken_next = untaken + {7'd0, frame_start} - {7'd0, take_end};
+    assign reset_mark   = settings_reset || marked != 8'd0;
+
+    clock_gate u_mark_gate (
+        .clk         (clk),
+        .enable      (frame_start | take | settings_reset | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (mark_clk)
+    );
+
+    always_ff @(posedge mark_clk) begin
+        if (!rst_n) begin
+            untaken <= '0;
+            marked  <= '0;
+        end else begin
+            untaken <= untaken_next;
+            if (settings_reset) begin
+                marked <= untaken_next;
+            end else if (take_end && marked != 8'd0) begin
+                marked <= marked - 8'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            spare_mark <= 1'b0;
+        end else begin
+            spare_mark <= !take && (spare_mark || settings_reset);
+        end
+    end
+
+    always_comb begin
+        placed     = spare_data;
+        placed[55] = spare_data[55] | (spare_data[63] & (spare_mark | settings_reset));
     end
 
     // step the read pointer on a take
@@ -1090,7 +1253,7 @@ module peak #(
             disk_valid   <= 1'b0;
             spare_valid  <= 1'b0;
         end else begin
-            head_ready   <= read_next != divide_next;
+            head_ready   <= read_next != done_next;
             end_taken    <= take && head_entry[F_END];
             if (disk_ready) begin
                 disk_valid  <= spare_valid || take;
@@ -1131,7 +1294,7 @@ module peak #(
         if (!record_reset_n) begin
             disk_data <= '0;
         end else if (disk_ready) begin
-            disk_data <= spare_valid ? spare_data : fresh;
+            disk_data <= spare_valid ? placed : fresh;
         end else begin
             disk_data <= disk_valid ? disk_data : fresh;
         end
@@ -1141,9 +1304,11 @@ module peak #(
     // two halves to keep its carry chain short
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            placed_new   <= 1'b0;
             accepted_end <= 1'b0;
             core_idle    <= 1'b0;
         end else begin
+            placed_new   <= disk_ready ? spare_valid || take : !disk_valid && take;
             accepted_end <= disk_valid && disk_ready && disk_data[63];
             core_idle    <= !sweep && frames_in_flight == 8'd0 && !frame_start;
         end
@@ -1168,9 +1333,11 @@ module peak #(
         end
     end
 
-    // keep sticky status; a new fault wins over a clear in the same cycle
+    // keep sticky status; a new fault wins over a clear in the same cycle.
+    // SETTINGS_RESET is set once its end record is on the port, because a
+    // reset can still mark a formed end record.
     assign status_clear = clear_seen != status_clear_toggle ? status_clear_mask : 5'd0;
-    assign status_set   = {close_frame && end_status[3],
+    assign status_set   = {placed_new && disk_data[63] && disk_data[55],
                            close_frame && end_status[2],
                            close_frame && end_status[1],
                            long_frame,

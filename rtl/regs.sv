@@ -33,7 +33,8 @@ module regs (
     input  logic [4:0]    core_status,
     input  logic [31:0]   frame_count,
     output logic          status_clear_toggle,
-    output logic [4:0]    status_clear_mask
+    output logic [4:0]    status_clear_mask,
+    output logic          settings_reset
 );
 
     localparam logic [1:0] OKAY   = 2'b00;
@@ -331,6 +332,16 @@ module regs (
         end else begin
             s_axi_rdata <= read_value;
             s_axi_rresp <= read_known ? OKAY : SLVERR;
+        end
+    end
+
+    // Mark the cycles in which the domain is held in reset, aligned with the
+    // settings, which take their reset values at the same edge
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            settings_reset <= 1'b1;
+        end else begin
+            settings_reset <= 1'b0;
         end
     end
 

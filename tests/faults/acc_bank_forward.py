@@ -54,7 +54,7 @@ VARIANTS = {
 """,
     ),
     "done_row_reset": (
-        "the row marker output done_row resets to 2 (sign-off's mutant survivor 31, bit 1 of the reset value)",
+        "the row marker output done_row resets to 2 (a mutant that the bench runs leave alive, bit 1 of the reset value)",
         """\
             done_row       <= 7'd2;
             done_frame     <= 1'b0;

@@ -14,6 +14,7 @@ module peak_tb;
     localparam int WATCHDOG_CYCLES = 3000000;
 
     // Record entry fields of the stage
+    localparam int F_VALUE = 58;
     localparam int F_END   = 57;
     localparam int F_SAT   = 56;
     localparam int F_K     = 54;
@@ -84,6 +85,7 @@ module peak_tb;
         .frame_done          (frame_done),
         .min_votes           (min_votes),
         .radii               (radii),
+        .settings_reset      (1'b0),
         .disk_valid          (disk_valid),
         .disk_data           (disk_data),
         .disk_ready          (disk_ready),
@@ -115,8 +117,8 @@ module peak_tb;
 
     // Expected entries of generated frames, records as the stage forms
     // them with their frame numbers, and the frames they belong to
-    logic [57:0] planned [$];
-    logic [57:0] formed [$];
+    logic [62:0] planned [$];
+    logic [62:0] formed [$];
     int          formed_frame [$];
 
     // disk_ready driver
@@ -180,13 +182,13 @@ module peak_tb;
         return value[10:0];
     endfunction
 
-    function automatic logic [63:0] port_record(input logic [57:0] entry, input int frame);
+    function automatic logic [63:0] port_record(input logic [62:0] entry, input int frame);
         logic [1:0] k;
         if (entry[F_END]) begin
             return {2'b10, 6'd0, entry[F_COUNT +: 4], 4'd0, entry[F_Y +: 16], 32'(frame)};
         end
         k = entry[F_K +: 2];
-        return {2'b01, entry[F_SAT], k, radii[8*k +: 5],
+        return {2'b01, entry[F_SAT], k, entry[F_VALUE +: 5],
                 centroid(entry[F_COL +: 6], entry[F_X +: 11], entry[F_SUM +: 12]),
                 centroid(entry[F_ROW +: 6], entry[F_Y +: 11], entry[F_SUM +: 12]),
                 entry[F_COUNT +: 8], entry[F_SUM +: 12], 12'(frame)};
@@ -226,7 +228,7 @@ module peak_tb;
     endtask
 
     // Entry the stage forms for a planted peak
-    function automatic logic [57:0] peak_entry(input int row, input int column, input int k);
+    function automatic logic [62:0] peak_entry(input int row, input int column, input int k);
         logic        saturated;
         logic [11:0] sum;
         logic [10:0] moment_x;
@@ -245,7 +247,8 @@ module peak_tb;
                 moment_y = moment_y + 11'(dr * int'(count_at(row + dr, column + dc, k)));
             end
         end
-        return {1'b0, saturated, 2'(k), grid[row][column][k], sum, 6'(column), moment_x, 6'(row), moment_y};
+        return {radii[8*k +: 5], 1'b0, saturated, 2'(k), grid[row][column][k], sum, 6'(column), moment_x,
+                6'(row), moment_y};
     endfunction
 
     // Make the counts of one frame from its row kinds, and list the
@@ -254,7 +257,7 @@ module peak_tb;
         int          disks;
         int          column;
         int          radius;
-        logic [57:0] end_entry;
+        logic [62:0] end_entry;
         for (int r = 0; r < GRID; r++) begin
             for (int c = 0; c < GRID; c++) begin
                 for (int k = 0; k < 4; k++) begin
@@ -488,7 +491,8 @@ module peak_tb;
         logic [255:0] words;
         logic [4:0]   status_set;
         logic [4:0]   status_clear;
-        logic [57:0]  entry;
+        logic [62:0]  entry;
+        logic         placed_marked;
         int           frame;
 
         if (!rst_n) begin
@@ -555,8 +559,9 @@ module peak_tb;
                     fail($sformatf("record changed while waiting, %016h to %016h", waiting_data, disk_data));
                 end
             end
-            waiting      = disk_valid && !disk_ready;
-            waiting_data = disk_data;
+            placed_marked = disk_valid && !waiting && disk_data[63] && disk_data[55];
+            waiting       = disk_valid && !disk_ready;
+            waiting_data  = disk_data;
 
             // frame count, frames in flight and sticky status, one register
             // stage behind their causes
@@ -567,7 +572,7 @@ module peak_tb;
             model_frame_count = model_frame_count + 32'(end_accepted);
             model_in_flight   = model_in_flight + 8'(frame_start) - 8'(end_accepted);
             end_accepted      = disk_valid && disk_ready && disk_data[63];
-            status_set        = {dut.close_frame && done_status[2], dut.close_frame && |done_saturated,
+            status_set        = {placed_marked, dut.close_frame && |done_saturated,
                                  dut.close_frame && done_status[1], long_frame, dut.close_frame && done_status[0]};
             status_clear      = model_clear_seen != status_clear_toggle ? status_clear_mask : 5'd0;
             model_status      = (model_status & ~status_clear) | status_set;
