@@ -59,7 +59,8 @@
       "+test=reset_core +seed=3",
       "+test=reset_cfg +seed=4",
       "+test=reset_both +seed=5",
-      "+test=release_before_write"
+      "+test=release_before_write",
+      "+test=reset_span +seed=6"
     ]
   },
   "spec": "doc/interface.rst",

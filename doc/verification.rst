@@ -45,11 +45,15 @@ Runs
      - Cases
      - What the run checks
    * - ``+test=workload``
-     - workload
+     - workload, lattice, lattice_pair, edge_band
      - Every record with ``px_valid`` and ``disk_ready`` held high and the
-       frames back to back. Prints ``FIGURE worst_frame_cycles`` (the longest
-       interval between the first accepted beats of consecutive frames) and
-       ``FIGURE workload_cycles``, and fails above 4,500 cycles a frame.
+       frames of each case back to back. The last three cases are
+       described below. Each of them is followed by its first frame once
+       more, so that its last frame can be timed. Prints ``FIGURE
+       worst_frame_cycles`` (the longest interval between the first accepted
+       beats of consecutive frames of one case, over all four cases) and
+       ``FIGURE workload_cycles`` (the workload case alone), and fails above
+       4,500 cycles a frame.
    * - ``+test=stalls +seed=1``, ``+seed=2``
      - smoke, many_disks, bottom_rows, frame_two_ahead, next_owner,
        marker_pack
@@ -104,6 +108,24 @@ Runs
      - Both resets together, ``cfg_rst_n`` falling from 4 cycles before to 3
        cycles after ``core_rst_n``, from a random state at power-up and in
        mid-frame.
+   * - ``+test=reset_span +seed=6``
+     - reset_counts, reset_waiting, reset_after_frame
+     - Three parts, each frame judged exactly as described below. First one
+       frame at full rate with a register reset of 4 ``cfg_clk`` cycles once
+       960 beats (30 rows) are in. Then eight frames with ``disk_ready`` low
+       from the first beat, a register reset 4,000 to 6,000 cycles after the
+       last beat that lasts 4 to 8 ``cfg_clk`` cycles, and ``disk_ready``
+       rising 10 to 200 cycles after ``cfg_rst_n``. Last a register reset of
+       4 ``cfg_clk`` cycles at the end of a frame, one frame for each delay
+       d. The reset comes d cycles after the edge that takes the last beat,
+       for d from 0 to 36 in steps of 4 and from 40 to 600 in steps of 40,
+       and once more after the frame-end record has been accepted. Two
+       frames close the sweep with the reset at the end of the span, ending
+       in the cycle before the edge that places the frame-end record and
+       then starting at that edge. The same sweep then runs on the frame cut
+       after 12 rows, with d counted from the edge that takes the cutting
+       ``px_sof`` beat. Each part also runs alone as ``+test=reset_counts``,
+       ``reset_waiting`` or ``reset_after_frame``.
 
 Every run starts from random inputs on all ports, then resets both domains and
 reads ``STATUS`` and ``FRAME_COUNT`` through the clear sweep. Every run prints
@@ -176,6 +198,88 @@ back once its first column group is cleared instead of its last, and the
 run then fails on a record of the second frame (grid row 1). The ``stalls``
 runs fail on it too.
 
+Frames judged at a register reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run reset_span holds the records of each frame until its frame-end record
+arrives and then judges the frame by the rule of *Bragg-disk locator
+interface*, section Resets. The core monitor notes the core cycles in which
+the register domain is in reset, from the third ``cfg_clk`` edge after
+``cfg_rst_n`` falls to the third edge after it rises. It also notes the edge
+that takes each ``px_sof`` beat and the edge that places each frame-end record
+on ``disk_data``. The reset meets a frame when one of those cycles lies
+between the cycle after the frame's ``px_sof`` edge and the cycle before its
+frame-end edge.
+
+A frame that the reset meets must give the first N disk records of the
+model's list, in order and unchanged, and a frame-end record that counts N
+and reports ``SETTINGS_RESET``. Any other frame must give the model's list
+exactly, without ``SETTINGS_RESET``. Once the block is idle, ``STATUS`` must
+hold exactly the faults of that frame-end record. The run prints N, the
+model's count, whether the reset met the frame and the cycles behind the
+decision. After each reset the testbench writes ``THRESHOLD``, ``MIN_VOTES``
+and ``RADII`` again but not the offset table. ``cfg_rst_n`` always falls
+just after a ``cfg_clk`` edge, in reset_after_frame at the first one at or
+after cycle d.
+
+The three cases draw plain disks without noise on a background of 10. A disk
+of radius r and level L adds (L - 10) clamp(r + 0.5 - d, 0, 1) to a pixel at
+distance d from its center. All three set ``THRESHOLD`` to 200 and radii 4,
+7, 11 and 15 with circle offsets.
+
+- reset_after_frame has ``MIN_VOTES`` 2 and two rows of eight disks, radius 5
+  at level 220 on y = 118.4 and radius 4 at level 200 on y = 3.4. The model
+  gives 105 records, and 40 for the frame cut after 12 rows. The third frame
+  of the case only lends the ``px_sof`` beat that cuts the second. The
+  testbench clears ``RUN`` while the 12 rows arrive, so the cutting frame is
+  dropped.
+- reset_waiting has ``MIN_VOTES`` 6 and five disks of radius 6 at level 220
+  on y = 20.4, which give 9 records. They wait in the block until after the
+  reset, so their frame-end record is placed after it.
+- reset_counts has ``MIN_VOTES`` 2 and seven disks of radius 7 at level 220
+  on y = 10.4, which give 51 records.
+
+The frame-end record is placed 1,031 cycles after the last beat of the whole
+frame (3,103 after the cutting beat of the cut frame), so every swept delay meets the frame and the frame gives fewer
+records than the model, none of them once the reset has come before its
+first peak (reset_counts gives 0 of 51). The step after the frame-end record
+gives a frame that the reset does not meet. It also measures P, the number of
+cycles from cycle 0 to the edge that places the frame-end record.
+
+Two more frames then put the reset at the end of the span. In the first, the
+last cycle in reset is the one before the edge that places the frame-end
+record, so the reset meets the frame. In the second, the first cycle in reset
+starts at that edge, so the reset does not meet it. A reset this late finds
+no peak left to stop, so the frame-end record must again be placed P cycles
+after cycle 0. The run prints P in both steps and fails if the record is
+placed elsewhere. The span of reset starts and ends at ``cfg_clk`` edges, so
+the testbench delays these frames by one cycle when needed to place the
+frame-end record at a ``cfg_clk`` edge. If a frame still lands at the other
+phase, the reset moves one cycle further from the edge on its own side, and
+the run prints the placement that it used.
+
+Acceptance frames
+~~~~~~~~~~~~~~~~~
+
+The workload run ends with three cases of plain disks on lattices, drawn as
+above, that stay within the acceptance workload of *Bragg-disk locator
+interface*, section Throughput. The generator refuses a frame with edge
+pixels on more than 10% of its pixels or on more than 20% of the pixels of
+any 32 consecutive rows, or with more than 256 records.
+
+- lattice has disks of radius 4.5 at level 200 every 14 pixels from (3.7,
+  5.3), ``THRESHOLD`` 881, ``MIN_VOTES`` 3 and radii 6, 10, 14 and 19. Edge
+  pixels cover 9.17% of the frame and the model gives 241 records. The frame
+  is sent three times.
+- lattice_pair has ``THRESHOLD`` 850, ``MIN_VOTES`` 3 and radii 5, 9, 13 and
+  17. Its first frame has disks of radius 4.5 every 17 pixels (9.58% edge
+  pixels, 254 records) and its second disks of radius 3.5 every 15 pixels
+  (9.12%, 117 records).
+- edge_band has ``THRESHOLD`` 881, ``MIN_VOTES`` 3 and radii 4, 7, 11 and
+  15, with disks of radius 3.5 every 8 pixels. Its first frame holds them in
+  rows 48 to 80 (4.74% edge pixels, close to 20% of the pixels of 32 rows,
+  137 records) and its second below row 78 (7.64%, 243 records).
+
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
 
@@ -221,13 +325,14 @@ core reset, so bits 11:0 of a disk record and bits 31:0 of a frame-end record
 carry the case frame plus that offset. A core reset drops every record still
 due and starts the numbering at 0 again.
 
-A register reset in the middle of a frame changes the settings under the
-frames in flight, so their records can no longer be computed. For those frames
-the testbench only checks that their disk records carry their frame number,
-that the frame-end record counts them, and that the frame whose beats were
-arriving reports ``SETTINGS_RESET``. The first frame after ``RUN`` is set
-again is compared exactly, with only ``THRESHOLD``, ``MIN_VOTES`` and
-``RADII`` written again, which shows that the offset table was kept.
+In the runs reset_cfg and reset_both, a register reset in the middle of a
+frame changes the settings under the frames in flight, and the testbench does
+not follow when it takes effect. For those frames it only checks that their
+disk records carry their frame number, that the frame-end record counts them,
+and that the frame whose beats were arriving reports ``SETTINGS_RESET``. The
+first frame after ``RUN`` is set again is compared exactly, with only
+``THRESHOLD``, ``MIN_VOTES`` and ``RADII`` written again, which shows that the
+offset table was kept.
 
 Resets
 ~~~~~~
@@ -401,11 +506,14 @@ What the testbench does not check
   that the bit ends clear for early faults and set for late ones, with one
   change in between. This cannot tell the coincident cycle from its
   neighbours.
-- ``SETTINGS_RESET`` of a frame whose beats had all arrived before the
-  register reset. The interface says "while the frame was in flight", and
-  the testbench accepts either value for such a frame.
-- The records of frames in flight at a register reset, beyond their frame
-  numbers and count.
+- In the runs reset_cfg and reset_both, ``SETTINGS_RESET`` of a frame whose
+  beats had all arrived before the register reset, and the records of frames
+  in flight at a register reset beyond their frame numbers and count. The
+  run of *Frames judged at a register reset* checks both exactly, but only
+  for the reset points that it sweeps.
+- The first cycles of the span, just after a frame's ``px_sof`` beat, in
+  the frames that the sweeps judge exactly. The end of the span is hit
+  exactly in both directions.
 - When a sticky ``STATUS`` bit is set within its frame. The testbench reads
   the faults only when the block is idle, and clears them only then.
 - ``LONG_FRAME`` for beats after row 127 of a dropped frame.
@@ -413,5 +521,5 @@ What the testbench does not check
   ``scan_in`` at zero).
 - Unknown values: Verilator simulates two states, so the ``$isunknown`` checks
   only act in a four-state simulator.
-- The 4,500-cycle budget on frames other than the workload's. The disk_ring
-  figure is printed, not judged.
+- The 4,500-cycle budget on frames other than those of the workload run. The
+  disk_ring figure is printed, not judged.

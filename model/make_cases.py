@@ -538,8 +538,113 @@ def release_before_write():
         require(top >= 40, f'release_before_write: {top} records of frame 1 in grid rows 0 and 1')
     return Case('release_before_write', settings, stream(frames), [1, len(crowd)], check=check)
 
+
+# Plain disks for the register reset and throughput cases
+
+RESET_RADII = (4, 7, 11, 15)
+LATTICE_RADII = (6, 10, 14, 19)
+PAIR_RADII = (5, 9, 13, 17)
+EDGE_SHARE_LIMIT = 0.10
+BAND_ROWS = 32
+BAND_SHARE_LIMIT = 0.20
+RECORD_LIMIT = 256
+
+
+def plain_disks(disks, level=10):
+    # Add (peak - level) x clamp(r + 0.5 - d, 0, 1) for each disk, without noise
+    y, x = coordinates()
+    image = np.full((model.FRAME_ROWS, model.WIDTH), float(level))
+    for cx, cy, radius, peak in disks:
+        distance = np.hypot(x - cx, y - cy)
+        image = image + (peak - level) * np.clip(radius + 0.5 - distance, 0.0, 1.0)
+    return np.clip(np.rint(image), 0, 255).astype(np.uint8)
+
+
+def lattice_disks(spacing, radius, peak, x0, y0, y1=None):
+    # Keep every center inside the frame, or above y1
+    columns = int((model.WIDTH - 1 - x0) // spacing) + 1
+    rows = int(((model.FRAME_ROWS - 1 if y1 is None else y1) - y0) // spacing) + 1
+    return [(x0 + spacing * i, y0 + spacing * j, radius, peak) for i in range(columns) for j in range(rows)]
+
+
+def acceptance_case(name, settings, frames, disks):
+    # Refuse a frame outside the acceptance workload (Bragg-disk locator
+    # interface, section Throughput) before any file is written
+    beats = stream(frames)
+    result = model.run(settings.register_writes(), beats)
+    for number, frame in enumerate(result.frames):
+        share = len(frame.edges.y) / PIXELS
+        require(share <= EDGE_SHARE_LIMIT, f'{name}: frame {number} has edges on {100 * share:.2f}% of its pixels')
+        rows = np.bincount(np.asarray(frame.edges.y, dtype=int), minlength=model.FRAME_ROWS)
+        band = max(rows[first:first + BAND_ROWS].sum() for first in range(model.FRAME_ROWS - BAND_ROWS + 1))
+        band_share = band / (BAND_ROWS * model.WIDTH)
+        require(band_share <= BAND_SHARE_LIMIT,
+                f'{name}: frame {number} has edges on {100 * band_share:.2f}% of the pixels of {BAND_ROWS} rows')
+        require(len(frame.disks) <= RECORD_LIMIT, f'{name}: frame {number} gives {len(frame.disks)} records')
+    return Case(name, settings, beats, disks, load=True)
+
+
+def reset_after_frame():
+    # Frame 0 is swept whole and frame 1 is the same frame cut after 12 rows.
+    # Frame 2 only lends its px_sof beat, which the testbench sends with RUN
+    # clear to cut frame 1.
+    settings = model.Settings.circles(RESET_RADII, threshold=200, min_votes=2)
+    lower = [(8.3 + 16 * i, 118.4, 5, 220) for i in range(8)]
+    upper = [(8.6 + 16 * i, 3.4, 4, 200) for i in range(8)]
+    pixels = plain_disks(lower + upper)
+    lengths = [None, 12 * model.BEATS_PER_ROW, None]
+
+    def check(result):
+        whole, cut = result.frames[:2]
+        require(cut.frame.short and cut.frame.rows == 12, 'reset_after_frame: frame 1 is not cut after 12 rows')
+        require(len(cut.disks) > 0 and len(whole.disks) > len(cut.disks), 'reset_after_frame: record counts')
+    return Case('reset_after_frame', settings, stream([pixels] * 3, lengths), [16, 8, 16], check=check)
+
+
+def reset_waiting():
+    settings = model.Settings.circles(RESET_RADII, threshold=200, min_votes=6)
+    pixels = plain_disks([(14.3 + 25 * i, 20.4, 6, 220) for i in range(5)])
+
+    def check(result):
+        require(len(result.frames[0].disks) == 9, f'reset_waiting: {len(result.frames[0].disks)} records')
+    return Case('reset_waiting', settings, stream([pixels]), [5], check=check)
+
+
+def reset_counts():
+    settings = model.Settings.circles(RESET_RADII, threshold=200, min_votes=2)
+    pixels = plain_disks([(10.3 + 18 * i, 10.4, 7, 220) for i in range(7)])
+
+    def check(result):
+        require(len(result.frames[0].disks) > 0, 'reset_counts: no record')
+    return Case('reset_counts', settings, stream([pixels]), [7], check=check)
+
+
+def lattice():
+    settings = model.Settings.circles(LATTICE_RADII, threshold=881, min_votes=3)
+    disks = lattice_disks(14, 4.5, 200, 3.7, 5.3)
+    return acceptance_case('lattice', settings, [plain_disks(disks)] * 3, [len(disks)] * 3)
+
+
+def lattice_pair():
+    # Two lattices under one set of settings, the first close to the record limit
+    settings = model.Settings.circles(PAIR_RADII, threshold=850, min_votes=3)
+    groups = [lattice_disks(17, 4.5, 200, 3.7, 5.3), lattice_disks(15, 3.5, 200, 3.7, 5.3)]
+    frames = [plain_disks(group) for group in groups]
+    return acceptance_case('lattice_pair', settings, frames, [len(group) for group in groups])
+
+
+def edge_band():
+    # Edges packed into 32 rows near the band limit, then records packed
+    # into the lower half of the frame
+    settings = model.Settings.circles(RESET_RADII, threshold=881, min_votes=3)
+    groups = [lattice_disks(8, 3.5, 200, 3.7, 48.3, 80.0), lattice_disks(8, 3.5, 200, 3.7, 78.3)]
+    frames = [plain_disks(group) for group in groups]
+    return acceptance_case('edge_band', settings, frames, [len(group) for group in groups])
+
+
 CASES = [smoke, workload, disk_ring, bottom_rows, row63_stale, short_frame, long_frame, missing_eor, saturate, many_disks,
-         frame_two_ahead, ring_margin, next_owner, bank_counts, marker_pack, release_before_write]
+         frame_two_ahead, ring_margin, next_owner, bank_counts, marker_pack, release_before_write, reset_after_frame,
+         reset_waiting, reset_counts, lattice, lattice_pair, edge_band]
 
 
 # Output
