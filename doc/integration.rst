@@ -323,9 +323,11 @@ these straps above the block, at these heights or denser. A denser chip grid
 only lowers the drop. The rest of TopMetal2 above the block is free for the
 chip.
 
-The block's rows are filled with the kit's filler and decoupling cells, but
-the block holds no metal fill, and sign-off's DRC did not check density. You
-should run the chip's metal fill and its density check over the block.
+The block's rows hold the kit's filler cells and no decoupling cells. The
+block brings no decoupling capacitance of its own, so the chip's supply
+decoupling must also cover the block's current. The block holds no metal fill
+either, and sign-off's DRC did not check density. You should run the chip's
+metal fill and its density check over the block.
 
 The specification allows 2% of the supply on each rail for the block and the
 chip together. The block takes 1.5% of it, which its sign-off configuration

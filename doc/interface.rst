@@ -155,7 +155,8 @@ but do not move the count, except that ``px_sof`` always starts a new frame.
 
 Frames are processed only while the ``RUN`` bit is set. ``RUN`` is sampled on
 the beat that carries ``px_sof``. If it is clear, the whole frame is accepted
-and dropped: it gives no records, and its beats are not counted as faults.
+and dropped: it gives no records, and its beats up to row 127 are not
+counted as faults.
 
 Malformed frames are handled as follows.
 
@@ -170,8 +171,9 @@ Malformed frames are handled as follows.
        incomplete row are discarded. The new frame starts with the beat
        that carries ``px_sof``.
      - ``SHORT_FRAME``
-   * - Beats after row 127 and before the next ``px_sof`` (long frame), and
-       beats before the first ``px_sof`` after a core reset
+   * - Beats after row 127 and before the next ``px_sof`` (long frame), also
+       after a dropped frame, and beats before the first ``px_sof`` after a
+       core reset
      - Accepted and dropped
      - ``LONG_FRAME``
    * - ``px_eor`` on a beat other than beat 31, or missing on beat 31
@@ -316,7 +318,7 @@ without disks.
    * - 61:56
      - Zero
    * - 55
-     - ``SETTINGS_RESET``: a register reset came while the frame was in flight
+     - ``SETTINGS_RESET``: a register reset met the frame (see *Resets*)
    * - 54
      - ``SATURATED``: a vote of the frame was lost at 255
    * - 53
@@ -362,14 +364,20 @@ zero and are ignored on write.
      - RO
      - 
      - ``RUN`` is clear, the core is out of reset and its clear sweep, and
-       every processed frame has had its frame-end record accepted
+       every frame processed since the last core reset has had its
+       frame-end record accepted. ``IDLE`` is set from the third
+       ``core_clk`` edge after the last frame-end record is accepted.
    * - 
      - 
      - 1 ``SHORT_FRAME``, 2 ``LONG_FRAME``, 3 ``EOR_ERROR``,
        4 ``SATURATED``, 5 ``SETTINGS_RESET``
      - W1C
      - 0
-     - Sticky copies of the frame faults
+     - Sticky copies of the frame faults. ``EOR_ERROR``, ``SHORT_FRAME``
+       and ``SATURATED`` are set when the frame-end record of the frame is
+       formed, ``LONG_FRAME`` when a beat outside a frame is taken, and
+       ``SETTINGS_RESET`` when a frame-end record that reports it is placed
+       on ``disk_data``.
    * - 
      - 
      - 8 ``SWEEP``
@@ -421,9 +429,10 @@ Settings
 
 ``THRESHOLD``, ``MIN_VOTES``, ``RADII`` and the offset table are settings. A
 frame uses the settings that hold when it starts, and these must not change
-until its frame-end record has been accepted. The block enforces this: a
-write to a setting is carried out only while ``STATUS.IDLE`` is set.
-Otherwise it changes nothing and answers ``SLVERR``. To change settings
+until its frame-end record has been accepted. The block enforces this for
+writes: a write to a setting is carried out only while ``STATUS.IDLE`` is
+set. Otherwise it changes nothing and answers ``SLVERR``. Only a register
+reset changes the settings under a frame (see *Resets*). To change settings
 between frames:
 
 1. Clear ``RUN``.
@@ -449,11 +458,13 @@ Responses
    * - Read or write of any other address
      - ``SLVERR``, read data zero, nothing written
 
-The slave accepts a write when the address and the data are both valid and no
-write response is waiting, and raises ``AWREADY`` and ``WREADY`` together for
-one cycle. The response follows in the next cycle and is held until
-``BREADY``. It accepts a read when no read response is waiting, with the data
-in the next cycle.
+``AWREADY`` and ``WREADY`` are registered. They rise together for one cycle,
+in the ``cfg_clk`` cycle after an edge at which the address and the data are
+both valid and no write response is waiting, and the write is accepted at the
+end of that cycle. The response follows in the next cycle and is held until
+``BREADY``. ``ARREADY`` likewise rises for one cycle, in the cycle after
+``ARVALID`` is seen with no read data waiting, and the read data follows in
+the cycle after the read is accepted.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -464,11 +475,15 @@ Requests that meet
    * - Requests
      - Outcome
    * - A read and a write of one register accepted in the same cycle
-     - The read returns the value before the write
+     - The read returns the value before the write. A read accepted in any
+       later ``cfg_clk`` cycle returns the new value, also for a ``STATUS``
+       bit cleared by W1C.
    * - A W1C clear of a ``STATUS`` bit in the same cycle as a new fault
      - The bit stays set
-   * - A write to ``RUN`` in the same cycle as a ``px_sof`` beat
-     - The beat sees the old value of ``RUN``
+   * - A write to ``RUN`` in the same ``cfg_clk`` cycle as a ``px_sof`` beat
+     - A ``px_sof`` beat taken at the ``core_clk`` edge that accepts the
+       ``RUN`` write sees the old value, and one taken at any later edge the
+       new value.
    * - A setting written while a frame is in flight
      - Refused with ``SLVERR``, see above
    * - Votes to one count in one cycle, from several pixels
@@ -509,10 +524,11 @@ the pins act at the next clock edge.
      - 4 ``cfg_clk`` cycles
      - ``CTRL``, ``THRESHOLD``, ``MIN_VOTES`` and ``RADII`` to their reset
        values, and any AXI transaction in flight, which gets no response.
+       A write accepted before the reset takes effect has been carried out.
        The offset table is kept.
-     - A frame in flight goes on with the reset settings and reports
-       ``SETTINGS_RESET``. No new frame is processed until ``RUN`` is set
-       again.
+     - A frame that the reset meets goes on with the reset settings and
+       reports ``SETTINGS_RESET``, as described below. No new frame is
+       processed until ``RUN`` is set again.
 
 A reset pin acts through its synchronizer, so the domain is in reset from
 the third edge of its clock after the pin falls until the third edge after
@@ -525,10 +541,37 @@ An access presented in the first cycle after either reset ends is accepted
 once the port is ready, and is never lost. Both resets may be asserted
 together, in either order and at any phase of ``cfg_clk``.
 
+A register reset meets a frame when the register domain is in reset in any
+``core_clk`` cycle from the one that follows the edge that takes the frame's
+``px_sof`` beat up to the one before the edge that places the frame's
+frame-end record on ``disk_data``. Such a frame reports ``SETTINGS_RESET`` in
+its frame-end record and in ``STATUS``. Its frame-end record is sent, and its
+disk records are the first records, in order, of those that its own settings
+give, each of them unchanged. The reset settings enable no radius, so no peak
+is found once the reset has taken effect, while every peak found before it
+still leaves as a record. How many that is depends on how far the frame's
+peak search had come. A frame that the reset does not meet gives the records of its own
+settings and reports no ``SETTINGS_RESET``. Note that a frame-end record
+already on ``disk_data`` when the reset takes effect stays unchanged, because
+all of its frame's records have left the block by then.
+
 Throughput
 ----------
 
 With ``px_valid`` and ``disk_ready`` held high, a frame takes 4,096 cycles
-plus stalls. On the acceptance workload, frames with strong edges on up to 10%
-of their pixels, no frame takes more than 4,500 cycles from its first
-accepted beat to the first accepted beat of the next frame.
+plus stalls. The acceptance workload is any stream of complete frames (4,096
+beats, no faults) in which every frame
+
+- has strong edge pixels (``magnitude >= THRESHOLD``) on at most 10% of its
+  pixels, and on at most 20% of the pixels of any 32 consecutive rows, and
+- gives at most 256 disk records.
+
+This covers diffraction frames of disk lattices and of scattered disks within
+these bounds, wherever the disks lie in the frame. On the acceptance workload
+no frame takes more than 4,500 cycles from its first accepted beat to the
+first accepted beat of the next frame. Frames outside these bounds are
+processed in the same way but can stall the pixel port for longer, for
+example when strong edges cover 30% of the pixels of 32 rows. The peak search
+of a short frame runs all 64 passes after its end, so the frame after it can
+stall until those passes have cleared the storage that its first votes
+need.

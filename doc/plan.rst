@@ -55,7 +55,7 @@ anywhere downstream ends as a low ``px_ready`` at the west edge.
      - ``peak``
      - Row scheduler, 3 x 3 x 3 suppression, centroid, record FIFO,
        status and frame count
-     - 1 divider
+     - Divider of 6 stages, one record a cycle
    * - Registers
      - ``regs``
      - AXI4-Lite slave, settings, offset table
@@ -160,6 +160,22 @@ A group covers 8 columns and 4 radii, and two neighbors can never both be
 peaks, so it gives at most 8 records. The centroid divider lies inside this
 credit loop. A ``disk_ready`` held low stops the scheduler, the ring fills
 and the vote side stalls, and no record is lost.
+
+The peak stage reads the settings as they stand, so a register reset changes
+them under a frame in flight. Three rules keep every record of a frame the
+one that its settings give. The pick of the held peaks drops a peak whose
+radius is disabled, and the reset clears every enable, so no peak follows
+the reset. Each held record takes its radius value from ``RADII`` beside its
+peak test and keeps it in its FIFO entry. The port marks the frame-end
+record of every frame that the reset meets. The register slave drives
+``settings_reset`` high in exactly the ``cfg_clk`` cycles in which its
+registers are held in reset. In each such cycle ``marked`` takes the number
+of processed frames whose end record the port has not yet taken from the
+FIFO, counted from ``frame_start``, so a frame still in its beats or passes
+counts as well. An end record taken while ``settings_reset`` is high or
+``marked`` is not zero carries ``SETTINGS_RESET``, each such take counts
+``marked`` down, and an end record parked in the spare takes a reset that
+comes while it waits.
 
 Memories
 --------
@@ -392,6 +408,26 @@ bank and cycle. The peak stage reads 3 x 64 x 64 words a frame (1,536 a bank,
 0.375 a cycle) and clears 512 a bank (0.125 a cycle). Port A is therefore
 loaded to about 58% and port B to about 33%.
 
+The peak stage must keep pace with the frame as well, because a frame's
+votes reach ring rows that the previous frame releases only as its passes
+end. Two pixel rows arrive in 64 cycles, one pass of 9 column groups. A group
+issues in 4 cycles and reserves 8 entries of the 16-entry record FIFO, so
+two groups fit in the credit. One cycle after its counts are loaded, 9
+cycles after its issue, a group hands back the credit that its candidates
+(counts of at least ``MIN_VOTES`` at an enabled radius, at most two a step)
+cannot use, so a pass without candidates takes 36 cycles and leaves 28 for
+records. A record holds one entry of credit for about 10 cycles, from its
+peak test through the six divider stages to the port, which takes one
+record a cycle. A group in flight leaves 8 entries for records, so the 256
+records that the acceptance workload allows cost at most about 256 x 10 / 8
+= 320 cycles of scanning. Spread over the frame, as in a lattice, they are
+made up in the passes between the rows of disks. Packed into the last 15
+passes, which run after the frame's last beat, they end about 540 + 320 =
+860 cycles after it, and the next frame first votes into the ring row that
+the last pass clears from its center row 36, about 1,150 cycles after its
+start. The frame of the bench's workload run that packs its edges into 32
+rows takes 4,168 cycles, limited by the bank queues.
+
 Ring depth
 ~~~~~~~~~~
 
@@ -554,11 +590,12 @@ of both bands.
      - Each bank's two queue slots with their push bits and credits (one
        gate per bank and slot), the spare, the ring owners and ``sent``.
    * - Peak stage
-     - 70
+     - 61
      - Tag stages 1 to 4, the first two rows of a group, the window in four
-       column groups, the peak tests, the held peaks and their counts, the
-       record FIFO (three gates an entry), the divider, the read pointer,
-       the spare and the record port data, and the frame counters.
+       column groups, the step bounds, the peak tests, the held peaks and
+       their counts, the record FIFO (two gates an entry), the start and
+       six stages of the divider, the read pointer, the spare and the record
+       port data, the frame-end marks, and the frame counters.
    * - Register slave
      - 1
      - The write-side registers (``run``, ``radii``, the upper threshold
@@ -580,14 +617,22 @@ step land in neighbouring entries. A record is counted in ``reserved`` from
 the issue of its group, then in ``held_valid`` while it is staged, and in
 the FIFO's used entries from the edge at which it lands. The write pointer
 moves only when a record lands, and the divider starts on an entry only when
-a registered copy of ``divide_pointer != write_pointer`` says that it has
-landed, so the credit count that the scheduler compares with the FIFO's 16
-entries is exact in every cycle. The frame-end record cannot be predicted a
+``undivided``, the registered compare of the next divide and write pointers,
+says that it has landed, so the credit count that the scheduler compares
+with the FIFO's 16 entries is exact in every cycle. The frame-end record cannot be predicted a
 cycle ahead, so from the last issue of a frame the entry at the write
 pointer loads the end record on every clock, a held record wins that
-entry's data, and only ``close_frame`` moves the pointer past it. The
-divider writes its x and y results back through gates of their own, one
-pair an entry.
+entry's data, and only ``close_frame`` moves the pointer past it. That entry
+is free, because the last of a pass's 9 column groups tests only column 63
+(its other columns lie outside the grid) and gives at most two records, and
+it starts only with at most 8 records held or due.
+
+The divider is a pipeline of six restoring stages that takes the oldest
+undivided entry in every cycle, so it keeps pace with the record port. Each
+stage forms one quotient bit of x and one of y, and the last stage writes
+both coordinates back through one gate an entry. An end record passes
+through without a write, so ``done_pointer`` counts the entries that have
+left the pipeline and the port takes only those.
 
 Free-running flops
 ~~~~~~~~~~~~~~~~~~
@@ -597,8 +642,8 @@ acceptance workload (valid and pulse bits, which must clear), where its
 group is too small for a gate to pay (under about 8 flops with no gate to
 share), or where its enable cannot meet timing. ``flow/free_running.tsv``
 lists every free-running register with its reason, and ``make gated-flops``
-fails where the synthesized netlist and the table disagree. In run 29, 513 of
-11,849 flops run free (95.7% are gated):
+fails where the synthesized netlist and the table disagree. In run 33, 510 of
+12,226 flops run free (95.8% are gated):
 
 .. list-table::
    :header-rows: 1
@@ -607,19 +652,20 @@ fails where the synthesized netlist and the table disagree. In run 29, 513 of
      - Flops
      - Where
    * - Enable cannot meet timing
-     - 230
+     - 231
      - The crossbar's head registers (161), loaded from the pick logic
        about 5 ns after the clock; the peak stage's scheduler, credit and
-       read address (45), loaded on ``start_group`` or ``close_frame``; the
+       read address (46), loaded on ``start_group`` or ``close_frame``; the
        vote generator's edge FIFO pointers (24)
    * - Loads on most cycles
-     - 139
-     - Valid and pulse bits of every unit
+     - 147
+     - Valid and pulse bits of every unit, the divider's stage valids among
+       them
    * - Group too small for a gate
-     - 81
+     - 85
      - Pointers, flags and small counters with no gate to share
    * - One-cycle select pulses
-     - 48
+     - 32
      - The record FIFO's entry and write-back selects, which must clear
        after each write
    * - Reset copies and synchronizers

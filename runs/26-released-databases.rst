@@ -178,7 +178,7 @@ slew and capacitance repair among them, count as logic.
    * - SRAM macros
      - 10 (962,666 um2)
      - 10 (962,666 um2)
-   * - Fill and decoupling cells
+   * - Filler cells
      - 198,936
      - 198,935
    * - All (sign-off's LVS count)
