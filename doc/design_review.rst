@@ -217,3 +217,49 @@ changes, and against the budgets. Three faults were found.
      - The cells by kind in runs 29 and 30, which hold none; the copies of
        the clock gates that the tree step adds by place (run 30) each
        serve flops
+   * - R14
+     - The frame-end marks count only the frames whose end record is in
+       the record FIFO, so a register reset during a frame's beats or its
+       last passes, before its end record forms, marks no frame.
+     - High
+     - ``marked`` takes the processed frames, counted from
+       ``frame_start``, whose end record the port has not yet taken.
+     - Bench run ``reset_span``: resets in mid-frame (reset_counts) and
+       after the last beat, while passes remain (the sweep)
+   * - R15
+     - The core follows the reset synchronizer's output, which leads the
+       register slave's reset by one ``cfg_clk`` cycle, and a mark read
+       from a register misses a reset in its first cycle, so a frame-end
+       record placed at either end of the span is marked wrongly.
+     - Medium
+     - The register slave drives ``settings_reset`` in exactly the cycles
+       in which its registers are in reset, and a take is marked while
+       ``settings_reset`` is high or ``marked`` is not zero. ``marked``
+       loads the count after the cycle's take.
+     - Bench run ``reset_span``: four frames with the reset ending in the
+       cycle before the edge that places the frame-end record and starting
+       at that edge, whole and cut
+   * - R16
+     - The last group of a frame can bring the FIFO to 16 records, and the
+       end record, which loads at the write pointer, overwrites the oldest.
+     - High as reported; the case does not arise
+     - The last group of a pass tests only column 63 and gives at most two
+       records, after starting with at most 8 held or due, so the end
+       record's entry is free. The plan now says so.
+     - The peak stage's unit test with ``disk_ready`` low (``make
+       test-peak``, in CI), and the bench runs ``stalls``
+   * - R17
+     - A short frame followed by a complete frame takes over 4,500 cycles,
+       because the short frame's 64 passes run after its end.
+     - Medium
+     - The acceptance workload is complete frames. The interface says that
+       the frame after a short frame can stall.
+     - Bench run ``malformed`` (short frames, function only); not timed
+   * - R18
+     - A divider that starts on a registered compare of the current
+       pointers starts twice on one record.
+     - Low as reported; the case does not arise
+     - ``undivided`` is the registered compare of the next divide and write
+       pointers. The plan now says so.
+     - The peak stage's unit test, which follows every record from the
+       held stage to the port

@@ -17,7 +17,13 @@ TopMetal1 grey. The north and south macro rows hold the line buffers (west
 ends) and banks 0 to 3, and the center pair in the east holds banks 4 to 7,
 its two rows one cell row apart.
 
-**Status: release 1.1 is signed off and released on both revisions at
+**Status: release 1.2, the repaired peak stage, is built from commit
+`80b80c1` by run 33 (`make signoff SIGNOFF_FLAGS=--record` from an empty
+build folder), which had not ended when this was written; until its record
+lands, release 1.2 is not signed off, and the table below gives release
+1.1's figures. See *Release 1.2*.**
+
+**Release 1.1 is signed off and released on both revisions at
 commit `a5a7964`: one `make signoff SIGNOFF_FLAGS=--record` from an empty
 build folder at commit `10afa01` (run 31, whose record `a5a7964` holds and
 whose design files it keeps), then `make release`, SIGNOFF PASS on both
@@ -68,6 +74,58 @@ that run's record). Release 1.0's figures are in its section below.
 | Macro clock not after its read data flops | the plan's budget; bank 7's 37 ps of release 1.0 to beat | pass at both corners; thinnest lead bank 0, 122 ps slow and 31 ps fast (`make clock-report`); 37 ps not beaten | the base's tree, frozen; pass at both corners at 7.246 ns, bank 0 122 ps slow and 31 ps fast (`make eco-clock-report`) |
 | TopMetal2 | nothing drawn | pass (`make check-topmetal2`) | frozen (TopVia2 and TopMetal2 unchanged) |
 | Liberty views against sign-off's timing | within 5 ps | pass, largest difference 0.9 ps (`make check-views`) | pass, largest difference 0.9 ps (`make check-views-eco138`) |
+
+## Release 1.2
+
+Release 1.2 repairs faults of the peak stage and the record port of release
+1.1 and keeps the outline, pins, macro places and grid. The RTL, the bench
+and the documents are at commit `80b80c1`:
+
+- A register reset after a frame's last beat, or while its records wait at
+  the port, changed the frame's records (peaks tested against the reset
+  `MIN_VOTES`, radius values read from the reset `RADII`) and the frame did
+  not report `SETTINGS_RESET`. Now every frame that a register reset meets,
+  from its `px_sof` beat until its frame-end record is placed on
+  `disk_data`, reports `SETTINGS_RESET` and gives the first records of its
+  own settings, and every other frame gives its records exactly
+  (*Bragg-disk locator interface*, section Resets).
+- The peak test used counts of a disabled radius, so records followed a
+  reset in mid-frame. The pick now drops the peaks of a disabled radius.
+- Frames of many records took over 4,500 cycles (a lattice of 241 records a
+  frame took 5,184). The centroid divider is now a pipeline that takes one
+  record a cycle, and a column group hands back the credit that its
+  candidates cannot use as soon as its counts load. The same frames take
+  4,096 cycles. The interface defines the acceptance workload (section
+  Throughput): complete frames with strong edges on at most 10% of their
+  pixels and 20% of any 32 consecutive rows, and at most 256 records.
+
+Bench figures on the RTL (Verilator, all 12 runs pass, `signoff run
+--only lock,design,bench,coverage,mutants` at `80b80c1`):
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Worst frame, acceptance workload (bench `workload`) | 4,096 on the workload case; 5,184 on the lattice case, which it did not run | 4,168 (edge_band), lattice 4,096 |
+| Worst frame, disk-ring frames (bench `disk_ring`) | 4,178 | 4,192 |
+| Register reset runs (`reset_span`: 61 frames judged) | fail | pass |
+| Mutants | 28 of 30, control 20 of 20 | 28 of 30, control 20 of 20; survivors 28 and 32 (below) |
+| Flops, gated share (`make gated-flops`) | 11,849, 95.7% | 12,226, 95.8% |
+| Cells after synthesis | 66,407 (sign-off's count, run 31) | 69,172 in Yosys's statistics of a trial synthesis at `80b80c1`; sign-off's count comes with run 33 |
+
+Open in release 1.2:
+
+- Layout and sign-off of both revisions from the new RTL (run 33, started
+  at 08:32 UTC at `80b80c1`). Until it passes, release 1.1 stays the
+  signed-off release, and the layout figures of this README are release
+  1.1's.
+- The mutant check leaves survivors 28 (the reset value of one lane of the
+  crossbar's head address) and 32 (bit 1 of the reset value of bank 4's
+  `done_row`, release 1.1's survivor 31 under a new number); no port shows
+  either. The accumulator bank's unit test fails on survivor 32 (the fault
+  `done_row_reset` of `make test-acc-bank-fault`, in CI). Survivor 28 has
+  no test that catches it.
+- The exact first cycles of a register reset's span, just after a frame's
+  `px_sof` beat, are not swept by the bench (its end is hit exactly in both
+  directions).
 
 ## Release 1.1
 
