@@ -107,7 +107,7 @@ Bench figures on the RTL (Verilator, all 12 runs pass, `signoff run
 | Worst frame, acceptance workload (bench `workload`) | 4,096 on the workload case; 5,184 on the lattice case, which it did not run | 4,168 (edge_band), lattice 4,096 |
 | Worst frame, disk-ring frames (bench `disk_ring`) | 4,178 | 4,192 |
 | Register reset runs (`reset_span`: 61 frames judged) | fail | pass |
-| Mutants | 28 of 30, control 20 of 20 | 28 of 30, control 20 of 20; survivors 28 and 32 (below) |
+| Mutants | 28 of 30, control 20 of 20 | 28 of 30, control 20 of 20; survivors 27 and 31 (below) |
 | Flops, gated share (`make gated-flops`) | 11,849, 95.7% | 12,226, 95.8% |
 | Cells after synthesis | 66,407 (sign-off's count, run 31) | 69,172 in Yosys's statistics of a trial synthesis at `80b80c1`; sign-off's count comes with run 33 |
 
@@ -117,12 +117,13 @@ Open in release 1.2:
   at 08:32 UTC at `80b80c1`). Until it passes, release 1.1 stays the
   signed-off release, and the layout figures of this README are release
   1.1's.
-- The mutant check leaves survivors 28 (the reset value of one lane of the
-  crossbar's head address) and 32 (bit 1 of the reset value of bank 4's
-  `done_row`, release 1.1's survivor 31 under a new number); no port shows
-  either. The accumulator bank's unit test fails on survivor 32 (the fault
-  `done_row_reset` of `make test-acc-bank-fault`, in CI). Survivor 28 has
-  no test that catches it.
+- The mutant check at `80b80c1` (CI trial, 23 min 18 s, 12 of 12 steps
+  passed) leaves survivors 27 (the reset value of one lane of the
+  crossbar's head address) and 31 (bit 1 of the reset value of bank 4's
+  `done_row`), the two survivors of release 1.1 under the new draw's
+  numbers; no port shows either. The accumulator bank's unit test fails on
+  survivor 31 (the fault `done_row_reset` of `make test-acc-bank-fault`, in
+  CI). Survivor 27 has no test that catches it.
 - The exact first cycles of a register reset's span, just after a frame's
   `px_sof` beat, are not swept by the bench (its end is hit exactly in both
   directions).
