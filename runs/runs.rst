@@ -296,3 +296,12 @@ has neither a row nor a record.
      - 0
      - pass, 590 rules, both revisions; all 862 rules on the revision in a ``--only drc`` run (7,417 s)
      - run 31's databases; 87.34 mW and 90.65 mW
+   * - 33 release 1.2 from an empty build folder
+     - ``80b80c1`` (``make signoff SIGNOFF_FLAGS=--record``, fresh clone)
+     - Every stage, both sign-off runs, views and every project check of both
+     - +0.301 (+0.091 ns at 7.246 ns)
+     - 0
+     - +0.041 (+0.050 ns at 7.246 ns)
+     - 0
+     - pass, 590 rules, both revisions
+     - 69,156 logic cells, 1,742,450 um2; 89.38 mW and 92.75 mW; base FAIL (faults), clock reports FAIL on both

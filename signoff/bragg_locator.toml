@@ -159,8 +159,10 @@ command = "make xcheck"
 says = "xcheck: ERROR disk_valid = x"
 
 # Hand a ring row back once the clear of its first column group is written, not its last, so that votes to
-# the row 32 higher enter columns that the pass has not cleared yet.
+# the row 32 higher enter columns that the pass has not cleared yet. With the peak stage of release 1.2 the
+# case release_before_write no longer makes a vote wait for that release, and the stalls run shows the
+# fault (a wrong count in frame 8 of seed 1).
 [[fault]]
 name = "release_early"
 patch = "tests/faults/release_early.patch"
-fails = "bench:run/test=release_before_write"
+fails = "bench:run/test=stalls,seed=1"

@@ -17,11 +17,12 @@ TopMetal1 grey. The north and south macro rows hold the line buffers (west
 ends) and banks 0 to 3, and the center pair in the east holds banks 4 to 7,
 its two rows one cell row apart.
 
-**Status: release 1.2, the repaired peak stage, is built from commit
-`80b80c1` by run 33 (`make signoff SIGNOFF_FLAGS=--record` from an empty
-build folder), which had not ended when this was written; until its record
-lands, release 1.2 is not signed off, and the table below gives release
-1.1's figures. See *Release 1.2*.**
+**Status: release 1.2, the repaired peak stage, is not signed off.** Run 33,
+one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at
+commit `80b80c1`, gave SIGNOFF PASS for the 138 MHz revision and SIGNOFF
+FAIL for the base, whose `faults` check failed, and the own clock reports of
+both revisions fail on the new clock tree (see *Release 1.2*). The table
+below gives release 1.1's figures, and run 33's are in *Release 1.2*.
 
 **Release 1.1 is signed off and released on both revisions at
 commit `a5a7964`: one `make signoff SIGNOFF_FLAGS=--record` from an empty
@@ -99,31 +100,52 @@ and the documents are at commit `80b80c1`:
   Throughput): complete frames with strong edges on at most 10% of their
   pixels and 20% of any 32 consecutive rows, and at most 256 records.
 
-Bench figures on the RTL (Verilator, all 12 runs pass, `signoff run
---only lock,design,bench,coverage,mutants` at `80b80c1`):
+Run 33 (`runs/33-peak-repair.rst`) built and checked both revisions from
+commit `80b80c1`:
 
-| Figure | Release 1.1 | Release 1.2 |
+| Figure | Release 1.1, run 31 | Release 1.2, run 33 |
 |---|---|---|
-| Worst frame, acceptance workload (bench `workload`) | 4,096 on the workload case; 5,184 on the lattice case, which it did not run | 4,168 (edge_band), lattice 4,096 |
+| Sign-off, 133 MHz base | SIGNOFF PASS | SIGNOFF FAIL: 28 passed, `faults` failed (below) |
+| Sign-off, 138 MHz revision | SIGNOFF PASS | SIGNOFF PASS (30 checks) |
+| Own clock reports (`make clock-report`, `make eco-clock-report`) | pass | fail on both: `disk_*` port registers +0.342 ns from the mean (limit 0.3 ns), banks 2 and 6's macro clocks after their read data flops |
+| Setup, slow corner, extracted | +0.286 ns; +0.105 ns at 7.246 ns | +0.301 ns; +0.091 ns at 7.246 ns |
+| Hold, all modes and corners | +0.043 ns; +0.049 ns | +0.041 ns; +0.050 ns |
+| Power, workload, typical corner (goals 105 and 109 mW) | 87.34 mW; 90.65 mW | 89.38 mW; 92.75 mW |
+| Worst frame, acceptance workload (bench `workload`, limit 4,500) | 4,096 on the workload case alone; the lattice case took 5,184 | 4,168 over the four cases (edge_band), lattice 4,096 |
 | Worst frame, disk-ring frames (bench `disk_ring`) | 4,178 | 4,192 |
-| Register reset runs (`reset_span`: 61 frames judged) | fail | pass |
-| Mutants | 28 of 30, control 20 of 20 | 28 of 30, control 20 of 20; survivors 27 and 31 (below) |
-| Flops, gated share (`make gated-flops`) | 11,849, 95.7% | 12,226, 95.8% |
-| Cells after synthesis | 66,407 (sign-off's count, run 31) | 69,172 in Yosys's statistics of a trial synthesis at `80b80c1`; sign-off's count comes with run 33 |
+| Register reset runs (`reset_span`, 61 frames judged) | fail | pass |
+| Bench, coverage, mutants, gate-level runs, equivalence | pass, 11 runs | pass, 12 runs; mutants 28 of 30, control 20 of 20 |
+| Logic cells (sign-off's count), flops | 66,407; 11,849 | 69,156; 12,226 (95.8% gated, `make gated-flops`) |
+| Cell area | 1,657,514 um2 | 1,742,450 um2; 1,742,711 um2 at 138 MHz |
+| Starting utilization (`make check-floorplan`) | 47.43% | 48.37% |
+| ECO round at 138 MHz | 25 cells, 169 um2 | 26 cells (11 resized, 9 added, 6 moved; 0.024%), 0.015% added area |
+| DRC (590 rules), LVS, antenna, IR drop | clean; 0.24% | clean; 0.28% (0.29% at 138 MHz) |
 
 Open in release 1.2:
 
-- Layout and sign-off of both revisions from the new RTL (run 33, started
-  at 08:32 UTC at `80b80c1`). Until it passes, release 1.1 stays the
-  signed-off release, and the layout figures of this README are release
-  1.1's.
-- The mutant check at `80b80c1` (CI trial, 23 min 18 s, 12 of 12 steps
-  passed) leaves survivors 27 (the reset value of one lane of the
-  crossbar's head address) and 31 (bit 1 of the reset value of bank 4's
-  `done_row`), the two survivors of release 1.1 under the new draw's
-  numbers; no port shows either. The accumulator bank's unit test fails on
-  survivor 31 (the fault `done_row_reset` of `make test-acc-bank-fault`, in
-  CI). Survivor 27 has no test that catches it.
+- The clock tree on the new placement: the 68 registers of the disk record
+  port are clocked up to 0.342 ns after the mean at the slow corner, over
+  the own check's 0.3 ns, and the macro clocks of banks 2 and 6 arrive
+  after their read data flops (bank 2 by 0.159 ns at the slow corner).
+  Sign-off's `clocks` and `slack` checks pass. The tree step in
+  `flow/cts.tcl` must hold these on the new placement, and the layout must
+  be built and signed off again; `signoff/pending` lists both clock
+  reports.
+- The base's `faults` check: the fault `unbuffered_clock_pin` cannot show
+  while the clean base fails the clock report, and the fault
+  `release_early` is no longer caught by the run `release_before_write`,
+  whose case no longer makes a vote wait for a release with the new peak
+  stage. It is caught by the `stalls` run, which the fault now names
+  (commit after `80b80c1`). The locked case `release_before_write` thus no
+  longer tests the rule that it was written for.
+- Release 1.2 is not released, and `runs/signoff.csv` is still release
+  1.1's record.
+- The mutant check at `80b80c1` leaves survivors 27 (the reset value of one
+  lane of the crossbar's head address) and 31 (bit 1 of the reset value of
+  bank 4's `done_row`), release 1.1's two under the new draw's numbers; no
+  port shows either. The accumulator bank's unit test fails on survivor 31
+  (the fault `done_row_reset` of `make test-acc-bank-fault`, in CI).
+  Survivor 27 has no test that catches it.
 - The exact first cycles of a register reset's span, just after a frame's
   `px_sof` beat, are not swept by the bench (its end is hit exactly in both
   directions).
@@ -388,6 +410,12 @@ freeze.
 
 Closed:
 
+- Release 1.2's RTL and bench (commit `80b80c1`): the register reset rule
+  of the peak stage and the record port, the peak test's enables and the
+  peak stage's pace on frames of up to 256 records, with the run
+  `reset_span` and the acceptance cases of the `workload` run. All 12 runs
+  pass on the RTL and on both netlists (sign-off's `bench` and `gatesim` in
+  run 33), and the setup margin of the base is +0.301 ns at 133 MHz.
 - The interface specification (*Bragg-disk locator interface*), the plan
   with its clock trees and size (*Bragg-disk locator plan*), and the review
   table (*Design review*).
@@ -490,6 +518,8 @@ Open (none of these fails a check):
   databases run 25 rebuilt byte for byte.
 - Release 1.1's open items are listed in its section above: the setup
   margin, bank 0's macro clock lead and the other figures there.
+- Release 1.2's open items are listed in its section above: the clock tree
+  on the new placement, the base's `faults` check, and the release.
 - Comments in `flow/cts.tcl` and `eco/round.tcl` carry the history of the
   runs that shaped them. Both are stage inputs, so editing them reruns the
   flow from the tree step or the repair round, and they are left as they are.
