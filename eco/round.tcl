@@ -344,6 +344,13 @@ proc load_unannotated_nets {} {
     return [expr {$kept + $loaded}]
 }
 
+# Balance the clock branches that fail flow/clock_report.tcl on the extracted routing
+# Only the base's repair stage asks for it (ECO_CLOCK_BALANCE=1): the 138 MHz rounds keep the base's tree.
+if {[info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE) eq "1"} {
+    source flow/clock_balance.tcl
+    load_unannotated_nets
+}
+
 # Repair slew and capacitance, setup with a small margin, then hold
 # A resized driver keeps the extracted parasitics of its net (0.41 pF on one detoured net of run 07,
 # where a placement estimate gave 0.16 pF). New and split nets are loaded by load_unannotated_nets after

@@ -107,7 +107,9 @@ $(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/route/inputs.sha256
 	$(call flow_openroad,flow/route.tcl,$(FLOW_BUILD)/cts/cts.odb,route)
 
 # Repair on the extracted routing
-# The routing is extracted as sign-off extracts it, and eco/round.tcl repairs slew, capacitance, setup
+# The routing is extracted as sign-off extracts it. flow/clock_balance.tcl first moves the clock branches
+# that fail the clock report's macro and port register checks on those parasitics, then eco/round.tcl
+# repairs slew, capacitance, setup
 # with the 0.3 ns margin and hold at the base's constraints on those parasitics, routes the touched nets
 # again and repeats antenna repair. The global route's parasitics miss the extraction on long detoured
 # nets (run 08: 0.17 ns of setup, 7 slew and 7 capacitance pins).
@@ -122,14 +124,14 @@ $(FLOW_BUILD)/extract/slow_1p08V_125C.spef $(FLOW_BUILD)/extract/fast_1p32V_m40C
 	$(call flow_openroad,flow/extract_routed.tcl,$(FLOW_BUILD)/route/route.odb,extract)
 
 $(FLOW_BUILD)/repair/inputs.sha256: $(FLOW_BUILD)/route/route.odb $(FLOW_BUILD)/extract/slow_1p08V_125C.spef \
-	$(FLOW_BUILD)/extract/fast_1p32V_m40C.spef eco/round.tcl $(FLOW_SESSION) FORCE
+	$(FLOW_BUILD)/extract/fast_1p32V_m40C.spef eco/round.tcl flow/clock_balance.tcl $(FLOW_SESSION) FORCE
 	$(flow_stamp)
 
 $(FLOW_BUILD)/repair/final.odb: $(FLOW_BUILD)/repair/inputs.sha256
 	@echo "Running eco/round.tcl on $(FLOW_BUILD)/route/route.odb at the base's constraints"
 	@start=$$(date +%s); \
 	STAGE_DIR=$(@D) DESIGN_INPUT=$(FLOW_BUILD)/route/route.odb ECO_PARASITICS=$(FLOW_BUILD)/extract \
-		ECO_SDC=constraints/func.sdc ECO_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) \
+		ECO_SDC=constraints/func.sdc ECO_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) ECO_CLOCK_BALANCE=1 \
 		$(FLOW_OPENROAD) eco/round.tcl > $(@D)/repair.log 2>&1 \
 		|| { tail -20 $(@D)/repair.log; echo "eco/round.tcl failed, see $(@D)/repair.log"; exit 1; }; \
 	echo "eco/round.tcl took $$(( $$(date +%s) - start )) s" | tee -a $(@D)/repair.log
