@@ -138,7 +138,8 @@ model:
 	$(MAKE) -C model model
 
 # Continuous integration
-CI_STEPS := test-model test-acc-bank test-acc-bank-fault test-peak test-peak-fault cases-current lock lock-eco bench ci-flow gated-flops \
+CI_STEPS := test-model test-acc-bank test-acc-bank-fault test-peak test-peak-fault test-xbar-reset \
+	test-xbar-reset-fault cases-current lock lock-eco bench ci-flow gated-flops \
 	gated-flops-fault
 
 ci:
@@ -212,6 +213,29 @@ test-peak-fault:
 		echo "test-peak-fault: every seed failed on the uncounted staged records, as it must"; \
 	else \
 		echo "test-peak-fault: the test did not fail on every seed (status $$status)"; exit 1; \
+	fi
+
+# Crossbar reset state unit test in Icarus, and the same test on a copy whose lane 3 of the decoded head
+# address resets to 4, the mutant check's survivor that no port shows
+XBAR_FAULT_DIR := build/unit/xbar-fault
+
+.PHONY: test-xbar-reset test-xbar-reset-fault
+
+test-xbar-reset:
+	PYTHON=$(PYTHON) tests/unit/run_xbar.sh
+
+test-xbar-reset-fault:
+	@rm -rf $(XBAR_FAULT_DIR) && mkdir -p $(XBAR_FAULT_DIR)/rtl && cp rtl/vote_xbar.sv $(XBAR_FAULT_DIR)/rtl/
+	@cd $(XBAR_FAULT_DIR) && patch -s -p1 --batch --forward -i $(CURDIR)/tests/faults/head_address_reset.patch \
+		|| { echo "test-xbar-reset-fault: the patch does not apply"; exit 1; }
+	@PYTHON=$(PYTHON) XBAR_RTL=$(XBAR_FAULT_DIR)/rtl/vote_xbar.sv XBAR_BUILD=$(XBAR_FAULT_DIR)/unit \
+		tests/unit/run_xbar.sh > $(XBAR_FAULT_DIR)/run.log 2>&1; status=$$?; \
+	cat $(XBAR_FAULT_DIR)/run.log; \
+	if [ $$status -ne 0 ] && grep -q "^xbar_reset: 0 passed" $(XBAR_FAULT_DIR)/run.log \
+			&& grep -q "head lane 3 bank 0 address 04" $(XBAR_FAULT_DIR)/run.log; then \
+		echo "test-xbar-reset-fault: every seed failed on lane 3's head address reset value, as it must"; \
+	else \
+		echo "test-xbar-reset-fault: the test did not fail on every seed (status $$status)"; exit 1; \
 	fi
 
 # Four-state reset check in Icarus
