@@ -358,6 +358,38 @@ six places, in this order:
   Without them every path between the offset table and the vote generator
   needed hold buffers that also delayed its setup.
 
+These steps judge the tree on placement estimates, and on run 33's layout
+those missed the extraction by up to 0.47 ns on single branches: the
+estimate draws straight wires where the routes go round the central macro
+pairs (one tree wire there read 0.17 ns on the estimates and 0.35 ns
+extracted), and it overstates the wires that are not detoured. The 32
+``disk_data`` port registers then arrived +0.342 ns from the mean of all
+flops at the slow corner, against the clock report's 0.300 ns, and the
+macro clocks of banks 2 and 6 came after their read data flops (bank 2 by
+0.159 ns at the slow corner, bank 6 by 0.093 ns at the fast corner). The
+base's repair stage therefore balances those branches on the extracted
+routing before its repair (``flow/clock_balance.tcl``, sourced by
+``eco/round.tcl`` with the repair stage's parasitics of both corners
+loaded). A macro whose clock leads its earliest read data flop by less
+than 0.10 ns at either corner has its tap buffer moved to another net of
+the free-running tree; so has the branch input of any port register more
+than 0.20 ns from the mean at either corner: the clock gate or flop that
+its clock climbs to, or the delay chain ahead of it. The new net is chosen
+on the extracted arrival at its pin nearest the branch input, with
+0.15 ns a millimetre at the slow corner and 0.08 ns at the fast corner for
+the new wire: a lead of 0.20 ns at both corners for a macro, and every
+register within 0.12 ns of the mean for a port branch, the nearest net
+within 150, 300 or 600 um winning. A macro takes a net at most 0.30 ns
+earlier than it needs where one allows, since an earlier macro clock
+shortens the paths into the macro. The 138 MHz rounds keep the base's
+tree and do not run this step. Run 34 tried the step on run 33's routing:
+a first version, which read the arrival at the new net's driver, cleared
+the port registers (+0.136 ns) and banks 0, 2, 4 and 6, and clocked bank
+7 1 ps after its read data flops, since the driver of its new net stood
+north of the center pair and the net's pin south of it arrived 0.33 ns
+later. The extracted new wires themselves added only 0.01 to 0.04 ns a
+millimetre.
+
 Budgets
 -------
 

@@ -425,7 +425,8 @@ holds it exactly as 0 does until the bank's first row marker loads
 accumulator bank's unit test checks the row marker outputs after reset and
 fails on this mutant (1 failed check in each run, the fault
 ``done_row_reset`` of ``make test-acc-bank-fault``), but the unit test does
-not count in sign-off's mutant check.
+not count in sign-off's mutant check. The crossbar's reset state unit test
+below fails on the form of the first survivor.
 
 Accumulator bank unit test
 --------------------------
@@ -464,6 +465,33 @@ Since release 1.1 the test compiles the clock gate's kit cell with the
 bank, counts the cycles in which each of the bank's nine gates is open, and
 fails where a gate never opens or never closes. It also checks that the
 row marker outputs read zero after reset.
+
+Crossbar reset state unit test
+------------------------------
+
+``make test-xbar-reset`` (``tests/unit/run_xbar.sh``, in CI) runs
+``vote_xbar`` alone in Icarus, with 8 lanes, three seeds. It holds the
+crossbar in reset for 16 cycles with random transfers offered on the vote
+port and checks after every edge that the skid buffer and every field of
+every lane of the decoded head hold their reset values (all zero), that
+``vote_ready`` is low and no queue is pushed. It then releases the reset
+with nothing offered and checks that ``vote_ready`` rises, the head stays
+empty and no queue is pushed, and that one offered transfer with every lane
+valid loads each lane's bank and address. Each seed prints
+``xbar_reset: PASS (24 checks)``. The RTL's concurrent assertion, which
+Icarus cannot parse, is dropped from the compiled copy by the four-state
+check's script, which prints the line it drops.
+
+The head's reset values never reach a port, since the head is empty in
+reset and loads every lane in the first cycle after it, so sign-off's
+mutant check leaves a wrong one as a survivor (survivor 27 at commit
+``80b80c1``: bit 2 of the constant that one lane's reset writes into
+``head_address``, lane not named). ``make test-xbar-reset-fault`` (in CI)
+runs the test on a copy whose lane 3 resets to 4 and fails unless every
+seed fails on that lane; it does, from the first checked reset cycle. The
+test checks every lane, so the survivor's lane does not matter. It does not
+count in sign-off's mutant check, and it reads the crossbar's registers by
+their RTL names, so a rename fails the compile.
 
 Peak stage unit test
 --------------------
