@@ -305,3 +305,12 @@ has neither a row nor a record.
      - 0
      - pass, 590 rules, both revisions
      - 69,156 logic cells, 1,742,450 um2; 89.38 mW and 92.75 mW; base FAIL (faults), clock reports FAIL on both
+   * - 34 clock balance trials on run 33's routing
+     - ``e1b201a`` (repair stage, final stage and clock report by hand, scratch folder)
+     - Repair stage with the clock balance, twice; clock report at both corners
+     - +0.312 (repair's own loads)
+     - 0
+     - +0.050 (repair's own loads)
+     - 0
+     - not run
+     - first trial: bank 7's macro clock 1 ps after its read data flops; second: every clock check passed at both corners
