@@ -144,8 +144,11 @@ Open in release 1.2:
   lane of the crossbar's head address) and 31 (bit 1 of the reset value of
   bank 4's `done_row`), release 1.1's two under the new draw's numbers; no
   port shows either. The accumulator bank's unit test fails on survivor 31
-  (the fault `done_row_reset` of `make test-acc-bank-fault`, in CI).
-  Survivor 27 has no test that catches it.
+  (the fault `done_row_reset` of `make test-acc-bank-fault`, in CI), and
+  the crossbar's reset state unit test on the form of survivor 27 (`make
+  test-xbar-reset-fault`, in CI, with lane 3 resetting to 4; sign-off's
+  report does not name the lane, and the test checks every lane). Neither
+  unit test counts in sign-off's mutant check.
 - The exact first cycles of a register reset's span, just after a frame's
   `px_sof` beat, are not swept by the bench (its end is hit exactly in both
   directions).
@@ -556,6 +559,7 @@ unit test by CI) and each shown failing once on a bad input, by a
 | The 138 MHz revision's clock tree at its own constraints | `make eco-clock-report` (the clock report's fault covers its script) |
 | Feed points of the drop analysis match the power grid | `make power-sources-current` |
 | The accumulator bank's forwards, from the protocol models' counterexample | `make test-acc-bank` (fault: `make test-acc-bank-fault`), both in CI |
+| The crossbar's skid buffer and decoded head at their reset values, where no port shows them (mutant survivor 27) | `make test-xbar-reset` (fault: `make test-xbar-reset-fault`), both in CI |
 | No record lost or overwritten when `disk_ready` holds the gated record FIFO full | `make test-peak` (fault: `make test-peak-fault`), both in CI |
 | Every register with a load enable behind a clock gate or listed with its reason | `make gated-flops` (fault: `make gated-flops-fault`), both in CI |
 
@@ -563,13 +567,13 @@ unit test by CI) and each shown failing once on a bad input, by a
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, the unit tests of the accumulator bank and the peak stage with their faults, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and `signoff run --early`, and the gated-flop count with its fault (28 minutes in a trial of `.ci/run` at `2e26fdf`) |
+| `make ci` | The test command: model tests, the unit tests of the accumulator bank, the peak stage and the crossbar's reset state with their faults, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and `signoff run --early`, and the gated-flop count with its fault (28 minutes in a trial of `.ci/run` at `2e26fdf`) |
 | `make signoff` | Every stage to GDS on 12 threads, then the base's sign-off run beside the 138 MHz revision's ECO round (8 threads), the base's views once the round has ended and the base's own checks once its run has ended. The revision's sign-off run, with its views and beside it its own checks, starts once the round has ended and `flow/wait_memory.py` has seen 30 GiB free for five minutes: each sign-off run peaks at 18 to 26 GiB, and two at their peaks ran the 47 GiB machine out of memory (run 28). Each large job's peak memory goes to `build/signoff-memory.log` and a sample a minute to `build/signoff-memory-trace.log`. From an empty build folder it took 4 h 14 min in run 31. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make release` | `signoff run --release` on the base, then on the revision, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run). About 35 minutes each on 8 cores and 23 GiB at the peak for release 1.1 (run 32; release 1.0, run 27: about 50 minutes) |
 | `make views` | GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners, for both revisions (`make views-base` and `make views-eco138` for one), in `build/bragg_locator/views` and `build/bragg_locator-eco138/views` |
 | `make check-views`, `check-views-eco138` | Compares the Liberty views with sign-off's timing of the same database; `make check-views-fault` shows it failing on a moved arc |
 | `make place`, `cts`, `route`, `final` | The flow up to one stage. A stage reruns when the content of its inputs changes |
-| `make extract`, `repair` | The post-route stages: the routed database extracted as sign-off extracts it, and a repair round (`eco/round.tcl`) at the base's constraints with the 0.3 ns margin, whose output `final` fills and streams |
+| `make extract`, `repair` | The post-route stages: the routed database extracted as sign-off extracts it, then the clock branches that fail the clock report's port register and macro checks on those parasitics moved to other tree nets (`flow/clock_balance.tcl`), and a repair round (`eco/round.tcl`) at the base's constraints with the 0.3 ns margin, whose output `final` fills and streams |
 | `make clock-report`, `eco-clock-report` | Insertion delay and skew of both trees, port registers against the mean, and each macro clock against its read data flops, at the slow and fast corners, for the base or the 138 MHz revision |
 | `make register-report` | Register bits of each unit, bank and lane in the netlist against the RTL, and merged registers |
 | `make long-nets` | Nets over 1 mm and nets across the center pair in the placed design |
@@ -578,6 +582,7 @@ unit test by CI) and each shown failing once on a bad input, by a
 | `make check-topmetal2` | Fails on any TopMetal2 shape in the GDS |
 | `make xcheck` | Four-state reset check of the RTL in Icarus |
 | `make test-acc-bank` | Unit test of the accumulator bank's forwards in Icarus; `make test-acc-bank-fault` shows it failing on broken copies (three broken forwards and mutant survivor 31) |
+| `make test-xbar-reset` | Reset state unit test of the vote crossbar in Icarus; `make test-xbar-reset-fault` shows it failing when one lane of the decoded head address resets to 4, the form of mutant survivor 27 |
 | `make test-peak` | Unit test of the peak stage in Icarus with `disk_ready` held low while column groups are in flight; `make test-peak-fault` shows it failing when the staged records leave the credit count |
 | `make gated-flops` | Flops behind a clock gate and free-running flops by unit and clock in the synthesized netlist, against `flow/free_running.tsv`; `make gated-flops-fault` shows it failing on a flop moved off its gate |
 | `make power-sources` | Writes the drop analysis feed points from the power grid |
