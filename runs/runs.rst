@@ -314,3 +314,12 @@ has neither a row nor a record.
      - 0
      - not run
      - first trial: bank 7's macro clock 1 ps after its read data flops; second: every clock check passed at both corners
+   * - 35 release 1.2 from an empty build folder, recorded
+     - ``e1b201a`` (``make signoff SIGNOFF_FLAGS=--record``, fresh clone)
+     - Every stage with the repair stage's clock balance, both sign-off runs with ``--record``, views and every project check of both
+     - +0.301 (+0.102 ns at 7.246 ns)
+     - 0
+     - +0.042 (+0.051 ns at 7.246 ns)
+     - 0
+     - pass, 590 rules, both revisions
+     - 107,553 instances, 1,742,319 um2; 89.42 mW and 92.80 mW; SIGNOFF PASS on both, own clock reports pass
