@@ -369,3 +369,47 @@ passed. What you will see differ:
   140.06 mW, and 90.65 mW at 138 MHz, against 145.36 mW. The static drop
   is 0.24% at 133 MHz and 0.25% at 138 MHz on the worse rail, with the
   same feed points.
+
+Release 1.2
+-----------
+
+Release 1.2 repairs the peak stage and the record port of release 1.1 and
+is a drop-in release of the same block: the outline, the pins and their
+order, the macro places and the supply grid are release 1.0's, and the
+views of this page keep their names. Run 35 built both revisions from an
+empty build folder at commit ``e1b201a``, signed them off, wrote the views
+of both and compared them with that run's sign-off timing (largest
+difference 0.8 ps on both). What you will see differ:
+
+- A register reset (``cfg_rst_n``) is reported in ``SETTINGS_RESET`` of
+  the frame-end record of every frame that it meets from the cycle after
+  the frame's ``px_sof`` beat up to the cycle before the edge that places
+  that frame-end record on ``disk_data`` (*Bragg-disk locator interface*,
+  sections Resets and Peaks and records). Such a frame gives the first disk
+  records of its own settings, and every other frame gives its records
+  exactly. Release 1.1 could change the records of a frame whose beats had
+  all arrived, or that waited at the port, without the flag.
+- A radius disabled in ``RADII`` gives no disk record, also for counts
+  stored before a register reset disabled it.
+- Frames of up to 256 disk records, with strong edges on at most 10% of
+  their pixels and 20% of any 32 consecutive rows, keep the 4,500-cycle
+  pace with ``px_valid`` and ``disk_ready`` high (section Throughput). The
+  bench's worst such frame takes 4,168 cycles. Release 1.1 took 5,184
+  cycles a frame on a lattice of 241 records.
+- The clock trees were built again on the new placement. From ``make
+  clock-report`` on run 35's final database, with sign-off's extraction
+  and without the derates, ``core_clk`` reaches its flops 3.193 to
+  4.799 ns after its pin at the slow corner (mean 3.542 ns) and 1.414 to
+  2.402 ns at the fast corner (mean 1.628 ns), and ``cfg_clk`` 3.298 to
+  3.553 ns (mean 3.384 ns) and 1.442 to 1.546 ns (mean 1.477 ns). The mean
+  arrival of ``core_clk`` that the port budgets count from, as sign-off
+  reads it with the derates and the input driver, is 3.374 ns at the slow
+  corner (release 1.1: 3.334 ns); take the figures from the new Liberty
+  views.
+- Every macro clock comes ahead of its read data flops at both corners;
+  the thinnest lead is line buffer 1's, 124 ps at the fast corner.
+- The power at 133 MHz on the acceptance workload at the typical corner is
+  89.42 mW by sign-off's measurement in run 35 (release 1.1: 87.34 mW),
+  and 92.80 mW at 138 MHz (90.65 mW). The static drop is 0.28% at 133 MHz
+  and 0.29% at 138 MHz on the worse rail, ``VSS``, with the same feed
+  points.

@@ -388,7 +388,12 @@ the port registers (+0.136 ns) and banks 0, 2, 4 and 6, and clocked bank
 7 1 ps after its read data flops, since the driver of its new net stood
 north of the center pair and the net's pin south of it arrived 0.33 ns
 later. The extracted new wires themselves added only 0.01 to 0.04 ns a
-millimetre.
+millimetre. The step now reads the nearest pin, and in run 35, the release
+run of release 1.2 on the same placement and tree, it moved nine branch
+inputs: the ``disk_data`` registers ended +0.133 ns from the mean at the
+slow corner, every macro clock leads its read data flops by at least
+0.124 ns at the fast corner (line buffer 1) and 0.345 ns at the slow corner
+(bank 5), and the clock reports of both revisions pass.
 
 Budgets
 -------

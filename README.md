@@ -11,70 +11,69 @@ routed database.
 
 ![Routed design](doc/images/layout.png)
 
-The routed base of release 1.1, drawn by `flow/layout_picture.py` from the
-GDS that run 31 built: Metal2 blue, Metal3 green, Metal4 orange, Metal5 red,
+The routed base of release 1.2, drawn by `flow/layout_picture.py` from the
+GDS that run 35 built: Metal2 blue, Metal3 green, Metal4 orange, Metal5 red,
 TopMetal1 grey. The north and south macro rows hold the line buffers (west
 ends) and banks 0 to 3, and the center pair in the east holds banks 4 to 7,
 its two rows one cell row apart.
 
-**Status: release 1.2, the repaired peak stage, is not signed off.** Run 33,
-one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder at
-commit `80b80c1`, gave SIGNOFF PASS for the 138 MHz revision and SIGNOFF
-FAIL for the base, whose `faults` check failed, and the own clock reports of
-both revisions fail on the new clock tree (see *Release 1.2*). The table
-below gives release 1.1's figures, and run 33's are in *Release 1.2*.
+**Status: release 1.2, the repaired peak stage, is signed off on both
+revisions.** Run 35, one `make signoff SIGNOFF_FLAGS=--record` from an
+empty build folder at commit `e1b201a`, gave SIGNOFF PASS for the 133 MHz
+base and SIGNOFF PASS for the 138 MHz revision, with every project check of
+both passing, and wrote `runs/signoff.csv`, which commit `81dba13` holds.
+`make release` at `81dba13` on run 35's build folder is under way and its
+verdicts are not yet in (see *Release 1.2*). Release 1.2 keeps release
+1.1's outline, pins, macro places and grid, and changes the peak stage and
+the record port: a register reset is now reported for every frame that it
+can change, a disabled radius gives no record, and frames of up to 256
+records keep the 4,500-cycle pace. `signoff/pending` is empty.
 
 **Release 1.1 is signed off and released on both revisions at
-commit `a5a7964`: one `make signoff SIGNOFF_FLAGS=--record` from an empty
-build folder at commit `10afa01` (run 31, whose record `a5a7964` holds and
-whose design files it keeps), then `make release`, SIGNOFF PASS on both
-revisions (run 32). Release 1.0 is signed off on both revisions and
-released at commit `de66f3e`.** Release 1.1 puts 95.7% of the flops behind a clock gate and
-takes the power at 133 MHz from 140.06 to 87.34 mW (goal 105 mW) and at
-138 MHz from 145.36 to 90.65 mW (goal 109 mW), as a drop-in release of the
-same outline, pins, macros and grid. Its sign-off runs leave out the kit's
-extra DRC rules, as a release run does at this size. Those rules passed on
-the base's layout in run 30's full sign-off run, and on the revision's
-layout in a DRC run of their own (run 32; see *Release 1.1*).
+commit `a5a7964`** (runs 31 and 32), and **release 1.0 at commit
+`de66f3e`**. Their figures are in their sections below.
 
 ## Targets and results
 
-Release 1.1, from run 31 (`make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of commit `10afa01` with an empty build folder; `runs/signoff.csv` is
-that run's record). Release 1.0's figures are in its section below.
+Release 1.2, from run 35 (`make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone of commit `e1b201a` with an empty build folder; `runs/signoff.csv` is
+that run's record, and `runs/35-release-1.2.rst` its record of the run).
+Release 1.1's and release 1.0's figures are in their sections below.
 
 | Target | Specification | 133 MHz base (`bragg_locator`) | 138 MHz revision (`bragg_locator-eco138`) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks; not applicable: frozen, rebuilt, levels, and record, which wrote the record) | SIGNOFF PASS (31 checks; not applicable: rebuilt, levels, and record, which wrote the record) |
-| Release runs (`make release`, run 32 at `a5a7964`) | SIGNOFF PASS with `--release` | SIGNOFF PASS (31 checks; not applicable: frozen, rebuilt, levels), record 19 of 19 figures within 2% | SIGNOFF PASS (32 checks; not applicable: rebuilt, levels), record 21 of 21 figures within 2% |
-| Setup, slow corner, extracted | met | +0.286 ns at 7.519 ns | +0.105 ns at 7.246 ns |
-| Setup margin for the 138 MHz ECO | about 0.3 ns | +0.286 ns, 14 ps short of 0.3 ns; the round met 7.246 ns with 25 cells | |
-| Hold, all modes and corners | met | +0.043 ns (fast corner), 1,008 hold cells (by path: `make hold-report`, run 32) | +0.049 ns (fast corner) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks; not applicable: lock in a clone, frozen, rebuilt, levels, and record, which wrote the record) | SIGNOFF PASS (30 checks; not applicable: lock in a clone, rebuilt, levels, and record, which wrote the record) |
+| Release runs (`make release` at `81dba13` on run 35's build folder) | SIGNOFF PASS with `--release` | under way, not yet in | under way, not yet in |
+| Setup, slow corner, extracted | met | +0.301 ns at 7.519 ns | +0.102 ns at 7.246 ns |
+| Setup margin for the 138 MHz ECO | about 0.3 ns | +0.301 ns; the round met 7.246 ns with 25 cells | |
+| Hold, all modes and corners | met | +0.042 ns (fast corner), 1,261 hold cells | +0.051 ns (fast corner) |
 | Slew, capacitance, fanout | Liberty limits | none over (antenna diodes count as capacitance, not fanout) | none over |
-| Clock slew | 150 ps | 72 ps at the typical corner, the worst register clock pin | 72 ps |
-| Port budgets and port register skew | the specification's | met; 0.177 ns of skew at the `core_clk` port registers (limit 0.5 ns) | met; 0.177 ns of skew at the `core_clk` port registers (limit 0.5 ns) |
+| Clock slew | 150 ps | 76 ps at the typical corner, the worst register clock pin | 76 ps |
+| Port budgets and port register skew | the specification's | met; 0.227 ns of skew at the `core_clk` port registers in the functional mode (limit 0.5 ns), 0.701 ns in the scan modes (limit 1.2 ns) | met; the same figures |
 | Antenna | no violation | none | none |
-| Static IR drop | at most 2% a rail, 1.5% for the block | 0.24% on VDD, 0.13% on VSS, fed at the assumed TopMetal2 crossings | 0.25% on VDD, 0.13% on VSS, the same feed points |
-| DRC | clean | pass, 590 KLayout rules, the kit's extra rules left out as at a release; all 862 rules passed on the same GDS in run 30 | pass, 590 rules, the extra rules left out; all 862 rules passed on the same GDS in a `--only drc` run (run 32) |
-| LVS | clean | clean (297,229 instances, 102,397 nets, 232 ports; the macros as the kit's black boxes) | clean (297,237 instances, 102,405 nets, 232 ports) |
-| Power, workload test, typical corner | at most 105 mW at 133 MHz, 109 mW at 138 MHz (own goals) | 87.34 mW | 90.65 mW |
-| ECO budget | at most 5% of instances changed, 2% added area | | one round: 23 cells by sign-off's count (11 resized, 8 added, 4 moved; 0.022% of 102,707), 25 with the round's two antenna diodes; 169 um2 added (0.010% of 1,657,514 um2) |
+| Static IR drop | at most 2% a rail, 1.5% for the block | 0.20% on VDD, 0.28% on VSS, fed at the assumed TopMetal2 crossings | 0.21% on VDD, 0.29% on VSS, the same feed points |
+| DRC | clean | pass, 590 KLayout rules, the kit's extra rules left out as at a release (not run on this GDS) | pass, 590 rules, the extra rules left out (not run on this GDS) |
+| LVS | clean | clean (302,793 instances, 107,286 nets, 232 ports; the macros as the kit's black boxes) | clean (302,798 instances, 107,294 nets, 232 ports) |
+| Power, workload test, typical corner | at most 105 mW at 133 MHz, 109 mW at 138 MHz (own goals) | 89.42 mW | 92.80 mW |
+| ECO budget | at most 5% of instances changed, 2% added area | | one round: 25 cells by sign-off's count (0.023% of 107,553), 32 with the round's 7 antenna diodes (11 resized, 15 added, 6 moved); 236 um2 added (0.014% of 1,742,319 um2) |
 | Frozen from the base | ports, logic, clock tree, pins, outline, TopMetal1 and up; macros and grid by own check | | frozen 10 of 10 unchanged; `make eco-check-frozen` pass (10 macros and the supply wiring) |
-| Throughput, acceptance workload | at most 4,500 cycles a frame | 4,096 (bench `workload`) | the same RTL |
-| Throughput, disk-ring frames | at most 4,500 cycles a frame | 4,178 (bench `disk_ring`) | the same RTL |
+| Throughput, acceptance workload | at most 4,500 cycles a frame | 4,168 over its four cases (bench `workload`; edge_band; the lattice of 241 records a frame 4,096) | the same RTL |
+| Throughput, disk-ring frames | at most 4,500 cycles a frame | 4,192 (bench `disk_ring`) | the same RTL |
+| Register reset on a frame in flight | `SETTINGS_RESET` or the frame's own records | pass, 61 frames judged exactly (bench `reset_span`) | the same RTL |
 | Vote lanes | 8 to 16 | 8 | the same |
-| Logic cells | about 70,000, ceiling 96,000 | 66,407 cells after synthesis, sign-off's count | the same netlist, resized |
-| Flops behind a clock gate | 90% or more (own target) | 11,336 of 11,849 (95.7%, `make gated-flops`), 1,191 gates | the same |
-| Cell area | reported against release 1.0's 1,698,520 um2 | 1,657,514 um2 | 1,657,683 um2 |
-| Cells beside the logic, final database | reported | 14,839 tie, 1,008 hold and 5,374 clock tree cells (run 30's count on the same database) | the base's, and the round's 10 added cells |
-| Starting utilization | 48% (47% to 49%), release 1.0's outline kept | 47.43% (`make check-floorplan`; *Bragg-disk locator plan*, finding R11) | the same |
+| Logic cells | about 70,000, ceiling 96,000 | 69,156 cells after synthesis, sign-off's count | the same netlist, resized |
+| Flops behind a clock gate | 90% or more (own target) | 95.8% of 12,226 (`make gated-flops`), 1,361 gates after the split by place | the same |
+| Cell area | reported against release 1.0's 1,698,520 um2 | 1,742,319 um2 | 1,742,555 um2 |
+| Cells beside the logic, final database | reported | 15,218 tie, 1,261 hold and 5,926 clock tree buffers, and 1,361 clock gates (counted by master and name on run 35's final database) | the base's, and the round's 15 added cells |
+| Starting utilization | 48% (47% to 49%), release 1.0's outline kept | 48.37% (`make check-floorplan`) | the same |
 | Outline | 1.6:1, long edges north and south, frozen | die 2,738.40 x 1,723.68 um, core 2,718.24 x 1,701.00 um, release 1.0's | the same (frozen) |
-| Coverage | 90% of lines and branches | 99.86% of lines, 99.33% of branches | the same bench and RTL |
-| Mutants | 85% of all, 70% of control | 93.3% (28 of 30), control 100% | the same |
-| Scan shift, 8 chains | every chain shifts | pass, 8 chains and 11,849 flops (`make scan-shift`) | pass, 8 chains and 11,849 flops (`make eco-scan-shift`) |
-| Macro clock not after its read data flops | the plan's budget; bank 7's 37 ps of release 1.0 to beat | pass at both corners; thinnest lead bank 0, 122 ps slow and 31 ps fast (`make clock-report`); 37 ps not beaten | the base's tree, frozen; pass at both corners at 7.246 ns, bank 0 122 ps slow and 31 ps fast (`make eco-clock-report`) |
+| Coverage | 90% of lines and branches | 99.86% of lines, 99.32% of branches | the same bench and RTL |
+| Mutants | 85% of all, 70% of control | 93.3% (28 of 30; survivors 27 and 31 caught by unit tests outside sign-off's count), control 100% | the same |
+| Scan shift, 8 chains | every chain shifts | pass, 8 chains and 12,226 flops (`make scan-shift`) | pass, 8 chains and 12,226 flops (`make eco-scan-shift`) |
+| Macro clock not after its read data flops | the plan's budget; bank 7's 37 ps of release 1.0 to beat | pass at both corners; thinnest lead line buffer 1, 124 ps fast, and bank 5, 345 ps slow (`make clock-report`) | the base's tree, frozen; pass at both corners at 7.246 ns, the same leads within 1 ps (`make eco-clock-report`) |
+| Port registers near the mean arrival (own check) | within 0.3 ns | worst +0.133 ns (`disk_data`, slow corner; `make clock-report`) | the same (`make eco-clock-report`) |
 | TopMetal2 | nothing drawn | pass (`make check-topmetal2`) | frozen (TopVia2 and TopMetal2 unchanged) |
-| Liberty views against sign-off's timing | within 5 ps | pass, largest difference 0.9 ps (`make check-views`) | pass, largest difference 0.9 ps (`make check-views-eco138`) |
+| Liberty views against sign-off's timing | within 5 ps | pass, largest difference 0.8 ps (`make check-views`) | pass, largest difference 0.8 ps (`make check-views-eco138`) |
 
 ## Release 1.2
 
@@ -100,58 +99,81 @@ and the documents are at commit `80b80c1`:
   Throughput): complete frames with strong edges on at most 10% of their
   pixels and 20% of any 32 consecutive rows, and at most 256 records.
 
-Run 33 (`runs/33-peak-repair.rst`) built and checked both revisions from
-commit `80b80c1`:
+The layout flow adds one step for release 1.2 (commit `e1b201a`): the
+base's repair stage moves the clock branches that fail the own clock
+report on the extracted routing to other nets of the tree
+(`flow/clock_balance.tcl`; *Bragg-disk locator plan*, section Clock trees). On
+run 33's layout, whose tree was balanced on placement estimates alone, the
+`disk_data` port registers arrived +0.342 ns from the mean (limit 0.3 ns)
+and the macro clocks of banks 2 and 6 came after their read data flops.
+Run 34 tried the step twice on run 33's routing (`runs/34-clock-balance-trial.rst`).
 
-| Figure | Release 1.1, run 31 | Release 1.2, run 33 |
-|---|---|---|
-| Sign-off, 133 MHz base | SIGNOFF PASS | SIGNOFF FAIL: 28 passed, `faults` failed (below) |
-| Sign-off, 138 MHz revision | SIGNOFF PASS | SIGNOFF PASS (30 checks) |
-| Own clock reports (`make clock-report`, `make eco-clock-report`) | pass | fail on both: `disk_*` port registers +0.342 ns from the mean (limit 0.3 ns), banks 2 and 6's macro clocks after their read data flops |
-| Setup, slow corner, extracted | +0.286 ns; +0.105 ns at 7.246 ns | +0.301 ns; +0.091 ns at 7.246 ns |
-| Hold, all modes and corners | +0.043 ns; +0.049 ns | +0.041 ns; +0.050 ns |
-| Power, workload, typical corner (goals 105 and 109 mW) | 87.34 mW; 90.65 mW | 89.38 mW; 92.75 mW |
-| Worst frame, acceptance workload (bench `workload`, limit 4,500) | 4,096 on the workload case alone; the lattice case took 5,184 | 4,168 over the four cases (edge_band), lattice 4,096 |
-| Worst frame, disk-ring frames (bench `disk_ring`) | 4,178 | 4,192 |
-| Register reset runs (`reset_span`, 61 frames judged) | fail | pass |
-| Bench, coverage, mutants, gate-level runs, equivalence | pass, 11 runs | pass, 12 runs; mutants 28 of 30, control 20 of 20 |
-| Logic cells (sign-off's count), flops | 66,407; 11,849 | 69,156; 12,226 (95.8% gated, `make gated-flops`) |
-| Cell area | 1,657,514 um2 | 1,742,450 um2; 1,742,711 um2 at 138 MHz |
-| Starting utilization (`make check-floorplan`) | 47.43% | 48.37% |
-| ECO round at 138 MHz | 25 cells, 169 um2 | 26 cells (11 resized, 9 added, 6 moved; 0.024%), 0.015% added area |
-| DRC (590 rules), LVS, antenna, IR drop | clean; 0.24% | clean; 0.28% (0.29% at 138 MHz) |
+You rebuild and sign off release 1.2 from an empty build folder with:
+
+```
+git checkout 81dba13
+make signoff
+make release
+```
+
+`make signoff` there compares its figures with run 35's record (sign-off's
+`record` check); it has been run at `e1b201a` with `--record` only (run
+35), whose flow inputs `81dba13` keeps (the commits between them add the
+crossbar's reset unit test, records and documents).
+
+Netlist freeze for release 1.2's ECO: the base's routed database that run
+35 built at commit `e1b201a`. The 138 MHz round starts from it, and the
+same rule holds as for release 1.0 (section RTL and netlist).
+
+Runs 33 and 35 against release 1.1's run 31:
+
+| Figure | Release 1.1, run 31 | Release 1.2, run 33 (`80b80c1`) | Release 1.2, run 35 (`e1b201a`) |
+|---|---|---|---|
+| Sign-off, 133 MHz base | SIGNOFF PASS | SIGNOFF FAIL: 28 passed, `faults` failed | SIGNOFF PASS (29 checks), `faults` 7 of 7 |
+| Sign-off, 138 MHz revision | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) |
+| Own clock reports (`make clock-report`, `make eco-clock-report`) | pass | fail on both: `disk_*` port registers +0.342 ns from the mean, banks 2 and 6 after their read data flops | pass on both: `disk_*` +0.133 ns, every macro at least 0.124 ns ahead |
+| Setup, slow corner, extracted | +0.286 ns; +0.105 ns at 7.246 ns | +0.301 ns; +0.091 ns | +0.301 ns; +0.102 ns |
+| Hold, all modes and corners | +0.043 ns; +0.049 ns | +0.041 ns; +0.050 ns | +0.042 ns; +0.051 ns |
+| Power, workload, typical corner (goals 105 and 109 mW) | 87.34 mW; 90.65 mW | 89.38 mW; 92.75 mW | 89.42 mW; 92.80 mW |
+| Worst frame, acceptance workload (bench `workload`, limit 4,500) | 4,096 on the workload case alone; the lattice case took 5,184 | 4,168 over the four cases (edge_band), lattice 4,096 | the same |
+| Worst frame, disk-ring frames (bench `disk_ring`) | 4,178 | 4,192 | 4,192 |
+| Register reset runs (`reset_span`, 61 frames judged) | fail | pass | pass |
+| Bench, coverage, mutants, gate-level runs, equivalence | pass, 11 runs | pass, 12 runs; mutants 28 of 30, control 20 of 20 | the same |
+| Logic cells (sign-off's count), flops | 66,407; 11,849 | 69,156; 12,226 (95.8% gated) | the same netlist |
+| Cell area | 1,657,514 um2 | 1,742,450 um2; 1,742,711 um2 at 138 MHz | 1,742,319 um2; 1,742,555 um2 |
+| Starting utilization (`make check-floorplan`) | 47.43% | 48.37% | 48.37% |
+| ECO round at 138 MHz | 25 cells, 169 um2 | 26 cells, 0.015% added area | 25 cells (0.023%), 236 um2 (0.014%) |
+| DRC (590 rules), LVS, antenna, IR drop | clean; 0.24% | clean; 0.28% (0.29% at 138 MHz) | clean; 0.28% (0.29% at 138 MHz) |
 
 Open in release 1.2:
 
-- The clock tree on the new placement: the 68 registers of the disk record
-  port are clocked up to 0.342 ns after the mean at the slow corner, over
-  the own check's 0.3 ns, and the macro clocks of banks 2 and 6 arrive
-  after their read data flops (bank 2 by 0.159 ns at the slow corner).
-  Sign-off's `clocks` and `slack` checks pass. The tree step in
-  `flow/cts.tcl` must hold these on the new placement, and the layout must
-  be built and signed off again; `signoff/pending` lists both clock
-  reports.
-- The base's `faults` check: the fault `unbuffered_clock_pin` cannot show
-  while the clean base fails the clock report, and the fault
-  `release_early` is no longer caught by the run `release_before_write`,
-  whose case no longer makes a vote wait for a release with the new peak
-  stage. It is caught by the `stalls` run, which the fault now names
-  (commit after `80b80c1`). The locked case `release_before_write` thus no
-  longer tests the rule that it was written for.
-- Release 1.2 is not released, and `runs/signoff.csv` is still release
-  1.1's record.
-- The mutant check at `80b80c1` leaves survivors 27 (the reset value of one
-  lane of the crossbar's head address) and 31 (bit 1 of the reset value of
-  bank 4's `done_row`), release 1.1's two under the new draw's numbers; no
-  port shows either. The accumulator bank's unit test fails on survivor 31
-  (the fault `done_row_reset` of `make test-acc-bank-fault`, in CI), and
-  the crossbar's reset state unit test on the form of survivor 27 (`make
-  test-xbar-reset-fault`, in CI, with lane 3 resetting to 4; sign-off's
-  report does not name the lane, and the test checks every lane). Neither
-  unit test counts in sign-off's mutant check.
+- `make release` at `81dba13` is under way on run 35's build folder, and
+  its verdicts are not yet in.
+- The kit's extra DRC rules (862 against the 590 that sign-off runs at
+  this size) have not been run on release 1.2's GDS files.
+- The locked case `release_before_write` no longer makes a vote wait for a
+  ring release with the new peak stage, so it no longer tests the rule that
+  it was written for; the `stalls` run (seed 1) catches the fault
+  `release_early`, which the fault entry now names, and sign-off's
+  `faults` check passed with it in run 35.
+- The mutant check leaves survivors 27 (the reset value of one lane of the
+  crossbar's head address) and 31 (bit 1 of the reset value of bank 4's
+  `done_row`); no port shows either. The accumulator bank's unit test
+  fails on survivor 31 (the fault `done_row_reset` of `make
+  test-acc-bank-fault`, in CI), and the crossbar's reset state unit test
+  on the form of survivor 27 (`make test-xbar-reset-fault`, in CI, with
+  lane 3 resetting to 4; sign-off's report does not name the lane, and the
+  test checks every lane). Neither unit test counts in sign-off's mutant
+  check.
 - The exact first cycles of a register reset's span, just after a frame's
   `px_sof` beat, are not swept by the bench (its end is hit exactly in both
   directions).
+- The skew over all `core_clk` flops is 1.606 ns at the slow corner
+  (release 1.1: 0.534 ns). The latest are 116 flops of the peak stage's
+  row registers (`u_peak.incoming`, `u_peak.first_row`), clocked 4.0 to
+  4.8 ns against a mean of 3.542 ns; why their branch is that late has not
+  been traced. Sign-off's `clocks` and `slack` checks pass with it, and
+  the own clock report sets it no limit.
 
 ## Release 1.1
 
@@ -383,7 +405,9 @@ Release 1.0's RTL was frozen at commit `16f983d`, and the files under
 clock gating, and the review rows R11 to R13 of *Design review*), and
 release 1.1's RTL is frozen at commit `2e26fdf`. Later RTL changes need a
 reason from a report, a review or a failing test, and then go through the
-design review again.
+design review again. Release 1.2's RTL (commit `d2b0bf1`, unchanged up to
+`81dba13`) repairs the peak stage and the record port for such reasons
+(review rows R14 to R18 of *Design review*).
 
 The outline was fixed at RTL freeze (core 2,718.24 x 1,701.00 um at (10.08,
 11.34) um, die 2,738.40 x 1,723.68 um, 4,720,147 um2). `flow/settings.tcl`
@@ -392,7 +416,8 @@ holds the core, and the locked limits hold the die area as a goal.
 Synthesis keeps each accumulator bank hierarchical until its logic is
 mapped, so that no bank register serves other banks (run 08). Release 1.0's
 netlist has 72,126 cells (the 10 macros among them) with 11,755 flops, and
-release 1.1's 66,417 cells with 11,849 flops (run 29). The planned size of 32,000 logic cells
+release 1.1's 66,417 cells with 11,849 flops (run 29), and release 1.2's
+69,172 cells with 12,226 flops (run 35). The planned size of 32,000 logic cells
 was corrected by the first synthesis (run 01) to about 70,000, with the
 breakdown by unit in *Bragg-disk locator plan*, section Area and outline.
 
@@ -418,7 +443,18 @@ Closed:
   peak stage's pace on frames of up to 256 records, with the run
   `reset_span` and the acceptance cases of the `workload` run. All 12 runs
   pass on the RTL and on both netlists (sign-off's `bench` and `gatesim` in
-  run 33), and the setup margin of the base is +0.301 ns at 133 MHz.
+  runs 33 and 35), and the setup margin of the base is +0.301 ns at 133 MHz.
+- Release 1.2 on both revisions, run 35: one `make signoff
+  SIGNOFF_FLAGS=--record` from an empty build folder at commit `e1b201a`
+  gave SIGNOFF PASS for `bragg_locator` and SIGNOFF PASS for
+  `bragg_locator-eco138`, with every project check of both passing,
+  among them the own clock reports, which the repair stage's clock balance
+  now holds on the extracted routing (run 34's trials), and sign-off's
+  `faults` check with the fault `unbuffered_clock_pin` and the `stalls`
+  run catching `release_early`. It wrote `runs/signoff.csv`.
+  `signoff/pending` is empty.
+- Mutant survivor 27: the crossbar's reset state unit test fails on its
+  form (`make test-xbar-reset-fault`, in CI).
 - The interface specification (*Bragg-disk locator interface*), the plan
   with its clock trees and size (*Bragg-disk locator plan*), and the review
   table (*Design review*).
@@ -521,11 +557,14 @@ Open (none of these fails a check):
   databases run 25 rebuilt byte for byte.
 - Release 1.1's open items are listed in its section above: the setup
   margin, bank 0's macro clock lead and the other figures there.
-- Release 1.2's open items are listed in its section above: the clock tree
-  on the new placement, the base's `faults` check, and the release.
-- Comments in `flow/cts.tcl` and `eco/round.tcl` carry the history of the
-  runs that shaped them. Both are stage inputs, so editing them reruns the
-  flow from the tree step or the repair round, and they are left as they are.
+- Release 1.2's open items are listed in its section above: the release
+  runs, the kit's extra DRC rules, the locked case `release_before_write`,
+  the first cycles of a reset's span and the peak stage's late row
+  registers.
+- Comments in `flow/cts.tcl`, `flow/clock_balance.tcl` and `eco/round.tcl`
+  carry the history of the runs that shaped them. All are stage inputs, so
+  editing them reruns the flow from the tree step or the repair round, and
+  they are left as they are.
 - The release runs' DRC leaves the kit's extra rules out (590 of 862
   rules); all 862 passed in the full runs 21 and 23 on the same GDS files.
 - The models' own stimulus for *Release before the write* never makes a
@@ -567,8 +606,8 @@ unit test by CI) and each shown failing once on a bad input, by a
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, the unit tests of the accumulator bank, the peak stage and the crossbar's reset state with their faults, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and `signoff run --early`, and the gated-flop count with its fault (28 minutes in a trial of `.ci/run` at `2e26fdf`) |
-| `make signoff` | Every stage to GDS on 12 threads, then the base's sign-off run beside the 138 MHz revision's ECO round (8 threads), the base's views once the round has ended and the base's own checks once its run has ended. The revision's sign-off run, with its views and beside it its own checks, starts once the round has ended and `flow/wait_memory.py` has seen 30 GiB free for five minutes: each sign-off run peaks at 18 to 26 GiB, and two at their peaks ran the 47 GiB machine out of memory (run 28). Each large job's peak memory goes to `build/signoff-memory.log` and a sample a minute to `build/signoff-memory-trace.log`. From an empty build folder it took 4 h 14 min in run 31. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make ci` | The test command: model tests, the unit tests of the accumulator bank, the peak stage and the crossbar's reset state with their faults, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and `signoff run --early`, and the gated-flop count with its fault (25 minutes in a trial of `.ci/run` at `be16b9d`, 14 of 14 steps, beside a layout run) |
+| `make signoff` | Every stage to GDS on 12 threads, then the base's sign-off run beside the 138 MHz revision's ECO round (8 threads), the base's views once the round has ended and the base's own checks once its run has ended. The revision's sign-off run, with its views and beside it its own checks, starts once the round has ended and `flow/wait_memory.py` has seen 30 GiB free for five minutes: each sign-off run peaks at 18 to 26 GiB, and two at their peaks ran the 47 GiB machine out of memory (run 28). Each large job's peak memory goes to `build/signoff-memory.log` and a sample a minute to `build/signoff-memory-trace.log`. From an empty build folder it took 4 h 14 min in run 31 and 2 h 42 min in run 35. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make release` | `signoff run --release` on the base, then on the revision, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run). About 35 minutes each on 8 cores and 23 GiB at the peak for release 1.1 (run 32; release 1.0, run 27: about 50 minutes) |
 | `make views` | GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners, for both revisions (`make views-base` and `make views-eco138` for one), in `build/bragg_locator/views` and `build/bragg_locator-eco138/views` |
 | `make check-views`, `check-views-eco138` | Compares the Liberty views with sign-off's timing of the same database; `make check-views-fault` shows it failing on a moved arc |
