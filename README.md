@@ -78,8 +78,8 @@ Release 1.1's and release 1.0's figures are in their sections below.
 ## Release 1.2
 
 Release 1.2 repairs faults of the peak stage and the record port of release
-1.1 and keeps the outline, pins, macro places and grid. The RTL, the bench
-and the documents are at commit `80b80c1`:
+1.1 and keeps the outline, pins, macro places and grid. The RTL and the bench
+are at commit `80b80c1`:
 
 - A register reset after a frame's last beat, or while its records wait at
   the port, changed the frame's records (peaks tested against the reset
