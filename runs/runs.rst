@@ -323,3 +323,12 @@ has neither a row nor a record.
      - 0
      - pass, 590 rules, both revisions
      - 107,553 instances, 1,742,319 um2; 89.42 mW and 92.80 mW; SIGNOFF PASS on both, own clock reports pass
+   * - 36 release runs of release 1.2
+     - ``81dba13`` (``make release`` on run 35's build folder)
+     - Both release runs
+     - +0.301 (+0.102 ns at 7.246 ns)
+     - 0
+     - +0.042 (+0.051 ns at 7.246 ns)
+     - 0
+     - pass, 590 rules, both revisions
+     - run 35's databases; SIGNOFF PASS with the release bars on both, record 19 of 19 and 21 of 21 within 2%

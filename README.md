@@ -17,13 +17,14 @@ TopMetal1 grey. The north and south macro rows hold the line buffers (west
 ends) and banks 0 to 3, and the center pair in the east holds banks 4 to 7,
 its two rows one cell row apart.
 
-**Status: release 1.2, the repaired peak stage, is signed off on both
-revisions.** Run 35, one `make signoff SIGNOFF_FLAGS=--record` from an
-empty build folder at commit `e1b201a`, gave SIGNOFF PASS for the 133 MHz
-base and SIGNOFF PASS for the 138 MHz revision, with every project check of
-both passing, and wrote `runs/signoff.csv`, which commit `81dba13` holds.
-`make release` at `81dba13` on run 35's build folder is under way and its
-verdicts are not yet in (see *Release 1.2*). Release 1.2 keeps release
+**Status: release 1.2, the repaired peak stage, is signed off and
+released on both revisions at commit `81dba13`.** Run 35, one `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder at commit `e1b201a`,
+gave SIGNOFF PASS for the 133 MHz base and SIGNOFF PASS for the 138 MHz
+revision, with every project check of both passing, and wrote
+`runs/signoff.csv`, which commit `81dba13` holds. Run 36, `make release` at
+`81dba13` on run 35's build folder, gave SIGNOFF PASS with the release bars
+on both revisions (see *Release 1.2*). Release 1.2 keeps release
 1.1's outline, pins, macro places and grid, and changes the peak stage and
 the record port: a register reset is now reported for every frame that it
 can change, a disabled radius gives no record, and frames of up to 256
@@ -43,7 +44,7 @@ Release 1.1's and release 1.0's figures are in their sections below.
 | Target | Specification | 133 MHz base (`bragg_locator`) | 138 MHz revision (`bragg_locator-eco138`) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks; not applicable: lock in a clone, frozen, rebuilt, levels, and record, which wrote the record) | SIGNOFF PASS (30 checks; not applicable: lock in a clone, rebuilt, levels, and record, which wrote the record) |
-| Release runs (`make release` at `81dba13` on run 35's build folder) | SIGNOFF PASS with `--release` | under way, not yet in | under way, not yet in |
+| Release runs (`make release`, run 36 at `81dba13` on run 35's build folder) | SIGNOFF PASS with `--release` | SIGNOFF PASS (30 checks; not applicable: lock in a clone, frozen, rebuilt, levels), record 19 of 19 figures within 2% | SIGNOFF PASS (31 checks; not applicable: lock in a clone, rebuilt, levels), record 21 of 21 figures within 2% |
 | Setup, slow corner, extracted | met | +0.301 ns at 7.519 ns | +0.102 ns at 7.246 ns |
 | Setup margin for the 138 MHz ECO | about 0.3 ns | +0.301 ns; the round met 7.246 ns with 25 cells | |
 | Hold, all modes and corners | met | +0.042 ns (fast corner), 1,261 hold cells | +0.051 ns (fast corner) |
@@ -119,7 +120,9 @@ make release
 `make signoff` there compares its figures with run 35's record (sign-off's
 `record` check); it has been run at `e1b201a` with `--record` only (run
 35), whose flow inputs `81dba13` keeps (the commits between them add the
-crossbar's reset unit test, records and documents).
+crossbar's reset unit test, records and documents). Run 36 ran `make
+release` at `81dba13` on run 35's build folder in 1 h 0 min, and both
+release runs passed their `record` check against run 35's record.
 
 Netlist freeze for release 1.2's ECO: the base's routed database that run
 35 built at commit `e1b201a`. The 138 MHz round starts from it, and the
@@ -147,8 +150,6 @@ Runs 33 and 35 against release 1.1's run 31:
 
 Open in release 1.2:
 
-- `make release` at `81dba13` is under way on run 35's build folder, and
-  its verdicts are not yet in.
 - The kit's extra DRC rules (862 against the 590 that sign-off runs at
   this size) have not been run on release 1.2's GDS files.
 - The locked case `release_before_write` no longer makes a vote wait for a
@@ -451,8 +452,8 @@ Closed:
   among them the own clock reports, which the repair stage's clock balance
   now holds on the extracted routing (run 34's trials), and sign-off's
   `faults` check with the fault `unbuffered_clock_pin` and the `stalls`
-  run catching `release_early`. It wrote `runs/signoff.csv`.
-  `signoff/pending` is empty.
+  run catching `release_early`. It wrote `runs/signoff.csv`. Run 36's
+  release runs passed on both revisions. `signoff/pending` is empty.
 - Mutant survivor 27: the crossbar's reset state unit test fails on its
   form (`make test-xbar-reset-fault`, in CI).
 - The interface specification (*Bragg-disk locator interface*), the plan
@@ -557,8 +558,8 @@ Open (none of these fails a check):
   databases run 25 rebuilt byte for byte.
 - Release 1.1's open items are listed in its section above: the setup
   margin, bank 0's macro clock lead and the other figures there.
-- Release 1.2's open items are listed in its section above: the release
-  runs, the kit's extra DRC rules, the locked case `release_before_write`,
+- Release 1.2's open items are listed in its section above: the kit's
+  extra DRC rules, the locked case `release_before_write`,
   the first cycles of a reset's span and the peak stage's late row
   registers.
 - Comments in `flow/cts.tcl`, `flow/clock_balance.tcl` and `eco/round.tcl`
