@@ -162,6 +162,6 @@ TopMetal1 grey.
 What was not run
 ----------------
 
-Run 36 ran ``make release`` on this build folder. The kit's extra DRC
-rules were not run on either GDS. No ``make signoff`` without ``--record``
-was run at this commit.
+The kit's extra DRC rules were not run on either GDS, and no ``make
+signoff`` without ``--record`` was run at this commit. The release runs on
+this build folder are run 36's.

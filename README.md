@@ -510,8 +510,8 @@ Closed:
   TopMetal2, four-state reset and floorplan by `[[fault]]` entries of the
   base's configuration (5 of 5 in run 21), the frozen macros and grid by two
   planted faults (run 23), the view check and the feed-point check in
-  run 26, and the gated-flop count and the peak stage's unit test by their
-  fault targets in CI. The floorplan check's new outline test fails on the
+  run 26, and the gated-flop count and the unit tests of the peak stage and
+  the crossbar's reset state by their fault targets in CI. The floorplan check's new outline test fails on the
   fault `widened_die`, tried by hand (`FAIL release 1.0 outline`); sign-off's
   faults check has not yet run that entry.
 - The stage stamps weigh a SPEF file without its `*DATE` line (commit
