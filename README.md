@@ -607,7 +607,7 @@ unit test by CI) and each shown failing once on a bad input, by a
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, the unit tests of the accumulator bank, the peak stage and the crossbar's reset state with their faults, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and `signoff run --early`, and the gated-flop count with its fault (25 minutes in a trial of `.ci/run` at `be16b9d`, 14 of 14 steps, beside a layout run) |
+| `make ci` | The test command: model tests, the unit tests of the accumulator bank, the peak stage and the crossbar's reset state with their faults, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and `signoff run --early`, and the gated-flop count with its fault (20 minutes in a trial of `.ci/run` at `bd2f414`, 14 of 14 steps) |
 | `make signoff` | Every stage to GDS on 12 threads, then the base's sign-off run beside the 138 MHz revision's ECO round (8 threads), the base's views once the round has ended and the base's own checks once its run has ended. The revision's sign-off run, with its views and beside it its own checks, starts once the round has ended and `flow/wait_memory.py` has seen 30 GiB free for five minutes: each sign-off run peaks at 18 to 26 GiB, and two at their peaks ran the 47 GiB machine out of memory (run 28). Each large job's peak memory goes to `build/signoff-memory.log` and a sample a minute to `build/signoff-memory-trace.log`. From an empty build folder it took 4 h 14 min in run 31 and 2 h 42 min in run 35. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make release` | `signoff run --release` on the base, then on the revision, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run). About 35 minutes each on 8 cores and 23 GiB at the peak for release 1.1 (run 32; release 1.0, run 27: about 50 minutes) |
 | `make views` | GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners, for both revisions (`make views-base` and `make views-eco138` for one), in `build/bragg_locator/views` and `build/bragg_locator-eco138/views` |
