@@ -40,6 +40,7 @@ module ingest (
     logic                 capture_clk;
 
     logic [BEAT_BITS-1:0] skid_beat [2];
+    logic [1:0]           skid_reset_seen;
     logic [1:0]           skid_count;
     logic                 skid_write;
     logic                 skid_read;
@@ -53,6 +54,7 @@ module ingest (
     logic                 head_sof;
     logic                 head_eor;
     logic                 head_run;
+    logic                 head_reset_seen;
 
     logic                 in_frame;
     logic                 processed;
@@ -142,6 +144,9 @@ module ingest (
     assign head_eor   = head_beat[33];
     assign head_run   = head_beat[34];
 
+    // A register reset in a cycle in which the head beat waited in the skid buffer
+    assign head_reset_seen = (skid_count != 2'd0) & skid_reset_seen[skid_read];
+
     // Clock the read side of the skid buffer, the frame counters and stage 1 on every pop
     clock_gate u_stage1_gate (
         .clk         (clk),
@@ -175,6 +180,23 @@ module ingest (
         end
 
         assign skid_beat[e] = stored;
+
+        // Note a register reset in any cycle from the one after the edge that takes the beat until its pop.
+        // The entry is written at the end of that first cycle, so it takes the reset of that cycle, and it
+        // keeps any later one. A flag of an empty entry is written again by the next push.
+        logic reset_seen;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                reset_seen <= 1'b0;
+            end else if (skid_push & (skid_write == 1'(e))) begin
+                reset_seen <= settings_reset;
+            end else if (settings_reset) begin
+                reset_seen <= 1'b1;
+            end
+        end
+
+        assign skid_reset_seen[e] = reset_seen;
     end
 
     // Step the read side on a pop from the buffer
@@ -250,12 +272,13 @@ module ingest (
         end
     end
 
-    // Note a register reset during the frame, which can come without a beat
+    // Note a register reset during the frame, which can come without a beat. A px_sof beat that waited in
+    // the skid buffer brings the resets of its wait, which count for its frame from the edge that took it.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             settings_seen <= 1'b0;
         end else if (pop & head_sof) begin
-            settings_seen <= head_run & settings_reset;
+            settings_seen <= head_run & (settings_reset | head_reset_seen);
         end else if (in_frame & processed & settings_reset) begin
             settings_seen <= 1'b1;
         end
