@@ -542,6 +542,8 @@ def release_before_write():
 # Plain disks for the register reset and throughput cases
 
 RESET_RADII = (4, 7, 11, 15)
+STRIPE_COLUMNS = (60, 64, 68)
+RECORD_FIFO_DEPTH = 16
 LATTICE_RADII = (6, 10, 14, 19)
 PAIR_RADII = (5, 9, 13, 17)
 EDGE_SHARE_LIMIT = 0.10
@@ -619,6 +621,33 @@ def reset_counts():
     return Case('reset_counts', settings, stream([pixels]), [7], check=check)
 
 
+def reset_sof_wait():
+    # Frames 0 to 2 are twelve disks of radius 4 with vertical stripes of period 4 in rows 125 to 127,
+    # from column 60, 64 and 68 to the right edge, whose edge pixels fill the edge FIFO just after the
+    # last beat. Frame 3 is the twelve disks alone. The testbench sends frame 3's px_sof beat while the
+    # edge pixels of a striped frame still wait, so that it waits in the skid buffer.
+    settings = model.Settings.circles(RESET_RADII, threshold=200, min_votes=2)
+    disks = [(5.3 + 10 * i, 8.4, 4, 220) for i in range(12)]
+    plain = plain_disks(disks)
+    frames = []
+    for first_column in STRIPE_COLUMNS:
+        pixels = plain.copy()
+        columns = np.arange(first_column, model.WIDTH)
+        pixels[125:128, columns] = np.where(columns & 2, 240, 10).astype(np.uint8)
+        frames.append(pixels)
+    frames.append(plain)
+
+    def check(result):
+        striped = [len(frame.disks) for frame in result.frames[:3]]
+        require(all(count > RECORD_FIFO_DEPTH for count in striped),
+                f'reset_sof_wait: striped frames give {striped} records, not more than the record FIFO holds')
+        require(len(result.frames[3].disks) == 67, f'reset_sof_wait: frame 3 gives {len(result.frames[3].disks)}')
+        rows = [np.asarray(frame.edges.y) for frame in result.frames]
+        require(all((row >= 124).sum() > (rows[3] >= 124).sum() for row in rows[:3]),
+                'reset_sof_wait: the stripes add no edge pixels')
+    return Case('reset_sof_wait', settings, stream(frames), [12, 12, 12, 12], check=check)
+
+
 def lattice():
     settings = model.Settings.circles(LATTICE_RADII, threshold=881, min_votes=3)
     disks = lattice_disks(14, 4.5, 200, 3.7, 5.3)
@@ -644,7 +673,7 @@ def edge_band():
 
 CASES = [smoke, workload, disk_ring, bottom_rows, row63_stale, short_frame, long_frame, missing_eor, saturate, many_disks,
          frame_two_ahead, ring_margin, next_owner, bank_counts, marker_pack, release_before_write, reset_after_frame,
-         reset_waiting, reset_counts, lattice, lattice_pair, edge_band]
+         reset_waiting, reset_counts, lattice, lattice_pair, edge_band, reset_sof_wait]
 
 
 # Output
