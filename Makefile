@@ -60,7 +60,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_VIEW_THREADS ?= 4
 SIGNOFF_START_GIB ?= 30
-OWN_CHECKS := check-floorplan clock-report check-topmetal2 scan-shift xcheck check-views
+OWN_CHECKS := check-floorplan clock-report check-topmetal2 scan-shift xcheck check-views gatesim-sof-wait
 MEMORY_LOG := build/signoff-memory.log
 MEMORY_TRACE := build/signoff-memory-trace.log
 MEASURE = $(PYTHON) flow/memory_watch.py --log $(MEMORY_LOG) --trace $(MEMORY_TRACE) --label
@@ -114,6 +114,8 @@ signoff-eco138: eco
 	cat build/signoff-views-eco138.log; \
 	echo "signoff: check-views-eco138"; \
 	$(MAKE) --no-print-directory check-views-eco138 || { failed=1; echo "signoff: check-views-eco138 failed"; }; \
+	echo "signoff: gatesim-sof-wait-eco138"; \
+	$(MAKE) --no-print-directory gatesim-sof-wait-eco138 || { failed=1; echo "signoff: gatesim-sof-wait-eco138 failed"; }; \
 	test $$failed -eq 0
 
 # The release bars, under which nothing may stand open, on both revisions, after make signoff
@@ -139,7 +141,7 @@ model:
 
 # Continuous integration
 CI_STEPS := test-model test-acc-bank test-acc-bank-fault test-peak test-peak-fault test-xbar-reset \
-	test-xbar-reset-fault cases-current lock lock-eco bench ci-flow gated-flops \
+	test-xbar-reset-fault cases-current lock lock-eco bench bench-sof-wait ci-flow gated-flops \
 	gated-flops-fault
 
 ci:
@@ -237,6 +239,23 @@ test-xbar-reset-fault:
 	else \
 		echo "test-xbar-reset-fault: the test did not fail on every seed (status $$status)"; exit 1; \
 	fi
+
+# The testbench's run reset_sof_wait, a register reset while a px_sof beat waits in the skid buffer, in
+# Verilator at 8 and 16 vote lanes, and on a copy whose pop of a px_sof beat ignores the reset of its wait,
+# which must fail at both widths. The sign-off command runs it as an extra bench for coverage and mutants
+# only, since design.json holds the twelve runs that it takes in one bench.
+.PHONY: bench-sof-wait gatesim-sof-wait gatesim-sof-wait-eco138
+
+bench-sof-wait:
+	PYTHON=$(PYTHON) tests/bench/run_sof_wait.sh
+
+# The same run on the base's synthesis and final netlists, and on the 138 MHz revision's final netlist, with
+# the gate-level benches that the sign-off runs build, from the four starts of their gatesim check
+gatesim-sof-wait:
+	tests/bench/gatesim_sof_wait.sh build/signoff/full/gatesim/synth build/signoff/full/gatesim/final
+
+gatesim-sof-wait-eco138:
+	tests/bench/gatesim_sof_wait.sh $(ECO_SIGNOFF)/gatesim/final
 
 # Four-state reset check in Icarus
 .PHONY: xcheck

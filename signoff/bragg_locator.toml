@@ -19,6 +19,17 @@ gds = "$flow_build/final/final.gds"
 [decks]
 extra_rules = false
 
+# The testbench's run reset_sof_wait, a register reset while a px_sof beat waits in the skid buffer, runs
+# as a second bench of the same testbench, since design.json already holds the twelve runs that the
+# command takes in one bench. An extra bench counts for coverage and mutants but not at a release, and
+# the command's gate-level runs leave it out: make gatesim-sof-wait runs it on both netlists, and make
+# bench-sof-wait at 8 and 16 vote lanes (Verification plan, section Register reset while a px_sof beat
+# waits).
+[[extra_bench]]
+top = "bragg_locator_tb"
+files = ["tb/bragg_locator_tb.sv"]
+plusargs = ["+test=reset_sof_wait +seed=7"]
+
 # Modes
 [[mode]]
 name = "func"
