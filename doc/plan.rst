@@ -175,7 +175,13 @@ FIFO, counted from ``frame_start``, so a frame still in its beats or passes
 counts as well. An end record taken while ``settings_reset`` is high or
 ``marked`` is not zero carries ``SETTINGS_RESET``, each such take counts
 ``marked`` down, and an end record parked in the spare takes a reset that
-comes while it waits.
+comes while it waits. ``frame_start`` marks the frame when its ``px_sof``
+beat leaves the ingest's capture register or skid buffer, which can be long
+after the port took it while the edge FIFO is full. Each skid buffer entry
+therefore keeps a flag of the reset in the cycles of its wait, from the
+cycle after the edge that takes the beat, and the ingest's frame note
+``settings_seen`` takes it when a ``px_sof`` beat leaves, so that the frame
+reports ``SETTINGS_RESET`` from its frame-end record.
 
 Memories
 --------

@@ -126,6 +126,11 @@ Runs
        after 12 rows, with d counted from the edge that takes the cutting
        ``px_sof`` beat. Each part also runs alone as ``+test=reset_counts``,
        ``reset_waiting`` or ``reset_after_frame``.
+   * - ``+test=reset_sof_wait +seed=7``
+     - reset_sof_wait
+     - A register reset while a frame's ``px_sof`` beat waits in the skid
+       buffer, 23 steps, each pair of frames judged as in reset_span. A
+       second bench of the same testbench, described below.
 
 Every run starts from random inputs on all ports, then resets both domains and
 reads ``STATUS`` and ``FRAME_COUNT`` through the clear sweep. Every run prints
@@ -257,6 +262,79 @@ the testbench delays these frames by one cycle when needed to place the
 frame-end record at a ``cfg_clk`` edge. If a frame still lands at the other
 phase, the reset moves one cycle further from the edge on its own side, and
 the run prints the placement that it used.
+
+Register reset while a px_sof beat waits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run reset_sof_wait judges frames by the same rule and code as
+reset_span, for a frame whose ``px_sof`` beat the port has taken but the
+ingest has not yet passed on, because the edge FIFO is full. The case draws
+twelve disks of radius 4 at level 220 on y = 8.4, centred at x = 5.3 + 10i,
+with the settings of reset_span and ``MIN_VOTES`` 2. In frames 0 to 2, rows
+125 to 127 also carry vertical stripes of period 4 (240 where bit 1 of x is
+set, 10 elsewhere) from column 60, 64 or 68 to the right edge. Their edge
+pixels fill the edge FIFO just after the frame's last beat and vote into
+grid rows that the frame's passes have not released. The model gives 104,
+102 and 100 records for the striped frames and 67 for frame 3, the disks
+alone.
+
+Each step sends a striped frame at full rate with ``disk_ready`` low from
+its first beat; cycle 0 is the edge that takes its last beat. The
+testbench then offers frame 3's ``px_sof`` beat alone, in the cycle before
+a planned edge, and a register reset of 4 ``cfg_clk`` cycles. ``disk_ready``
+rises after cycle 310, and frame 3's other beats follow at full rate. The
+step fails if the port does not take the beat at the planned edge, if the
+reset is not noted in the planned cycles, or if ``px_ready`` is high in
+the cycle after that edge, since with no other beat offered that shows
+that the beat left at once. While one beat waits, ``px_ready`` is never
+high in two cycles in a row, and the run prints until when the beat waited.
+
+- Twelve steps, for each of the three striped frames: the ``px_sof`` beat
+  taken at cycle 16, 22, 140 or 270, and ``cfg_rst_n`` falling behind the
+  ``cfg_clk`` edge at or after cycle 272, so that the domain is in reset in
+  cycles 278 to 285. The beat waits past cycle 310 in every step, across the
+  whole reset.
+- Eleven steps with the stripes from column 64: ``cfg_rst_n`` falling behind
+  the ``cfg_clk`` edge at or after cycle 24 (reset in cycles 30 to 37), and
+  the ``px_sof`` beat taken 0 to 10 cycles before the last cycle in reset,
+  at cycles 37 down to 27. The reset span thus ends in the first 0 to 10
+  cycles after the edge that takes the beat.
+
+The reset meets every striped frame. The ``px_sof`` beat is on the port in
+the cycle before the edge that takes it, and ``RUN`` is sampled on that beat
+(*Bragg-disk locator interface*, section Frames). Where the domain is in
+reset in that cycle (beat taken at
+cycles 31 to 37), ``RUN`` reads its reset value, frame 3 is dropped, and
+the step fails on any record of it. Otherwise (cycles 16 to 270 and 27 to
+30) frame 3 is processed and the reset meets it from its first cycle. Its
+records must be a prefix of the model's 67 and its frame-end record must
+carry ``SETTINGS_RESET``. The testbench clears ``STATUS`` once the striped
+frame's frame-end record has arrived, so that ``STATUS`` then holds frame
+3's faults alone and must show ``SETTINGS_RESET`` for it. The run takes
+about 247,500 core cycles.
+
+The command allows twelve runs in one bench, and ``design.json`` holds
+twelve, so the run is a second bench of the same testbench and top
+(``[[extra_bench]]`` in both sign-off configurations). Such a bench counts
+for coverage and mutants but not at a release, and neither the bench check
+nor the gate-level check of the command runs it. The project runs it
+itself:
+
+- ``make bench-sof-wait`` (``tests/bench/run_sof_wait.sh``, in CI) builds
+  the testbench in Verilator at 8 and 16 vote lanes, the width set in a
+  copy of the RTL since the bench overrides no parameter, and runs the
+  run at both. It builds and runs the same two widths on a copy patched by
+  ``tests/faults/sof_wait_unseen.patch``, whose pop of a ``px_sof`` beat
+  ignores the reset of the beat's wait, the fault of release 1.2. The target
+  fails unless the RTL passes at both widths and the patched copy fails at
+  both on frame 3's frame-end record without ``SETTINGS_RESET``.
+- ``make gatesim-sof-wait`` (``tests/bench/gatesim_sof_wait.sh``, one of the
+  own checks of ``make signoff``) runs the run on the base's synthesis and
+  final netlists with the gate-level benches that the command's gatesim
+  check builds, from the same four starts as that check (three random, all
+  ones). ``make gatesim-sof-wait-eco138`` does the same on the 138 MHz
+  revision's final netlist once its sign-off run has ended. The targets fail
+  where a bench is missing.
 
 Acceptance frames
 ~~~~~~~~~~~~~~~~~
