@@ -124,6 +124,71 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] 
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets
 
+# Split tree buffers over the fanout limit
+# The tree builder can give the root of an H-tree 16 branches (run 37: the roots of u_peak.disk_clk and
+# of one copy of the Sobel window gate, with 64 and 57 sinks), which breaks the kit's fanout limit of 8
+# on the tree. Each such buffer keeps the half of its loads on one side of the median along its box's
+# longer side and stands at their centre, and a copy of it on the same input net takes the other half.
+proc split_over_fanout {limit} {
+    global block
+    set copies 0
+    set pending 1
+    while {$pending} {
+        set pending 0
+        foreach inst [$block getInsts] {
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm X]
+            set net [$output getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+            set items {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lassign [[$iterm getInst] getLocation] x y
+                lappend items [list $iterm $x $y]
+            }
+            if {[llength $items] <= $limit} continue
+
+            # Cut the loads at the median of the longer side
+            set xs [lmap item $items {lindex $item 1}]
+            set ys [lmap item $items {lindex $item 2}]
+            set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+            set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            set axis [expr {$width >= $height ? 1 : 2}]
+            set items [lsort -integer -index $axis $items]
+            set half [expr {[llength $items] / 2}]
+            set kept [lrange $items 0 [expr {$half - 1}]]
+            set moved [lrange $items $half end]
+
+            # Hang the second half on a copy beside them
+            set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$copies"]
+            set copy_net [odb::dbNet_create $block "[$net getName]_split$copies"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect [[$inst findITerm A] getNet]
+            [$copy findITerm X] connect $copy_net
+            foreach item $moved {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            foreach target [list $inst $copy] group [list $kept $moved] {
+                set sum_x 0
+                set sum_y 0
+                foreach item $group {
+                    set sum_x [expr {$sum_x + [lindex $item 1]}]
+                    set sum_y [expr {$sum_y + [lindex $item 2]}]
+                }
+                $target setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+                $target setPlacementStatus PLACED
+            }
+            puts "Split [$inst getName]: [llength $items] loads, [llength $moved] to [$copy getName]"
+            incr copies
+            set pending 1
+        }
+    }
+    puts "Tree buffers over a fanout of $limit: $copies copies added"
+}
+split_over_fanout $cts_cluster_size
+
 # Size the leaf buffers down
 # The tree builder takes sg13g2_buf_16 for nearly every buffer. A leaf buffer drives at most 8 clock pins
 # within the cluster diameter, and behind the clock gates the leaves are most of the tree. On run 29's

@@ -25,6 +25,9 @@ for folder in "$@"; do
     [ -x "$folder/obj/bench" ] || fail "no gate-level bench $folder/obj/bench: run the sign-off run first"
 done
 
+# A run passes when its last line is BENCH PASS, leaving out Verilator's closing lines and the lines of
+# the sign-off command's probes, which that bench carries, and with no ERROR or BENCH FAIL before it.
+
 # Run the four starts of a netlist side by side, one netlist after the other, from the project root where
 # the case files lie
 for folder in "$@"; do
@@ -45,7 +48,7 @@ for folder in "$@"; do
         name=${start%%:*}
         log="$folder/sof_wait.$name.log"
         status=$(cat "$log.status" 2>/dev/null || echo none)
-        if [ "$status" = 0 ] && [ "$(grep -v '^- ' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q "ERROR\|BENCH FAIL" "$log"; then
+        if [ "$status" = 0 ] && [ "$(grep -v -e '^- ' -e '^SIGNOFF ' -e '^$' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q "ERROR\|BENCH FAIL" "$log"; then
             echo "gatesim-sof-wait: $folder from $name passes ($(grep -h '^FIGURE cycles' "$log"))"
         else
             echo "gatesim-sof-wait: $folder from $name does not pass (exit $status), see $log"

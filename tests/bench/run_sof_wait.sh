@@ -77,7 +77,7 @@ failed=0
 for name in lanes8 lanes16; do
     log="$BUILD/$name/run.log"
     status=$(cat "$BUILD/$name/status" 2>/dev/null || echo none)
-    if [ "$status" = 0 ] && [ "$(grep -v '^- ' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q "ERROR\|BENCH FAIL" "$log"; then
+    if [ "$status" = 0 ] && [ "$(grep -v -e '^- ' -e '^SIGNOFF ' -e '^$' "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q "ERROR\|BENCH FAIL" "$log"; then
         echo "bench-sof-wait: $name passes ($(grep -h '^FIGURE cycles' "$log"))"
     else
         echo "bench-sof-wait: $name does not pass (exit $status), see $log"
