@@ -332,3 +332,12 @@ has neither a row nor a record.
      - 0
      - pass, 590 rules, both revisions
      - run 35's databases; SIGNOFF PASS with the release bars on both, record 19 of 19 and 21 of 21 within 2%
+   * - 37 release 1.3 from an empty build folder, recorded
+     - ``7a7f008`` (``make signoff SIGNOFF_FLAGS=--record``, fresh clone)
+     - Every stage, both sign-off runs, views and every project check of both
+     - +0.293 (+0.109 ns at 7.246 ns)
+     - 0
+     - +0.047 (+0.050 ns at 7.246 ns)
+     - 0
+     - pass, 590 rules, both revisions
+     - 107,459 instances, 1,737,449 um2; 89.44 mW and 92.83 mW; SIGNOFF FAIL on both (electrical, two tree roots at a fanout of 16)
