@@ -341,3 +341,12 @@ has neither a row nor a record.
      - 0
      - pass, 590 rules, both revisions
      - 107,459 instances, 1,737,449 um2; 89.44 mW and 92.83 mW; SIGNOFF FAIL on both (electrical, two tree roots at a fanout of 16)
+   * - 38 split tree roots on run 37's placement
+     - ``c2e3164`` (``make final`` from the tree step, run 37's placement copied)
+     - Tree, route, repair, final
+     - +0.338 (repair's own loads)
+     - 0
+     - +0.050 (repair's own loads)
+     - 0
+     - not run
+     - no clock buffer over 8 loads; 0 router violations

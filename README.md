@@ -17,7 +17,18 @@ TopMetal1 grey. The north and south macro rows hold the line buffers (west
 ends) and banks 0 to 3, and the center pair in the east holds banks 4 to 7,
 its two rows one cell row apart.
 
-**Status: release 1.2, the repaired peak stage, is signed off and
+**Status: release 1.3, which repairs the ingest's register reset note
+for a waiting `px_sof` beat, is not signed off.** Run 37, one `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder at commit `7a7f008`,
+gave SIGNOFF FAIL on both revisions on one cause, two clock tree root
+buffers at a fanout of 16 against the kit's limit of 8 (sign-off's
+`electrical` check), and every other check passed (see *Release 1.3*).
+The tree step now splits such buffers (commit `c2e3164`, run 38), and the
+layout has to be signed off again from an empty build folder.
+`signoff/pending` lists the two misses. Release 1.2 stays the last
+signed-off release.
+
+**Release 1.2, the repaired peak stage, is signed off and
 released on both revisions at commit `81dba13`.** Run 35, one `make signoff
 SIGNOFF_FLAGS=--record` from an empty build folder at commit `e1b201a`,
 gave SIGNOFF PASS for the 133 MHz base and SIGNOFF PASS for the 138 MHz
@@ -28,7 +39,7 @@ on both revisions (see *Release 1.2*). Release 1.2 keeps release
 1.1's outline, pins, macro places and grid, and changes the peak stage and
 the record port: a register reset is now reported for every frame that it
 can change, a disabled radius gives no record, and frames of up to 256
-records keep the 4,500-cycle pace. `signoff/pending` is empty.
+records keep the 4,500-cycle pace.
 
 **Release 1.1 is signed off and released on both revisions at
 commit `a5a7964`** (runs 31 and 32), and **release 1.0 at commit
@@ -36,10 +47,12 @@ commit `a5a7964`** (runs 31 and 32), and **release 1.0 at commit
 
 ## Targets and results
 
-Release 1.2, from run 35 (`make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of commit `e1b201a` with an empty build folder; `runs/signoff.csv` is
-that run's record, and `runs/35-release-1.2.rst` its record of the run).
-Release 1.1's and release 1.0's figures are in their sections below.
+Release 1.2, the last signed-off release, from run 35 (`make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit `e1b201a` with an empty
+build folder; `runs/signoff.csv` is that run's record, and
+`runs/35-release-1.2.rst` its record of the run). Release 1.3's figures from
+run 37, which is not signed off, are in its section below, and release
+1.1's and release 1.0's in theirs.
 
 | Target | Specification | 133 MHz base (`bragg_locator`) | 138 MHz revision (`bragg_locator-eco138`) |
 |---|---|---|---|
@@ -75,6 +88,89 @@ Release 1.1's and release 1.0's figures are in their sections below.
 | Port registers near the mean arrival (own check) | within 0.3 ns | worst +0.133 ns (`disk_data`, slow corner; `make clock-report`) | the same (`make eco-clock-report`) |
 | TopMetal2 | nothing drawn | pass (`make check-topmetal2`) | frozen (TopVia2 and TopMetal2 unchanged) |
 | Liberty views against sign-off's timing | within 5 ps | pass, largest difference 0.8 ps (`make check-views`) | pass, largest difference 0.8 ps (`make check-views-eco138`) |
+
+## Release 1.3
+
+Release 1.3 repairs one fault of release 1.2's ingest and keeps the outline,
+pins, macro places and grid. The RTL change is commit `aafbd7d`, and the
+bench run and its case follow in `e7bf808`, `4f8a34a` and `fc04fef`.
+
+- A frame whose `px_sof` beat waited in the ingest's skid buffer, behind a
+  full edge FIFO, across a whole register reset lost all of its records
+  without notice. The ingest noted a register reset for a frame only once
+  the beat left the skid buffer, so the frame ran with the reset settings
+  and its frame-end record came without `SETTINGS_RESET`. Each skid buffer
+  entry now keeps a flag of the reset in the cycles of its wait, from the
+  cycle after the edge that takes the beat, and the frame takes that flag
+  with its `px_sof` beat (*Bragg-disk locator plan*, section Ring ownership and the peak stage).
+  A frame that a register reset meets from the edge that takes its
+  `px_sof` beat now reports `SETTINGS_RESET` wherever the beat waits
+  (*Bragg-disk locator interface*, section Resets).
+
+The bench run `reset_sof_wait` (*Bragg-disk locator verification*, section
+Register reset while a px_sof beat waits) fails on release 1.2's ingest and
+passes on release 1.3's RTL at 8 and 16 vote lanes and on both netlists. It
+sweeps a `px_sof` beat that waits in the skid buffer across a whole reset,
+taken 16 to 270 cycles after the last beat of three frames whose edge pixels
+fill the edge FIFO, and resets whose span ends 0 to 10 cycles after the edge
+that takes such a beat. Where the domain is in reset in the cycle in which
+the beat is on the port, `RUN` reads its reset value and the frame must be
+dropped; where the reset starts in the cycle after that edge or later, the
+frame must report `SETTINGS_RESET`.
+
+The run is a second bench of the same testbench (`[[extra_bench]]`),
+because `design.json` already holds the twelve runs that sign-off takes in
+one bench. Sign-off counts it for coverage and mutants but not at a
+release, and its bench and gate-level checks leave it out, so the project
+runs it itself: `make bench-sof-wait` at 8 and 16 lanes and on a faulty
+copy (in CI), and `make gatesim-sof-wait` and `gatesim-sof-wait-eco138` on
+the gate-level benches that sign-off builds (own checks of `make signoff`).
+
+Run 37 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
+`7a7f008` with an empty build folder, `runs/37-release-1.3-fanout.rst`) laid
+the new RTL out on the frozen outline, pins, macro places and grid. Both
+revisions failed sign-off's `electrical` check alone. The tree builder gave
+the H-tree roots of `u_peak.disk_clk` and of one copy of the Sobel window
+gate 16 branches each, against the kit's fanout limit of 8, and the 138 MHz
+revision freezes that tree. The own checks `gatesim-sof-wait` and
+`gatesim-sof-wait-eco138` also failed, on a parse fault of their script
+while every run passed. With the script fixed (commit `c2e3164`), the new
+run passes on the base's synthesis and final netlists and on the
+revision's final netlist from all four starts. Every other check of both
+revisions passed. Run 38 (`runs/38-tree-split.rst`) ran the corrected tree
+step on run 37's placement through routing and repair: no clock buffer
+over 8 loads, 0 router violations, +0.338 ns of setup and +0.050 ns of hold
+on the repair's own loads. It was not signed off.
+
+| Figure | Release 1.2, run 35 | Release 1.3, run 37 (`7a7f008`), base | Release 1.3, run 37, 138 MHz revision |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS; SIGNOFF PASS | SIGNOFF FAIL: 28 passed, `electrical` failed (fanout 16 at two tree roots) | SIGNOFF FAIL: 29 passed, `electrical` failed (the same tree) |
+| Setup, slow corner, extracted | +0.301 ns; +0.102 ns at 7.246 ns | +0.293 ns | +0.109 ns at 7.246 ns |
+| Hold, all modes and corners | +0.042 ns; +0.051 ns | +0.047 ns (fast corner) | +0.050 ns |
+| Power, workload, typical corner (goals 105 and 109 mW) | 89.42 mW; 92.80 mW | 89.44 mW | 92.83 mW |
+| Register reset runs | `reset_span` pass | `reset_span` pass; `reset_sof_wait` pass on the RTL at 8 and 16 lanes and on both netlists | `reset_sof_wait` pass on the final netlist |
+| Bench, coverage, mutants, gate-level runs, equivalence | pass; mutants 28 of 30 | pass; mutants 28 of 30, control 20 of 20 | pass |
+| Logic cells (sign-off's count), flops | 69,156; 12,226 | 69,099; 12,228 | the same netlist |
+| Cell area | 1,742,319 um2; 1,742,555 um2 | 1,737,449 um2 | 1,737,676 um2 |
+| ECO round at 138 MHz | 25 cells, 236 um2 | | 24 cells (0.022%), 227 um2 (0.013%) |
+| Own clock reports | pass | pass; `core_clk` skew 0.410 ns at the slow corner, `disk_*` +0.063 ns, thinnest macro lead 0.106 ns (bank 4, fast) | pass |
+| DRC (590 rules), LVS, antenna, IR drop | clean; 0.28% | clean; 0.25% | clean; 0.26% |
+
+Open in release 1.3:
+
+- Sign-off of both revisions: one `make signoff` from an empty build
+  folder with the split tree roots, and `make release` on it.
+- The kit's extra DRC rules have not been run on release 1.3's GDS files.
+- The run `reset_sof_wait` sweeps a `px_sof` beat that waits alone in the
+  skid buffer. A beat that waits as the second entry, behind the previous
+  frame's last beat, is not swept.
+- The 16-lane run is on the RTL only, since the layout is at 8 lanes.
+- The locked case `release_before_write` and mutant survivors 27 and 31
+  stand as in release 1.2.
+
+No layout script or patch of release 1.2 became unneeded. The repair
+stage's clock balance (`flow/clock_balance.tcl`) stays in the flow and moved
+no branch in runs 37 and 38.
 
 ## Release 1.2
 
@@ -166,9 +262,10 @@ Open in release 1.2:
   lane 3 resetting to 4; sign-off's report does not name the lane, and the
   test checks every lane). Neither unit test counts in sign-off's mutant
   check.
-- The exact first cycles of a register reset's span, just after a frame's
-  `px_sof` beat, are not swept by the bench (its end is hit exactly in both
-  directions).
+- The first cycles of a register reset's span just after a frame's
+  `px_sof` beat are swept from release 1.3 on by the run `reset_sof_wait`,
+  with the span ending 0 to 10 cycles after the edge that takes the beat
+  (see *Release 1.3*).
 - The skew over all `core_clk` flops is 1.606 ns at the slow corner
   (release 1.1: 0.534 ns). The latest are 116 flops of the peak stage's
   row registers (`u_peak.incoming`, `u_peak.first_row`), clocked 4.0 to
@@ -439,6 +536,12 @@ freeze.
 
 Closed:
 
+- Release 1.3's RTL and bench: a frame whose `px_sof` beat waits in the
+  skid buffer across a register reset reports `SETTINGS_RESET`. The run
+  `reset_sof_wait` fails on release 1.2's RTL and synthesis netlist, and
+  passes on release 1.3's RTL at 8 and 16 lanes (`make bench-sof-wait`, in
+  CI, with its fault) and on run 37's three netlists (`make
+  gatesim-sof-wait`, `gatesim-sof-wait-eco138`).
 - Release 1.2's RTL and bench (commit `80b80c1`): the register reset rule
   of the peak stage and the record port, the peak test's enables and the
   peak stage's pace on frames of up to 256 records, with the run
@@ -559,9 +662,12 @@ Open (none of these fails a check):
 - Release 1.1's open items are listed in its section above: the setup
   margin, bank 0's macro clock lead and the other figures there.
 - Release 1.2's open items are listed in its section above: the kit's
-  extra DRC rules, the locked case `release_before_write`,
-  the first cycles of a reset's span and the peak stage's late row
-  registers.
+  extra DRC rules, the locked case `release_before_write` and the peak
+  stage's late row registers.
+- Release 1.3 is not signed off: run 37 failed sign-off's `electrical`
+  check on both revisions at two clock tree roots (fanout 16, limit 8),
+  listed in `signoff/pending`. Its other open items are in its section
+  above.
 - Comments in `flow/cts.tcl`, `flow/clock_balance.tcl` and `eco/round.tcl`
   carry the history of the runs that shaped them. All are stage inputs, so
   editing them reruns the flow from the tree step or the repair round, and
@@ -602,12 +708,14 @@ unit test by CI) and each shown failing once on a bad input, by a
 | The crossbar's skid buffer and decoded head at their reset values, where no port shows them (mutant survivor 27) | `make test-xbar-reset` (fault: `make test-xbar-reset-fault`), both in CI |
 | No record lost or overwritten when `disk_ready` holds the gated record FIFO full | `make test-peak` (fault: `make test-peak-fault`), both in CI |
 | Every register with a load enable behind a clock gate or listed with its reason | `make gated-flops` (fault: `make gated-flops-fault`), both in CI |
+| The run `reset_sof_wait` at 8 and 16 vote lanes | `make bench-sof-wait` (its fault runs in the same target), in CI |
+| The run `reset_sof_wait` on the gate-level netlists | `make gatesim-sof-wait`, `make gatesim-sof-wait-eco138` (seen failing on release 1.2's synthesis netlist, run 37's record) |
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, the unit tests of the accumulator bank, the peak stage and the crossbar's reset state with their faults, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and `signoff run --early`, and the gated-flop count with its fault (20 minutes in a trial of `.ci/run` at `bd2f414`, 14 of 14 steps) |
+| `make ci` | The test command: model tests, the unit tests of the accumulator bank, the peak stage and the crossbar's reset state with their faults, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and `signoff run --early`, the reset_sof_wait run at 8 and 16 lanes with its fault, and the gated-flop count with its fault (20 minutes in a trial of `.ci/run` at `c2e3164`, 15 of 15 steps) |
 | `make signoff` | Every stage to GDS on 12 threads, then the base's sign-off run beside the 138 MHz revision's ECO round (8 threads), the base's views once the round has ended and the base's own checks once its run has ended. The revision's sign-off run, with its views and beside it its own checks, starts once the round has ended and `flow/wait_memory.py` has seen 30 GiB free for five minutes: each sign-off run peaks at 18 to 26 GiB, and two at their peaks ran the 47 GiB machine out of memory (run 28). Each large job's peak memory goes to `build/signoff-memory.log` and a sample a minute to `build/signoff-memory-trace.log`. From an empty build folder it took 4 h 14 min in run 31 and 2 h 42 min in run 35. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make release` | `signoff run --release` on the base, then on the revision, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run). About 35 minutes each on 8 cores and 23 GiB at the peak for release 1.1 (run 32; release 1.0, run 27: about 50 minutes) |
 | `make views` | GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners, for both revisions (`make views-base` and `make views-eco138` for one), in `build/bragg_locator/views` and `build/bragg_locator-eco138/views` |
@@ -623,6 +731,8 @@ unit test by CI) and each shown failing once on a bad input, by a
 | `make xcheck` | Four-state reset check of the RTL in Icarus |
 | `make test-acc-bank` | Unit test of the accumulator bank's forwards in Icarus; `make test-acc-bank-fault` shows it failing on broken copies (three broken forwards and mutant survivor 31) |
 | `make test-xbar-reset` | Reset state unit test of the vote crossbar in Icarus; `make test-xbar-reset-fault` shows it failing when one lane of the decoded head address resets to 4, the form of mutant survivor 27 |
+| `make bench-sof-wait` | The testbench's run `reset_sof_wait` in Verilator at 8 and 16 vote lanes, and on a copy with the fault `tests/faults/sof_wait_unseen.patch`, which must fail at both |
+| `make gatesim-sof-wait`, `gatesim-sof-wait-eco138` | The same run on the gate-level benches of sign-off's gatesim check, from its four starts |
 | `make test-peak` | Unit test of the peak stage in Icarus with `disk_ready` held low while column groups are in flight; `make test-peak-fault` shows it failing when the staged records leave the credit count |
 | `make gated-flops` | Flops behind a clock gate and free-running flops by unit and clock in the synthesized netlist, against `flow/free_running.tsv`; `make gated-flops-fault` shows it failing on a flop moved off its gate |
 | `make power-sources` | Writes the drop analysis feed points from the power grid |
