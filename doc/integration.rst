@@ -370,6 +370,27 @@ passed. What you will see differ:
   is 0.24% at 133 MHz and 0.25% at 138 MHz on the worse rail, with the
   same feed points.
 
+Release 1.3
+-----------
+
+Release 1.3 repairs one fault of release 1.2's ingest and keeps the
+outline, the pins and their order, the macro places and the supply grid of
+release 1.0. It is not signed off yet. Run 37 built both revisions from an
+empty build folder at commit ``7a7f008`` and failed sign-off's electrical
+check on two clock tree roots over the fanout limit, which the tree step now
+splits (run 38). What you will see differ:
+
+- A frame whose ``px_sof`` beat the port has taken while the block's edge
+  FIFO is full waits inside the block. A register reset during that wait
+  now meets the frame as *Bragg-disk locator interface*, section Resets,
+  counts it, so the frame reports ``SETTINGS_RESET`` in its frame-end
+  record and in ``STATUS``. Release 1.2 ran such a frame with the reset
+  settings and reported no ``SETTINGS_RESET``, so its records were missing
+  without notice.
+- The timing views, clock arrivals and power figures of release 1.3 are not
+  given here until its layout is signed off. Run 37's figures are in its
+  record.
+
 Release 1.2
 -----------
 
