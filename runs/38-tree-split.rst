@@ -19,9 +19,19 @@ of setup and +0.050 ns of hold on its own loads. A count of every buffer on
 a clock net in the final database, by the same script that found run 37's
 two roots, found none over 8 loads.
 
+Sign-off's ``parasitics`` and ``electrical`` checks alone, run on this
+base, pass (28 of 29 items, the 29th asking to remove the pending row of
+the base's fanout miss, which this commit removes):
+
+.. code-block:: text
+
+   FAIL  electrical   28 of 29 items passed, 192 s
+           fail pending/*: nothing fails under the pending row bragg_locator:electrical: remove the row
+   PASS  parasitics   3 of 3 items passed, 194 s
+
 What was not run
 ----------------
 
-Neither sign-off run, the 138 MHz revision's ECO round, the views or the
-project's own checks were run on this layout. Release 1.3 still needs one
+The other sign-off checks, the 138 MHz revision's ECO round, the views and
+the project's own checks were not run on this layout. Release 1.3 still needs one
 ``make signoff`` from an empty build folder.

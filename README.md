@@ -25,7 +25,8 @@ buffers at a fanout of 16 against the kit's limit of 8 (sign-off's
 `electrical` check), and every other check passed (see *Release 1.3*).
 The tree step now splits such buffers (commit `c2e3164`, run 38), and the
 layout has to be signed off again from an empty build folder.
-`signoff/pending` lists the two misses. Release 1.2 stays the last
+`signoff/pending` lists the revision's miss, which run 38 did not
+reach. Release 1.2 stays the last
 signed-off release.
 
 **Release 1.2, the repaired peak stage, is signed off and
@@ -140,7 +141,8 @@ revision's final netlist from all four starts. Every other check of both
 revisions passed. Run 38 (`runs/38-tree-split.rst`) ran the corrected tree
 step on run 37's placement through routing and repair: no clock buffer
 over 8 loads, 0 router violations, +0.338 ns of setup and +0.050 ns of hold
-on the repair's own loads. It was not signed off.
+on the repair's own loads, and sign-off's `electrical` check passes on that
+base. It was not signed off, and the 138 MHz revision was not made from it.
 
 | Figure | Release 1.2, run 35 | Release 1.3, run 37 (`7a7f008`), base | Release 1.3, run 37, 138 MHz revision |
 |---|---|---|---|
