@@ -282,7 +282,12 @@ Each step sends a striped frame at full rate with ``disk_ready`` low from
 its first beat; cycle 0 is the edge that takes its last beat. The
 testbench then offers frame 3's ``px_sof`` beat alone, in the cycle before
 a planned edge, and a register reset of 4 ``cfg_clk`` cycles. ``disk_ready``
-rises after cycle 310, and frame 3's other beats follow at full rate. The
+rises after cycle 310, and frame 3's other beats follow at full rate, or,
+in every second step, once ``px_ready`` has been high in two cycles in a
+row, so that the ``px_sof`` beat leaves the skid buffer alone. The skid
+buffer's entries are written in turn, and that one push fewer places the
+waiting beat in the other entry in the following steps: at 8 and at 16
+vote lanes, the beat waits in each of the two entries in some steps. The
 step fails if the port does not take the beat at the planned edge, if the
 reset is not noted in the planned cycles, or if ``px_ready`` is high in
 the cycle after that edge, since with no other beat offered that shows
@@ -323,11 +328,15 @@ itself:
 - ``make bench-sof-wait`` (``tests/bench/run_sof_wait.sh``, in CI) builds
   the testbench in Verilator at 8 and 16 vote lanes, the width set in a
   copy of the RTL since the bench overrides no parameter, and runs the
-  run at both. It builds and runs the same two widths on a copy patched by
-  ``tests/faults/sof_wait_unseen.patch``, whose pop of a ``px_sof`` beat
-  ignores the reset of the beat's wait, the fault of release 1.2. The target
-  fails unless the RTL passes at both widths and the patched copy fails at
-  both on frame 3's frame-end record without ``SETTINGS_RESET``.
+  run at both. It builds and runs the same two widths on three faulty
+  copies: ``tests/faults/sof_wait_unseen.patch``, whose pop of a
+  ``px_sof`` beat ignores the reset of the beat's wait, the fault of
+  release 1.2, and ``sof_wait_entry0.patch`` and ``sof_wait_entry1.patch``,
+  in which one skid buffer entry forgets the reset of its wait. The target
+  fails unless the RTL passes at both widths and each faulty copy fails at
+  both on a frame 3 frame-end record without ``SETTINGS_RESET``. Without
+  the steps that hold frame 3's other beats, the fault of entry 1 passed
+  the run at 8 vote lanes, since the beat then always waited in entry 0.
 - ``make gatesim-sof-wait`` (``tests/bench/gatesim_sof_wait.sh``, one of the
   own checks of ``make signoff``) runs the run on the base's synthesis and
   final netlists with the gate-level benches that the command's gatesim

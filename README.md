@@ -163,9 +163,10 @@ Open in release 1.3:
 - Sign-off of both revisions: one `make signoff` from an empty build
   folder with the split tree roots, and `make release` on it.
 - The kit's extra DRC rules have not been run on release 1.3's GDS files.
-- The run `reset_sof_wait` sweeps a `px_sof` beat that waits alone in the
-  skid buffer. A beat that waits as the second entry, behind the previous
-  frame's last beat, is not swept.
+- The run `reset_sof_wait` sweeps a `px_sof` beat that waits at the head
+  of the skid buffer, in each of its two entries. A beat that waits behind
+  the previous frame's last beat is not swept, since the striped frames'
+  last beats leave before the edge FIFO fills.
 - The 16-lane run is on the RTL only, since the layout is at 8 lanes.
 - The locked case `release_before_write` and mutant survivors 27 and 31
   stand as in release 1.2.
@@ -733,7 +734,7 @@ unit test by CI) and each shown failing once on a bad input, by a
 | `make xcheck` | Four-state reset check of the RTL in Icarus |
 | `make test-acc-bank` | Unit test of the accumulator bank's forwards in Icarus; `make test-acc-bank-fault` shows it failing on broken copies (three broken forwards and mutant survivor 31) |
 | `make test-xbar-reset` | Reset state unit test of the vote crossbar in Icarus; `make test-xbar-reset-fault` shows it failing when one lane of the decoded head address resets to 4, the form of mutant survivor 27 |
-| `make bench-sof-wait` | The testbench's run `reset_sof_wait` in Verilator at 8 and 16 vote lanes, and on a copy with the fault `tests/faults/sof_wait_unseen.patch`, which must fail at both |
+| `make bench-sof-wait` | The testbench's run `reset_sof_wait` in Verilator at 8 and 16 vote lanes, and on copies with the faults `tests/faults/sof_wait_unseen.patch`, `sof_wait_entry0.patch` and `sof_wait_entry1.patch`, each of which must fail at both |
 | `make gatesim-sof-wait`, `gatesim-sof-wait-eco138` | The same run on the gate-level benches of sign-off's gatesim check, from its four starts |
 | `make test-peak` | Unit test of the peak stage in Icarus with `disk_ready` held low while column groups are in flight; `make test-peak-fault` shows it failing when the staged records leave the credit count |
 | `make gated-flops` | Flops behind a clock gate and free-running flops by unit and clock in the synthesized netlist, against `flow/free_running.tsv`; `make gated-flops-fault` shows it failing on a flop moved off its gate |
