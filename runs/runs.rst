@@ -350,3 +350,12 @@ has neither a row nor a record.
      - 0
      - not run
      - no clock buffer over 8 loads; 0 router violations
+   * - 39 release 1.3 from an empty build folder, recorded
+     - ``3775b11`` (``make signoff SIGNOFF_FLAGS=--record``, fresh clone)
+     - Every stage with the split tree roots, both sign-off runs with ``--record``, views and every project check of both
+     - +0.361 (+0.111 ns at 7.246 ns)
+     - 0
+     - +0.048 (+0.050 ns at 7.246 ns)
+     - 0
+     - pass, 590 rules, both revisions
+     - 107,628 instances, 1,740,251 um2; 89.50 mW and 92.89 mW; SIGNOFF PASS on both, every own check passes
