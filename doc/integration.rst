@@ -373,23 +373,38 @@ passed. What you will see differ:
 Release 1.3
 -----------
 
-Release 1.3 repairs one fault of release 1.2's ingest and keeps the
-outline, the pins and their order, the macro places and the supply grid of
-release 1.0. It is not signed off yet. Run 37 built both revisions from an
-empty build folder at commit ``7a7f008`` and failed sign-off's electrical
-check on two clock tree roots over the fanout limit, which the tree step now
-splits (run 38). What you will see differ:
+Release 1.3 repairs one fault of release 1.2's ingest and is a drop-in
+release of the same block: the outline, the pins and their order, the macro
+places and the supply grid are release 1.0's, and the views of this page
+keep their names. Run 39 built both revisions from an empty build folder at
+commit ``3775b11``, signed them off, wrote the views of both and compared
+them with that run's sign-off timing (largest difference 0.8 ps on both).
+What you will see differ:
 
 - A frame whose ``px_sof`` beat the port has taken while the block's edge
   FIFO is full waits inside the block. A register reset during that wait
-  now meets the frame as *Bragg-disk locator interface*, section Resets,
+  meets the frame as *Bragg-disk locator interface*, section Resets,
   counts it, so the frame reports ``SETTINGS_RESET`` in its frame-end
   record and in ``STATUS``. Release 1.2 ran such a frame with the reset
   settings and reported no ``SETTINGS_RESET``, so its records were missing
   without notice.
-- The timing views, clock arrivals and power figures of release 1.3 are not
-  given here until its layout is signed off. Run 37's figures are in its
-  record.
+- The clock trees were built again on the new placement, with no clock
+  buffer over 8 loads. From ``make clock-report`` on run 39's final
+  database, with sign-off's extraction and without the derates,
+  ``core_clk`` reaches its flops 3.252 to 3.676 ns after its pin at the
+  slow corner (mean 3.385 ns) and 1.458 to 1.637 ns at the fast corner
+  (mean 1.516 ns), and ``cfg_clk`` 3.345 to 3.572 ns (mean 3.397 ns) and
+  1.467 to 1.559 ns (mean 1.488 ns). The mean arrival of ``core_clk`` at
+  its port registers that the port budgets count from, as sign-off reads it
+  with the derates and the input driver, is 3.224 ns at the slow corner
+  (release 1.2: 3.374 ns); take the figures from the new Liberty views.
+- Every macro clock comes ahead of its read data flops at both corners;
+  the thinnest lead is bank 4's, 105 ps at the fast corner.
+- The power at 133 MHz on the acceptance workload at the typical corner is
+  89.50 mW by sign-off's measurement in run 39 (release 1.2: 89.42 mW),
+  and 92.89 mW at 138 MHz (92.80 mW). The static drop is 0.25% at 133 MHz
+  and 0.26% at 138 MHz on the worse rail, ``VSS``, with the same feed
+  points.
 
 Release 1.2
 -----------

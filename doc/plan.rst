@@ -290,8 +290,17 @@ and 400 um 900.
 
 OpenROAD then builds one tree for each clock, with at most 8 sinks a buffer
 because of the kit's fanout limit. ``flow/cts.tcl`` then changes the tree in
-six places, in this order:
+seven places, in this order:
 
+- The cluster size holds the leaves to 8 loads, but nothing holds the upper
+  levels: in run 37 the tree builder gave the H-tree roots of
+  ``u_peak.disk_clk`` and of one copy of the Sobel window gate 16 branch
+  buffers each, and sign-off's fanout check failed on them. Every clock
+  buffer over 8 loads keeps the loads on one side of the median of its
+  box's longer side and stands at their centre, and a copy on the same
+  input net takes the others, again until no buffer drives more than 8.
+  Runs 38 and 39 split those two roots, and no clock buffer is then over 8
+  loads.
 - Every leaf buffer, one that drives clock pins and no other tree buffer,
   is sized from ``sg13g2_buf_16``, which the tree builder takes for nearly
   every level, down to ``sg13g2_buf_8``. It drives at most 8 pins within the
