@@ -359,3 +359,12 @@ has neither a row nor a record.
      - 0
      - pass, 590 rules, both revisions
      - 107,628 instances, 1,740,251 um2; 89.50 mW and 92.89 mW; SIGNOFF PASS on both, every own check passes
+   * - 40 release runs of release 1.3
+     - ``474aeda`` (``make release`` on run 39's build folder)
+     - Both release runs
+     - +0.361 (+0.111 ns at 7.246 ns)
+     - 0
+     - +0.048 (+0.050 ns at 7.246 ns)
+     - 0
+     - pass, 590 rules, both revisions
+     - run 39's databases; SIGNOFF PASS with the release bars on both, record 19 of 19 and 21 of 21 within 2%

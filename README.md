@@ -11,102 +11,92 @@ routed database.
 
 ![Routed design](doc/images/layout.png)
 
-The routed base of release 1.2, drawn by `flow/layout_picture.py` from the
-GDS that run 35 built: Metal2 blue, Metal3 green, Metal4 orange, Metal5 red,
+The routed base of release 1.3, drawn by `flow/layout_picture.py` from the
+GDS that run 39 built: Metal2 blue, Metal3 green, Metal4 orange, Metal5 red,
 TopMetal1 grey. The north and south macro rows hold the line buffers (west
 ends) and banks 0 to 3, and the center pair in the east holds banks 4 to 7,
 its two rows one cell row apart.
 
 **Status: release 1.3, which repairs the ingest's register reset note
-for a waiting `px_sof` beat, is not signed off.** Run 37, one `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder at commit `7a7f008`,
-gave SIGNOFF FAIL on both revisions on one cause, two clock tree root
-buffers at a fanout of 16 against the kit's limit of 8 (sign-off's
-`electrical` check), and every other check passed (see *Release 1.3*).
-The tree step now splits such buffers (commit `c2e3164`, run 38), and the
-layout has to be signed off again from an empty build folder.
-`signoff/pending` lists the revision's miss, which run 38 did not
-reach. Release 1.2 stays the last
-signed-off release.
+for a waiting `px_sof` beat, is signed off and released on both revisions
+at commit `474aeda`.** Run 39, one `make signoff SIGNOFF_FLAGS=--record`
+from an empty build folder at commit `3775b11`, gave SIGNOFF PASS for the
+133 MHz base and SIGNOFF PASS for the 138 MHz revision, with every project
+check of both passing, and wrote `runs/signoff.csv`, which commit `474aeda`
+holds. Run 40, `make release` at `474aeda` on run 39's build folder, gave
+SIGNOFF PASS with the release bars on both revisions (see *Release 1.3*). Release 1.3 keeps release 1.1's outline,
+pins, macro places and grid, and a frame whose `px_sof` beat waits inside
+the block across a register reset now reports `SETTINGS_RESET`.
+No sign-off miss is pending, so there is no `signoff/pending` file.
 
-**Release 1.2, the repaired peak stage, is signed off and
-released on both revisions at commit `81dba13`.** Run 35, one `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder at commit `e1b201a`,
-gave SIGNOFF PASS for the 133 MHz base and SIGNOFF PASS for the 138 MHz
-revision, with every project check of both passing, and wrote
-`runs/signoff.csv`, which commit `81dba13` holds. Run 36, `make release` at
-`81dba13` on run 35's build folder, gave SIGNOFF PASS with the release bars
-on both revisions (see *Release 1.2*). Release 1.2 keeps release
-1.1's outline, pins, macro places and grid, and changes the peak stage and
-the record port: a register reset is now reported for every frame that it
-can change, a disabled radius gives no record, and frames of up to 256
-records keep the 4,500-cycle pace.
-
-**Release 1.1 is signed off and released on both revisions at
-commit `a5a7964`** (runs 31 and 32), and **release 1.0 at commit
-`de66f3e`**. Their figures are in their sections below.
+**Release 1.2 is signed off and released on both revisions at commit
+`81dba13`** (runs 35 and 36), **release 1.1 at commit `a5a7964`** (runs 31
+and 32), and **release 1.0 at commit `de66f3e`**. Their figures are in
+their sections below.
 
 ## Targets and results
 
-Release 1.2, the last signed-off release, from run 35 (`make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of commit `e1b201a` with an empty
-build folder; `runs/signoff.csv` is that run's record, and
-`runs/35-release-1.2.rst` its record of the run). Release 1.3's figures from
-run 37, which is not signed off, are in its section below, and release
-1.1's and release 1.0's in theirs.
+Release 1.3 from run 39 (`make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone of commit `3775b11` with an empty build folder; `runs/signoff.csv` is
+that run's record, and `runs/39-release-1.3.rst` its record of the run),
+with the release runs of run 40. Earlier releases' figures are in their
+sections below.
 
 | Target | Specification | 133 MHz base (`bragg_locator`) | 138 MHz revision (`bragg_locator-eco138`) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks; not applicable: lock in a clone, frozen, rebuilt, levels, and record, which wrote the record) | SIGNOFF PASS (30 checks; not applicable: lock in a clone, rebuilt, levels, and record, which wrote the record) |
-| Release runs (`make release`, run 36 at `81dba13` on run 35's build folder) | SIGNOFF PASS with `--release` | SIGNOFF PASS (30 checks; not applicable: lock in a clone, frozen, rebuilt, levels), record 19 of 19 figures within 2% | SIGNOFF PASS (31 checks; not applicable: lock in a clone, rebuilt, levels), record 21 of 21 figures within 2% |
-| Setup, slow corner, extracted | met | +0.301 ns at 7.519 ns | +0.102 ns at 7.246 ns |
-| Setup margin for the 138 MHz ECO | about 0.3 ns | +0.301 ns; the round met 7.246 ns with 25 cells | |
-| Hold, all modes and corners | met | +0.042 ns (fast corner), 1,261 hold cells | +0.051 ns (fast corner) |
-| Slew, capacitance, fanout | Liberty limits | none over (antenna diodes count as capacitance, not fanout) | none over |
-| Clock slew | 150 ps | 76 ps at the typical corner, the worst register clock pin | 76 ps |
-| Port budgets and port register skew | the specification's | met; 0.227 ns of skew at the `core_clk` port registers in the functional mode (limit 0.5 ns), 0.701 ns in the scan modes (limit 1.2 ns) | met; the same figures |
+| Release runs (`make release`, run 40 at `474aeda` on run 39's build folder) | SIGNOFF PASS with `--release` | SIGNOFF PASS (30 checks; not applicable: lock in a clone, frozen, rebuilt, levels), record 19 of 19 figures within 2% | SIGNOFF PASS (31 checks; not applicable: lock in a clone, rebuilt, levels), record 21 of 21 figures within 2% |
+| Setup, slow corner, extracted | met | +0.361 ns at 7.519 ns | +0.111 ns at 7.246 ns |
+| Setup margin for the 138 MHz ECO | about 0.3 ns | +0.361 ns; the round met 7.246 ns with 20 cells | |
+| Hold, all modes and corners | met | +0.048 ns (fast corner) | +0.050 ns (fast corner) |
+| Slew, capacitance, fanout | Liberty limits | none over (antenna diodes count as capacitance, not fanout); no clock buffer over 8 loads | none over |
+| Clock slew | 150 ps | 81 ps at the typical corner, the worst register clock pin | 81 ps |
+| Port budgets and port register skew | the specification's | met; 0.140 ns of skew at the `core_clk` port registers in the functional mode (limit 0.5 ns), 0.179 ns in the scan modes (limit 1.2 ns) | met; 0.140 ns and 0.178 ns |
 | Antenna | no violation | none | none |
-| Static IR drop | at most 2% a rail, 1.5% for the block | 0.20% on VDD, 0.28% on VSS, fed at the assumed TopMetal2 crossings | 0.21% on VDD, 0.29% on VSS, the same feed points |
+| Static IR drop | at most 2% a rail, 1.5% for the block | 0.20% on VDD, 0.25% on VSS, fed at the assumed TopMetal2 crossings | 0.21% on VDD, 0.26% on VSS, the same feed points |
 | DRC | clean | pass, 590 KLayout rules, the kit's extra rules left out as at a release (not run on this GDS) | pass, 590 rules, the extra rules left out (not run on this GDS) |
-| LVS | clean | clean (302,793 instances, 107,286 nets, 232 ports; the macros as the kit's black boxes) | clean (302,798 instances, 107,294 nets, 232 ports) |
-| Power, workload test, typical corner | at most 105 mW at 133 MHz, 109 mW at 138 MHz (own goals) | 89.42 mW | 92.80 mW |
-| ECO budget | at most 5% of instances changed, 2% added area | | one round: 25 cells by sign-off's count (0.023% of 107,553), 32 with the round's 7 antenna diodes (11 resized, 15 added, 6 moved); 236 um2 added (0.014% of 1,742,319 um2) |
-| Frozen from the base | ports, logic, clock tree, pins, outline, TopMetal1 and up; macros and grid by own check | | frozen 10 of 10 unchanged; `make eco-check-frozen` pass (10 macros and the supply wiring) |
+| LVS | clean | clean (302,557 instances, 107,268 nets, 232 ports; the macros as the kit's black boxes) | clean (302,546 instances, 107,276 nets, 232 ports) |
+| Power, workload test, typical corner | at most 105 mW at 133 MHz, 109 mW at 138 MHz (own goals) | 89.50 mW | 92.89 mW |
+| ECO budget | at most 5% of instances changed, 2% added area | | one round: 20 cells by sign-off's count (0.019% of 107,628; 10 resized, 8 added, 2 moved); 200 um2 added (0.011% of 1,740,251 um2) |
+| Frozen from the base | ports, logic, clock tree, pins, outline, TopMetal1 and up; macros and grid by own check | | frozen pass; `make eco-check-frozen` pass (10 macros and the supply wiring) |
 | Throughput, acceptance workload | at most 4,500 cycles a frame | 4,168 over its four cases (bench `workload`; edge_band; the lattice of 241 records a frame 4,096) | the same RTL |
 | Throughput, disk-ring frames | at most 4,500 cycles a frame | 4,192 (bench `disk_ring`) | the same RTL |
-| Register reset on a frame in flight | `SETTINGS_RESET` or the frame's own records | pass, 61 frames judged exactly (bench `reset_span`) | the same RTL |
+| Register reset on a frame in flight | `SETTINGS_RESET` or the frame's own records | pass, 61 frames judged exactly (bench `reset_span`); `reset_sof_wait` passes on the RTL at 8 and 16 lanes and on the synthesis and final netlists | `reset_sof_wait` passes on the final netlist |
 | Vote lanes | 8 to 16 | 8 | the same |
-| Logic cells | about 70,000, ceiling 96,000 | 69,156 cells after synthesis, sign-off's count | the same netlist, resized |
-| Flops behind a clock gate | 90% or more (own target) | 95.8% of 12,226 (`make gated-flops`), 1,361 gates after the split by place | the same |
-| Cell area | reported against release 1.0's 1,698,520 um2 | 1,742,319 um2 | 1,742,555 um2 |
-| Cells beside the logic, final database | reported | 15,218 tie, 1,261 hold and 5,926 clock tree buffers, and 1,361 clock gates (counted by master and name on run 35's final database) | the base's, and the round's 15 added cells |
-| Starting utilization | 48% (47% to 49%), release 1.0's outline kept | 48.37% (`make check-floorplan`) | the same |
+| Logic cells | about 70,000, ceiling 96,000 | 69,099 cells after synthesis, sign-off's count | the same netlist, resized |
+| Flops behind a clock gate | 90% or more (own target) | 95.8% of 12,228 (11,716 behind a gate, `make gated-flops` on run 39's netlist); the skid buffer's two reset flags are free-running and listed | the same |
+| Cell area | reported against release 1.0's 1,698,520 um2 | 1,740,251 um2 | 1,740,450 um2 |
+| Starting utilization | 48% (47% to 49%), release 1.0's outline kept | 48.38% (`make check-floorplan`) | the same |
 | Outline | 1.6:1, long edges north and south, frozen | die 2,738.40 x 1,723.68 um, core 2,718.24 x 1,701.00 um, release 1.0's | the same (frozen) |
-| Coverage | 90% of lines and branches | 99.86% of lines, 99.32% of branches | the same bench and RTL |
+| Coverage | 90% of lines and branches | 99.86% of lines, 99.33% of branches | the same bench and RTL |
 | Mutants | 85% of all, 70% of control | 93.3% (28 of 30; survivors 27 and 31 caught by unit tests outside sign-off's count), control 100% | the same |
-| Scan shift, 8 chains | every chain shifts | pass, 8 chains and 12,226 flops (`make scan-shift`) | pass, 8 chains and 12,226 flops (`make eco-scan-shift`) |
-| Macro clock not after its read data flops | the plan's budget; bank 7's 37 ps of release 1.0 to beat | pass at both corners; thinnest lead line buffer 1, 124 ps fast, and bank 5, 345 ps slow (`make clock-report`) | the base's tree, frozen; pass at both corners at 7.246 ns, the same leads within 1 ps (`make eco-clock-report`) |
-| Port registers near the mean arrival (own check) | within 0.3 ns | worst +0.133 ns (`disk_data`, slow corner; `make clock-report`) | the same (`make eco-clock-report`) |
+| Scan shift, 8 chains | every chain shifts | pass, 8 chains and 12,228 flops (`make scan-shift`) | pass, 8 chains and 12,228 flops (`make eco-scan-shift`) |
+| Macro clock not after its read data flops | the plan's budget; bank 7's 37 ps of release 1.0 to beat | pass at both corners; thinnest lead bank 4, 105 ps fast and 285 ps slow (`make clock-report`) | the base's tree, frozen; pass at both corners at 7.246 ns, the same leads within 1 ps (`make eco-clock-report`) |
+| Port registers near the mean arrival (own check) | within 0.3 ns | worst +0.125 ns (`px_*`, slow corner; `make clock-report`) | the same (`make eco-clock-report`) |
 | TopMetal2 | nothing drawn | pass (`make check-topmetal2`) | frozen (TopVia2 and TopMetal2 unchanged) |
 | Liberty views against sign-off's timing | within 5 ps | pass, largest difference 0.8 ps (`make check-views`) | pass, largest difference 0.8 ps (`make check-views-eco138`) |
 
 ## Release 1.3
 
 Release 1.3 repairs one fault of release 1.2's ingest and keeps the outline,
-pins, macro places and grid. The RTL change is commit `aafbd7d`, and the
-bench run and its case follow in `e7bf808`, `4f8a34a` and `fc04fef`.
+pins, macro places and grid. The RTL change is commit `aafbd7d`; the bench
+run and its case follow in `e7bf808`, `4f8a34a`, `fc04fef` and `d0b7ace`,
+and the tree step's split of clock buffers over the kit's fanout limit in
+`c2e3164`.
 
-- A frame whose `px_sof` beat waited in the ingest's skid buffer, behind a
-  full edge FIFO, across a whole register reset lost all of its records
-  without notice. The ingest noted a register reset for a frame only once
-  the beat left the skid buffer, so the frame ran with the reset settings
-  and its frame-end record came without `SETTINGS_RESET`. Each skid buffer
-  entry now keeps a flag of the reset in the cycles of its wait, from the
-  cycle after the edge that takes the beat, and the frame takes that flag
-  with its `px_sof` beat (*Bragg-disk locator plan*, section Ring ownership and the peak stage).
-  A frame that a register reset meets from the edge that takes its
-  `px_sof` beat now reports `SETTINGS_RESET` wherever the beat waits
-  (*Bragg-disk locator interface*, section Resets).
+- A frame whose `px_sof` beat the port has taken reports `SETTINGS_RESET`
+  when a register reset meets it from the cycle after that edge, wherever
+  the beat waits. Each skid buffer entry of the ingest keeps a flag of the
+  reset in the cycles of its wait, and the frame takes that flag with its
+  `px_sof` beat (*Bragg-disk locator plan*, section Ring ownership and the
+  peak stage; *Bragg-disk locator interface*, section Resets). Release 1.2
+  ran a frame whose `px_sof` beat waited behind a full edge FIFO across a
+  whole reset with the reset settings, and without the flag.
+- The tree step splits every clock buffer over 8 loads into two copies on
+  the same input net, each with the loads on one side of the median of its
+  box (*Bragg-disk locator plan*, section Clock trees). Release 1.3's tree
+  builder gave two H-tree roots 16 branches each (run 37), and the split
+  leaves none over 8.
 
 The bench run `reset_sof_wait` (*Bragg-disk locator verification*, section
 Register reset while a px_sof beat waits) fails on release 1.2's ingest and
@@ -114,54 +104,70 @@ passes on release 1.3's RTL at 8 and 16 vote lanes and on both netlists. It
 sweeps a `px_sof` beat that waits in the skid buffer across a whole reset,
 taken 16 to 270 cycles after the last beat of three frames whose edge pixels
 fill the edge FIFO, and resets whose span ends 0 to 10 cycles after the edge
-that takes such a beat. Where the domain is in reset in the cycle in which
-the beat is on the port, `RUN` reads its reset value and the frame must be
-dropped; where the reset starts in the cycle after that edge or later, the
-frame must report `SETTINGS_RESET`.
+that takes such a beat. Every second step holds the plain frame's other
+beats until the `px_sof` beat has left, so that the beat waits in each of
+the skid buffer's two entries at both widths. Where the domain is in reset
+in the cycle in which the beat is on the port, `RUN` reads its reset value
+and the frame must be dropped; where the reset starts in the cycle after
+that edge or later, the frame must report `SETTINGS_RESET`.
 
 The run is a second bench of the same testbench (`[[extra_bench]]`),
 because `design.json` already holds the twelve runs that sign-off takes in
 one bench. Sign-off counts it for coverage and mutants but not at a
 release, and its bench and gate-level checks leave it out, so the project
-runs it itself: `make bench-sof-wait` at 8 and 16 lanes and on a faulty
-copy (in CI), and `make gatesim-sof-wait` and `gatesim-sof-wait-eco138` on
-the gate-level benches that sign-off builds (own checks of `make signoff`).
+runs it itself: `make bench-sof-wait` at 8 and 16 lanes and on three faulty
+copies, one of which forgets the reset of the wait at the pop and two of
+which forget it in one skid buffer entry each (in CI), and `make
+gatesim-sof-wait` and `gatesim-sof-wait-eco138` on the gate-level benches
+that sign-off builds (own checks of `make signoff`).
 
-Run 37 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
-`7a7f008` with an empty build folder, `runs/37-release-1.3-fanout.rst`) laid
-the new RTL out on the frozen outline, pins, macro places and grid. Both
-revisions failed sign-off's `electrical` check alone. The tree builder gave
-the H-tree roots of `u_peak.disk_clk` and of one copy of the Sobel window
-gate 16 branches each, against the kit's fanout limit of 8, and the 138 MHz
-revision freezes that tree. The own checks `gatesim-sof-wait` and
-`gatesim-sof-wait-eco138` also failed, on a parse fault of their script
-while every run passed. With the script fixed (commit `c2e3164`), the new
-run passes on the base's synthesis and final netlists and on the
-revision's final netlist from all four starts. Every other check of both
-revisions passed. Run 38 (`runs/38-tree-split.rst`) ran the corrected tree
-step on run 37's placement through routing and repair: no clock buffer
-over 8 loads, 0 router violations, +0.338 ns of setup and +0.050 ns of hold
-on the repair's own loads, and sign-off's `electrical` check passes on that
-base. It was not signed off, and the 138 MHz revision was not made from it.
+Release 1.3 is commit `474aeda`. Run 39 built and signed it off from an
+empty build folder at commit `3775b11` (`runs/39-release-1.3.rst`), commit
+`474aeda` adds run 39's record in `runs/signoff.csv`, which `make release`
+compares with, and run 40 ran `make release` at `474aeda` on run 39's
+build folder (`runs/40-release-runs.rst`). You rebuild and sign off
+release 1.3 from an empty build folder with:
 
-| Figure | Release 1.2, run 35 | Release 1.3, run 37 (`7a7f008`), base | Release 1.3, run 37, 138 MHz revision |
+```
+git checkout 474aeda
+make signoff
+make release
+```
+
+`make signoff` without `--record` has not been run at `474aeda`; its flow
+and bench inputs are those of `3775b11`.
+
+Netlist freeze for release 1.3's ECO: the base's routed database that run
+39 built at commit `3775b11`. The 138 MHz round starts from it, and the
+same rule holds as for release 1.0 (section RTL and netlist).
+
+Run 39 against release 1.2's run 35:
+
+| Figure | Release 1.2, run 35 | Release 1.3, run 39 (`3775b11`), base | Release 1.3, run 39, 138 MHz revision |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS; SIGNOFF PASS | SIGNOFF FAIL: 28 passed, `electrical` failed (fanout 16 at two tree roots) | SIGNOFF FAIL: 29 passed, `electrical` failed (the same tree) |
-| Setup, slow corner, extracted | +0.301 ns; +0.102 ns at 7.246 ns | +0.293 ns | +0.109 ns at 7.246 ns |
-| Hold, all modes and corners | +0.042 ns; +0.051 ns | +0.047 ns (fast corner) | +0.050 ns |
-| Power, workload, typical corner (goals 105 and 109 mW) | 89.42 mW; 92.80 mW | 89.44 mW | 92.83 mW |
+| Sign-off | SIGNOFF PASS; SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) |
+| Release runs | run 36: SIGNOFF PASS on both | run 40: SIGNOFF PASS (30 checks), record 19 of 19 | run 40: SIGNOFF PASS (31 checks), record 21 of 21 |
+| Setup, slow corner, extracted | +0.301 ns; +0.102 ns at 7.246 ns | +0.361 ns | +0.111 ns at 7.246 ns |
+| Hold, all modes and corners | +0.042 ns; +0.051 ns | +0.048 ns (fast corner) | +0.050 ns |
+| Power, workload, typical corner (goals 105 and 109 mW) | 89.42 mW; 92.80 mW | 89.50 mW | 92.89 mW |
 | Register reset runs | `reset_span` pass | `reset_span` pass; `reset_sof_wait` pass on the RTL at 8 and 16 lanes and on both netlists | `reset_sof_wait` pass on the final netlist |
-| Bench, coverage, mutants, gate-level runs, equivalence | pass; mutants 28 of 30 | pass; mutants 28 of 30, control 20 of 20 | pass |
+| Bench, coverage, mutants, gate-level runs, equivalence | pass; mutants 28 of 30 | pass; 99.86% of lines, 99.33% of branches; mutants 28 of 30, control 20 of 20 | pass |
 | Logic cells (sign-off's count), flops | 69,156; 12,226 | 69,099; 12,228 | the same netlist |
-| Cell area | 1,742,319 um2; 1,742,555 um2 | 1,737,449 um2 | 1,737,676 um2 |
-| ECO round at 138 MHz | 25 cells, 236 um2 | | 24 cells (0.022%), 227 um2 (0.013%) |
-| Own clock reports | pass | pass; `core_clk` skew 0.410 ns at the slow corner, `disk_*` +0.063 ns, thinnest macro lead 0.106 ns (bank 4, fast) | pass |
+| Placed cells, cell area | 107,553, 1,742,319 um2; 1,742,555 um2 | 107,628, 1,740,251 um2 | 107,636, 1,740,450 um2 |
+| ECO round at 138 MHz | 25 cells, 236 um2 | | 20 cells (0.019%), 200 um2 (0.011%) |
+| `core_clk` insertion delay, slow corner (`make clock-report`) | 3.193 to 4.799 ns, skew 1.606 ns | 3.252 to 3.676 ns, skew 0.424 ns | the same tree |
+| Own clock reports | pass; thinnest macro lead 124 ps | pass; `disk_*` +0.074 ns, `px_*` +0.125 ns, thinnest macro lead 105 ps (bank 4, fast) | pass, within 1 ps |
+| Port register skew, func mode (limit 0.5 ns) | 0.227 ns | 0.140 ns | 0.140 ns |
+| Worst register clock pin slew, typical corner | 76 ps | 81 ps | 81 ps |
 | DRC (590 rules), LVS, antenna, IR drop | clean; 0.28% | clean; 0.25% | clean; 0.26% |
+| Liberty views against sign-off's timing | 0.8 ps | 0.8 ps | 0.8 ps |
+
+Runs 37 and 38 (`runs/37-release-1.3-fanout.rst`, `runs/38-tree-split.rst`)
+found and mended the tree roots over the fanout limit on the way to run
+39.
 
 Open in release 1.3:
 
-- Sign-off of both revisions: one `make signoff` from an empty build
-  folder with the split tree roots, and `make release` on it.
 - The kit's extra DRC rules have not been run on release 1.3's GDS files.
 - The run `reset_sof_wait` sweeps a `px_sof` beat that waits at the head
   of the skid buffer, in each of its two entries. A beat that waits behind
@@ -170,10 +176,12 @@ Open in release 1.3:
 - The 16-lane run is on the RTL only, since the layout is at 8 lanes.
 - The locked case `release_before_write` and mutant survivors 27 and 31
   stand as in release 1.2.
+- The thinnest macro clock lead is bank 4's, 105 ps at the fast corner,
+  against line buffer 1's 124 ps in release 1.2.
 
 No layout script or patch of release 1.2 became unneeded. The repair
-stage's clock balance (`flow/clock_balance.tcl`) stays in the flow and moved
-no branch in runs 37 and 38.
+stage's clock balance (`flow/clock_balance.tcl`) stays in the flow and
+moved no branch in runs 37 to 39.
 
 ## Release 1.2
 
@@ -517,10 +525,17 @@ holds the core, and the locked limits hold the die area as a goal.
 Synthesis keeps each accumulator bank hierarchical until its logic is
 mapped, so that no bank register serves other banks (run 08). Release 1.0's
 netlist has 72,126 cells (the 10 macros among them) with 11,755 flops, and
-release 1.1's 66,417 cells with 11,849 flops (run 29), and release 1.2's
-69,172 cells with 12,226 flops (run 35). The planned size of 32,000 logic cells
+release 1.1's 66,417 cells with 11,849 flops (run 29), release 1.2's
+69,172 cells with 12,226 flops (run 35), and release 1.3's 69,115 cells
+with 12,228 flops (run 39). The planned size of 32,000 logic cells
 was corrected by the first synthesis (run 01) to about 70,000, with the
 breakdown by unit in *Bragg-disk locator plan*, section Area and outline.
+
+Release 1.3's RTL (commit `aafbd7d`, unchanged up to `474aeda`) adds a
+reset flag to each of the ingest's two skid buffer entries, for the failing
+bench run `reset_sof_wait` (*Bragg-disk locator verification*, section
+Register reset while a px_sof beat waits). Netlist freeze for release 1.3's
+ECO: the base's routed database that run 39 built at commit `3775b11`.
 
 Netlist freeze for release 1.1's ECO: the base's routed database that run 31
 built at commit `10afa01` (run 30's, byte for byte). The 138 MHz round
@@ -543,8 +558,14 @@ Closed:
   skid buffer across a register reset reports `SETTINGS_RESET`. The run
   `reset_sof_wait` fails on release 1.2's RTL and synthesis netlist, and
   passes on release 1.3's RTL at 8 and 16 lanes (`make bench-sof-wait`, in
-  CI, with its fault) and on run 37's three netlists (`make
+  CI, with its three faults) and on run 39's three netlists (`make
   gatesim-sof-wait`, `gatesim-sof-wait-eco138`).
+- Release 1.3 on both revisions, run 39: one `make signoff
+  SIGNOFF_FLAGS=--record` from an empty build folder at commit `3775b11`
+  gave SIGNOFF PASS for `bragg_locator` and SIGNOFF PASS for
+  `bragg_locator-eco138`, with every project check of both passing, and
+  wrote `runs/signoff.csv`; no clock buffer drives more than 8 loads. Run
+  40's release runs passed on both revisions.
 - Release 1.2's RTL and bench (commit `80b80c1`): the register reset rule
   of the peak stage and the record port, the peak test's enables and the
   peak stage's pace on frames of up to 256 records, with the run
@@ -667,10 +688,9 @@ Open (none of these fails a check):
 - Release 1.2's open items are listed in its section above: the kit's
   extra DRC rules, the locked case `release_before_write` and the peak
   stage's late row registers.
-- Release 1.3 is not signed off: run 37 failed sign-off's `electrical`
-  check on both revisions at two clock tree roots (fanout 16, limit 8),
-  listed in `signoff/pending`. Its other open items are in its section
-  above.
+- Release 1.3's open items are listed in its section above: the kit's
+  extra DRC rules, a `px_sof` beat waiting behind the previous frame's
+  last beat, and the 16-lane run on the RTL only.
 - Comments in `flow/cts.tcl`, `flow/clock_balance.tcl` and `eco/round.tcl`
   carry the history of the runs that shaped them. All are stage inputs, so
   editing them reruns the flow from the tree step or the repair round, and
@@ -711,16 +731,16 @@ unit test by CI) and each shown failing once on a bad input, by a
 | The crossbar's skid buffer and decoded head at their reset values, where no port shows them (mutant survivor 27) | `make test-xbar-reset` (fault: `make test-xbar-reset-fault`), both in CI |
 | No record lost or overwritten when `disk_ready` holds the gated record FIFO full | `make test-peak` (fault: `make test-peak-fault`), both in CI |
 | Every register with a load enable behind a clock gate or listed with its reason | `make gated-flops` (fault: `make gated-flops-fault`), both in CI |
-| The run `reset_sof_wait` at 8 and 16 vote lanes | `make bench-sof-wait` (its fault runs in the same target), in CI |
+| The run `reset_sof_wait` at 8 and 16 vote lanes | `make bench-sof-wait` (its three faults run in the same target), in CI |
 | The run `reset_sof_wait` on the gate-level netlists | `make gatesim-sof-wait`, `make gatesim-sof-wait-eco138` (seen failing on release 1.2's synthesis netlist, run 37's record) |
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, the unit tests of the accumulator bank, the peak stage and the crossbar's reset state with their faults, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and `signoff run --early`, the reset_sof_wait run at 8 and 16 lanes with its fault, and the gated-flop count with its fault (20 minutes in a trial of `.ci/run` at `c2e3164`, 15 of 15 steps) |
-| `make signoff` | Every stage to GDS on 12 threads, then the base's sign-off run beside the 138 MHz revision's ECO round (8 threads), the base's views once the round has ended and the base's own checks once its run has ended. The revision's sign-off run, with its views and beside it its own checks, starts once the round has ended and `flow/wait_memory.py` has seen 30 GiB free for five minutes: each sign-off run peaks at 18 to 26 GiB, and two at their peaks ran the 47 GiB machine out of memory (run 28). Each large job's peak memory goes to `build/signoff-memory.log` and a sample a minute to `build/signoff-memory-trace.log`. From an empty build folder it took 4 h 14 min in run 31 and 2 h 42 min in run 35. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make release` | `signoff run --release` on the base, then on the revision, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run). About 35 minutes each on 8 cores and 23 GiB at the peak for release 1.1 (run 32; release 1.0, run 27: about 50 minutes) |
+| `make ci` | The test command: model tests, the unit tests of the accumulator bank, the peak stage and the crossbar's reset state with their faults, generated cases up to date, lock, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and `signoff run --early`, the reset_sof_wait run at 8 and 16 lanes with its three faults, and the gated-flop count with its fault (22 minutes in a trial of `.ci/run` with an empty HOME at `d762660`, 15 of 15 steps) |
+| `make signoff` | Every stage to GDS on 12 threads, then the base's sign-off run beside the 138 MHz revision's ECO round (8 threads), the base's views once the round has ended and the base's own checks once its run has ended. The revision's sign-off run, with its views and beside it its own checks, starts once the round has ended and `flow/wait_memory.py` has seen 30 GiB free for five minutes: each sign-off run peaks at 18 to 27 GiB, and two at their peaks ran the 47 GiB machine out of memory (run 28). Each large job's peak memory goes to `build/signoff-memory.log` and a sample a minute to `build/signoff-memory-trace.log`. From an empty build folder it took 4 h 14 min in run 31, 2 h 42 min in run 35 and 2 h 30 min in run 39. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make release` | `signoff run --release` on the base, then on the revision, after `make signoff` with `--record` and its record committed (the command refuses `--record` and `--release` in one run). About 35 minutes each on 8 cores and 23 GiB at the peak for release 1.1 (run 32; release 1.0, run 27: about 50 minutes); 51 minutes for both and 27 GiB at the peak for release 1.3 (run 40) |
 | `make views` | GDS, LEF, netlist, the SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners, for both revisions (`make views-base` and `make views-eco138` for one), in `build/bragg_locator/views` and `build/bragg_locator-eco138/views` |
 | `make check-views`, `check-views-eco138` | Compares the Liberty views with sign-off's timing of the same database; `make check-views-fault` shows it failing on a moved arc |
 | `make place`, `cts`, `route`, `final` | The flow up to one stage. A stage reruns when the content of its inputs changes |
@@ -765,4 +785,5 @@ PDK with its SRAM macros under `$PDK_ROOT`. Only `SIGNOFF PASS` from
 - `doc/verification.rst`: the testbench runs and their results.
 - `doc/design_review.rst`: the review findings and what covers them.
 - `runs/`: the run table and a record of each run that decided something.
-- `signoff/pending`: every sign-off miss with its figure.
+- `signoff/pending`: every sign-off miss with its figure, while there is one
+  (none at release 1.3, and the file is absent).
